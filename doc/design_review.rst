@@ -1,0 +1,76 @@
+.. ===========================================================================
+.. design_review.rst
+.. Review findings on the plan and their cover
+.. ===========================================================================
+
+=============================
+Moonsnail-FRG design review
+=============================
+
+1 Findings
+==========
+
+The plan was reviewed before design work against the requirement, by working
+concrete cases through it. A second review added the cases R-12 to R-17.
+Each finding below gives the failing case, its severity, the fix now in the
+specification, and the test or run that covers it. Bench runs are named as
+``+test=NAME`` of the top-level testbench, and ``unit`` is the unit-level
+test of the control unit and state file at L = 1, 2 and 4.
+
+The findings are listed in the table below.
+
+===== ======================================= ======== ========================================== ==========================
+Item  Failing case                            Severity Fix                                        Cover
+===== ======================================= ======== ========================================== ==========================
+R-1   L = 2, re-seed at c0 = 32 with the      serious  lane l runs 4 l cycles behind lane 0; one  ``workload``, ``edges``,
+      lanes in step: facets k and 4 + k need           re-seed write a cycle, 8 cycles at L = 1   ``unit``
+      the one re-seed port in one cycle                and 2, 16 at L = 4 (specification 6.2)
+R-2   L = 4, six-beat FIFO shows the next     serious  FIFO of 2L + 2 beats, geometry look-ahead  ``workload`` (goal
+      header 40 to 48 cycles ahead against             through its own scan pointer, first set    lane_cycles_per_visibility)
+      64 needed; a 36-channel baseline holds           due within 64 cycles of the later of its
+      its c0 = 32 seeds and delays the next            header and the last write; full rate for
+                                                       multiples of 32 channels
+R-3   the throughput figure credits the FIFO  serious  measured from the first data beat of the  ``workload``
+      fill (7.99 on long baselines, 8.4 on             second baseline to that of the last, with
+      32-channel ones)                                 tvalid high, over 2,000 visibilities
+R-4   L = 4, a one-cycle tvalid gap puts a    serious  free-running slot of 8/L cycles; an       ``backpressure``, ``unit``
+      tile read on the cycle of the previous           empty slot is a whole slot
+      update's write
+R-5   gated flops never see the synchronous   serious  each clock gate is forced on while its     gate-level runs of every
+      reset; word 255 of every tile gets               domain's synchronized reset is asserted;   bench run from random and
+      all-ones data                                    reset length counts the latch cycle        all-ones starts
+R-6   a drain requested 30 to 40 cycles into  serious  the clear counts as busy and a drain       ``drain``
+      the post-reset clear shares the macro            waits for it; a request during a drain
+      port with it                                     has no effect
+R-7   table writes during traffic tear a      serious  pause at a baseline boundary; table writes ``pause_table``
+      facet's matrix across baselines                  only while paused and idle, else
+                                                       ``apb_pslverr``; seeds of the waiting
+                                                       baseline recomputed at resume
+R-8   lane and state-file regions 87% and     serious  core from the first synthesis, regions     floorplan check in CI,
+      75% full at 0.12 um2 a cell                      sized from synthesized areas near 55%      placement run records
+R-9   the power grid skips M7, so M8 reaches  serious  vertical M7 straps join M6 to M8; bump     ``ir`` at sign-off, fed
+      M6 only where straps overlap (7% drop)           pads of 16 um are the feed points          from the bump pads
+R-10  SRAM hold buffers unbudgeted and hold   minor    buffers counted in each channel; hold      ``slack`` (hold) at SS
+      planned at FF only                               repaired at SS and FF                      and FF
+R-11  stage budget assumed 20 ps of skew      minor    715 ps for cross-branch stages; each lane  placed timing at SS, run
+                                                       multiply inside one lane's branch          records
+R-12  ``rst_n`` alone in mid-baseline: the    serious  after ``rst_n`` data beats are discarded   ``reset_traffic``
+      stream continues without its header,             until the first header (interface 3.2)
+      fills the FIFO and blocks the next
+      header for good
+R-13  after reset, live traffic is gridded    serious  CTRL.PAUSE resets to 1, so no baseline     ``pause_table``,
+      with a cleared table into word 0 of              starts until software has written the      ``reset_traffic``
+      every tile                                       table and cleared it
+R-14  a step-ratio write in mid-baseline      serious  RATIO follows the table-write rule         ``pause_table``
+      mixes old and new ratios in one
+      baseline (0.32 turn at channel 32)
+R-15  ``rst_n`` lands while the acknowledge   serious  held read data and error flag have no      ``reset_apb``
+      crosses, so the read completes with              reset and no reset-forced enable
+      cleared data and no error
+R-16  table writes during a drain without a   serious  writes need the pause bit set and in       ``pause_table``
+      pause leave a half-updated matrix                effect and the slice idle; a drain alone
+                                                       never permits them
+R-17  IR drop signed off for one bump         serious  the bump origin is fixed relative to the   ``ir`` at sign-off, with
+      alignment while 16 slices abut with              slice and every copy keeps it              the integration notes
+      others                                           (specification 13)
+===== ======================================= ======== ========================================== ==========================

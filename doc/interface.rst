@@ -1,0 +1,259 @@
+.. ===========================================================================
+.. interface.rst
+.. Ports, registers and stream formats of the slice
+.. ===========================================================================
+
+=========================================
+Moonsnail-FRG slice interface
+=========================================
+
+1 Overview
+==========
+
+``frg_slice`` has a visibility input stream and a tile output stream on the
+compute clock ``clk``, an APB3 register port on ``pclk``, and scan ports. The
+numerics and the cycle schedule behind these ports are in the Moonsnail-FRG
+slice specification. ``LANES`` (L) below is the synthesized lane count, which
+the ID register reports.
+
+2 Ports
+=======
+
+The ports are listed below. The port names are fixed, because the sign-off
+limits match them by prefix.
+
+========================== ===== ===== ======== ==========================================
+Port                       Dir   Width Clock    Use
+========================== ===== ===== ======== ==========================================
+``clk``                    in    1              compute clock, 1.0 GHz
+``rst_n``                  in    1     async    compute reset, active low
+``pclk``                   in    1              APB clock, 100 MHz, asynchronous to ``clk``
+``presetn``                in    1     async    APB reset, active low
+``s_axis_vis_tdata``       in    128   clk      header, or four channels of I and Q
+``s_axis_vis_tuser``       in    1     clk      1 marks a baseline header beat
+``s_axis_vis_tlast``       in    1     clk      last data beat of a baseline
+``s_axis_vis_tvalid``      in    1     clk      handshake
+``s_axis_vis_tready``      out   1     clk      handshake
+``m_axis_tile_tdata``      out   128   clk      two accumulator words
+``m_axis_tile_tlast``      out   1     clk      last beat of a drain
+``m_axis_tile_tvalid``     out   1     clk      handshake
+``m_axis_tile_tready``     in    1     clk      handshake
+``apb_psel``               in    1     pclk     APB select
+``apb_penable``            in    1     pclk     APB enable
+``apb_pwrite``             in    1     pclk     APB direction
+``apb_paddr``              in    12    pclk     byte address
+``apb_pwdata``             in    32    pclk     write data
+``apb_prdata``             out   32    pclk     read data
+``apb_pready``             out   1     pclk     completion
+``apb_pslverr``            out   1     pclk     error
+``scan_en``                in    1              scan shift enable, 0 in function
+``scan_in``                in    16    clk/pclk scan chain inputs
+``scan_out``               out   16    clk/pclk scan chain outputs
+========================== ===== ===== ======== ==========================================
+
+Chains 0 to 14 are on ``clk`` and chain 15 on ``pclk``. In the RTL the scan
+outputs are tied low and the chains are stitched after placement.
+
+3 Visibility stream
+===================
+
+3.1 Beats
+---------
+
+A transfer takes place in a cycle in which ``s_axis_vis_tvalid`` and
+``s_axis_vis_tready`` are both high. A header beat (``tuser`` = 1) carries
+the baseline's u, v and w as 24-bit signed values in wavelengths at channel
+0. The bit fields are listed below.
+
+============= ======================================
+Bits          Header beat
+============= ======================================
+23:0          u
+47:24         v
+71:48         w
+127:72        ignored
+============= ======================================
+
+A data beat (``tuser`` = 0) carries four channels. Channel k of the beat
+(k = 0 to 3) has I in bits 32k + 15 to 32k and Q in bits 32k + 31 to
+32k + 16, both 16-bit signed. The first data beat after a header holds
+channels 0 to 3, the next 4 to 7, and so on.
+
+``tlast`` on a data beat marks the last beat of the baseline. ``tlast`` on a
+header beat is ignored.
+
+3.2 Framing
+-----------
+
+A header opens a baseline, and a header that arrives while a baseline is open
+closes that one first. The data beat with ``tlast`` closes the baseline. A
+baseline holds 4 to 4,096 channels (1 to 1,024 data beats).
+
+Beats outside these rules are accepted and discarded, as listed below.
+
+============================================= ==============================================
+Case                                          Outcome
+============================================= ==============================================
+data beats after reset, before any header     discarded
+data beats after ``tlast``, before a header   discarded
+data beats after the 1,024th of a baseline    discarded until ``tlast`` or the next header
+a header directly after a header              the first baseline is empty and grids nothing
+============================================= ==============================================
+
+3.3 Readiness and rate
+----------------------
+
+``s_axis_vis_tready`` is low while ``rst_n`` is asserted, during the clear
+that follows it, and during a drain. Otherwise it is high while the input
+FIFO of 2L + 2 beats has room. The slice takes one visibility (channel)
+every 8/L cycles in steady state, so one data beat every 32/L cycles. A
+baseline boundary costs no time when the baseline is a multiple of 32
+channels long. Other lengths are gridded correctly and may lose cycles at a
+boundary.
+
+4 Tile stream
+=============
+
+A drain sends 1,024 beats. Beat n carries word k of tiles a and a + 1, with
+the fields below.
+
+==================== =====================================================
+Quantity             Value
+==================== =====================================================
+group g              n / 512, rounded down
+pair p               n modulo 2
+word k               (n / 2, rounded down) modulo 256
+tile a               4 g + 2 p
+bits 63:0            tile a, word k
+bits 127:64          tile a + 1, word k
+``tlast``            1 on beat 1,023 only
+==================== =====================================================
+
+A word holds the accumulated I in bits 31:0 and Q in bits 63:32, both 32-bit
+signed. Word k of a tile is cell (cu, cv) with k = 16 cv + cu. Tile f holds
+facet f. After a drain every word of every tile is zero.
+
+``m_axis_tile_tvalid`` is high only during a drain. The slice holds
+``tdata`` and ``tlast`` stable while ``tvalid`` is high and ``tready`` low.
+
+5 Registers
+===========
+
+5.1 Access
+----------
+
+The APB port follows APB3. Every access takes wait states while it crosses to
+the ``clk`` domain and back, and completes with ``apb_pready`` high for one
+cycle. ``apb_paddr[1:0]`` are ignored. An access ends with ``apb_pslverr``
+high and changes nothing in the cases below.
+
+- the address is not listed in section 5.2
+- a write to a read-only register
+- a write to the step ratio, a facet register or a counter while the pause
+  is not in effect or the slice is not idle (status PAUSED and IDLE not both
+  set)
+- any access while the ``clk`` domain is in reset
+
+The read data of an access that ends with an error is undefined. Reads of the
+facet table are always allowed.
+
+5.2 Map
+-------
+
+The registers are listed below. Offsets are bytes. Unused bits read as 0 and
+are ignored on writes.
+
+=============== ====== ====== ========================================================
+Address         Name   Access Fields
+=============== ====== ====== ========================================================
+0x000           ID     RO     [7:0] L, [15:8] facets (8), [31:16] 0x4652
+0x004           CTRL   RW     [0] PAUSE (reset 1), [1] DRAIN
+0x008           STATUS RO     [0] BUSY, [1] IDLE, [2] PAUSED, [31:8] BASELINES
+0x00C           RATIO  RW     [23:0] channel step ratio, 2^-32 per channel (reset 0)
+0x100 + 64 f    M      RW     nine words, M[r][k] at + 4 (3 r + k), [23:0] signed
++ 4 (3 r + k)
+0x124 + 64 f    ORIGIN RW     [11:0] ou, [23:12] ov, both signed cells (reset 0)
+0x128 + 64 f    DROPS  RW     [15:0] visibilities dropped for facet f, write clears
+0x12C + 64 f    SATS   RW     [15:0] saturating updates of tile f, write clears
+=============== ====== ====== ========================================================
+
+f runs from 0 to 7. RATIO, M, ORIGIN, DROPS and SATS are the facet table and
+follow the write rule of section 5.1.
+
+5.3 Control and status
+----------------------
+
+The fields of CTRL and STATUS are described below.
+
+=============== ==================================================================
+Field           Meaning
+=============== ==================================================================
+CTRL.PAUSE      1 stops new baselines from starting in the lanes. Resets to 1, so
+                software must write the table and then clear it.
+CTRL.DRAIN      Write 1 to request a drain. Reads 1 while a drain is pending or
+                running. Writing 0 has no effect.
+STATUS.BUSY     a clear or a drain is pending or running
+STATUS.IDLE     no baseline is open in the lanes, nothing is in flight in the
+                lanes, tiles or geometry unit, and no clear or drain is pending or
+                running
+STATUS.PAUSED   CTRL.PAUSE is 1 and no baseline is open in the lanes
+STATUS.BASELINES baselines started in the lanes since ``rst_n``, modulo 2^24
+=============== ==================================================================
+
+The counters saturate at 65,535. A write of any value clears a counter.
+
+6 Operation
+===========
+
+6.1 Start-up
+------------
+
+After both resets the slice clears its tiles for 256 cycles. Software then
+writes RATIO and each facet's M and ORIGIN, and clears CTRL.PAUSE. The
+visibility stream may start at any time. Data beats before the first header
+are discarded, and baselines wait in the FIFO while the pause is set.
+
+6.2 Pause and table changes
+---------------------------
+
+To change the table, software sets CTRL.PAUSE, waits for STATUS.PAUSED and
+STATUS.IDLE, writes the table, and clears CTRL.PAUSE. The pause takes effect
+at the next baseline boundary. Every baseline is gridded with the table in
+force when it started in the lanes, including a baseline whose header had
+arrived before the pause.
+
+6.3 Drain
+---------
+
+To read the tiles, software writes CTRL.DRAIN. The drain starts at the next
+baseline boundary, once the lanes and tiles are empty, and sends 1,024 beats.
+The visibility input is not ready during the drain. A new baseline then
+starts unless the pause is set.
+
+7 Concurrent requests
+=====================
+
+The outcome wherever two requests meet on one resource is listed below.
+
+======================================== ======================================================
+Requests                                 Outcome
+======================================== ======================================================
+drain request during a drain             no effect, one drain is sent
+drain request during the post-reset      the drain waits for the clear to end
+clear
+drain request with a baseline open       the drain starts after that baseline ends
+table write while running or draining    ``apb_pslverr``, nothing changes
+pause while a baseline is open           the baseline completes, the next one waits
+pause cleared before it took effect      no effect on the open baseline
+``rst_n`` during an APB access           ``apb_pslverr``, or the true result if the
+                                         acknowledge had already crossed
+``presetn`` during an APB access         the access is abandoned; a write may or may not
+                                         take effect
+APB access in the first cycle after      served normally; a table write during the
+``rst_n`` ends                           post-reset clear ends with ``apb_pslverr``
+visibility beat in the first cycle after not accepted until the clear ends
+``rst_n`` ends
+re-seed and lane write to one facet in   the re-seed wins, by design
+one cycle
+two updates of one tile word in flight   the second takes the first's result by forwarding
+======================================== ======================================================

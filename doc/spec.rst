@@ -1,0 +1,630 @@
+.. ===========================================================================
+.. spec.rst
+.. Moonsnail-FRG slice specification
+.. ===========================================================================
+
+=======================================
+Moonsnail-FRG slice ``frg_slice``
+=======================================
+
+1 Design
+========
+
+``frg_slice`` is the facet phase rotator and regridder slice of the survey
+imager. It takes baseline visibilities on a 128-bit AXI4-Stream, rotates each
+visibility into eight facet frames and adds it into the nearest cell of each
+facet's 16 x 16 subgrid tile. The tiles are read out on a second 128-bit
+AXI4-Stream. The slice is hardened flat in ASAP7 at 1.0 GHz at the slow
+corner (SS, 0.63 V, 100 C), as one level of about 50,000 placed cells and
+eight 256 x 64 SRAM macros. The imager carries 16 identical slices.
+
+The lane count ``LANES`` (L) sets size and rate. Every visibility is gridded
+into all eight facets, so the slice takes one visibility every 8/L cycles.
+L must divide eight, so 1, 2 and 4 are legal. The chosen value and its reason
+are given in section 16.
+
+The port and register view, fully enough to verify from, is in the
+Moonsnail-FRG interface specification. This document gives the function, the
+numerics, the cycle schedule, the units and the physical plan.
+
+2 Data flow
+===========
+
+The units and their share of the work are listed below.
+
+=================== ============================================================
+Unit                Function
+=================== ============================================================
+``frg_vis_in``      AXI4-Stream slave, FIFO of 2L + 2 beats, baseline framing
+``frg_geometry``    3 x 3 rotation, channel scaling, pipelined CORDIC, seed buffer
+``frg_state_file``  per-facet phasors, step phasor, coordinates and increments
+``frg_lane`` (x L)  phasor advance, visibility rotation, coordinate step, cell
+``frg_tile`` (x 8)  SRAM read-modify-write, saturation, forwarding, clear
+``frg_drain``       tile read-out sequence, AXI4-Stream master
+``frg_ctrl``        slot schedule, baseline tracking, re-seed writes, pause,
+                    drain and clear sequencing, status
+``frg_apb``         APB3 slave in the ``pclk`` domain, request side of the
+                    crossing
+``frg_facet_table`` serving side of the crossing, control and facet registers,
+                    counters
+``frg_sram_256x64`` wrapper of ``fakeram_256x64``
+``frg_clock_gate``  wrapper of the kit's integrated clock gate
+``frg_sync``        two-flop synchronizer
+=================== ============================================================
+
+A header beat opens a baseline. The input unit frames the stream and holds
+up to 2L + 2 beats. The geometry unit looks ahead into that FIFO, computes
+each facet's coordinates, step values and exact phasors, and holds one seed
+set at a time. The control unit issues one channel per slot to the lanes and
+writes each seed set into the state file in the cycles given in section 6.
+Each lane visits its facets one per cycle, rotates the visibility, advances
+the phasor and the coordinates, and sends an update to the facet's tile. A
+drain reads every tile out and leaves it cleared.
+
+3 Numerics
+==========
+
+3.1 Formats
+-----------
+
+All arithmetic is two's complement. The formats below are used throughout.
+Qm.n has m integer bits, sign included, and n fraction bits.
+
+=========================== ======= ========= =====================================
+Quantity                    Bits    Format    Unit
+=========================== ======= ========= =====================================
+u, v, w (header)            24      Q24.0     wavelengths at channel 0
+matrix coefficient m[r][k]  24      Q1.23     row 0, 1: cells per wavelength,
+                                              row 2: turns per wavelength
+tile origin ou, ov          12      Q12.0     cells
+channel step ratio r        24      unsigned  2^-32 per channel
+visibility I, Q             16      Q16.0     
+phasor, step phasor         16 + 16 Q2.14     
+phase angle                 32      unsigned  2^-32 turn, modulo one turn
+coordinate U, V, dU, dV     24      Q12.12    cells, modulo 4,096 cells
+rotated visibility          18 + 18 Q18.0     
+accumulator I, Q            32 + 32 Q32.0     saturating
+=========================== ======= ========= =====================================
+
+A complex value is packed with its real part (I or cosine) in the low half
+and its imaginary part (Q or sine) in the high half.
+
+Two rounding functions are used. ``rne(x, k)`` divides by 2^k and rounds to
+the nearest integer, ties to even. ``sat(x, n)`` clamps to the n-bit signed
+range. ``x >>> k`` is an arithmetic shift, which rounds toward minus infinity.
+
+3.2 Geometry
+------------
+
+For facet f and row r the geometry unit forms the exact dot product
+
+  S_r = m[r][0] u + m[r][1] v + m[r][2] w      (50 bits)
+
+and derives, with r the channel step ratio,
+
+=========== ==================================================================
+Value       Definition
+=========== ==================================================================
+A_u         S_0 >>> 11, 40 bits signed (exact)
+A_v         S_1 >>> 11, 40 bits signed (exact)
+A_p         S_2 taken modulo 2^40 as 40 bits signed
+U0          (A_u - ou x 2^12) modulo 2^24
+V0          (A_v - ov x 2^12) modulo 2^24
+dU          ((A_u x r) >>> 32) modulo 2^24
+dV          ((A_v x r) >>> 32) modulo 2^24
+phi0        (A_p x 2^9) modulo 2^32
+dphi        ((A_p x r) >>> 23) modulo 2^32
+=========== ==================================================================
+
+A_p keeps the phase row within plus or minus 2^16 turns at channel 0. A
+larger phase wraps, which changes dphi, so the facet table must keep the
+phase row inside that range. The coordinates wrap at 4,096 cells, so the
+table must keep U and V within plus or minus 2,048 cells of the tile origin
+for every channel of a baseline.
+
+The phase of channel c is phi(c) = phi0 + c dphi modulo 2^32, and its
+coordinates are U0 + c dU and V0 + c dV modulo 2^24.
+
+3.3 CORDIC
+----------
+
+``cordic(a)`` turns a 32-bit phase angle into a phasor. It is defined
+exactly, so that the reference model and the RTL agree bit for bit.
+
+1. q = ((a + 2^29) >> 30) modulo 4, the nearest quadrant.
+2. z = (a - q x 2^30) taken as 32 bits signed, then >>> 8, giving a 24-bit
+   residual in units of 2^-24 turn.
+3. x = 159,188 (K x 2^18), y = 0, both 20 bits signed.
+4. For i = 0 to 15: if z >= 0, then x' = x - (y >>> i), y' = y + (x >>> i)
+   and z' = z - T[i]; otherwise x' = x + (y >>> i), y' = y - (x >>> i) and
+   z' = z + T[i].
+5. By q, (c, s) = (x, y), (-y, x), (-x, -y) or (y, -x) for q = 0, 1, 2, 3.
+6. cos = sat((c + 8) >>> 4, 16) and sin = sat((s + 8) >>> 4, 16).
+
+The angle table T[i] = round(atan(2^-i) / 2 pi x 2^24) holds the values
+below.
+
+=== ========= === ======= === ====== === =====
+i   T[i]      i   T[i]    i   T[i]   i   T[i]
+=== ========= === ======= === ====== === =====
+0   2,097,152 4   166,669 8   10,430 12  652
+1   1,238,021 5   83,416  9   5,215  13  326
+2   654,136   6   41,718  10  2,608  14  163
+3   332,050   7   20,860  11  1,304  15  81
+=== ========= === ======= === ====== === =====
+
+K x 2^18 = 159,188 is the CORDIC gain of 16 iterations, pre-applied.
+
+3.4 Seeds
+---------
+
+A seed set holds, for each facet, the entries below. A first set opens a
+baseline. A later set re-seeds the phasors at channel c0 = 32, 64 and so on.
+
+=============== ============================== =================================
+Field           First set (c0 = 0)             Later set (c0 = 32 k)
+=============== ============================== =================================
+P0              cordic(phi0)                   cordic(phi0 + c0 dphi)
+P1              cordic(phi0 + dphi)            cordic(phi0 + (c0 + 1) dphi)
+S2              cordic(2 dphi)                 not written
+U, V            U0, V0                         not written
+dU, dV          dU, dV                         not written
+=============== ============================== =================================
+
+The coordinate recurrence is an exact modular addition, so it never drifts.
+A later set therefore writes the phasors alone. Rewriting U and V there would
+store the value that the state file already holds.
+
+3.5 Lane arithmetic
+-------------------
+
+A visit to facet f for channel c reads the phasor P = P(c mod 2), the step
+S2 and the coordinates. With P = (pr, pi), S2 = (sr, si) and the visibility
+(vi, vq), the lane computes
+
+=================== =================================================================
+Result              Definition
+=================== =================================================================
+advanced phasor     (rne(pr sr - pi si, 14), rne(pr si + pi sr, 14)), each sat 16 bits
+rotated visibility  (rne(vi pr - vq pi, 14), rne(vi pi + vq pr, 14)), each sat 18 bits
+next coordinates    U + dU and V + dV, modulo 2^24
+cell                cu = (U + 2^11) >>> 12 and cv = (V + 2^11) >>> 12, U and V signed
+=================== =================================================================
+
+The products and sums are exact (33 bits) before rounding. The advanced
+phasor is written back as P(c mod 2), the phasor of channel c + 2.
+
+The cell lies inside the tile when 0 <= cu <= 15 and 0 <= cv <= 15. The
+update then goes to word cv x 16 + cu of the facet's tile. Otherwise the
+visibility is dropped for that facet and the facet's drop counter counts it.
+
+3.6 Accumulation
+----------------
+
+A tile word holds I in bits 31:0 and Q in bits 63:32. An update adds the
+sign-extended rotated I and Q to them and saturates each sum to 32 bits. An
+update in which either sum saturates counts once in the facet's saturation
+counter. The updates of one facet are applied in channel order, so the
+saturated result is defined.
+
+4 Facet schedule
+================
+
+4.1 Slots
+---------
+
+The lanes advance on a free-running slot of 8/L cycles. At each slot
+boundary the control unit either issues the next channel or leaves the whole
+slot empty. A stall therefore never shifts a lane by part of a slot.
+
+Lane l serves facets l x 8/L to (l + 1) x 8/L - 1. For a channel issued in
+the cycle I, lane l reads its k-th facet in the cycle
+
+  R(l, k) = I + D + 4 l + k,   with D = 5 at L = 1 and D = 1 at L = 2 and 4.
+
+Lane l thus runs 4 l cycles behind lane 0 on the same visibility. The lead D
+puts every re-seed write of section 6 at or after the issue cycle.
+
+4.2 Lane pipeline
+-----------------
+
+The lane pipeline is listed below, by cycle after the read cycle t.
+
+===== ======================================================================
+Cycle Work
+===== ======================================================================
+t     state-file read of P, S2, U, V, dU, dV, registered with the visibility
+t + 1 coordinate add and write-back, cell and bounds, multiply stage 1
+      (Booth recoding and compression)
+t + 2 multiply stage 2 (final adders)
+t + 3 rounding and saturation, phasor write-back, registered update
+t + 4 tile read (the update is presented to the tile)
+t + 5 tile read data registered
+t + 6 saturating add, with forwarding
+t + 7 tile write
+===== ======================================================================
+
+The phasor loop is four cycles from read to write-back. The same phasor is
+read again 16/L cycles later, which closes the loop for every legal L with no
+bypass. The coordinate loop is two cycles and the next read of a facet's
+coordinates comes 8/L cycles later.
+
+4.3 Tile port
+-------------
+
+An update reads the word in cycle t + 4 and writes it in t + 7. Updates of
+one tile come at least 8/L cycles apart and always on slot boundaries, so at
+L = 4 reads fall on even and writes on odd cycles, even across stalls. At
+L = 4 an update can read a word that the previous update writes one cycle
+later. The add stage then takes the previous result from the tile's result
+register in place of the read data whenever the previous update of that tile
+was read two cycles earlier and addressed the same word.
+
+5 State file
+============
+
+The state file holds, for each of the eight facets, the fields below.
+
+========= ===== ===============================================
+Field     Bits  Written by
+========= ===== ===============================================
+P0        32    lane phasor port (even channels), re-seed port
+P1        32    lane phasor port (odd channels), re-seed port
+S2        32    re-seed port (first set)
+U, V      48    lane coordinate port, re-seed port (first set)
+dU, dV    48    re-seed port (first set)
+========= ===== ===============================================
+
+That is 192 bits a facet, 1,536 in all, in flip-flops grouped by facet
+behind one clock gate each. The state file has no reset, since every entry
+is seeded before it is read.
+
+Each lane has a phasor read port (P and S2, 64 bits), a coordinate read port
+(96 bits), a phasor write port and a coordinate write port. The geometry unit
+writes through the re-seed port. That gives four read and five write buses at
+L = 2. Reads are combinational from the flip-flops and are registered in the
+lane. A write in cycle W is seen by a read in W + 1.
+
+When the re-seed port and a lane port write the same field of the same facet
+in one cycle, the re-seed port wins. This happens in every re-seed, by
+design, because the re-seed replaces the lane write-back of that cycle.
+
+6 Re-seeding
+============
+
+6.1 Windows
+-----------
+
+A facet's even phasor may be re-seeded only between the write-back of
+channel c0 - 2 and the read of channel c0, and its odd phasor only between
+the write-back of c0 - 1 and the read of c0 + 1. A first set must also land
+after the last read of the previous baseline's S2 and coordinates.
+
+6.2 Write cycles
+----------------
+
+A seed set is written when the channel c0 that it serves is issued, in the
+cycle I. Facet f = l x 8/L + k is written in the cycles below.
+
+======= ========================== ============================= ===========
+L       Even write (P0 and, in a   Odd write (P1)                Port cycles
+        first set, S2, U, V, dU,
+        dV)
+======= ========================== ============================= ===========
+1       I + k (whole entry)        same write                    8
+2       I + 4 l + k (whole entry)  same write                    8
+4       I + 4 l + k                I + 4 l + k + 2               16
+======= ========================== ============================= ===========
+
+At L = 1 and L = 2 the even and odd windows meet in the cycle in which the
+lane writes back channel c0 - 1. That cycle is R(c0 - 1) + 3 = I + 4 l + k
+(L = 2) or I + k (L = 1), and the whole entry is written there. At L = 4 the
+windows are single cycles, the write-backs of c0 - 2 and c0 - 1, and the
+two halves are written separately. With the lanes 4 l cycles apart, the port
+writes once a cycle for 8 cycles (L = 1 and 2) or 16 cycles (L = 4).
+
+When the slot before c0 was empty, the write-backs of c0 - 1 and c0 - 2 came
+earlier, and the writes above still fall inside the windows. The same
+schedule therefore serves a re-seed point, a baseline boundary and the first
+baseline after reset or an idle gap, where no write-back exists. For L = 2
+the cycles of facets 0 to 7 are I to I + 7, for every case.
+
+The control unit gives the geometry unit the facet one cycle ahead of each
+write, and the geometry unit registers the selected entry, so the write data
+comes from a flip-flop.
+
+6.3 Seed readiness
+------------------
+
+A channel c0 is issued only when its set is complete in the seed buffer. The
+geometry unit may refill the buffer from the cycle after the last write of
+the set. A set that no channel uses (a header followed at once by another
+header) is released unwritten when the next header reaches the control unit.
+
+7 Geometry unit
+===============
+
+7.1 Look-ahead
+--------------
+
+The geometry unit reads the input FIFO through a scan pointer of its own,
+which runs ahead of the control unit's read pointer and behind the write
+pointer. An entry is freed only when the control unit has read it. For each
+entry at the scan pointer the geometry unit does the following.
+
+- A header resets its channel count and starts a first set from u, v and w.
+- A data beat whose first channel c0 is a non-zero multiple of 32 starts a
+  later set for c0.
+- Any other data beat is passed at once.
+
+A set is started only when the seed buffer is free, so the scan pointer
+waits at that entry. The geometry unit keeps the last header and each
+facet's phi0 and dphi for the later sets of its baseline. The control unit
+can use an entry only after the scan pointer has passed it.
+
+7.2 Latency
+-----------
+
+A first set is computed in three cycles a facet (one row of the matrix a
+cycle, on three 24 x 24 multipliers) and finishes about 50 cycles after it
+starts. A later set needs 16 CORDIC angles and finishes about 36 cycles after
+it starts. The FIFO of 2L + 2 beats shows the next header at least 2L + 1
+beats before its first channel is due, which at L = 2 is 80 cycles or more.
+
+A first set is due within 64 cycles of the later of its header reaching the
+scan pointer and the previous set's last write. At L = 2 a back-to-back run
+of 32-channel baselines leaves 120 cycles, so full rate holds. At L = 4 the
+same run leaves 48 cycles, so each such baseline loses a few cycles.
+
+7.3 Pause
+---------
+
+A pause takes effect at a baseline boundary. The waiting baseline's first set
+may already be computed from the old table. When the pause ends, the geometry
+unit therefore computes a held first set again from the table as it stands,
+so every baseline is gridded with the table in force when it started in the
+lanes.
+
+8 Tiles, drain and clear
+========================
+
+Each tile is one ``fakeram_256x64`` behind ``frg_sram_256x64``. Tile f holds
+facet f. The macro's chip enable is held off while ``scan_en`` is high.
+
+The drain reads two tiles a beat and writes zero into each word in the cycle
+after its read. It alternates between two tile pairs, so each macro sees a
+read and a write in alternate cycles. The beat order and data layout are
+given in the interface specification. The read data passes through each
+tile's read register and a four-entry output buffer, so a stalled
+``m_axis_tile_tready`` stops the reads without losing a beat.
+
+After ``rst_n`` the control unit writes zero into every word of every tile
+in 256 cycles, because the SRAM has no reset. The clear counts as busy, the
+visibility input is not ready during it, and a drain request waits for it to
+end.
+
+9 Control
+=========
+
+9.1 Baselines
+-------------
+
+The input unit accepts a header at any time. It opens a baseline and resets
+the channel count. Data beats outside a baseline, which includes every beat
+after a reset until the first header, are accepted and discarded. The beat
+with ``tlast`` closes the baseline. A header that arrives while a baseline is
+open closes it and opens the next. Data beats after the 1,024th of a baseline
+are discarded until the baseline closes.
+
+A baseline has started in the lanes once its channel 0 is issued. It has
+ended once its last channel is issued, or once the next header reaches the
+control unit.
+
+9.2 Pause
+---------
+
+The pause bit resets to 1. While it is set, no baseline starts in the lanes.
+A baseline that has started completes. The pause is in effect when the bit is
+set and no baseline is open in the lanes. Beats keep entering the FIFO until
+it is full.
+
+9.3 Idle and table writes
+-------------------------
+
+The slice is idle when no baseline is open in the lanes, no lane or tile
+update is in flight, the geometry unit is not computing, and no clear or
+drain is pending or running. Writes to the facet table, the step ratio and
+the counters are accepted only while the pause is in effect and the slice is
+idle. A drain alone never permits them.
+
+9.4 Drain
+---------
+
+A drain request waits for the end of the open baseline, for the lanes and
+tiles to empty and for the clear to end. The control unit then lowers
+``s_axis_vis_tready``, starts the drain, and raises it again when the last
+beat has been accepted. No baseline starts while a drain is pending. A
+request made while a drain is pending or running has no effect.
+
+10 Clocks, resets and crossings
+===============================
+
+10.1 Clocks
+-----------
+
+The clocks in each mode are listed below.
+
+========= ============================= ========= ========= ===================
+Clock     Source                        func      shift     Loads
+========= ============================= ========= ========= ===================
+``clk``   port, southwest corner        1.0 ns    10 ns     compute flops, SRAMs
+``pclk``  port, south edge              10 ns     10 ns     APB side
+========= ============================= ========= ========= ===================
+
+Setup uncertainty is 30 ps and hold uncertainty 8 ps in both modes. Setup and
+hold are signed off in both modes at SS and FF with 5% OCV.
+
+10.2 Resets
+-----------
+
+Every flip-flop has a synchronous reset or none, because no ASAP7 scan flop
+has an asynchronous reset. ``rst_n`` reaches the ``clk`` domain through
+``frg_sync`` and ``presetn`` reaches the ``pclk`` domain the same way. Each
+clock gate is forced on while its domain's synchronized reset is asserted,
+so every gated flop sees the reset.
+
+The effect of each reset alone is given below.
+
+=========== ================================================================
+Reset       Effect
+=========== ================================================================
+``rst_n``   The FIFO, lanes, geometry unit, control unit, drain and counters
+            return to reset. The facet table, step ratio and counters read 0
+            and the pause bit reads 1. The tiles are cleared in the 256
+            cycles after the reset ends. An APB access during the reset ends
+            with ``apb_pslverr``, or with its true result if it completed
+            before the reset reached the ``pclk`` side.
+``presetn`` The APB slave and the request side of the crossing return to
+            reset, with ``apb_pready`` low. The compute side finishes its
+            handshake and drops it. A write that was in flight may or may
+            not take effect. Nothing else changes.
+=========== ================================================================
+
+The minimum length of each reset is given below. It covers both clocks'
+synchronizers, the clock gate's latch cycle and the handshake.
+
+=========== ========= ==============================================================
+Reset       Minimum   Derivation
+=========== ========= ==============================================================
+``rst_n``   40 ns     two ``clk`` synchronizer cycles and the gate's latch cycle
+                      (3 ns), and three ``pclk`` cycles for the ``pclk`` side to
+                      see it (30 ns), with one ``pclk`` cycle of phase
+``presetn`` 40 ns     two ``pclk`` synchronizer cycles, one cycle for the slave's
+                      state, and one ``pclk`` cycle of phase
+=========== ========= ==============================================================
+
+10.3 The register crossing
+--------------------------
+
+APB accesses reach the ``clk`` domain through one four-phase request and
+acknowledge handshake with held address, data and direction (a qualified
+crossing). The ``clk`` side serves the request, holds the read data and the
+error flag, and raises the acknowledge. The ``pclk`` side synchronizes the
+acknowledge and then captures the held data. The held read data and error
+flag have no reset and no reset-forced clock enable, so that a ``clk`` reset
+that lands while the acknowledge crosses cannot change what the ``pclk`` side
+captures.
+
+After its reset, the ``clk`` side waits for the request to fall before it
+serves one, so a request that was answered with an error during the reset is
+not served again. After ``presetn`` the ``pclk`` side waits for the
+acknowledge to fall before it raises a new request. The ``pclk`` side also
+synchronizes ``rst_n``, and an access that finds the ``clk`` domain in reset
+ends with ``apb_pslverr``. There is no other crossing.
+
+11 Test
+=======
+
+Full scan uses ``SDFH`` flops, whose output is inverted, so the stitching
+follows each chain's polarity. There are 16 chains, 15 on ``clk`` and one on
+``pclk``, stitched by placement. No chain ends on a synchronizer's first
+stage. Clock gates are ``ICG`` cells behind ``frg_clock_gate``, with the test
+enable tied to ``scan_en``. The gated groups are the state-file entries per
+facet, the facet table, each lane, each tile and the geometry unit. The SRAM
+chip enable is held off while ``scan_en`` is high.
+
+12 Floorplan
+============
+
+Data flows from west to east. The core is 3:2, wider east-west, at a
+starting utilization of 54%. The outline is set from the first synthesis
+(section 16). Region coordinates are in um from the core's southwest corner
+and are scaled with the outline.
+
+=================== ======================== ============================================
+Region              Place                    Contents
+=================== ======================== ============================================
+Input and geometry  west band, upper part    ``frg_vis_in``, ``frg_geometry``, table
+Registers           west band, lower corner  ``frg_apb``, crossing, reset synchronizers
+Lane 0              middle band, north       lane 0
+State file          middle band, centre      ``frg_state_file``, one fenced region
+Lane 1              middle band, south       lane 1
+North tiles         east, north edge         tiles 0 to 3
+South tiles         east, south edge         tiles 4 to 7
+Drain               east, between the rows   ``frg_drain``, tile buses
+=================== ======================== ============================================
+
+Each tile row is two mirrored pairs. The west macro of a pair is flipped (MY)
+so that its pins face east, the east macro is unflipped (R0) with its pins
+facing west, and the pair's two tiles share the logic channel between them.
+The channel also holds the hold buffers on the SRAM inputs. The east macro of
+each row is flush with the core's east edge, and the rows are flush with the
+north and south edges.
+
+The visibility pins are on the west edge around mid-height. The tile drain
+pins are on the east edge between the tile rows. ``clk``, ``rst_n``,
+``pclk``, ``presetn``, APB and scan pins are on the south edge within 45 um
+of the southwest corner, with ``clk`` nearest the corner.
+
+The state file's instances stay in one contiguous region beside the lanes,
+with a bounding box under 15% of the core.
+
+13 Power
+========
+
+Rails are M1 and M2 followpins. The grid has vertical M5 straps, which also
+cross the macros' M4 supply stripes, horizontal M6 straps, vertical M7
+straps and a top mesh of horizontal M8 and vertical M9 straps. The M7 straps
+join the lower grid to the top mesh. Signals are routed on M1 to M7 only.
+
+The slice is fed from the chip's bump array. VDD and VSS bumps each lie on a
+50 um grid, offset by 25 um from each other, and each bump is a 16 um pad
+over the M9 straps. The bump grid's origin is fixed relative to the slice's
+die origin, and every copy of the slice keeps that alignment. The M9 straps
+under each pad are the feed points for the drop analysis. Static IR drop is
+at most 3% per rail at the workload's power, with 2.5 mW added for each SRAM
+macro.
+
+14 Timing budgets
+=================
+
+The register-to-register budget at SS for one 1.0 ns cycle, between gated
+branches of the clock tree, is given below.
+
+======================================================= ======
+Item                                                    ps
+======================================================= ======
+Clock period                                            1,000
+Setup uncertainty                                       30
+Flop clock to output and setup, scan flop               110
+5% OCV on the data path                                 40
+Skew between branches, with clock OCV on unshared tree  105
+Logic and wire                                          715
+======================================================= ======
+
+Each lane multiply takes two stages, both inside one lane's clock branch. The
+SRAM read path (240 ps with the 10% derate, plus the wire to the read
+register) fits one stage. The SRAM's 50 ps hold applies at every corner, so
+hold is repaired at SS and FF. At the ports, 400 ps of input delay leaves
+about 500 ps to the first flop, so every visibility input goes straight to a
+flop, and the tile outputs come straight from flops.
+
+The clock tree runs a trunk from the southwest pin to the core's centre and
+a balanced tree from there, with the SRAM clock pins on the register tree.
+Insertion delay at every sink must stay within 350 ps and skew within 80 ps.
+SLVT is limited to 35% of cells, and LVT is the default.
+
+15 Memories
+===========
+
+The eight tiles use the kit's ``fakeram_256x64``, 16.72 x 42.0 um, with all
+signal pins on M4 at the west edge. Its Liberty is typical only (218 ps clock
+to output, 50 ps setup and hold), so it is timed with a 10% derate, and every
+figure that rests on it is an estimate. The testbench uses a model of the
+project's own with plain writes.
+
+16 Size
+=======
+
+The lane count and the outline are set from the first synthesis, by unit,
+against the plan's estimates. The counts and the choice are recorded here.
