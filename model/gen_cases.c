@@ -1,0 +1,1021 @@
+/* ============================================================================
+ * gen_cases.c
+ * Testbench case files computed with the reference model
+ * ============================================================================ */
+
+#include "frg_model.h"
+
+#include <stdio.h>
+#include <stdlib.h>
+#include <string.h>
+
+/* ----------------------------------------------------------------------------
+ * Case file format
+ * ---------------------------------------------------------------------------- */
+
+enum {
+    OP_BEAT      = 0x01,
+    OP_APB_WRITE = 0x02,
+    OP_APB_READ  = 0x03,
+    OP_POLL      = 0x04,
+    OP_DRAIN     = 0x05,
+    OP_EXPECT    = 0x06,
+    OP_RESET     = 0x07,
+    OP_WAIT      = 0x08,
+    OP_FLUSH     = 0x09,
+    OP_END       = 0xFF
+};
+
+#define RESET_CLK     1u
+#define RESET_APB     2u
+#define RESET_BOTH    3u
+#define RESET_MINIMUM 0u
+
+/* Every beat already accepted has been issued to the lanes this many cycles
+   after the stream stops, at any lane count (FIFO of 2L + 2 beats, 32/L
+   cycles a beat, a first seed set within 64 cycles). */
+#define SETTLE_CYCLES 400u
+
+/* The input FIFO holds 2L + 2 beats, four at one lane. More beats held by a
+   pause would stall a testbench that sends beats in order. */
+#define HELD_BEATS_MAX 4u
+
+#define FULL_MASK 0xFFFFFFFFu
+
+/* ----------------------------------------------------------------------------
+ * Writer
+ * ---------------------------------------------------------------------------- */
+
+typedef struct {
+    int32_t coeff[3][3];
+    int32_t ou;
+    int32_t ov;
+} facet_setup;
+
+typedef struct {
+    unsigned long lines;
+    unsigned long headers;
+    unsigned long data_beats;
+    unsigned long channels;
+    unsigned long writes;
+    unsigned long reads;
+    unsigned long polls;
+    unsigned long drains;
+    unsigned long resets;
+    unsigned long reset_ns;
+    unsigned long wait_cycles;
+} case_counts;
+
+typedef struct {
+    const char *name;
+    FILE *file;
+    frg_model *model;
+    uint64_t rng;
+    case_counts counts;
+} case_writer;
+
+static frg_model case_model;
+static uint32_t drain_beats[FRG_DRAIN_BEATS][4];
+
+static void fail(const case_writer *w, const char *reason)
+{
+    fprintf(stderr, "gen_cases: %s: %s\n", w->name, reason);
+    exit(1);
+}
+
+static void emit(case_writer *w, unsigned opcode, uint32_t arg, const uint32_t payload[4])
+{
+    fprintf(w->file, "%02X%06X%08X%08X%08X%08X\n", opcode, (unsigned)(arg & 0xFFFFFFu),
+            (unsigned)payload[3], (unsigned)payload[2], (unsigned)payload[1], (unsigned)payload[0]);
+    w->counts.lines++;
+}
+
+static void emit_simple(case_writer *w, unsigned opcode, uint32_t arg, uint32_t word0, uint32_t word1,
+                        uint32_t word2)
+{
+    uint32_t payload[4];
+
+    payload[0] = word0;
+    payload[1] = word1;
+    payload[2] = word2;
+    payload[3] = 0;
+    emit(w, opcode, arg, payload);
+}
+
+/* ----------------------------------------------------------------------------
+ * Random numbers (xorshift64*)
+ * ---------------------------------------------------------------------------- */
+
+static uint32_t random_word(case_writer *w)
+{
+    uint64_t x = w->rng;
+
+    x ^= x >> 12;
+    x ^= x << 25;
+    x ^= x >> 27;
+    w->rng = x;
+    return (uint32_t)((x * 2685821657736338717ull) >> 32);
+}
+
+static int32_t random_between(case_writer *w, int32_t low, int32_t high)
+{
+    uint32_t span = (uint32_t)(high - low) + 1u;
+
+    return low + (int32_t)(random_word(w) % span);
+}
+
+static int32_t random_sign(case_writer *w, int32_t magnitude)
+{
+    return (random_word(w) & 1u) ? -magnitude : magnitude;
+}
+
+/* ----------------------------------------------------------------------------
+ * Operations
+ * ---------------------------------------------------------------------------- */
+
+static void send_beat(case_writer *w, int header, int last, const uint32_t data[4])
+{
+    frg_beat beat;
+
+    beat.header = header;
+    beat.last = last;
+    memcpy(beat.data, data, sizeof beat.data);
+    if (frg_stream(w->model, &beat) != 0)
+        fail(w, "model queue overflow");
+    if (w->model->queue_length > HELD_BEATS_MAX)
+        fail(w, "more beats held than the smallest FIFO takes");
+
+    emit(w, OP_BEAT, (uint32_t)(header ? 1 : 0) | (uint32_t)(last ? 2 : 0), data);
+    if (header)
+        w->counts.headers++;
+    else
+        w->counts.data_beats++;
+}
+
+/* Bits 127:72 of a header are ignored, so they carry noise. */
+static void send_header(case_writer *w, const int32_t uvw[3], int last)
+{
+    uint32_t data[4];
+    uint32_t u = (uint32_t)uvw[0] & 0xFFFFFFu;
+    uint32_t v = (uint32_t)uvw[1] & 0xFFFFFFu;
+    uint32_t x = (uint32_t)uvw[2] & 0xFFFFFFu;
+
+    data[0] = u | (v << 24);
+    data[1] = (v >> 8) | (x << 16);
+    data[2] = (x >> 16) | (random_word(w) & 0xFFFFFF00u);
+    data[3] = random_word(w);
+    send_beat(w, 1, last, data);
+}
+
+static void send_data(case_writer *w, unsigned beats, int last_on_final, uint32_t constant, int use_constant)
+{
+    unsigned n, k;
+
+    for (n = 0; n < beats; n++) {
+        uint32_t data[4];
+
+        for (k = 0; k < 4; k++)
+            data[k] = use_constant ? constant : random_word(w);
+        send_beat(w, 0, last_on_final && n + 1 == beats, data);
+    }
+}
+
+static void send_baseline(case_writer *w, const int32_t uvw[3], unsigned channels)
+{
+    send_header(w, uvw, 0);
+    send_data(w, channels / 4u, 1, 0, 0);
+}
+
+static void random_uvw(case_writer *w, int32_t uvw[3])
+{
+    uvw[0] = random_between(w, -9000, 9000);
+    uvw[1] = random_between(w, -9000, 9000);
+    uvw[2] = random_between(w, -2500, 2500);
+}
+
+static void send_random_baseline(case_writer *w, unsigned channels)
+{
+    int32_t uvw[3];
+
+    random_uvw(w, uvw);
+    send_baseline(w, uvw, channels);
+}
+
+static void write_checked(case_writer *w, uint32_t address, uint32_t data, int expected_error)
+{
+    int error = frg_apb_write(w->model, address, data);
+
+    if (error != expected_error)
+        fail(w, "register write outcome differs from the scenario");
+    emit_simple(w, OP_APB_WRITE, address & 0xFFFu, data, (uint32_t)error, 0);
+    w->counts.writes++;
+}
+
+static void write_reg(case_writer *w, uint32_t address, uint32_t data)
+{
+    write_checked(w, address, data, 0);
+}
+
+static void write_rejected(case_writer *w, uint32_t address, uint32_t data)
+{
+    write_checked(w, address, data, 1);
+}
+
+static void read_reg(case_writer *w, uint32_t address, uint32_t mask)
+{
+    uint32_t data;
+    int error = frg_apb_read(w->model, address, &data);
+
+    emit_simple(w, OP_APB_READ, address & 0xFFFu, data & mask, error ? 0u : mask, (uint32_t)error);
+    w->counts.reads++;
+}
+
+static void read_id(case_writer *w)
+{
+    read_reg(w, FRG_REG_ID, FRG_ID_MASK);
+}
+
+static void read_status(case_writer *w)
+{
+    read_reg(w, FRG_REG_STATUS, FULL_MASK);
+}
+
+static void read_counters(case_writer *w)
+{
+    int f;
+
+    for (f = 0; f < FRG_FACETS; f++) {
+        read_reg(w, FRG_REG_DROPS(f), FULL_MASK);
+        read_reg(w, FRG_REG_SATS(f), FULL_MASK);
+    }
+}
+
+static void poll_idle(case_writer *w)
+{
+    uint32_t wanted = FRG_STATUS_PAUSED | FRG_STATUS_IDLE;
+
+    if (frg_settle(w->model) != 0)
+        fail(w, "poll for PAUSED and IDLE would never end");
+    emit_simple(w, OP_POLL, FRG_REG_STATUS, wanted, wanted, 0);
+    w->counts.polls++;
+}
+
+static void wait_cycles(case_writer *w, uint32_t cycles)
+{
+    emit_simple(w, OP_WAIT, cycles, 0, 0, 0);
+    w->counts.wait_cycles += cycles;
+}
+
+static void flush_stream(case_writer *w)
+{
+    emit_simple(w, OP_FLUSH, 0, 0, 0, 0);
+}
+
+static void settle_stream(case_writer *w)
+{
+    flush_stream(w);
+    wait_cycles(w, SETTLE_CYCLES);
+}
+
+/* A drain started by a plain CTRL write is received by the next DRAIN. */
+static void request_drain(case_writer *w, uint32_t ctrl)
+{
+    write_reg(w, FRG_REG_CTRL, ctrl | FRG_CTRL_DRAIN);
+}
+
+static void drain(case_writer *w, uint32_t ctrl)
+{
+    unsigned n;
+
+    ctrl |= FRG_CTRL_DRAIN;
+    if (frg_apb_write(w->model, FRG_REG_CTRL, ctrl) != 0)
+        fail(w, "drain request refused");
+    if (frg_drain(w->model, drain_beats) != 0)
+        fail(w, "drain with a baseline open or beats waiting");
+
+    emit_simple(w, OP_DRAIN, 0, ctrl, 0, 0);
+    for (n = 0; n < FRG_DRAIN_BEATS; n++)
+        emit(w, OP_EXPECT, 0, drain_beats[n]);
+    w->counts.drains++;
+}
+
+static void reset(case_writer *w, uint32_t which, uint32_t nanoseconds)
+{
+    if (which & RESET_CLK) {
+        w->counts.channels += (unsigned long)w->model->channels;
+        frg_reset(w->model);
+    }
+    emit_simple(w, OP_RESET, which | (nanoseconds << 8), 0, 0, 0);
+    w->counts.resets++;
+    w->counts.reset_ns += nanoseconds ? nanoseconds : 40u;
+}
+
+static void pause_at_boundary(case_writer *w)
+{
+    settle_stream(w);
+    write_reg(w, FRG_REG_CTRL, FRG_CTRL_PAUSE);
+}
+
+static void resume(case_writer *w)
+{
+    write_reg(w, FRG_REG_CTRL, 0);
+}
+
+/* ----------------------------------------------------------------------------
+ * Facet tables
+ * ---------------------------------------------------------------------------- */
+
+static uint32_t origin_word(int32_t ou, int32_t ov)
+{
+    return (uint32_t)frg_wrap(ou, 12) | ((uint32_t)frg_wrap(ov, 12) << 12);
+}
+
+static void load_table(case_writer *w, const facet_setup table[FRG_FACETS], uint32_t ratio)
+{
+    int f, r, k;
+
+    poll_idle(w);
+    write_reg(w, FRG_REG_RATIO, ratio);
+    for (f = 0; f < FRG_FACETS; f++) {
+        for (r = 0; r < 3; r++)
+            for (k = 0; k < 3; k++)
+                write_reg(w, FRG_REG_M(f, r, k), (uint32_t)frg_wrap(table[f].coeff[r][k], 24));
+        write_reg(w, FRG_REG_ORIGIN(f), origin_word(table[f].ou, table[f].ov));
+    }
+}
+
+static void read_table_sample(case_writer *w)
+{
+    read_reg(w, FRG_REG_RATIO, FULL_MASK);
+    read_reg(w, FRG_REG_M(0, 0, 0), FULL_MASK);
+    read_reg(w, FRG_REG_M(3, 2, 1), FULL_MASK);
+    read_reg(w, FRG_REG_M(7, 2, 2), FULL_MASK);
+    read_reg(w, FRG_REG_ORIGIN(5), FULL_MASK);
+}
+
+/* A facet of about 2^-10 cells per wavelength, turned by up to 1/64 turn,
+   whose tile covers the middle of the uv range. Fast facets sit 0.2 to 0.55
+   off the phase centre, so their phasors turn by up to a turn a channel. */
+static void realistic_table(case_writer *w, facet_setup table[FRG_FACETS], unsigned fast_facets)
+{
+    int f;
+
+    for (f = 0; f < FRG_FACETS; f++) {
+        facet_setup *s = &table[f];
+        int64_t scale = random_between(w, 6144, 10240);
+        frg_complex turn = frg_cordic((uint32_t)random_between(w, -(1 << 26), 1 << 26));
+        int64_t cosine = frg_asr(scale * turn.re, 14);
+        int64_t sine = frg_asr(scale * turn.im, 14);
+        int64_t l, m;
+
+        s->coeff[0][0] = (int32_t)cosine;
+        s->coeff[0][1] = (int32_t)-sine;
+        s->coeff[0][2] = random_between(w, -(int32_t)scale / 16, (int32_t)scale / 16);
+        s->coeff[1][0] = (int32_t)sine;
+        s->coeff[1][1] = (int32_t)cosine;
+        s->coeff[1][2] = random_between(w, -(int32_t)scale / 16, (int32_t)scale / 16);
+
+        if (fast_facets & (1u << f)) {
+            l = random_sign(w, random_between(w, 1677722, 4613734));
+            m = random_sign(w, random_between(w, 1677722, 4613734));
+        } else {
+            l = random_sign(w, random_between(w, 4194, 167772));
+            m = random_sign(w, random_between(w, 4194, 167772));
+        }
+        s->coeff[2][0] = (int32_t)l;
+        s->coeff[2][1] = (int32_t)m;
+        s->coeff[2][2] = (int32_t)-((l * l + m * m) >> 24);
+
+        s->ou = random_between(w, -11, -5);
+        s->ov = random_between(w, -11, -5);
+    }
+}
+
+static void clear_table(facet_setup table[FRG_FACETS])
+{
+    memset(table, 0, sizeof(facet_setup) * FRG_FACETS);
+}
+
+/* ----------------------------------------------------------------------------
+ * Cases
+ * ---------------------------------------------------------------------------- */
+
+static void case_workload(case_writer *w)
+{
+    facet_setup table[FRG_FACETS];
+    int n;
+
+    realistic_table(w, table, 0x52u);
+    load_table(w, table, 429497u);
+    read_table_sample(w);
+    resume(w);
+
+    /* the throughput window runs from the second baseline to the last */
+    send_random_baseline(w, 64);
+    for (n = 0; n < 40; n++)
+        send_random_baseline(w, 32);
+    send_random_baseline(w, 64);
+    send_random_baseline(w, 96);
+    send_random_baseline(w, 256);
+    for (n = 0; n < 20; n++)
+        send_random_baseline(w, 32);
+    send_random_baseline(w, 128);
+    send_random_baseline(w, 1000);
+
+    settle_stream(w);
+    drain(w, 0);
+    read_counters(w);
+    read_status(w);
+}
+
+static void case_backpressure(case_writer *w)
+{
+    facet_setup table[FRG_FACETS];
+    int n;
+
+    realistic_table(w, table, 0x21u);
+    load_table(w, table, 300000u);
+    resume(w);
+
+    send_random_baseline(w, 32);
+    send_random_baseline(w, 4);
+    send_random_baseline(w, 64);
+    send_random_baseline(w, 100);
+    for (n = 0; n < 6; n++)
+        send_random_baseline(w, 32);
+    send_random_baseline(w, 128);
+    send_random_baseline(w, 36);
+    settle_stream(w);
+    drain(w, 0);
+    read_status(w);
+
+    for (n = 0; n < 4; n++)
+        send_random_baseline(w, 32);
+    send_random_baseline(w, 96);
+    send_random_baseline(w, 64);
+    settle_stream(w);
+    drain(w, 0);
+    read_counters(w);
+    read_status(w);
+}
+
+static void case_reset_traffic(case_writer *w)
+{
+    facet_setup table[FRG_FACETS];
+    int32_t uvw[3];
+    int n;
+
+    realistic_table(w, table, 0x88u);
+    load_table(w, table, 400000u);
+    resume(w);
+    send_random_baseline(w, 128);
+
+    /* rst_n in the middle of a 4,096-channel baseline */
+    random_uvw(w, uvw);
+    send_header(w, uvw, 0);
+    send_data(w, 600, 0, 0, 0);
+    reset(w, RESET_CLK, 100);
+    read_reg(w, FRG_REG_CTRL, FULL_MASK);
+    read_id(w);
+    read_reg(w, FRG_REG_RATIO, FULL_MASK);
+    read_reg(w, FRG_REG_M(2, 1, 0), FULL_MASK);
+
+    /* the rest of that baseline arrives without its header */
+    send_data(w, 3, 0, 0, 0);
+    poll_idle(w);
+    read_counters(w);
+    read_status(w);
+    realistic_table(w, table, 0x06u);
+    load_table(w, table, 380000u);
+    read_table_sample(w);
+    resume(w);
+    send_data(w, 418, 1, 0, 0);
+
+    /* new baselines after the reset */
+    for (n = 0; n < 4; n++)
+        send_random_baseline(w, 32);
+    send_random_baseline(w, 256);
+
+    /* presetn in the middle of a 2,048-channel baseline */
+    random_uvw(w, uvw);
+    send_header(w, uvw, 0);
+    send_data(w, 256, 0, 0, 0);
+    reset(w, RESET_APB, 60);
+    read_reg(w, FRG_REG_RATIO, FULL_MASK);
+    send_data(w, 256, 1, 0, 0);
+    read_reg(w, FRG_REG_CTRL, FULL_MASK);
+    read_table_sample(w);
+
+    settle_stream(w);
+    drain(w, 0);
+    read_counters(w);
+    read_status(w);
+}
+
+static void check_reset_values(case_writer *w)
+{
+    read_id(w);
+    read_reg(w, FRG_REG_CTRL, FULL_MASK);
+    read_reg(w, FRG_REG_RATIO, FULL_MASK);
+    read_reg(w, FRG_REG_M(6, 2, 0), FULL_MASK);
+    read_reg(w, FRG_REG_ORIGIN(1), FULL_MASK);
+    read_reg(w, FRG_REG_DROPS(0), FULL_MASK);
+    read_reg(w, FRG_REG_SATS(4), FULL_MASK);
+}
+
+static void case_reset_minimum(case_writer *w)
+{
+    facet_setup table[FRG_FACETS];
+
+    realistic_table(w, table, 0x10u);
+    load_table(w, table, 429497u);
+    resume(w);
+    send_random_baseline(w, 64);
+    send_random_baseline(w, 32);
+
+    /* rst_n alone, with gridded data in the tiles */
+    reset(w, RESET_CLK, RESET_MINIMUM);
+    check_reset_values(w);
+    poll_idle(w);
+    read_status(w);
+    drain(w, FRG_CTRL_PAUSE);
+    realistic_table(w, table, 0x01u);
+    load_table(w, table, 200000u);
+    resume(w);
+    send_random_baseline(w, 32);
+    settle_stream(w);
+    drain(w, 0);
+
+    /* presetn alone, between baselines that share one drain */
+    send_random_baseline(w, 32);
+    settle_stream(w);
+    reset(w, RESET_APB, RESET_MINIMUM);
+    check_reset_values(w);
+    read_table_sample(w);
+    send_random_baseline(w, 32);
+    settle_stream(w);
+    drain(w, 0);
+    read_counters(w);
+    read_status(w);
+
+    /* both resets together */
+    send_random_baseline(w, 64);
+    reset(w, RESET_BOTH, RESET_MINIMUM);
+    check_reset_values(w);
+    poll_idle(w);
+    read_status(w);
+    realistic_table(w, table, 0x80u);
+    load_table(w, table, 429497u);
+    resume(w);
+    send_random_baseline(w, 32);
+    settle_stream(w);
+    drain(w, 0);
+    read_counters(w);
+    read_status(w);
+}
+
+static void case_reset_apb(case_writer *w)
+{
+    poll_idle(w);
+    write_reg(w, FRG_REG_RATIO, 0x5A5A5Au);
+    read_reg(w, FRG_REG_RATIO, FULL_MASK);
+    write_reg(w, FRG_REG_M(3, 1, 2), 0x812345u);
+    read_reg(w, FRG_REG_M(3, 1, 2), FULL_MASK);
+    write_reg(w, FRG_REG_ORIGIN(6), origin_word(-7, 9));
+    read_reg(w, FRG_REG_ORIGIN(6), FULL_MASK);
+    read_reg(w, FRG_REG_CTRL, FULL_MASK);
+    read_id(w);
+    read_status(w);
+}
+
+static void case_drain(case_writer *w)
+{
+    facet_setup table[FRG_FACETS];
+    int n;
+
+    /* drain requested inside the post-reset clear */
+    reset(w, RESET_CLK, RESET_MINIMUM);
+    drain(w, FRG_CTRL_PAUSE);
+    read_reg(w, FRG_REG_CTRL, FULL_MASK);
+
+    realistic_table(w, table, 0x24u);
+    load_table(w, table, 429497u);
+    resume(w);
+    for (n = 0; n < 5; n++)
+        send_random_baseline(w, 32);
+    send_random_baseline(w, 64);
+    settle_stream(w);
+    drain(w, 0);
+    read_status(w);
+
+    /* a second request while the first drain runs is ignored */
+    for (n = 0; n < 3; n++)
+        send_random_baseline(w, 32);
+    settle_stream(w);
+    request_drain(w, 0);
+    read_reg(w, FRG_REG_CTRL, FULL_MASK);
+    drain(w, 0);
+    read_reg(w, FRG_REG_CTRL, FULL_MASK);
+
+    /* tiles are left cleared */
+    drain(w, 0);
+
+    send_random_baseline(w, 32);
+    send_random_baseline(w, 4);
+    send_random_baseline(w, 32);
+    settle_stream(w);
+    drain(w, 0);
+    read_counters(w);
+    read_status(w);
+}
+
+static void case_pause_table(case_writer *w)
+{
+    facet_setup table[FRG_FACETS];
+    int32_t uvw[3];
+    int n;
+
+    /* traffic before any configuration waits for the pause to clear */
+    random_uvw(w, uvw);
+    send_header(w, uvw, 0);
+    send_data(w, 3, 1, 0, 0);
+    poll_idle(w);
+    read_status(w);
+    realistic_table(w, table, 0x0Cu);
+    load_table(w, table, 429497u);
+    read_table_sample(w);
+    resume(w);
+
+    /* table writes while running */
+    for (n = 0; n < 8; n++)
+        send_random_baseline(w, 32);
+    send_random_baseline(w, 64);
+    write_rejected(w, FRG_REG_RATIO, 0x000123u);
+    write_rejected(w, FRG_REG_M(2, 1, 0), 0x3FFFFFu);
+    write_rejected(w, FRG_REG_ORIGIN(5), origin_word(3, 3));
+    write_rejected(w, FRG_REG_DROPS(4), 0);
+    read_table_sample(w);
+    read_reg(w, FRG_REG_M(2, 1, 0), FULL_MASK);
+    for (n = 0; n < 4; n++)
+        send_random_baseline(w, 32);
+
+    /* table writes during a drain without the pause */
+    settle_stream(w);
+    request_drain(w, 0);
+    write_rejected(w, FRG_REG_M(0, 0, 0), 0x000001u);
+    write_rejected(w, FRG_REG_RATIO, 0x000002u);
+    drain(w, 0);
+    read_reg(w, FRG_REG_M(0, 0, 0), FULL_MASK);
+    read_reg(w, FRG_REG_RATIO, FULL_MASK);
+    read_reg(w, FRG_REG_CTRL, FULL_MASK);
+
+    /* pause at a boundary, a header arriving while paused, new table */
+    for (n = 0; n < 3; n++)
+        send_random_baseline(w, 32);
+    pause_at_boundary(w);
+    random_uvw(w, uvw);
+    send_header(w, uvw, 0);
+    send_data(w, 3, 1, 0, 0);
+    poll_idle(w);
+    read_status(w);
+    realistic_table(w, table, 0x30u);
+    load_table(w, table, 250000u);
+    read_table_sample(w);
+    read_reg(w, FRG_REG_M(2, 1, 0), FULL_MASK);
+
+    /* errors by address while table writes are open */
+    write_rejected(w, FRG_REG_ID, 0);
+    write_rejected(w, FRG_REG_STATUS, 0);
+    write_rejected(w, 0x010u, 0);
+    write_rejected(w, FRG_REG_FACET(0) + 0x30u, 0);
+    read_reg(w, FRG_REG_FACET(7) + 0x3Cu, FULL_MASK);
+    read_reg(w, 0x400u, FULL_MASK);
+    read_reg(w, 0xFFCu, FULL_MASK);
+
+    /* paddr[1:0] are ignored */
+    write_reg(w, FRG_REG_ORIGIN(2) | 1u, origin_word(-6, -9));
+    read_reg(w, FRG_REG_ORIGIN(2) | 2u, FULL_MASK);
+    read_reg(w, FRG_REG_RATIO | 3u, FULL_MASK);
+    resume(w);
+    for (n = 0; n < 4; n++)
+        send_random_baseline(w, 32);
+    send_random_baseline(w, 128);
+
+    settle_stream(w);
+    drain(w, 0);
+    read_counters(w);
+    read_status(w);
+}
+
+/* Values in the comments are for a baseline along u (u = 2,048) at a step
+   ratio of 90,112, where a coefficient of 2^20 puts the facet 256 cells out
+   and moves it 22/4096 cell a channel. */
+static void boundary_table(facet_setup table[FRG_FACETS])
+{
+    clear_table(table);
+
+    /* U from -3 to +19 cells, V from -3 to +19, and both from +16 to -6 */
+    table[0].coeff[0][0] = 1 << 20;
+    table[0].ou = 259;
+    table[0].ov = -7;
+
+    table[1].coeff[1][0] = 1 << 20;
+    table[1].ou = -8;
+    table[1].ov = 259;
+
+    table[2].coeff[0][0] = -(1 << 20);
+    table[2].coeff[1][0] = -(1 << 20);
+    table[2].ou = -272;
+    table[2].ov = -272;
+
+    /* U steps from -2046 down across -2048 and -2049 in Q12.12 */
+    table[3].coeff[0][0] = -2046;
+    table[3].ov = -8;
+
+    /* always dropped */
+    table[4].ou = 100;
+
+    /* V steps from 15 cells + 2044 up across 15 cells + 2048 */
+    table[5].coeff[1][0] = 15 * 4096 + 2044;
+    table[5].ou = -8;
+
+    /* phase only */
+    table[6].coeff[2][0] = 1234567;
+    table[6].coeff[2][1] = 3 << 14;
+    table[6].ou = -2;
+    table[6].ov = -13;
+
+    /* U from 0 up, V from 0 down and out after 341 channels */
+    table[7].coeff[0][0] = 1 << 18;
+    table[7].coeff[1][0] = -(1 << 18);
+    table[7].coeff[2][2] = -(1 << 21);
+    table[7].ou = 64;
+    table[7].ov = -64;
+}
+
+/* With v = (32767, 32767) the phasor sets the direction of the sum. Facets
+   0 to 3 reach one limit after about 46,340 updates, facets 5 to 7 reach
+   two limits at once after about 65,540. */
+static void saturation_table(facet_setup table[FRG_FACETS])
+{
+    static const int32_t phase[FRG_FACETS] = { -128, 384, 128, -384, 0, 0, 256, 0 };
+    static const int32_t cell[FRG_FACETS][2] = {
+        { 3, 12 }, { 15, 0 }, { 0, 15 }, { 7, 7 }, { -100, 0 }, { 15, 15 }, { 9, 1 }, { 0, 0 }
+    };
+    int f;
+
+    clear_table(table);
+    for (f = 0; f < FRG_FACETS; f++) {
+        table[f].coeff[2][0] = phase[f];
+        table[f].ou = -cell[f][0];
+        table[f].ov = -cell[f][1];
+    }
+
+    /* U = 10.5 cells and V = -0.5 cells, both rounding ties */
+    table[7].coeff[0][0] = 10752;
+    table[7].coeff[1][0] = -512;
+}
+
+/* Phasors at multiples of 1/12 turn have one part at 8,192, so a product
+   sum lands on a half whenever one visibility part is odd and the other a
+   multiple of 16,384. Rows 0 and 1 place the cell from v and w. */
+static void ties_table(facet_setup table[FRG_FACETS])
+{
+    static const int32_t phase[FRG_FACETS] = {
+        699051, 1398101, 2796203, 3495253, -699051, -1398101, -2796203, -3495253
+    };
+    int f;
+
+    clear_table(table);
+    for (f = 0; f < FRG_FACETS; f++) {
+        table[f].coeff[0][1] = 1 << 20;
+        table[f].coeff[1][2] = 1 << 20;
+        table[f].coeff[2][0] = phase[f];
+    }
+}
+
+static void send_tie_baseline(case_writer *w, unsigned channels)
+{
+    static const uint32_t even_part[4] = { 0x0000u, 0x4000u, 0xC000u, 0x8000u };
+    int32_t uvw[3];
+    unsigned n, k;
+
+    uvw[0] = 1;
+    uvw[1] = 8 * random_between(w, 0, 15);
+    uvw[2] = 8 * random_between(w, 0, 15);
+    send_header(w, uvw, 0);
+
+    for (n = 0; n < channels / 4u; n++) {
+        uint32_t data[4];
+
+        for (k = 0; k < 4; k++) {
+            uint32_t odd = (random_word(w) | 1u) & 0xFFFFu;
+            uint32_t even = even_part[random_word(w) % 4u];
+
+            data[k] = (random_word(w) & 1u) ? (odd | (even << 16)) : (even | (odd << 16));
+        }
+        send_beat(w, 0, n + 1 == channels / 4u, data);
+    }
+}
+
+static void case_edges(case_writer *w)
+{
+    facet_setup table[FRG_FACETS];
+    int32_t uvw[3];
+    int32_t along_u[3] = { 2048, 0, 0 };
+    int32_t saturating[3] = { 8192, 0, 0 };
+    int32_t extreme[3] = { 8388607, -8388608, 8388607 };
+    int n;
+
+    /* boundary facets, dU = 22 / 4096 cells a channel */
+    boundary_table(table);
+    load_table(w, table, 90112u);
+    read_table_sample(w);
+    resume(w);
+
+    /* data without a header */
+    send_data(w, 3, 0, 0, 0);
+    send_data(w, 1, 1, 0, 0);
+
+    /* 4-channel baselines, tlast on a header ignored */
+    send_baseline(w, along_u, 4);
+    random_uvw(w, uvw);
+    send_header(w, uvw, 1);
+    send_data(w, 1, 1, 0, 0);
+    send_random_baseline(w, 4);
+
+    /* empty baseline, then data after tlast */
+    random_uvw(w, uvw);
+    send_header(w, uvw, 0);
+    send_random_baseline(w, 32);
+    send_data(w, 2, 0, 0, 0);
+
+    send_baseline(w, along_u, 4096);
+
+    /* extreme header, phase row beyond 2^16 turns and coordinates wrapped */
+    send_baseline(w, extreme, 32);
+
+    /* a baseline closed by the next header */
+    random_uvw(w, uvw);
+    send_header(w, uvw, 0);
+    send_data(w, 8, 0, 0, 0);
+
+    /* 1,030 data beats, the last six discarded */
+    send_header(w, along_u, 0);
+    send_data(w, 1030, 1, 0, 0);
+
+    settle_stream(w);
+    drain(w, 0);
+    read_counters(w);
+    read_status(w);
+
+    /* saturation, every channel into one cell */
+    pause_at_boundary(w);
+    saturation_table(table);
+    load_table(w, table, 0);
+
+    /* Facet 4 keeps its drop count, so that the counter reaches its limit. */
+    for (n = 0; n < FRG_FACETS; n++) {
+        if (n != 4) {
+            write_reg(w, FRG_REG_DROPS(n), 0xFFFFu);
+            write_reg(w, FRG_REG_SATS(n), 0);
+        }
+    }
+    read_counters(w);
+    resume(w);
+
+    for (n = 0; n < 17; n++) {
+        send_header(w, saturating, 0);
+        send_data(w, 1024, 1, 0x7FFF7FFFu, 1);
+    }
+    settle_stream(w);
+    drain(w, 0);
+    read_counters(w);
+    read_status(w);
+
+    /* rounding ties in the rotation */
+    pause_at_boundary(w);
+    ties_table(table);
+    load_table(w, table, 0);
+    resume(w);
+    for (n = 0; n < 40; n++)
+        send_tie_baseline(w, 32);
+    settle_stream(w);
+    drain(w, 0);
+    read_counters(w);
+
+    /* Ties in the phasor advance come by chance, about one in 16,384
+       products, so they need a long run of fast phasors. */
+    pause_at_boundary(w);
+    realistic_table(w, table, 0xFFu);
+    load_table(w, table, 429497u);
+    resume(w);
+    for (n = 0; n < 8; n++)
+        send_random_baseline(w, 4096);
+    settle_stream(w);
+    drain(w, 0);
+    read_counters(w);
+    read_status(w);
+}
+
+/* ----------------------------------------------------------------------------
+ * Main
+ * ---------------------------------------------------------------------------- */
+
+typedef struct {
+    const char *name;
+    void (*build)(case_writer *w);
+    uint64_t seed;
+} case_entry;
+
+static const case_entry cases[] = {
+    { "workload",      case_workload,      0x9E3779B97F4A7C15ull },
+    { "backpressure",  case_backpressure,  0xD1B54A32D192ED03ull },
+    { "reset_traffic", case_reset_traffic, 0x8CB92BA72F3D8DD7ull },
+    { "reset_minimum", case_reset_minimum, 0xABC98388FB8FAC03ull },
+    { "reset_apb",     case_reset_apb,     0x2545F4914F6CDD1Dull },
+    { "drain",         case_drain,         0x94D049BB133111EBull },
+    { "pause_table",   case_pause_table,   0xBF58476D1CE4E5B9ull },
+    { "edges",         case_edges,         0x6A09E667F3BCC909ull },
+};
+
+#define CASE_COUNT (sizeof cases / sizeof cases[0])
+
+/* Rough simulated clk cycles at L lanes */
+static unsigned long estimate_cycles(const case_counts *c, unsigned lanes)
+{
+    unsigned long gridded_beats = c->channels / 4u;
+    unsigned long other_beats = c->headers + c->data_beats - gridded_beats;
+
+    return gridded_beats * 32u / lanes + other_beats + (c->writes + c->reads) * 80u
+           + c->polls * 160u + c->drains * 1180u + c->wait_cycles + c->reset_ns + c->resets * 300u;
+}
+
+static int build_case(const char *directory, const case_entry *entry)
+{
+    char path[4096];
+    case_writer w;
+    case_counts *c = &w.counts;
+
+    snprintf(path, sizeof path, "%s/%s.hex", directory, entry->name);
+    memset(&w, 0, sizeof w);
+    w.name = entry->name;
+    w.model = &case_model;
+    w.rng = entry->seed;
+    w.file = fopen(path, "w");
+    if (w.file == NULL) {
+        perror(path);
+        return 1;
+    }
+
+    frg_reset(w.model);
+    fprintf(w.file, "// generated by model/gen_cases.c, do not edit\n");
+    entry->build(&w);
+    if (w.model->queue_length > 0)
+        fail(&w, "beats still held at the end");
+    emit_simple(&w, OP_END, 0, 0, 0, 0);
+    c->channels += (unsigned long)w.model->channels;
+
+    if (fclose(w.file) != 0) {
+        perror(path);
+        return 1;
+    }
+
+    printf("%-14s %6lu %5lu %6lu %6lu %5lu %5lu %4lu %3lu %3lu %8lu %8lu\n", entry->name, c->lines,
+           c->headers, c->data_beats, c->channels, c->writes, c->reads, c->polls, c->drains, c->resets,
+           estimate_cycles(c, 1), estimate_cycles(c, 2));
+    return 0;
+}
+
+int main(int argc, char **argv)
+{
+    unsigned i;
+    int j, status = 0;
+
+    if (argc < 2) {
+        fprintf(stderr, "usage: gen_cases DIRECTORY [CASE ...]\n");
+        return 2;
+    }
+
+    printf("%-14s %6s %5s %6s %6s %5s %5s %4s %3s %3s %8s %8s\n", "case", "lines", "hdrs", "data",
+           "chans", "wr", "rd", "poll", "dr", "rst", "cyc_L1", "cyc_L2");
+    for (i = 0; i < CASE_COUNT; i++) {
+        int wanted = argc == 2;
+
+        for (j = 2; j < argc; j++)
+            wanted |= strcmp(argv[j], cases[i].name) == 0;
+        if (wanted)
+            status |= build_case(argv[1], &cases[i]);
+    }
+    for (j = 2; j < argc; j++) {
+        int known = 0;
+
+        for (i = 0; i < CASE_COUNT; i++)
+            known |= strcmp(argv[j], cases[i].name) == 0;
+        if (!known) {
+            fprintf(stderr, "gen_cases: unknown case %s\n", argv[j]);
+            status = 1;
+        }
+    }
+    return status;
+}
