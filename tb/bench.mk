@@ -1,0 +1,61 @@
+# ============================================================================
+# bench.mk
+# Testbench, unit test and four-state runs
+# ============================================================================
+
+include tools/bench_sim.mk
+
+BENCH_BUILD  := $(BUILD)/bench
+BENCH_RTL    := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+BENCH_MODELS := tb/fakeram_256x64.sv tb/cells/ICGx1_ASAP7_75t_L.sv
+BENCH_FILES  := tb/frg_slice_tb.sv $(BENCH_MODELS) $(BENCH_RTL)
+BENCH_CASES  := $(wildcard tests/cases/*.hex)
+UNIT_FILES   := tests/unit/frg_core_tb.sv $(BENCH_MODELS) $(BENCH_RTL)
+UNIT_LANES   := 1 2 4
+UNIT_SEEDS   := 1 2
+
+VERILATE := verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j $(THREADS) --build-jobs $(THREADS)
+
+.PHONY: bench bench-poppy unit xcheck
+
+# ----------------------------------------------------------------------------
+# Top-level testbench
+# ----------------------------------------------------------------------------
+$(BENCH_BUILD)/verilator/Vfrg_slice_tb: $(BENCH_FILES)
+	mkdir -p $(@D)
+	$(VERILATE) --top-module frg_slice_tb --Mdir $(@D) $(BENCH_FILES) > $(@D).log 2>&1 \
+	  || { tail -n 20 $(@D).log; exit 1; }
+
+bench: $(BENCH_BUILD)/verilator/Vfrg_slice_tb $(BENCH_CASES)
+	tb/run_bench.sh $(BENCH_BUILD)/logs $<
+
+bench-poppy: $(BENCH_FILES) $(BENCH_CASES)
+	tb/run_bench.sh $(BENCH_BUILD)/four_state $(SIM_FOUR_STATE) $(BENCH_FILES)
+
+# Control outputs must be known from reset on, with every flop starting unknown
+xcheck: $(BENCH_FILES)
+	mkdir -p $(BENCH_BUILD)
+	$(SIM_FOUR_STATE) $(BENCH_FILES) +test=xcheck +period_ns=1.0 > $(BENCH_BUILD)/xcheck.log 2>&1 || true
+	@grep -v '^- ' $(BENCH_BUILD)/xcheck.log | tail -n 3
+	@! grep -q "BENCH FAIL" $(BENCH_BUILD)/xcheck.log
+	@test "$$(grep -v '^- ' $(BENCH_BUILD)/xcheck.log | grep -v '^[[:space:]]*$$' | tail -n 1)" = "BENCH PASS"
+
+# ----------------------------------------------------------------------------
+# Unit test of control, state file and lanes, one build per lane count
+# ----------------------------------------------------------------------------
+$(BENCH_BUILD)/unit_L%/Vfrg_core_tb: $(UNIT_FILES)
+	mkdir -p $(@D)
+	$(VERILATE) --top-module frg_core_tb -GLANES=$* --Mdir $(@D) $(UNIT_FILES) > $(@D).log 2>&1 \
+	  || { tail -n 20 $(@D).log; exit 1; }
+
+unit: $(foreach lanes,$(UNIT_LANES),$(BENCH_BUILD)/unit_L$(lanes)/Vfrg_core_tb)
+	@failed=0; \
+	for lanes in $(UNIT_LANES); do \
+	  for seed in $(UNIT_SEEDS); do \
+	    log=$(BENCH_BUILD)/unit_L$$lanes.seed$$seed.log; \
+	    $(BENCH_BUILD)/unit_L$$lanes/Vfrg_core_tb +seed=$$seed > $$log 2>&1 || true; \
+	    grep -v '^- ' $$log | grep -E "^(UNIT|L=)" | tail -n 6; \
+	    if grep -q "UNIT FAIL" $$log || ! grep -q "^UNIT PASS" $$log; then failed=1; fi; \
+	  done; \
+	done; \
+	exit $$failed

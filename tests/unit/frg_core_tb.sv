@@ -1,0 +1,933 @@
+// ============================================================================
+// frg_core_tb.sv
+// Unit test of control, state file and lanes
+// ============================================================================
+
+`timescale 1ns/1ps
+
+module frg_core_tb #(
+    parameter int LANES = 2
+);
+
+    localparam int SLOT         = 8 / LANES;
+    localparam int LEAD         = (LANES == 1) ? 5 : 1;
+    localparam int PORT_WRITES  = (LANES == 4) ? 16 : 8;
+    localparam int CLEAR_CYCLES = 256;
+    localparam int MAX_FAILURES = 10;
+    localparam int DRAIN_CYCLES = 400;
+    localparam int LIMIT_CYCLES = 200000;
+
+    // ------------------------------------------------------------------------
+    // Clock and reset
+    // ------------------------------------------------------------------------
+    logic clk = 1'b0;
+    logic reset = 1'b1;
+
+    always #0.5 clk = ~clk;
+
+    // ------------------------------------------------------------------------
+    // Units under test
+    // ------------------------------------------------------------------------
+    logic                   accept;
+    logic                   beat_valid;
+    logic                   beat_header;
+    logic                   beat_last;
+    logic [127:0]           beat_data;
+    logic                   beat_pop;
+    logic                   fifo_empty;
+
+    logic                   seed_ready;
+    logic                   seed_first;
+    logic                   geometry_computing;
+    logic [2:0]             seed_select;
+    logic                   seed_select_valid;
+    logic                   seed_release;
+    logic                   refresh;
+
+    logic                   rs_even;
+    logic                   rs_odd;
+    logic                   rs_first;
+    logic [2:0]             rs_facet;
+    logic [31:0]            seed_p0;
+    logic [31:0]            seed_p1;
+    logic [31:0]            seed_s2;
+    logic [23:0]            seed_u;
+    logic [23:0]            seed_v;
+    logic [23:0]            seed_du;
+    logic [23:0]            seed_dv;
+
+    logic [LANES-1:0]       visit_valid;
+    logic [LANES-1:0][2:0]  visit_facet;
+    logic [LANES-1:0]       visit_odd;
+    logic [LANES-1:0][15:0] visit_i;
+    logic [LANES-1:0][15:0] visit_q;
+    logic [LANES-1:0]       lane_busy;
+
+    logic                   clear_en;
+    logic [7:0]             clear_addr;
+    logic                   drain_start;
+    logic                   drain_pending;
+    logic [31:0]            status;
+    logic                   write_allowed;
+
+    logic [LANES-1:0][2:0]  pr_facet;
+    logic [LANES-1:0]       pr_odd;
+    logic [LANES-1:0][31:0] pr_phasor;
+    logic [LANES-1:0][31:0] pr_step;
+    logic [LANES-1:0][2:0]  cr_facet;
+    logic [LANES-1:0][23:0] cr_u;
+    logic [LANES-1:0][23:0] cr_v;
+    logic [LANES-1:0][23:0] cr_du;
+    logic [LANES-1:0][23:0] cr_dv;
+    logic [LANES-1:0]       pw_en;
+    logic [LANES-1:0][2:0]  pw_facet;
+    logic [LANES-1:0]       pw_odd;
+    logic [LANES-1:0][31:0] pw_data;
+    logic [LANES-1:0]       cw_en;
+    logic [LANES-1:0][2:0]  cw_facet;
+    logic [LANES-1:0][23:0] cw_u;
+    logic [LANES-1:0][23:0] cw_v;
+
+    frg_ctrl #(.LANES(LANES)) u_ctrl (
+        .clk                (clk),
+        .reset              (reset),
+        .accept             (accept),
+        .beat_valid         (beat_valid),
+        .beat_header        (beat_header),
+        .beat_last          (beat_last),
+        .beat_data          (beat_data),
+        .beat_pop           (beat_pop),
+        .fifo_empty         (fifo_empty),
+        .seed_ready         (seed_ready),
+        .seed_first         (seed_first),
+        .geometry_computing (geometry_computing),
+        .seed_select        (seed_select),
+        .seed_select_valid  (seed_select_valid),
+        .seed_release       (seed_release),
+        .refresh            (refresh),
+        .rs_even            (rs_even),
+        .rs_odd             (rs_odd),
+        .rs_first           (rs_first),
+        .rs_facet           (rs_facet),
+        .visit_valid        (visit_valid),
+        .visit_facet        (visit_facet),
+        .visit_odd          (visit_odd),
+        .visit_i            (visit_i),
+        .visit_q            (visit_q),
+        .lane_busy          (lane_busy),
+        .clear_en           (clear_en),
+        .clear_addr         (clear_addr),
+        .tile_busy          (8'b0),
+        .drain_start        (drain_start),
+        .drain_active       (1'b0),
+        .pause              (1'b0),
+        .drain_request      (1'b0),
+        .drain_pending      (drain_pending),
+        .status             (status),
+        .write_allowed      (write_allowed)
+    );
+
+    frg_state_file #(.LANES(LANES)) u_state_file (
+        .clk       (clk),
+        .scan_en   (1'b0),
+        .reset     (reset),
+        .pr_facet  (pr_facet),
+        .pr_odd    (pr_odd),
+        .pr_phasor (pr_phasor),
+        .pr_step   (pr_step),
+        .cr_facet  (cr_facet),
+        .cr_u      (cr_u),
+        .cr_v      (cr_v),
+        .cr_du     (cr_du),
+        .cr_dv     (cr_dv),
+        .pw_en     (pw_en),
+        .pw_facet  (pw_facet),
+        .pw_odd    (pw_odd),
+        .pw_data   (pw_data),
+        .cw_en     (cw_en),
+        .cw_facet  (cw_facet),
+        .cw_u      (cw_u),
+        .cw_v      (cw_v),
+        .rs_even   (rs_even),
+        .rs_odd    (rs_odd),
+        .rs_first  (rs_first),
+        .rs_facet  (rs_facet),
+        .rs_p0     (seed_p0),
+        .rs_p1     (seed_p1),
+        .rs_s2     (seed_s2),
+        .rs_u      (seed_u),
+        .rs_v      (seed_v),
+        .rs_du     (seed_du),
+        .rs_dv     (seed_dv)
+    );
+
+    for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
+        frg_lane #(.LANES(LANES), .LANE(lane)) u_lane (
+            .clk         (clk),
+            .reset       (reset),
+            .scan_en     (1'b0),
+            .visit_valid (visit_valid[lane]),
+            .visit_facet (visit_facet[lane]),
+            .visit_odd   (visit_odd[lane]),
+            .visit_i     (visit_i[lane]),
+            .visit_q     (visit_q[lane]),
+            .pr_facet    (pr_facet[lane]),
+            .pr_odd      (pr_odd[lane]),
+            .cr_facet    (cr_facet[lane]),
+            .pr_phasor   (pr_phasor[lane]),
+            .pr_step     (pr_step[lane]),
+            .cr_u        (cr_u[lane]),
+            .cr_v        (cr_v[lane]),
+            .cr_du       (cr_du[lane]),
+            .cr_dv       (cr_dv[lane]),
+            .pw_en       (pw_en[lane]),
+            .pw_facet    (pw_facet[lane]),
+            .pw_odd      (pw_odd[lane]),
+            .pw_data     (pw_data[lane]),
+            .cw_en       (cw_en[lane]),
+            .cw_facet    (cw_facet[lane]),
+            .cw_u        (cw_u[lane]),
+            .cw_v        (cw_v[lane]),
+            .upd_valid   (),
+            .upd_facet   (),
+            .upd_addr    (),
+            .upd_i       (),
+            .upd_q       (),
+            .drop_valid  (),
+            .drop_facet  (),
+            .busy        (lane_busy[lane])
+        );
+    end
+
+    // ------------------------------------------------------------------------
+    // Failure report
+    // ------------------------------------------------------------------------
+    int     failures = 0;
+    longint cycle = 0;
+
+    function automatic void fail(input string reason);
+        failures++;
+        $display("UNIT FAIL L=%0d %s (cycle %0d)", LANES, reason, cycle);
+        if (failures >= MAX_FAILURES) begin
+            $display("UNIT FAIL L=%0d stopped after %0d failures", LANES, failures);
+            $finish;
+        end
+    endfunction
+
+    // ------------------------------------------------------------------------
+    // Stimulus
+    // ------------------------------------------------------------------------
+    typedef struct {
+        logic         header;
+        logic         last;
+        logic [127:0] data;
+        logic         steady;
+        int           set_index;
+    } beat_t;
+
+    typedef struct {
+        int          baseline;
+        int          channel;
+        logic [15:0] i;
+        logic [15:0] q;
+        logic        steady;
+    } channel_t;
+
+    typedef struct {
+        int          baseline;
+        int          c0;
+        logic        first;
+        logic        used;
+        logic [31:0] p0 [8];
+        logic [31:0] p1 [8];
+        logic [31:0] s2 [8];
+        logic [23:0] u [8];
+        logic [23:0] v [8];
+        logic [23:0] du [8];
+        logic [23:0] dv [8];
+    } seed_set_t;
+
+    beat_t     beats [$];
+    channel_t  channels [$];
+    seed_set_t sets [$];
+    int        set_of [int];
+
+    function automatic int set_key(input int baseline, input int c0);
+        return baseline * 8192 + c0;
+    endfunction
+
+    // Steps in multiples of 2^13 make ties in the rounding of the products
+    function automatic logic [15:0] tie_step();
+        logic [15:0] steps [5] = '{16'hC000, 16'hE000, 16'h0000, 16'h2000, 16'h4000};
+        return steps[$urandom_range(0, 4)];
+    endfunction
+
+    function automatic seed_set_t new_set(input int baseline, input int c0, input logic used);
+        seed_set_t set;
+        set = '{default: '0};
+        set.baseline = baseline;
+        set.c0 = c0;
+        set.first = c0 == 0;
+        set.used = used;
+        for (int facet = 0; facet < 8; facet++) begin
+            set.p0[facet] = $urandom;
+            set.p1[facet] = $urandom;
+            if (c0 == 0) begin
+                set.s2[facet] = facet % 2 ? {tie_step(), tie_step()} : $urandom;
+                set.u[facet] = 24'($urandom);
+                set.v[facet] = 24'($urandom);
+                set.du[facet] = 24'($urandom);
+                set.dv[facet] = 24'($urandom);
+            end
+        end
+        return set;
+    endfunction
+
+    // Baselines of whole multiples of 32 channels run without gaps and with
+    // seeds ready at once, so no slot may be lost. The rest stall at random.
+    task automatic add_baseline(input int length, input logic steady, input logic closed_by_header);
+        int           baseline;
+        int           set_index;
+        logic [127:0] data;
+        baseline = sets.size() == 0 ? 0 : sets[sets.size() - 1].baseline + 1;
+
+        set_of[set_key(baseline, 0)] = sets.size();
+        beats.push_back('{header: 1'b1, last: 1'b0, data: {$urandom, $urandom, $urandom, $urandom},
+                          steady: steady, set_index: sets.size()});
+        sets.push_back(new_set(baseline, 0, length > 0));
+
+        for (int beat = 0; beat < length / 4; beat++) begin
+            set_index = -1;
+            if (beat > 0 && beat % 8 == 0) begin
+                set_index = sets.size();
+                set_of[set_key(baseline, 4 * beat)] = set_index;
+                sets.push_back(new_set(baseline, 4 * beat, 1'b1));
+            end
+            for (int k = 0; k < 4; k++) begin
+                channel_t channel;
+                channel.baseline = baseline;
+                channel.channel = 4 * beat + k;
+                channel.i = {baseline[3:0], 12'(4 * beat + k)};
+                channel.q = 16'($urandom);
+                channel.steady = steady;
+                data[32 * k +: 32] = {channel.q, channel.i};
+                channels.push_back(channel);
+            end
+            beats.push_back('{header: 1'b0, last: (beat == length / 4 - 1) && !closed_by_header, data: data,
+                              steady: steady, set_index: set_index});
+        end
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Input and geometry unit stand-ins
+    // ------------------------------------------------------------------------
+    // The FIFO has a write, a scan and a read pointer. An entry that starts a
+    // seed set holds the scan until the set before it has been released, and
+    // the control unit sees only entries behind the scan.
+    localparam int DEPTH = 2 * LANES + 2;
+
+    int     read_pointer = 0;
+    int     write_pointer = 0;
+    int     scan_pointer = 0;
+    int     arrival_gap = 0;
+    int     set_head = 0;
+    logic   set_started = 1'b0;
+    logic   set_ready = 1'b0;
+    int     set_delay = 0;
+    int     steady_baselines = 0;
+    int     set_writes [$];
+    longint set_last_write [$];
+    longint set_release [$];
+
+    function automatic int stall_cycles(input int entry);
+        int draw;
+        if (entry >= beats.size() || beats[entry].steady) begin
+            return 0;
+        end
+        draw = $urandom_range(0, 99);
+        if (draw < 50) begin
+            return 0;
+        end
+        if (draw < 85) begin
+            return 1;
+        end
+        return $urandom_range(2, 12);
+    endfunction
+
+    // A set of the steady part is ready in the cycle after it starts, and
+    // any other set after up to 80 cycles.
+    function automatic int seed_delay(input int index);
+        if (index >= sets.size() || sets[index].baseline >= steady_baselines) begin
+            return $urandom_range(1, 80);
+        end
+        return 0;
+    endfunction
+
+    assign beat_valid         = read_pointer < scan_pointer;
+    assign beat_header        = beat_valid ? beats[read_pointer].header : 1'b0;
+    assign beat_last          = beat_valid ? beats[read_pointer].last : 1'b0;
+    assign beat_data          = beat_valid ? beats[read_pointer].data : '0;
+    assign fifo_empty         = read_pointer == write_pointer;
+    assign seed_ready         = set_ready;
+    assign seed_first         = set_head < sets.size() ? sets[set_head].first : 1'b0;
+    assign geometry_computing = set_started && !set_ready;
+
+    always @(posedge clk) begin
+        int   read_next;
+        int   head_next;
+        logic started_next;
+        logic ready_next;
+        int   delay_next;
+        int   entry;
+        if (reset) begin
+            read_pointer <= 0;
+            write_pointer <= 0;
+            scan_pointer <= 0;
+            arrival_gap <= stall_cycles(0);
+            set_head <= 0;
+            set_started <= 1'b0;
+            set_ready <= 1'b0;
+            set_delay <= 0;
+        end
+        else begin
+            read_next = read_pointer + int'(beat_pop && beat_valid);
+            head_next = set_head;
+            started_next = set_started;
+            ready_next = set_ready;
+            delay_next = set_delay;
+
+            // Arrivals while the input is ready and the FIFO has room
+            if (accept && write_pointer < beats.size() && write_pointer - read_pointer < DEPTH) begin
+                if (arrival_gap == 0) begin
+                    write_pointer <= write_pointer + 1;
+                    arrival_gap <= stall_cycles(write_pointer + 1);
+                end
+                else begin
+                    arrival_gap <= arrival_gap - 1;
+                end
+            end
+
+            // Seed buffer
+            if (seed_release) begin
+                head_next = set_head + 1;
+                started_next = 1'b0;
+                ready_next = 1'b0;
+            end
+            else if (refresh && set_started && seed_first) begin
+                delay_next = seed_delay(set_head);
+                ready_next = delay_next == 0;
+            end
+            else if (set_started && !set_ready) begin
+                if (set_delay <= 1) begin
+                    ready_next = 1'b1;
+                end
+                delay_next = set_delay - 1;
+            end
+
+            // Scan, one entry a cycle
+            if (scan_pointer < write_pointer) begin
+                entry = beats[scan_pointer].set_index;
+                if (entry < 0) begin
+                    scan_pointer <= scan_pointer + 1;
+                end
+                else if (entry == head_next && !started_next) begin
+                    started_next = 1'b1;
+                    delay_next = seed_delay(entry);
+                    ready_next = delay_next == 0;
+                    scan_pointer <= scan_pointer + 1;
+                end
+            end
+
+            read_pointer <= read_next;
+            set_head <= head_next;
+            set_started <= started_next;
+            set_ready <= ready_next;
+            set_delay <= delay_next;
+
+            if (seed_select_valid && set_head < sets.size()) begin
+                seed_p0 <= sets[set_head].p0[seed_select];
+                seed_p1 <= sets[set_head].p1[seed_select];
+                seed_s2 <= sets[set_head].s2[seed_select];
+                seed_u  <= sets[set_head].u[seed_select];
+                seed_v  <= sets[set_head].v[seed_select];
+                seed_du <= sets[set_head].du[seed_select];
+                seed_dv <= sets[set_head].dv[seed_select];
+            end
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Reference of the state file
+    // ------------------------------------------------------------------------
+    function automatic logic signed [15:0] round_product(input longint sum);
+        longint quotient;
+        longint remainder;
+        quotient = sum >>> 14;
+        remainder = sum - (quotient <<< 14);
+        if (remainder > 8192 || (remainder == 8192 && quotient[0])) begin
+            quotient++;
+        end
+        if (quotient > 32767) begin
+            return 16'sh7FFF;
+        end
+        if (quotient < -32768) begin
+            return 16'sh8000;
+        end
+        return 16'(quotient);
+    endfunction
+
+    function automatic logic [31:0] advance(input logic [31:0] phasor, input logic [31:0] step);
+        longint pr;
+        longint pi;
+        longint sr;
+        longint si;
+        pr = longint'(signed'(phasor[15:0]));
+        pi = longint'(signed'(phasor[31:16]));
+        sr = longint'(signed'(step[15:0]));
+        si = longint'(signed'(step[31:16]));
+        return {round_product(pr * si + pi * sr), round_product(pr * sr - pi * si)};
+    endfunction
+
+    logic [31:0] model_p [8][2];
+    logic [31:0] model_s2 [8];
+    logic [23:0] model_u [8];
+    logic [23:0] model_v [8];
+    logic [23:0] model_du [8];
+    logic [23:0] model_dv [8];
+
+    // ------------------------------------------------------------------------
+    // Monitor
+    // ------------------------------------------------------------------------
+    typedef struct {
+        longint     cycle;
+        logic       even;
+        logic       odd;
+        logic       first;
+        logic [2:0] facet;
+    } reseed_t;
+
+    typedef struct {
+        longint      cycle;
+        int          lane;
+        logic [2:0]  facet;
+        logic        odd;
+        logic [31:0] phasor;
+        logic [23:0] u;
+        logic [23:0] v;
+    } writeback_t;
+
+    longint     issue [$];
+    int         issued_at [longint];
+    int         visits [$];
+    logic       ready_at [longint];
+    reseed_t    reseeds [$];
+    longint     selects [longint];
+    writeback_t phasor_expected [$];
+    writeback_t coordinate_expected [$];
+    longint     clear_cycles = 0;
+    logic [255:0] clear_seen = '0;
+
+    // Lane l reads facet l * SLOT + k of the channel issued in cycle I in
+    // cycle I + LEAD + 4 l + k.
+    always @(posedge clk) begin
+        cycle = cycle + 1;
+        if (!reset) begin
+            // Tile clear
+            if (clear_en) begin
+                clear_cycles++;
+                if (clear_seen[clear_addr]) begin
+                    fail($sformatf("clear wrote word %0d twice", clear_addr));
+                end
+                clear_seen[clear_addr] = 1'b1;
+            end
+            if (accept && clear_cycles < CLEAR_CYCLES) begin
+                fail("accept high during the tile clear");
+            end
+
+            if (beat_pop && !beat_valid) begin
+                fail("beat_pop without beat_valid");
+            end
+
+            // Re-seed writes and their selects
+            if (seed_ready) begin
+                ready_at[cycle] = 1'b1;
+            end
+            if (seed_select_valid) begin
+                selects[cycle] = seed_select;
+            end
+            if (rs_even || rs_odd) begin
+                reseeds.push_back('{cycle: cycle, even: rs_even, odd: rs_odd, first: rs_first, facet: rs_facet});
+                if (!selects.exists(cycle - 1) || selects[cycle - 1] != rs_facet) begin
+                    fail($sformatf("re-seed of facet %0d without its select in the cycle before", rs_facet));
+                end
+                if (set_head < sets.size()) begin
+                    set_writes[set_head] = set_writes[set_head] + 1;
+                    set_last_write[set_head] = cycle;
+                end
+                else begin
+                    fail("re-seed write with no set held");
+                end
+            end
+            if (seed_release) begin
+                if (set_head >= sets.size()) begin
+                    fail("seed_release with no set held");
+                end
+                else begin
+                    if (sets[set_head].used && set_writes[set_head] != PORT_WRITES) begin
+                        fail($sformatf("set %0d released after %0d of %0d writes", set_head,
+                                       set_writes[set_head], PORT_WRITES));
+                    end
+                    if (!sets[set_head].used && set_writes[set_head] != 0) begin
+                        fail($sformatf("unused set %0d was written", set_head));
+                    end
+                    set_release[set_head] = cycle;
+                end
+            end
+
+            for (int lane = 0; lane < LANES; lane++) begin
+                check_visit(lane);
+            end
+            check_writeback();
+        end
+    end
+
+    task automatic check_visit(input int lane);
+        int          k;
+        int          facet;
+        longint      issue_cycle;
+        int          index;
+        channel_t    channel;
+        logic        odd;
+        logic [31:0] phasor;
+        logic [31:0] step;
+        logic [23:0] u;
+        logic [23:0] v;
+        int          key;
+
+        if (!visit_valid[lane]) begin
+            for (int kk = 0; kk < SLOT; kk++) begin
+                if (issued_at.exists(cycle - LEAD - 4 * lane - kk)) begin
+                    fail($sformatf("lane %0d missed facet %0d of channel %0d", lane, lane * SLOT + kk,
+                                   issued_at[cycle - LEAD - 4 * lane - kk]));
+                end
+            end
+            return;
+        end
+
+        facet = int'(visit_facet[lane]);
+        k = facet - lane * SLOT;
+        if (k < 0 || k >= SLOT) begin
+            fail($sformatf("lane %0d visits facet %0d, which it does not serve", lane, facet));
+            return;
+        end
+
+        // A new channel starts with lane 0 at its first facet
+        issue_cycle = cycle - LEAD - 4 * lane - k;
+        if (lane == 0 && k == 0 && !issued_at.exists(issue_cycle)) begin
+            if (issue.size() >= channels.size()) begin
+                fail("more channels issued than sent");
+                return;
+            end
+            issued_at[issue_cycle] = issue.size();
+            issue.push_back(issue_cycle);
+            visits.push_back(0);
+        end
+        if (!issued_at.exists(issue_cycle)) begin
+            fail($sformatf("lane %0d visits facet %0d in cycle %0d, off the schedule of lane 0", lane, facet, cycle));
+            return;
+        end
+
+        index = issued_at[issue_cycle];
+        channel = channels[index];
+        visits[index]++;
+        odd = channel.channel % 2;
+        if (visit_odd[lane] !== odd || visit_i[lane] !== channel.i || visit_q[lane] !== channel.q) begin
+            fail($sformatf("lane %0d facet %0d: visit of %0d/%0d/%04h/%04h, expected channel %0d of baseline %0d",
+                           lane, facet, visit_odd[lane], visit_i[lane], visit_i[lane], visit_q[lane],
+                           channel.channel, channel.baseline));
+        end
+
+        // Values the state file must show in the read cycle
+        if (channel.channel % 32 == 0) begin
+            key = set_of[set_key(channel.baseline, channel.channel)];
+            model_p[facet][0] = sets[key].p0[facet];
+            if (channel.channel == 0) begin
+                model_s2[facet] = sets[key].s2[facet];
+                model_u[facet] = sets[key].u[facet];
+                model_v[facet] = sets[key].v[facet];
+                model_du[facet] = sets[key].du[facet];
+                model_dv[facet] = sets[key].dv[facet];
+            end
+        end
+        if (channel.channel % 32 == 1) begin
+            key = set_of[set_key(channel.baseline, channel.channel - 1)];
+            model_p[facet][1] = sets[key].p1[facet];
+        end
+
+        phasor = model_p[facet][odd];
+        step = model_s2[facet];
+        if (pr_phasor[lane] !== phasor || pr_step[lane] !== step) begin
+            fail($sformatf("facet %0d channel %0d of baseline %0d reads P %08h S2 %08h, expected %08h %08h",
+                           facet, channel.channel, channel.baseline, pr_phasor[lane], pr_step[lane], phasor, step));
+        end
+        if (cr_u[lane] !== model_u[facet] || cr_v[lane] !== model_v[facet]
+            || cr_du[lane] !== model_du[facet] || cr_dv[lane] !== model_dv[facet]) begin
+            fail($sformatf("facet %0d channel %0d of baseline %0d reads U V dU dV %06h %06h %06h %06h, expected %06h %06h %06h %06h",
+                           facet, channel.channel, channel.baseline, cr_u[lane], cr_v[lane], cr_du[lane], cr_dv[lane],
+                           model_u[facet], model_v[facet], model_du[facet], model_dv[facet]));
+        end
+
+        model_p[facet][odd] = advance(phasor, step);
+        u = model_u[facet] + model_du[facet];
+        v = model_v[facet] + model_dv[facet];
+        model_u[facet] = u;
+        model_v[facet] = v;
+        phasor_expected.push_back('{cycle: cycle + 3, lane: lane, facet: 3'(facet), odd: odd,
+                                    phasor: model_p[facet][odd], u: '0, v: '0});
+        coordinate_expected.push_back('{cycle: cycle + 1, lane: lane, facet: 3'(facet), odd: odd,
+                                        phasor: '0, u: u, v: v});
+    endtask
+
+    // The lane writes the advanced phasor three cycles and the next
+    // coordinates one cycle after its read.
+    task automatic check_writeback();
+        writeback_t       expected;
+        logic [LANES-1:0] phasor_due;
+        logic [LANES-1:0] coordinate_due;
+        int               lane;
+        phasor_due = '0;
+        coordinate_due = '0;
+
+        while (phasor_expected.size() > 0 && phasor_expected[0].cycle <= cycle) begin
+            expected = phasor_expected.pop_front();
+            lane = expected.lane;
+            phasor_due[lane] = 1'b1;
+            if (expected.cycle < cycle || !pw_en[lane] || pw_facet[lane] !== expected.facet
+                || pw_odd[lane] !== expected.odd || pw_data[lane] !== expected.phasor) begin
+                fail($sformatf("lane %0d phasor write %0d/%0d/%0d/%08h, expected facet %0d odd %0d %08h",
+                               lane, pw_en[lane], pw_facet[lane], pw_odd[lane], pw_data[lane],
+                               expected.facet, expected.odd, expected.phasor));
+            end
+        end
+
+        while (coordinate_expected.size() > 0 && coordinate_expected[0].cycle <= cycle) begin
+            expected = coordinate_expected.pop_front();
+            lane = expected.lane;
+            coordinate_due[lane] = 1'b1;
+            if (expected.cycle < cycle || !cw_en[lane] || cw_facet[lane] !== expected.facet
+                || cw_u[lane] !== expected.u || cw_v[lane] !== expected.v) begin
+                fail($sformatf("lane %0d coordinate write %0d/%0d/%06h/%06h, expected facet %0d %06h %06h",
+                               lane, cw_en[lane], cw_facet[lane], cw_u[lane], cw_v[lane],
+                               expected.facet, expected.u, expected.v));
+            end
+        end
+
+        for (int index = 0; index < LANES; index++) begin
+            if (pw_en[index] && !phasor_due[index]) begin
+                fail($sformatf("lane %0d phasor write without a visit three cycles before", index));
+            end
+            if (cw_en[index] && !coordinate_due[index]) begin
+                fail($sformatf("lane %0d coordinate write without a visit one cycle before", index));
+            end
+        end
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Schedule checks after the run
+    // ------------------------------------------------------------------------
+    function automatic longint read_cycle(input int index, input int facet);
+        return issue[index] + LEAD + 4 * (facet / SLOT) + facet % SLOT;
+    endfunction
+
+    task automatic check_schedule();
+        longint     expected [longint];
+        logic [3:0] kind [longint];
+        int         served [longint];
+        reseed_t    write;
+
+        // Every channel issued, on one slot phase
+        if (issue.size() != channels.size()) begin
+            fail($sformatf("%0d of %0d channels issued", issue.size(), channels.size()));
+        end
+        for (int n = 1; n < issue.size(); n++) begin
+            if ((issue[n] - issue[0]) % SLOT != 0) begin
+                fail($sformatf("channel %0d issued in cycle %0d, off the slot boundary", n, issue[n]));
+            end
+            if (channels[n].steady && channels[n - 1].steady && issue[n] - issue[n - 1] != SLOT) begin
+                fail($sformatf("%0d slots lost before channel %0d of baseline %0d, with data and seeds ready",
+                               (issue[n] - issue[n - 1]) / SLOT - 1, channels[n].channel, channels[n].baseline));
+            end
+        end
+
+        for (int n = 0; n < issue.size(); n++) begin
+            if (visits[n] != 8) begin
+                fail($sformatf("channel %0d of baseline %0d visited %0d facets", channels[n].channel,
+                               channels[n].baseline, visits[n]));
+            end
+        end
+
+        // Re-seed writes at the cycles of the schedule, and nowhere else
+        for (int n = 0; n < issue.size(); n++) begin
+            if (channels[n].channel % 32 != 0) begin
+                continue;
+            end
+            if (!ready_at.exists(issue[n] - 1)) begin
+                fail($sformatf("channel %0d of baseline %0d issued without seed_ready in the cycle before",
+                               channels[n].channel, channels[n].baseline));
+            end
+            for (int facet = 0; facet < 8; facet++) begin
+                longint base;
+                base = issue[n] + 4 * (facet / SLOT) + facet % SLOT;
+                expected[base] = facet;
+                served[base] = n;
+                kind[base] = {channels[n].channel == 0, 1'b1, LANES < 4, 1'b1};
+                if (LANES == 4) begin
+                    expected[base + 2] = facet;
+                    served[base + 2] = n;
+                    kind[base + 2] = {1'b0, 1'b0, 1'b1, 1'b0};
+                end
+            end
+        end
+        foreach (reseeds[index_write]) begin
+            write = reseeds[index_write];
+            if (!expected.exists(write.cycle)) begin
+                fail($sformatf("re-seed of facet %0d in cycle %0d, outside the schedule", write.facet, write.cycle));
+                continue;
+            end
+            if (write.facet != expected[write.cycle] || write.even != kind[write.cycle][2]
+                || write.odd != kind[write.cycle][1] || (write.even && write.first != kind[write.cycle][3])) begin
+                fail($sformatf("re-seed in cycle %0d is facet %0d even %0d odd %0d first %0d, expected %0d %0d %0d %0d",
+                               write.cycle, write.facet, write.even, write.odd, write.first, expected[write.cycle],
+                               kind[write.cycle][2], kind[write.cycle][1], kind[write.cycle][3]));
+            end
+            check_window(served[write.cycle], write);
+            expected.delete(write.cycle);
+        end
+        foreach (expected[missing]) begin
+            fail($sformatf("no re-seed of facet %0d in cycle %0d", expected[missing], missing));
+        end
+
+        // Releases
+        for (int set = 0; set < sets.size(); set++) begin
+            if (set_release[set] < 0) begin
+                fail($sformatf("set %0d never released", set));
+            end
+            else if (sets[set].used && set_release[set] < set_last_write[set]) begin
+                fail($sformatf("set %0d released in cycle %0d before its last write in %0d", set,
+                               set_release[set], set_last_write[set]));
+            end
+        end
+    endtask
+
+    // The even phasor may be written from the write-back of the channel two
+    // before c0 up to the cycle before the read of c0, the odd phasor from the
+    // write-back of c0 - 1 up to the cycle before the read of c0 + 1. A first
+    // set also follows the coordinate write-back of the last channel before.
+    task automatic check_window(input int n, input reseed_t write);
+        int facet;
+        int previous_even;
+        int previous_odd;
+        facet = write.facet;
+        previous_even = -1;
+        previous_odd = -1;
+        for (int m = n - 1; m >= 0 && (previous_even < 0 || previous_odd < 0); m--) begin
+            if (channels[m].channel % 2 == 0 && previous_even < 0) begin
+                previous_even = m;
+            end
+            if (channels[m].channel % 2 == 1 && previous_odd < 0) begin
+                previous_odd = m;
+            end
+        end
+        if (write.even) begin
+            if (previous_even >= 0 && write.cycle < read_cycle(previous_even, facet) + 3) begin
+                fail($sformatf("even re-seed of facet %0d in cycle %0d before the write-back in %0d",
+                               facet, write.cycle, read_cycle(previous_even, facet) + 3));
+            end
+            if (write.cycle >= read_cycle(n, facet)) begin
+                fail($sformatf("even re-seed of facet %0d in cycle %0d, not before its read in %0d",
+                               facet, write.cycle, read_cycle(n, facet)));
+            end
+            if (channels[n].channel == 0 && n > 0 && write.cycle < read_cycle(n - 1, facet) + 1) begin
+                fail($sformatf("first set of facet %0d in cycle %0d before the coordinate write-back in %0d",
+                               facet, write.cycle, read_cycle(n - 1, facet) + 1));
+            end
+        end
+        if (write.odd) begin
+            if (previous_odd >= 0 && write.cycle < read_cycle(previous_odd, facet) + 3) begin
+                fail($sformatf("odd re-seed of facet %0d in cycle %0d before the write-back in %0d",
+                               facet, write.cycle, read_cycle(previous_odd, facet) + 3));
+            end
+            if (n + 1 < issue.size() && write.cycle >= read_cycle(n + 1, facet)) begin
+                fail($sformatf("odd re-seed of facet %0d in cycle %0d, not before its read in %0d",
+                               facet, write.cycle, read_cycle(n + 1, facet)));
+            end
+        end
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Sequence
+    // ------------------------------------------------------------------------
+    initial begin
+        int unsigned seed;
+        if (!$value$plusargs("seed=%d", seed)) begin
+            seed = 1;
+        end
+        void'($urandom(seed));
+
+        // Steady part: back-to-back baselines of whole multiples of 32
+        add_baseline(32, 1'b1, 1'b0);
+        add_baseline(64, 1'b1, 1'b0);
+        add_baseline(32, 1'b1, 1'b0);
+        add_baseline(96, 1'b1, 1'b0);
+        add_baseline(32, 1'b1, 1'b0);
+        steady_baselines = 5;
+
+        // Stalled part: short, odd-sized, empty and header-closed baselines
+        add_baseline(4, 1'b0, 1'b0);
+        add_baseline(36, 1'b0, 1'b0);
+        add_baseline(0, 1'b0, 1'b0);
+        add_baseline(68, 1'b0, 1'b1);
+        add_baseline(8, 1'b0, 1'b0);
+        add_baseline(100, 1'b0, 1'b0);
+        add_baseline(32, 1'b0, 1'b0);
+
+        for (int set = 0; set < sets.size(); set++) begin
+            set_writes.push_back(0);
+            set_last_write.push_back(0);
+            set_release.push_back(-1);
+        end
+
+        repeat (8) @(posedge clk);
+        #0.2;
+        reset = 1'b0;
+
+        fork
+            begin
+                while (issue.size() < channels.size() || set_head < sets.size()) begin
+                    @(posedge clk);
+                end
+                repeat (DRAIN_CYCLES) @(posedge clk);
+            end
+            begin
+                repeat (LIMIT_CYCLES) @(posedge clk);
+                fail($sformatf("watchdog, %0d of %0d channels and %0d of %0d sets after %0d cycles",
+                               issue.size(), channels.size(), set_head, sets.size(), LIMIT_CYCLES));
+            end
+        join_any
+
+        if (clear_cycles != CLEAR_CYCLES || clear_seen != '1) begin
+            fail($sformatf("tile clear took %0d cycles", clear_cycles));
+        end
+        check_schedule();
+        $display("L=%0d: %0d channels, %0d seed sets, %0d re-seed writes, %0d cycles",
+                 LANES, issue.size(), sets.size(), reseeds.size(), cycle);
+        if (failures == 0) begin
+            $display("UNIT PASS L=%0d", LANES);
+        end
+        else begin
+            $display("UNIT FAIL L=%0d %0d checks failed", LANES, failures);
+        end
+        $finish;
+    end
+
+endmodule
