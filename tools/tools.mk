@@ -1,0 +1,30 @@
+# ============================================================================
+# tools.mk
+# Synthesis and layout tool commands
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Tools
+# ----------------------------------------------------------------------------
+SYNTHESIS_TOOL  := gatesyn
+LAYOUT_TOOL     := $(shell command -v laypnr)
+TOOL_VERSIONS   := $(shell gatesyn --version; laypnr --version)
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+# $(call synthesize,netlist,report folder,RTL files,SDC,threads,flavours)
+synthesize = PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 ASAP7_USE_VT="$(6)" \
+  SYNTH_NETLIST=$(1) SYNTH_REPORTS=$(2) RTL_FILES="$(3)" SYNTH_SDC=$(4) NUM_CORES=$(5) \
+  $(SYNTHESIS_TOOL) $(PROJECT_ROOT)/tools/synth.tcl > $(2)/synth.log 2>&1 \
+  || { tail -20 $(2)/synth.log; exit 1; }
+
+# ----------------------------------------------------------------------------
+# Layout
+# ----------------------------------------------------------------------------
+# The stock flow runs on the layout tool, which reads the flow's scripts,
+# hooks and variables as OpenROAD does.
+LAYOUT_FLOW_ARGS = OPENROAD_EXE=$(LAYOUT_TOOL)
+
+# $(call layout_session,script,log) runs one script in a session of its own.
+layout_session = $(LAYOUT_TOOL) -exit $(1) > $(2) 2>&1 || { tail -20 $(2); exit 1; }
