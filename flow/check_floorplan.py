@@ -1,0 +1,386 @@
+#!/usr/bin/env python3
+# ============================================================================
+# check_floorplan.py
+# Floorplan, pin and scan checks of the placed slice
+# ============================================================================
+
+import argparse
+import glob
+import os
+import re
+import sys
+from collections import defaultdict
+
+SOUTH_PIN_REACH = 45.0
+STATE_FILE_SHARE = 0.15
+UTILIZATION_GROWTH = 5.0
+
+
+# ----------------------------------------------------------------------------
+# Inputs
+# ----------------------------------------------------------------------------
+def read_settings(path):
+    settings = {}
+    with open(path) as config:
+        for line in config:
+            match = re.match(r"\s*(?:export\s+)?([A-Z_0-9]+)\s*[:?]?=\s*(.*?)\s*$", line)
+            if match:
+                settings[match.group(1)] = match.group(2)
+    return settings
+
+
+def read_lefs(folder):
+    """Size of each cell and direction of each of its pins, from every LEF."""
+    sizes = {}
+    directions = defaultdict(dict)
+    for path in glob.glob(os.path.join(folder, "lef", "*.lef")):
+        cell = pin = None
+        with open(path) as lef:
+            for line in lef:
+                words = line.split()
+                if not words:
+                    continue
+                if words[0] == "MACRO":
+                    cell = words[1]
+                elif words[0] == "SIZE" and cell:
+                    sizes[cell] = (float(words[1]), float(words[3]))
+                elif words[0] == "PIN" and cell:
+                    pin = words[1]
+                elif words[0] == "DIRECTION" and cell and pin:
+                    directions[cell][pin] = words[1]
+    return sizes, directions
+
+
+def unescape(name):
+    return name.replace("\\", "")
+
+
+def read_def(path):
+    layout = {"components": {}, "pins": {}, "nets": defaultdict(list), "rows": []}
+    with open(path) as file:
+        text = file.read()
+    scale = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    die = [int(value) / scale for value in
+           re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text).groups()]
+    layout["die"] = die
+
+    for match in re.finditer(r"^ROW \S+ \S+ (-?\d+) (-?\d+) (\S+) DO (\d+) BY (\d+) STEP (\d+) (\d+)", text, re.M):
+        x, y, _, count_x, count_y, step_x, step_y = match.groups()
+        layout["rows"].append((int(x) / scale, int(y) / scale, int(count_x), int(step_x) / scale))
+
+    section = text[text.index("\nCOMPONENTS"):text.index("END COMPONENTS")]
+    for match in re.finditer(r"- (\S+) (\S+)((?:\s+\+ [^;]*?)*)\s*;", section):
+        name, master, rest = match.groups()
+        place = re.search(r"\+ (PLACED|FIXED|COVER) \( (-?\d+) (-?\d+) \) (\S+)", rest)
+        location = None
+        if place:
+            location = (int(place.group(2)) / scale, int(place.group(3)) / scale, place.group(4), place.group(1))
+        layout["components"][unescape(name)] = (master, location)
+
+    section = text[text.index("\nPINS"):text.index("END PINS")]
+    for block in section.split("\n    - ")[1:]:
+        name = unescape(block.split()[0])
+        layer = re.search(r"\+ LAYER (\S+)", block)
+        place = re.search(r"\+ (?:PLACED|FIXED|COVER) \( (-?\d+) (-?\d+) \)", block)
+        if place:
+            layout["pins"][name] = (layer.group(1) if layer else None,
+                                    int(place.group(1)) / scale, int(place.group(2)) / scale)
+        else:
+            layout["pins"][name] = (None, None, None)
+
+    section = text[text.index("\nNETS"):text.index("END NETS")]
+    for block in section.split(";\n"):
+        head = re.match(r"\s*- (\S+)", block)
+        if not head:
+            continue
+        net = unescape(head.group(1))
+        for instance, pin in re.findall(r"\( (\S+) (\S+) \)", block):
+            layout["nets"][net].append((unescape(instance), pin))
+    return layout
+
+
+# ----------------------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------------------
+class Report:
+    def __init__(self):
+        self.failed = 0
+
+    def result(self, name, passed, detail):
+        print(f"{'PASS' if passed else 'FAIL'}  {name:<20} {detail}")
+        if not passed:
+            self.failed += 1
+
+
+def core_of(layout):
+    """The core is the span of the rows; the smallest step between rows is the row height."""
+    rows = layout["rows"]
+    heights = sorted({y for _, y, _, _ in rows})
+    layout["row_height"] = min(high - low for low, high in zip(heights, heights[1:]))
+    return (min(x for x, _, _, _ in rows), heights[0],
+            max(x + count * step for x, _, count, step in rows), heights[-1] + layout["row_height"])
+
+
+def box_of(component, sizes):
+    master, (x, y, orientation, _) = component
+    width, height = sizes[master]
+    if orientation in ("E", "W", "FE", "FW"):
+        width, height = height, width
+    return x, y, x + width, y + height
+
+
+def check_outline(report, layout, sizes, settings, core):
+    core_area = (core[2] - core[0]) * (core[3] - core[1])
+    used = sum((sizes[master][0] * sizes[master][1]) for master, location in layout["components"].values()
+               if location and master in sizes)
+    utilization = 100.0 * used / core_area
+    target = float(settings["CORE_TARGET_UTILIZATION"])
+    report.result("utilization", target - 1.0 <= utilization <= target + UTILIZATION_GROWTH,
+                  f"{utilization:.1f}% of a {core[2] - core[0]:.1f} x {core[3] - core[1]:.1f} um core "
+                  f"(started at {target:.0f}%, at most {UTILIZATION_GROWTH:.0f} points of growth)")
+    aspect = (core[2] - core[0]) / (core[3] - core[1])
+    wanted = float(settings["CORE_TARGET_ASPECT"])
+    report.result("aspect", abs(aspect - wanted) <= 0.02 * wanted,
+                  f"{aspect:.3f} east-west over north-south, for {wanted}")
+
+
+def check_macros(report, layout, sizes, settings, core):
+    macros = {name: component for name, component in layout["components"].items()
+              if component[0].startswith("fakeram")}
+    tiles = {}
+    for name, component in macros.items():
+        match = re.match(r"g_tile\[(\d+)\]", name)
+        if match:
+            tiles[int(match.group(1))] = (name, component)
+    if sorted(tiles) != list(range(8)):
+        report.result("macros", False, f"tiles {sorted(tiles)} placed, not 0 to 7")
+        return
+
+    faults = []
+    boxes = {}
+    for tile, (name, component) in tiles.items():
+        master, location = component
+        if not location or location[3] not in ("FIXED", "COVER"):
+            faults.append(f"tile {tile} is not fixed")
+            continue
+        orientation = location[2]
+        wanted = "N" if tile % 2 else "FN"
+        if orientation != wanted:
+            faults.append(f"tile {tile} is {orientation}, not {wanted}")
+        boxes[tile] = box_of(component, sizes)
+    if len(boxes) == 8:
+        for tile, box in boxes.items():
+            north = tile < 4
+            if north and abs(box[3] - core[3]) > 0.001 or not north and abs(box[1] - core[1]) > 0.001:
+                faults.append(f"tile {tile} is not flush with the {'north' if north else 'south'} edge")
+            if tile % 4 == 3 and abs(box[2] - core[2]) > 0.001:
+                faults.append(f"tile {tile} is not flush with the east edge")
+            if tile % 2 == 0:
+                channel = boxes[tile + 1][0] - box[2]
+                if channel <= 0:
+                    faults.append(f"tiles {tile} and {tile + 1} share no channel")
+    report.result("macro placement", not faults,
+                  "; ".join(faults) or "two rows of mirrored pairs, flush with the edges, pins to the channels")
+
+    halo_x = float(settings["MACRO_ROWS_HALO_X"])
+    halo_y = float(settings["MACRO_ROWS_HALO_Y"])
+    crossing = 0
+    for x, y, count, step in layout["rows"]:
+        for box in boxes.values():
+            if (x < box[2] + halo_x - 0.001 and box[0] - halo_x + 0.001 < x + count * step
+                    and y < box[3] + halo_y - 0.001 and box[1] - halo_y + 0.001 < y + layout["row_height"]):
+                crossing += 1
+    report.result("macro keep-outs", crossing == 0 and len(boxes) == 8,
+                  f"{crossing} rows within {halo_x} x {halo_y} um of a macro")
+
+
+def check_pins(report, layout, core):
+    die = layout["die"]
+    pins = layout["pins"]
+    unplaced = [name for name, (layer, _, _) in pins.items() if layer is None and name not in ("VDD", "VSS")]
+    faults = [f"{len(unplaced)} pins unplaced"] if unplaced else []
+    tiles = {name: component for name, component in layout["components"].items() if name.startswith("g_tile[")}
+    middle_low = core[1] + (core[3] - core[1]) / 3
+    middle_high = core[3] - (core[3] - core[1]) / 3
+
+    south = []
+    for name, (layer, x, y) in pins.items():
+        if layer is None or name in ("VDD", "VSS"):
+            continue
+        if name.startswith("s_axis_vis_"):
+            if abs(x - die[0]) > 0.5 or not middle_low <= y <= middle_high:
+                faults.append(f"{name} is not on the west edge at mid-height")
+        elif name.startswith("m_axis_tile_"):
+            if abs(x - die[2]) > 0.5 or not middle_low <= y <= middle_high:
+                faults.append(f"{name} is not on the east edge between the tile rows")
+        elif re.match(r"(clk|rst_n|pclk|presetn|apb_|scan_)", name):
+            if abs(y - die[1]) > 0.5 or x - die[0] > SOUTH_PIN_REACH:
+                faults.append(f"{name} is not on the south edge within {SOUTH_PIN_REACH:.0f} um of the corner")
+            south.append((x, name))
+        else:
+            faults.append(f"{name} has no side")
+    if south and min(south)[1] != "clk":
+        faults.append(f"{min(south)[1]}, not clk, is nearest the southwest corner")
+    report.result("pin sides", not faults, "; ".join(faults[:6]) or
+                  f"{len(pins) - 2} pins: streams west and east, clock, resets, APB and scan south-west, clk first")
+
+
+def check_layers(report, layout, settings):
+    faults = []
+    if settings.get("MAX_ROUTING_LAYER") != "M7":
+        faults.append(f"signals routed up to {settings.get('MAX_ROUTING_LAYER')}, not M7")
+    for name, (layer, _, _) in layout["pins"].items():
+        if layer and name not in ("VDD", "VSS") and int(layer[1:]) > 7:
+            faults.append(f"{name} on {layer}")
+    report.result("routing layers", not faults, "; ".join(faults[:6]) or "signals on M2 to M7, supply on M8 and M9")
+
+
+def check_scan(report, layout, directions, settings):
+    components = layout["components"]
+    loads = defaultdict(list)
+    drivers = {}
+    for net, connections in layout["nets"].items():
+        for instance, pin in connections:
+            if instance == "PIN":
+                continue
+            master = components[instance][0]
+            if directions[master].get(pin) == "OUTPUT":
+                drivers[net] = (instance, pin)
+            else:
+                loads[net].append((instance, pin))
+    net_of = {}
+    for net, connections in layout["nets"].items():
+        for connection in connections:
+            net_of[connection] = net
+
+    def single_stage(master):
+        """Buffers, inverters and delay cells: one input and one output."""
+        pins = directions[master]
+        inputs = [pin for pin, direction in pins.items() if direction == "INPUT"]
+        outputs = [pin for pin, direction in pins.items() if direction == "OUTPUT"]
+        return (inputs[0], outputs[0]) if len(inputs) == 1 and len(outputs) == 1 else None
+
+    def through_buffers(net):
+        """Scan inputs and output ports that a net reaches through buffers and inverters."""
+        found, queue, seen = [], [net], set()
+        while queue:
+            current = queue.pop()
+            if current is None or current in seen:
+                continue
+            seen.add(current)
+            for instance, pin in layout["nets"][current]:
+                if instance == "PIN":
+                    if pin.startswith("scan_out["):
+                        found.append(("PIN", pin))
+                    continue
+                master = components[instance][0]
+                if pin == "SI" and master.startswith("SDFH"):
+                    found.append((instance, pin))
+                elif single_stage(master) and single_stage(master)[0] == pin:
+                    queue.append(net_of.get((instance, single_stage(master)[1])))
+        return found
+
+    def clock_of(instance):
+        net = net_of.get((instance, "CLK"))
+        while net:
+            ports = [pin for inst, pin in layout["nets"][net] if inst == "PIN"]
+            if ports:
+                return ports[0]
+            driver = drivers.get(net)
+            if not driver:
+                return None
+            cell, _ = driver
+            master = components[cell][0]
+            if master.startswith("ICG"):
+                net = net_of.get((cell, "CLK"))
+            elif single_stage(master):
+                net = net_of.get((cell, single_stage(master)[0]))
+            else:
+                return None
+        return None
+
+    flops = {name for name, (master, _) in components.items() if master.startswith("SDFH")}
+    chains = int(settings["SCAN_CHAINS"])
+    seen = set()
+    faults = []
+    summary = []
+    for index in range(chains):
+        port_net = net_of.get(("PIN", f"scan_in[{index}]"))
+        if port_net is None:
+            faults.append(f"scan_in[{index}] drives nothing")
+            continue
+        chain = []
+        current = port_net
+        while True:
+            reached = through_buffers(current)
+            if len(reached) != 1:
+                faults.append(f"chain {index} forks or breaks after {len(chain)} flops")
+                break
+            instance, pin = reached[0]
+            if instance == "PIN":
+                if pin != f"scan_out[{index}]":
+                    faults.append(f"chain {index} ends at {pin}")
+                break
+            if instance in seen or instance in chain:
+                faults.append(f"chain {index} meets {instance} twice")
+                break
+            chain.append(instance)
+            current = net_of.get((instance, "QN"))
+        seen.update(chain)
+        clocks = {clock_of(flop) for flop in chain}
+        wanted = "pclk" if index == chains - 1 else "clk"
+        if clocks != {wanted}:
+            faults.append(f"chain {index} is clocked by {sorted(str(c) for c in clocks)}, not {wanted}")
+        if chain and re.search(r"\.stage1_q", chain[-1]):
+            faults.append(f"chain {index} ends on the synchronizer stage {chain[-1]}")
+        summary.append(len(chain))
+    if flops - seen:
+        faults.append(f"{len(flops - seen)} scan flops are in no chain")
+    report.result("scan chains", not faults, "; ".join(faults[:6]) or
+                  f"{chains} chains, {chains - 1} on clk and one on pclk, of {min(summary)} to {max(summary)} flops")
+
+
+def check_state_file(report, layout, sizes, core):
+    boxes = [box_of(component, sizes) for name, component in layout["components"].items()
+             if name.startswith("u_state_file.") and component[1]]
+    if not boxes:
+        report.result("state file", False, "no u_state_file cells placed")
+        return
+    width = max(b[2] for b in boxes) - min(b[0] for b in boxes)
+    height = max(b[3] for b in boxes) - min(b[1] for b in boxes)
+    share = width * height / ((core[2] - core[0]) * (core[3] - core[1]))
+    report.result("state file", share < STATE_FILE_SHARE,
+                  f"{len(boxes)} cells in a {width:.1f} x {height:.1f} um box, {100 * share:.1f}% of the core")
+
+
+# ----------------------------------------------------------------------------
+# Main
+# ----------------------------------------------------------------------------
+def main():
+    parser = argparse.ArgumentParser(description="Floorplan, pin and scan checks of the placed slice")
+    parser.add_argument("--def", dest="def_file", required=True)
+    parser.add_argument("--config", required=True)
+    parser.add_argument("--platform", required=True)
+    arguments = parser.parse_args()
+
+    settings = read_settings(arguments.config)
+    sizes, directions = read_lefs(arguments.platform)
+    layout = read_def(arguments.def_file)
+    core = core_of(layout)
+
+    report = Report()
+    check_outline(report, layout, sizes, settings, core)
+    check_macros(report, layout, sizes, settings, core)
+    check_pins(report, layout, core)
+    check_layers(report, layout, settings)
+    check_scan(report, layout, directions, settings)
+    check_state_file(report, layout, sizes, core)
+    if report.failed:
+        print(f"FLOORPLAN CHECK FAIL: {report.failed} checks failed")
+        return 1
+    print("FLOORPLAN CHECK PASS")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

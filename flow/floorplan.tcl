@@ -1,0 +1,177 @@
+# ============================================================================
+# floorplan.tcl
+# Tile macros, state-file fence and pins of frg_slice
+# ============================================================================
+
+set block [ord::get_db_block]
+set db    [ord::get_db]
+set dbu   [$block getDbUnitsPerMicron]
+
+set core    [$block getCoreArea]
+set core_lx [expr {double([$core xMin]) / $dbu}]
+set core_ly [expr {double([$core yMin]) / $dbu}]
+set core_ux [expr {double([$core xMax]) / $dbu}]
+set core_uy [expr {double([$core yMax]) / $dbu}]
+
+# ----------------------------------------------------------------------------
+# Tile macros
+# ----------------------------------------------------------------------------
+# Tiles 0 to 3 (lane 0) form the north row and tiles 4 to 7 (lane 1) the
+# south row, each flush with its core edge. A row is two mirrored pairs, the
+# drain's tile pairs (0 1, 2 3, 4 5, 6 7), with the east pair flush with the
+# east edge. The west macro of a pair is flipped (MY) so that its pins face
+# east, and both macros of a pair face the logic channel between them.
+set tiles {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] && [regexp {g_tile\\?\[(\d+)\\?\]} [$inst getName] -> tile]} {
+    dict set tiles $tile $inst
+  }
+}
+if {[dict size $tiles] != 8} {
+  error "floorplan: found [dict size $tiles] tile macros, not 8"
+}
+
+set macro_master [[dict get $tiles 0] getMaster]
+set macro_width  [expr {double([$macro_master getWidth]) / $dbu}]
+set macro_height [expr {double([$macro_master getHeight]) / $dbu}]
+set channel      $::env(TILE_CHANNEL_WIDTH)
+set pair_width   [expr {2 * $macro_width + $channel}]
+set halo_x       $::env(MACRO_ROWS_HALO_X)
+set halo_y       $::env(MACRO_ROWS_HALO_Y)
+
+dict for {tile inst} $tiles {
+  set row  [expr {$tile / 4}]
+  set pair [expr {($tile % 4) / 2}]
+  set east [expr {$tile % 2}]
+
+  set x [expr {$core_ux - (2 - $pair) * $pair_width + ($east ? $macro_width + $channel : 0)}]
+  set y [expr {$row == 0 ? $core_uy - $macro_height : $core_ly}]
+  set orientation [expr {$east ? "R0" : "MY"}]
+
+  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
+  odb::dbBox_create $inst \
+    [expr {round($halo_x * $dbu)}] [expr {round($halo_y * $dbu)}] \
+    [expr {round($halo_x * $dbu)}] [expr {round($halo_y * $dbu)}]
+}
+
+set tiles_lx [expr {$core_ux - 2 * $pair_width}]
+set south_uy [expr {$core_ly + $macro_height}]
+set north_ly [expr {$core_uy - $macro_height}]
+
+# ----------------------------------------------------------------------------
+# State-file fence
+# ----------------------------------------------------------------------------
+# The state file is fenced in the middle band between the lanes, west of the
+# tiles, at its synthesized area over the target utilization. Its flops are
+# counted at their scan size, since they are swapped after the floorplan.
+set state_file_insts {}
+set state_file_area  0.0
+foreach inst [$block getInsts] {
+  if {[string match "u_state_file.*" [$inst getName]]} {
+    set master [$inst getMaster]
+    if {[regsub {^DFFHQN(x[0-9]+)_} [$master getName] {SDFH\1_} twin_name]} {
+      set master [$db findMaster $twin_name]
+    }
+    set state_file_area [expr {$state_file_area + double([$master getWidth]) * [$master getHeight] / ($dbu * $dbu)}]
+    lappend state_file_insts $inst
+  }
+}
+if {![llength $state_file_insts]} {
+  error "floorplan: no u_state_file instances"
+}
+
+set site       [[lindex [$block getRows] 0] getSite]
+set site_width [expr {double([$site getWidth]) / $dbu}]
+set row_height [expr {double([$site getHeight]) / $dbu}]
+
+# The fence stands between the west band (a fifth of the core) and the tile
+# columns, centred at mid-height, as near square as that span allows.
+set span_lx [expr {$core_lx + 0.2 * ($core_ux - $core_lx)}]
+set span_ux [expr {$tiles_lx - 2 * $halo_x}]
+
+set fence_area   [expr {$state_file_area / ($::env(STATE_FILE_UTILIZATION) / 100.0)}]
+set fence_width  [expr {floor(min(sqrt($fence_area), $span_ux - $span_lx) / $site_width) * $site_width}]
+set fence_height [expr {ceil($fence_area / $fence_width / $row_height) * $row_height}]
+
+set center_x [expr {($span_lx + $span_ux) / 2}]
+set center_y [expr {($core_ly + $core_uy) / 2}]
+set fence_lx [expr {round(($center_x - $fence_width / 2 - $core_lx) / $site_width) * $site_width + $core_lx}]
+set fence_ly [expr {round(($center_y - $fence_height / 2 - $core_ly) / $row_height) * $row_height + $core_ly}]
+set fence_ux [expr {$fence_lx + $fence_width}]
+set fence_uy [expr {$fence_ly + $fence_height}]
+
+set region [odb::dbRegion_create $block state_file]
+$region setRegionType EXCLUSIVE
+odb::dbBox_create $region \
+  [expr {round($fence_lx * $dbu)}] [expr {round($fence_ly * $dbu)}] \
+  [expr {round($fence_ux * $dbu)}] [expr {round($fence_uy * $dbu)}]
+set group [odb::dbGroup_create $region state_file]
+foreach inst $state_file_insts {
+  $group addInst $inst
+}
+
+puts [format "State file: %d cells, %.1f um2, fence %.2f x %.2f um at (%.2f %.2f)" \
+  [llength $state_file_insts] $state_file_area $fence_width $fence_height $fence_lx $fence_ly]
+
+# ----------------------------------------------------------------------------
+# Pins
+# ----------------------------------------------------------------------------
+# Ports by name in the order they take along an edge, from west to east or
+# from south to north.
+proc ports_matching {block patterns} {
+  set found {}
+  foreach pattern $patterns {
+    set group {}
+    foreach bterm [$block getBTerms] {
+      if {[string match $pattern [$bterm getName]]} {
+        lappend group [$bterm getName]
+      }
+    }
+    lappend found {*}[lsort -dictionary $group]
+  }
+  return $found
+}
+
+# Pins stand four tracks apart from a point of their edge onwards.
+proc place_edge_pins {names layer edge start} {
+  set block [ord::get_db_block]
+  set dbu   [$block getDbUnitsPerMicron]
+  set pitch [expr {4.0 * [[[[ord::get_db] getTech] findLayer $layer] getPitch] / $dbu}]
+  set die_ux [expr {double([[$block getDieArea] xMax]) / $dbu}]
+  set along $start
+  foreach name $names {
+    switch $edge {
+      south { set location [list $along 0] }
+      west  { set location [list 0 $along] }
+      east  { set location [list $die_ux $along] }
+    }
+    place_pin -pin_name $name -layer $layer -location $location -force_to_die_boundary
+    set along [expr {$along + $pitch}]
+  }
+  return [expr {$along - $pitch}]
+}
+
+# South: clock and resets nearest the southwest corner, then APB and scan
+set south [ports_matching $block {clk rst_n pclk presetn apb_* scan_en scan_in* scan_out*}]
+set south_end [place_edge_pins $south M5 south $core_lx]
+
+# West: visibility stream at mid-height
+set west [ports_matching $block {s_axis_vis_*}]
+set m4_spacing [expr {4.0 * [[[$db getTech] findLayer M4] getPitch] / $dbu}]
+place_edge_pins $west M4 west [expr {$center_y - ([llength $west] - 1) * $m4_spacing / 2}]
+
+# East: tile drain between the tile rows
+set east [ports_matching $block {m_axis_tile_*}]
+place_edge_pins $east M4 east [expr {($south_uy + $north_ly - ([llength $east] - 1) * $m4_spacing) / 2}]
+
+set unplaced {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] ni {POWER GROUND} && [$bterm getFirstPinPlacementStatus] in {NONE UNPLACED}} {
+    lappend unplaced [$bterm getName]
+  }
+}
+if {[llength $unplaced]} {
+  error "floorplan: ports with no side: $unplaced"
+}
+puts [format "Pins: %d south up to x = %.2f um, %d west, %d east" \
+  [llength $south] $south_end [llength $west] [llength $east]]
