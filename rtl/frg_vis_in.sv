@@ -25,9 +25,7 @@ module frg_vis_in #(
     output logic         beat_header,
     output logic         beat_last,
     output logic [127:0] beat_data,
-    input  logic         beat_pop,
-
-    output logic         empty
+    input  logic         beat_pop
 );
 
     localparam int DEPTH      = 2 * LANES + 2;
@@ -91,7 +89,6 @@ module frg_vis_in #(
 
     assign scan_valid = scan_pointer_q != write_pointer_q;
     assign beat_valid = read_pointer_q != scan_pointer_q;
-    assign empty      = read_pointer_q == write_pointer_q;
 
     assign write_pointer_next = store ? advance(write_pointer_q) : write_pointer_q;
     assign read_pointer_next  = (beat_pop && beat_valid) ? advance(read_pointer_q) : read_pointer_q;

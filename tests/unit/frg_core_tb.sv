@@ -34,7 +34,8 @@ module frg_core_tb #(
     logic                   beat_last;
     logic [127:0]           beat_data;
     logic                   beat_pop;
-    logic                   fifo_empty;
+    logic                   scan_valid;
+    logic                   scan_header;
 
     logic                   seed_ready;
     logic                   seed_first;
@@ -97,7 +98,8 @@ module frg_core_tb #(
         .beat_last          (beat_last),
         .beat_data          (beat_data),
         .beat_pop           (beat_pop),
-        .fifo_empty         (fifo_empty),
+        .scan_valid         (scan_valid),
+        .scan_header        (scan_header),
         .seed_ready         (seed_ready),
         .seed_first         (seed_first),
         .geometry_computing (geometry_computing),
@@ -367,7 +369,8 @@ module frg_core_tb #(
     assign beat_header        = beat_valid ? beats[read_pointer].header : 1'b0;
     assign beat_last          = beat_valid ? beats[read_pointer].last : 1'b0;
     assign beat_data          = beat_valid ? beats[read_pointer].data : '0;
-    assign fifo_empty         = read_pointer == write_pointer;
+    assign scan_valid         = scan_pointer < write_pointer;
+    assign scan_header        = scan_valid ? beats[scan_pointer].header : 1'b0;
     assign seed_ready         = set_ready;
     assign seed_first         = set_head < sets.size() ? sets[set_head].first : 1'b0;
     assign geometry_computing = set_started && !set_ready;
