@@ -338,8 +338,13 @@ comes from a flip-flop.
 
 A channel c0 is issued only when its set is complete in the seed buffer. The
 geometry unit may refill the buffer from the cycle after the last write of
-the set. A set that no channel uses (a header followed at once by another
-header) is released unwritten when the next header reaches the control unit.
+the set.
+
+A set that no channel uses comes from a header followed at once by another
+header. The geometry scan then waits at the second header, which the control
+unit cannot yet read. The control unit also sees the entry at the scan
+pointer, and releases the unused set unwritten when that entry is a header
+and no entry lies between its read pointer and the scan pointer.
 
 7 Geometry unit
 ===============
@@ -626,5 +631,29 @@ project's own with plain writes.
 16 Size
 =======
 
-The lane count and the outline are set from the first synthesis, by unit,
-against the plan's estimates. The counts and the choice are recorded here.
+The lane count and the outline are set from the first synthesis. The first
+synthesis was made at the planned L = 2 and placed through global
+placement. Its cells by unit are compared with the plan's estimates in the
+table below (run 001).
+
+==================== ========= ========== ==========================================
+Unit                 Estimate  Synthesis  Main cause of the difference
+==================== ========= ========== ==========================================
+Lanes (2)            24,000    12,098     Booth multipliers smaller than estimated
+State file           8,000     5,728
+Geometry             5,000     19,178     seed buffer, phase registers, 17-stage
+                                          CORDIC, hold multiplexers (3,988 flops)
+Input, drain, control 5,000    6,029      FIFO and drain buffer flops
+Tiles (8)                      8,400      about 1,050 each
+Registers                      6,139      facet table flops, read multiplexers
+Total                50,000    57,589
+==================== ========= ========== ==========================================
+
+One lane is about 6,000 cells. At L = 2 the slice placed at about 57,600
+cells, and L = 4 would add two lanes and the larger state-file ports, about
+70,000. At L = 1 it placed at 53,294 cells (run 002), the nearest of the
+three to the 50,000 planned, so the slice is built with L = 1. It then takes
+one visibility every 8 cycles, 125 million a second, which the
+specification accepts for L = 1 to 4. At L = 1 the state file has one
+phasor and one coordinate read port, one phasor and one coordinate write
+port, and the re-seed port.
