@@ -551,9 +551,9 @@ Region              Place                    Contents
 =================== ======================== ============================================
 Input and geometry  west band, upper part    ``frg_vis_in``, ``frg_geometry``, table
 Registers           west band, lower corner  ``frg_apb``, crossing, reset synchronizers
-Lane 0              middle band, north       lane 0
+Lane                middle band, around the  ``frg_lane``
+                    state file
 State file          middle band, centre      ``frg_state_file``, one fenced region
-Lane 1              middle band, south       lane 1
 North tiles         east, north edge         tiles 0 to 3
 South tiles         east, south edge         tiles 4 to 7
 Drain               east, between the rows   ``frg_drain``, tile buses
