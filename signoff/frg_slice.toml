@@ -1,0 +1,75 @@
+# ----------------------------------------------------------------------------
+# frg_slice.toml
+# Sign-off configuration of the slice
+# ----------------------------------------------------------------------------
+
+include = "signoff/frg_slice.limits.toml"
+design  = "design.json"
+
+[files]
+synth = "build/synth/frg_slice.v"
+def   = "build/flow/final/frg_slice.def"
+gds   = "build/flow/final/frg_slice.gds"
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+[[mode]]
+name = "func"
+sdc  = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/shift.sdc"]
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+[[macro]]
+name  = "fakeram_256x64"
+model = ["tb/fakeram_256x64.sv"]
+
+# ----------------------------------------------------------------------------
+# Scan ports in function
+# ----------------------------------------------------------------------------
+# The chains hang off the port registers' scan inputs, so the scan ports keep
+# the shift mode's share of the period in function too. Chain 15 is on pclk.
+[[timing.port]]
+name      = "scan_*[15]"
+modes     = ["func"]
+input_ns  = [0.0, 4.5]
+output_ns = [0.0, 4.5]
+
+[[timing.port]]
+name      = "scan_*"
+modes     = ["func"]
+input_ns  = [0.0, 0.45]
+output_ns = [0.0, 0.45]
+
+# ----------------------------------------------------------------------------
+# Crossings
+# ----------------------------------------------------------------------------
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n", "presetn"]
+modes  = ["func"]
+reason = "asynchronous reset ports, each synchronized in every domain that uses it"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_apb.req_q*", "u_facet_table.ack_q*"]
+reason = "four-phase request and acknowledge of the register crossing"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_apb.addr_q*", "u_apb.wdata_q*", "u_apb.write_q*", "u_facet_table.rdata_q*", "u_facet_table.error_q*"]
+reason = "held while the request or acknowledge is up, sampled only after its synchronizer shows it"
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops and chains are inserted after placement"
