@@ -28,3 +28,13 @@ LAYOUT_FLOW_ARGS = OPENROAD_EXE=$(LAYOUT_TOOL)
 
 # $(call layout_session,script,log) runs one script in a session of its own.
 layout_session = $(LAYOUT_TOOL) -exit $(1) > $(2) 2>&1 || { tail -20 $(2); exit 1; }
+
+# ----------------------------------------------------------------------------
+# Presence of the tools
+# ----------------------------------------------------------------------------
+.PHONY: tools-check
+tools-check:
+	@for tool in gatesyn laypnr poppy eqcheck; do \
+	  command -v $$tool > /dev/null || { echo "missing tool: $$tool"; exit 1; }; \
+	done
+	@echo "tools present: gatesyn laypnr poppy eqcheck"
