@@ -28,9 +28,9 @@ The slice's power grid ends in horizontal M8 and vertical M9 straps. It is
 fed from the chip's bump array, VDD and VSS bumps each on a 50 um grid and
 offset 25 um from each other, each bump a 16 um pad over the M9 straps.
 
-The drop analysis of the slice assumes one bump alignment, given by the bump
-grid's origin relative to the slice's die origin, as stated in the
-specification's power section. Every copy must be placed so that the bump
+The drop analysis of the slice assumes one bump alignment. VDD pads are
+centred at (25 + 50 i, 25 + 50 j) um from the slice's die origin and VSS pads
+at (50 + 50 i, 50 + 50 j) um. Every copy must be placed so that the bump
 grid keeps that alignment. A copy placed with another alignment needs its
 own drop analysis. The static drop of the slice is budgeted at 3% per rail,
 so the chip-level grid above the bumps has its own budget on top.

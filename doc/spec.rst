@@ -585,7 +585,9 @@ join the lower grid to the top mesh. Signals are routed on M1 to M7 only.
 The slice is fed from the chip's bump array. VDD and VSS bumps each lie on a
 50 um grid, offset by 25 um from each other, and each bump is a 16 um pad
 over the M9 straps. The bump grid's origin is fixed relative to the slice's
-die origin, and every copy of the slice keeps that alignment. The M9 straps
+die origin: VDD pads are centred at (25 + 50 i, 25 + 50 j) um and VSS pads
+at (50 + 50 i, 50 + 50 j) um, and every copy of the slice keeps that
+alignment. The M9 straps
 under each pad are the feed points for the drop analysis. Static IR drop is
 at most 3% per rail at the workload's power, with 2.5 mW added for each SRAM
 macro.
