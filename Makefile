@@ -16,6 +16,7 @@ include tools/tools.mk
 include model/model.mk
 include tb/bench.mk
 include flow/flow.mk
+include signoff/checks/checks.mk
 
 # ----------------------------------------------------------------------------
 # Tests that need only the sources

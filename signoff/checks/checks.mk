@@ -1,0 +1,129 @@
+# ============================================================================
+# checks.mk
+# Scan, SLVT and outline checks of frg_slice
+# ============================================================================
+
+CHECKS_HOME := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+ifndef PLACED_DB
+include $(CHECKS_HOME)/../../flow/flow.mk
+endif
+include $(PROJECT_ROOT)/tools/scan_sim.mk
+
+THREADS     ?= 4
+CHECKS_DIR   = $(BUILD_DIR)/checks
+CASES        = $(PROJECT_ROOT)/tests/cases
+PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
+FLOW_LOGS    = $(FLOW_WORK)/logs/asap7/frg_slice/base
+SCAN_CHAINS  = $(RESULTS)/scan_chains.txt
+
+# The cell models come from the slow Liberty of each flavour in use.
+CELL_GROUPS  = AO INVBUF OA SEQ SIMPLE
+CELL_LIBERTY = $(foreach flavour,$(FLAVOURS),$(foreach group,$(CELL_GROUPS),\
+  $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(flavour)_SS_nldm_*.lib*)))
+
+FLOORPLAN_LOGS = $(addprefix $(FLOW_LOGS)/,2_1_floorplan.log 2_2_floorplan_macro.log 2_3_floorplan_tapcell.log \
+  2_4_floorplan_pdn.log)
+
+# ----------------------------------------------------------------------------
+# Stage under check: place or final
+# ----------------------------------------------------------------------------
+# The checks read what the flow has left and never start it, so a stage that
+# has not been built fails its checks.
+CHECK_STAGE ?= place
+
+ifeq ($(CHECK_STAGE),final)
+CHECK_DEF     = $(FINAL_DIR)/frg_slice.def
+CHECK_NETLIST = $(FINAL_DIR)/frg_slice.v
+write_check_netlist = test -f $(CHECK_NETLIST) || { echo "FAIL  scan flush: $(CHECK_NETLIST) is missing"; exit 1; }
+else ifeq ($(CHECK_STAGE),place)
+CHECK_DEF     = $(PLACED_DEF)
+CHECK_NETLIST = $(CHECKS_DIR)/frg_slice_placed.v
+write_check_netlist = test -f $(PLACED_DB) || { echo "FAIL  scan flush: $(PLACED_DB) is missing"; exit 1; }; \
+  mkdir -p $(CHECKS_DIR); \
+  NETLIST_DB=$(PLACED_DB) NETLIST_FILE=$(CHECK_NETLIST) \
+  $(call layout_session,$(CHECKS_HOME)/write_netlist.tcl,$(CHECKS_DIR)/write_netlist.log)
+else
+$(error CHECK_STAGE must be place or final, not $(CHECK_STAGE))
+endif
+
+# $(call expect_failure,name,command,pattern) passes only when the command
+# fails and prints the pattern.
+define expect_failure
+	@if $(2) > $(CHECKS_DIR)/$(1).txt 2>&1; then \
+	  cat $(CHECKS_DIR)/$(1).txt; echo "$(1): the check passed"; exit 1; fi
+	@cat $(CHECKS_DIR)/$(1).txt
+	@grep -q "$(3)" $(CHECKS_DIR)/$(1).txt || { echo "$(1): the check failed for another reason"; exit 1; }
+	@echo "$(1): rejected, as it must be"
+endef
+
+.PHONY: checks checks-bad scan-flush scan-flush-broken slvt-share slvt-share-bad area-outline area-outline-bad
+
+checks: scan-flush slvt-share area-outline
+
+checks-bad: scan-flush-broken slvt-share-bad area-outline-bad
+
+# ----------------------------------------------------------------------------
+# Scan flush
+# ----------------------------------------------------------------------------
+# $(call scan_shift,netlist,folder) records the scan outputs of a shift
+# through every chain at once.
+define scan_shift
+	@mkdir -p $(2)
+	@test -f $(SCAN_CHAINS) || { echo "FAIL  scan flush: $(SCAN_CHAINS) is missing"; exit 1; }
+	@$(PYTHON) $(CHECKS_HOME)/cell_models.py --netlist $(1) --liberty $(CELL_LIBERTY) \
+	  --skip fakeram_256x64 --output $(2)/cells.v
+	$(PYTHON) $(CHECKS_HOME)/scan_flush.py stimulus --chains $(SCAN_CHAINS) --output $(2)/stimulus.txt \
+	  > $(2)/cycles.txt
+	@rm -f $(2)/response.txt
+	$(call simulate_scan_shift,$(SCAN_BENCH) $(2)/cells.v $(1),$(call scan_plusargs,$(2)),$(2)/simulation.log)
+endef
+
+SCAN_BENCH    = $(CHECKS_HOME)/scan_flush_tb.sv $(CHECKS_HOME)/fakeram_256x64.v
+scan_plusargs = +stimulus=$(1)/stimulus.txt +response=$(1)/response.txt +cycles=$$(cat $(1)/cycles.txt)
+
+SCAN_CHECK = $(PYTHON) $(CHECKS_HOME)/scan_flush.py check --chains $(SCAN_CHAINS)
+
+scan-flush:
+	@$(write_check_netlist)
+	$(call scan_shift,$(CHECK_NETLIST),$(CHECKS_DIR)/scan_flush)
+	$(SCAN_CHECK) --netlist $(CHECK_NETLIST) --response $(CHECKS_DIR)/scan_flush/response.txt
+
+# One chain is cut at the scan input of its middle flop, in a copy of the
+# netlist, and that chain alone must fail.
+SCAN_BROKEN_CHAIN ?= 7
+SCAN_BROKEN_DIR    = $(CHECKS_DIR)/scan_flush_broken
+SCAN_BROKEN_CHECK  = $(SCAN_CHECK) --netlist $(SCAN_BROKEN_DIR)/frg_slice.v --response $(SCAN_BROKEN_DIR)/response.txt
+
+scan-flush-broken:
+	@$(write_check_netlist)
+	@mkdir -p $(SCAN_BROKEN_DIR)
+	$(PYTHON) $(CHECKS_HOME)/scan_flush.py break --chains $(SCAN_CHAINS) --netlist $(CHECK_NETLIST) \
+	  --chain $(SCAN_BROKEN_CHAIN) --output $(SCAN_BROKEN_DIR)/frg_slice.v
+	$(call scan_shift,$(SCAN_BROKEN_DIR)/frg_slice.v,$(SCAN_BROKEN_DIR))
+	$(call expect_failure,scan-flush-broken,$(SCAN_BROKEN_CHECK),chains failed ($(SCAN_BROKEN_CHAIN)))
+
+# ----------------------------------------------------------------------------
+# SLVT share
+# ----------------------------------------------------------------------------
+slvt-share:
+	$(PYTHON) $(CHECKS_HOME)/slvt_share.py $(CHECK_DEF)
+
+slvt-share-bad:
+	@mkdir -p $(CHECKS_DIR)
+	$(call expect_failure,slvt-share-bad,$(PYTHON) $(CHECKS_HOME)/slvt_share.py $(CASES)/slvt_heavy.v,^FAIL  SLVT share: 44.4%)
+	$(call expect_failure,slvt-share-missing,$(PYTHON) $(CHECKS_HOME)/slvt_share.py $(CASES)/missing.def,^FAIL  SLVT share)
+
+# ----------------------------------------------------------------------------
+# Area and outline
+# ----------------------------------------------------------------------------
+AREA_OUTLINE = $(PYTHON) $(CHECKS_HOME)/area_outline.py --platform $(PLATFORM_DIR)
+
+area-outline:
+	$(AREA_OUTLINE) --floorplan-logs $(FLOORPLAN_LOGS) --def $(CHECK_DEF)
+
+area-outline-bad:
+	@mkdir -p $(CHECKS_DIR)
+	$(call expect_failure,area-outline-bad,$(AREA_OUTLINE) --floorplan-logs $(CASES)/outline_bad.log \
+	  --def $(CASES)/outline_bad.def,starting utilization off target)
+	$(call expect_failure,area-outline-missing,$(AREA_OUTLINE) --floorplan-logs $(CASES)/outline_bad.log \
+	  --def $(CASES)/missing.def,^FAIL  area and outline)

@@ -1,0 +1,21 @@
+// ============================================================================
+// fakeram_256x64.v
+// SRAM macro model for the scan shift
+// ============================================================================
+
+`timescale 1ns/1ps
+
+// The chip enable is held off while scan_en is high, so the shift never
+// reads or writes the array and the read data stays unknown.
+module fakeram_256x64 (
+    output [63:0] rd_out,
+    input  [7:0]  addr_in,
+    input         we_in,
+    input  [63:0] wd_in,
+    input         clk,
+    input         ce_in
+);
+
+    assign rd_out = {64{1'bx}};
+
+endmodule
