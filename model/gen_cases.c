@@ -344,6 +344,35 @@ static void load_table(case_writer *w, const facet_setup table[FRG_FACETS], uint
     }
 }
 
+/* A cross-write into a lower facet or word survives only when the lower one
+   is written first, so this order complements the ascending load. */
+static void load_table_descending(case_writer *w, const facet_setup table[FRG_FACETS], uint32_t ratio)
+{
+    int f, r, k;
+
+    poll_idle(w);
+    for (f = FRG_FACETS - 1; f >= 0; f--) {
+        write_reg(w, FRG_REG_ORIGIN(f), origin_word(table[f].ou, table[f].ov));
+        for (r = 2; r >= 0; r--)
+            for (k = 2; k >= 0; k--)
+                write_reg(w, FRG_REG_M(f, r, k), (uint32_t)frg_wrap(table[f].coeff[r][k], 24));
+    }
+    write_reg(w, FRG_REG_RATIO, ratio);
+}
+
+static void read_table(case_writer *w)
+{
+    int f, r, k;
+
+    read_reg(w, FRG_REG_RATIO, FULL_MASK);
+    for (f = 0; f < FRG_FACETS; f++) {
+        for (r = 0; r < 3; r++)
+            for (k = 0; k < 3; k++)
+                read_reg(w, FRG_REG_M(f, r, k), FULL_MASK);
+        read_reg(w, FRG_REG_ORIGIN(f), FULL_MASK);
+    }
+}
+
 static void read_table_sample(case_writer *w)
 {
     read_reg(w, FRG_REG_RATIO, FULL_MASK);
@@ -591,6 +620,7 @@ static void case_reset_apb(case_writer *w)
 static void case_drain(case_writer *w)
 {
     facet_setup table[FRG_FACETS];
+    int32_t uvw[3];
     int n;
 
     /* drain requested inside the post-reset clear */
@@ -627,6 +657,27 @@ static void case_drain(case_writer *w)
     drain(w, 0);
     read_counters(w);
     read_status(w);
+
+    /* drain and pause requested while a baseline is open and its stream waits */
+    random_uvw(w, uvw);
+    send_header(w, uvw, 0);
+    send_data(w, 5, 0, 0, 0);
+    settle_stream(w);
+    read_status(w);
+    request_drain(w, FRG_CTRL_PAUSE);
+    read_status(w);
+    write_rejected(w, FRG_REG_RATIO, 0x0A0B0Cu);
+    send_data(w, 3, 1, 0, 0);
+    drain(w, FRG_CTRL_PAUSE);
+    poll_idle(w);
+    read_status(w);
+    write_reg(w, FRG_REG_RATIO, 0x06D3A0u);
+    resume(w);
+    send_random_baseline(w, 32);
+    settle_stream(w);
+    drain(w, 0);
+    read_counters(w);
+    read_status(w);
 }
 
 static void case_pause_table(case_writer *w)
@@ -643,7 +694,7 @@ static void case_pause_table(case_writer *w)
     read_status(w);
     realistic_table(w, table, 0x0Cu);
     load_table(w, table, 429497u);
-    read_table_sample(w);
+    read_table(w);
     resume(w);
 
     /* table writes while running */
@@ -679,9 +730,8 @@ static void case_pause_table(case_writer *w)
     poll_idle(w);
     read_status(w);
     realistic_table(w, table, 0x30u);
-    load_table(w, table, 250000u);
-    read_table_sample(w);
-    read_reg(w, FRG_REG_M(2, 1, 0), FULL_MASK);
+    load_table_descending(w, table, 250000u);
+    read_table(w);
 
     /* errors by address while table writes are open */
     write_rejected(w, FRG_REG_ID, 0);
