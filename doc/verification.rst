@@ -1,0 +1,104 @@
+.. ===========================================================================
+.. verification.rst
+.. Testbench runs, model, coverage and known gaps
+.. ===========================================================================
+
+===================================
+Moonsnail-FRG verification
+===================================
+
+1 Method
+========
+
+The reference model (``model/``) is a bit-exact C model of the slice written
+from the specification. Its generator writes every bench case with the
+expected drain beats, register reads and error bits into ``tests/cases``.
+The top-level testbench (``tb/frg_slice_tb.sv``) was written from the
+specification by an engineer who did not write the RTL. It drives the
+operations of a case in order and compares every drain beat, read value and
+``apb_pslverr`` bit. It also checks the AXI4-Stream and APB3 rules and the
+absence of unknown values on the control outputs after reset.
+
+2 Runs
+======
+
+The runs of the top-level testbench are listed below. The cycle counts are
+those of the ``make bench`` run on the commit that adds this document, at
+L = 1.
+
+================= =================================================================
+Run               Content
+================= =================================================================
+``workload``      back-to-back 32-channel baselines and longer ones, tvalid held high;
+                  prints the throughput figures and gives the power activity
+``backpressure``  random tvalid gaps and random tile tready, two drains
+``reset_traffic`` ``rst_n`` alone in mid-baseline with the stream continuing without
+                  a header, ``presetn`` alone in mid-traffic, an access in the first
+                  cycle after each reset
+``reset_minimum`` each reset at its 40 ns minimum, alone and together
+``reset_apb``     ``rst_n`` and ``presetn`` swept across every ``pclk`` cycle of an
+                  APB read and write, a long ``rst_n`` with accesses inside it
+``drain``         a drain during the post-reset clear, a drain requested twice,
+                  drain and pause requested in mid-baseline
+``pause_table``   table writes while running and during a drain (refused), pause,
+                  rewrite and resume, traffic before any configuration, full
+                  read-back of the table loaded in descending order
+``edges``         4-channel, 4,096-channel and over-long baselines, out-of-tile
+                  cells, saturation both ways, rounding ties, an empty baseline,
+                  data without a header
+================= =================================================================
+
+The unit test (``tests/unit/frg_core_tb.sv``, ``make unit``) drives the
+control unit, state file and lane at L = 1, 2 and 4 with stand-ins for the
+input and geometry units. It holds every re-seed write to the cycle table of
+the specification, checks the windows, the slot alignment under stalls, the
+absence of lost slots at boundaries and the phasor recurrence.
+
+3 Coverage and mutants
+======================
+
+The figures below come from the sign-off command's coverage and mutant
+checks on commit 2de9a81.
+
+=========================== ========== ==========
+Check                       Result     Bar
+=========================== ========== ==========
+Line and branch coverage    pass       90%
+Mutants over all modules    27 of 30   26 of 30
+Mutants in control logic    19 of 20   14 of 20
+=========================== ========== ==========
+
+Four mutants survive. Each was examined and changes no output at L = 1, as
+given below.
+
+=============================================== ===============================================
+Mutant                                          Reason it changes no output
+=============================================== ===============================================
+``frg_cordic.sv`` bit 2 of the sine before      the rounding adds 8, so bit 2 never reaches the
+rounding inverted                               bits that are kept
+``frg_tile.sv`` hold input of the read          the read register is used only in the cycle
+register of tile 5, bit 1 stuck at 1            after it is loaded
+``frg_state_file.sv`` facet 7's odd phasor      facet 7's own write-back, or the re-seed that
+written on any odd lane write                   replaces it, overwrites it before the next read
+``frg_tile.sv`` read-pending flag of tile 7     keeps only the tile's clock gate open
+stuck at 1 (control)
+=============================================== ===============================================
+
+4 Known gaps
+============
+
+The points below are not covered by the top-level testbench.
+
+- The tile forwarding path acts only at L = 4, and the testbench cannot
+  change L, so forwarding is exercised only by the unit-level tests of the
+  tile's author, not by a project test.
+- At L = 4 the state-file mutant above would change results, because the
+  even and odd halves of a re-seed are written apart there. The unit test
+  builds L = 4 but is not one of the sign-off benches.
+- The SATS counter is not driven to its 65,535 limit, and the 16-bit and
+  18-bit saturations of the advanced phasor and rotated visibility cannot be
+  reached with CORDIC phasors; the model's self-test covers them.
+- Throughput is measured at the built L = 1 only. At L = 4, 32-channel
+  baselines lose cycles to the geometry unit's first-set latency (8.5
+  cycles x lanes in the unit test).
+- The coordinate wrap at 4,096 cells is reached by one baseline only.
