@@ -66,8 +66,56 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export POST_GLOBAL_PLACE_TCL         = $(FLOW_DIR)/check_place.tcl
 
 # ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+export PRE_CTS_TCL             = $(FLOW_DIR)/clock_trunk.tcl
+export POST_CTS_TCL            = $(FLOW_DIR)/clock_tree.tcl
+
+# The trunk runs from the clk pin along the south edge and up to the core's
+# centre, one buffer at the pin and then one every 90 um or less.
+export CLOCK_TRUNK_PORT        = clk
+export CLOCK_TRUNK_BUFFER      = BUFx16f_ASAP7_75t_L
+export CLOCK_TRUNK_SPACING     = 90
+export CLOCK_TREE_BUFFERS      = BUFx4f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+
+# The builder's own skew bound (ps) leaves room under the limit for the
+# routed wires and the SRAM leaves.
+export CLOCK_TREE_MAX_SKEW     = 50
+
+# Timing is repaired in the post-tree hook, once the port budgets have been
+# set again from the built tree. The margins (ps) cover the step from
+# estimated to extracted wires.
+export SKIP_CTS_REPAIR_TIMING  = 1
+export SETUP_SLACK_MARGIN      = 10
+export HOLD_SLACK_MARGIN       = 10
+
+# Limits of the clock check, in ps at every sink, SRAM clock pins included
+export CLOCK_INSERTION_LIMIT   = 350
+export CLOCK_SKEW_LIMIT        = 80
+
+# ----------------------------------------------------------------------------
 # Routing
 # ----------------------------------------------------------------------------
 # Signals on M2 to M7 over the cells' own M1, supply alone on M8 and M9
 export MIN_ROUTING_LAYER       = M2
 export MAX_ROUTING_LAYER       = M7
+
+# Clock nets above the leaves run on M5 to M7.
+export MIN_CLK_ROUTING_LAYER   = M5
+
+export POST_GLOBAL_ROUTE_TCL   = $(FLOW_DIR)/check_global_route.tcl
+export POST_DETAIL_ROUTE_TCL   = $(FLOW_DIR)/check_route.tcl
+
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
+
+# ----------------------------------------------------------------------------
+# Finishing
+# ----------------------------------------------------------------------------
+# The sign-off command judges the drop with the bump feed points, so the
+# flow's own analysis from every top strap is left out.
+export PWR_NETS_VOLTAGES       =
+export GND_NETS_VOLTAGES       =
+
+# The hooks print each stage's own figures in place of the stock metrics.
+export SKIP_REPORT_METRICS     = 1

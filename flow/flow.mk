@@ -130,3 +130,5 @@ place-report: $(PLACED_DB)
 	RESULTS_DIR=$(RESULTS) REPORTS_DIR=$(REPORTS) FLOW_HOME=$(FLOW_HOME) \
 	  $(call layout_session,$(PROJECT_ROOT)/flow/report_place.tcl,$(REPORTS)/3_3_place_gp_report.log)
 	@cat $(REPORTS)/3_3_place_gp_units.rpt $(REPORTS)/3_3_place_gp_slow.rpt | head -40
+
+include $(PROJECT_ROOT)/flow/backend.mk

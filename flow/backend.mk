@@ -1,0 +1,139 @@
+# ============================================================================
+# backend.mk
+# Clock tree, routing, ECO and hand-off targets of frg_slice
+# ============================================================================
+
+CTS_DB      = $(RESULTS)/4_cts.odb
+GRT_DB      = $(RESULTS)/5_1_grt.odb
+ROUTED_DB   = $(RESULTS)/5_route.odb
+FINAL_DIR   = $(FLOW_WORK)/final
+FINAL_FILES = $(FINAL_DIR)/frg_slice.def $(FINAL_DIR)/frg_slice.gds $(FINAL_DIR)/frg_slice.v
+
+ECO_RESULTS = $(FLOW_WORK)/results/asap7/frg_slice/eco
+ECO_REPORTS = $(FLOW_WORK)/reports/asap7/frg_slice/eco
+ECO_DIR     = $(FLOW_WORK)/eco
+VIEWS_DIR   = $(FLOW_WORK)/views
+
+# A session of the layout tool with the flow's variables, libraries and
+# corners: $(call flow_session,script,log name,extra variables)
+flow_session = $(ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/$(1) RUN_LOG_NAME_STEM=$(2) $(3)
+
+# ----------------------------------------------------------------------------
+# Content stamps
+# ----------------------------------------------------------------------------
+# Each stage stands for the one before it by that stage's stamp, so a change
+# reruns the stage that it touches and those after it.
+CTS_INPUTS   = $(FLOW_WORK)/place.sha256 $(PROJECT_ROOT)/flow/clock_trunk.tcl \
+  $(PROJECT_ROOT)/flow/clock_tree.tcl $(PROJECT_ROOT)/flow/config.mk
+GRT_INPUTS   = $(FLOW_WORK)/cts.sha256 $(PROJECT_ROOT)/flow/check_global_route.tcl
+ROUTE_INPUTS = $(FLOW_WORK)/grt.sha256 $(PROJECT_ROOT)/flow/check_route.tcl
+FINAL_INPUTS = $(FLOW_WORK)/route.sha256
+
+$(FLOW_WORK)/cts.sha256: $(PLACED_DB) stamps-force
+	$(call stamp,$@,$(CTS_INPUTS),)
+
+$(FLOW_WORK)/grt.sha256: $(CTS_DB) stamps-force
+	$(call stamp,$@,$(GRT_INPUTS),)
+
+$(FLOW_WORK)/route.sha256: $(GRT_DB) stamps-force
+	$(call stamp,$@,$(ROUTE_INPUTS),)
+
+$(FLOW_WORK)/final.sha256: $(ROUTED_DB) stamps-force
+	$(call stamp,$@,$(FINAL_INPUTS),)
+
+.PHONY: cts grt route final clock-check clock-check-tight eco views state-file-report
+
+# ----------------------------------------------------------------------------
+# Clock tree: legal placement, trunk, tree and repair
+# ----------------------------------------------------------------------------
+cts: $(CTS_DB)
+
+$(CTS_DB): $(FLOW_WORK)/cts.sha256
+	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc do-4_1_cts do-4_cts
+	@grep -h "^Clock t" $(FLOW_WORK)/logs/asap7/frg_slice/base/4_1_cts.log
+
+# ----------------------------------------------------------------------------
+# Global route with repair, judged before the detailed route starts
+# ----------------------------------------------------------------------------
+grt: $(GRT_DB)
+
+$(GRT_DB): $(FLOW_WORK)/grt.sha256
+	$(ORFS) do-5_1_grt
+	@grep -h "^Global route:" $(FLOW_WORK)/logs/asap7/frg_slice/base/5_1_grt.log
+
+# ----------------------------------------------------------------------------
+# Detailed route, antenna repair and fill cells
+# ----------------------------------------------------------------------------
+route: $(ROUTED_DB)
+
+$(ROUTED_DB): $(FLOW_WORK)/route.sha256
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	@grep -h "^Detailed route:" $(FLOW_WORK)/logs/asap7/frg_slice/base/5_2_route.log
+
+# ----------------------------------------------------------------------------
+# Final database, DEF, netlist, parasitics and GDS for sign-off
+# ----------------------------------------------------------------------------
+final: $(FINAL_FILES)
+
+$(FINAL_FILES) &: $(FLOW_WORK)/final.sha256
+	$(ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
+	@mkdir -p $(FINAL_DIR)
+	cp $(RESULTS)/6_final.def $(FINAL_DIR)/frg_slice.def
+	cp $(RESULTS)/6_final.gds $(FINAL_DIR)/frg_slice.gds
+	cp $(RESULTS)/6_final.v   $(FINAL_DIR)/frg_slice.v
+
+# ----------------------------------------------------------------------------
+# Clock insertion delay and skew at every sink, SS and FF
+# ----------------------------------------------------------------------------
+clock-check: $(FINAL_FILES)
+	$(call flow_session,clock_check.tcl,clock_check,CLOCK_CHECK_REPORT=$(REPORTS)/clock_check.rpt)
+	@cat $(REPORTS)/clock_check.rpt
+
+# The check must fail, and on the limits, when they are tighter than the
+# tree meets.
+clock-check-tight: $(FINAL_FILES)
+	@rm -f $(REPORTS)/clock_check_tight.rpt
+	@if $(call flow_session,clock_check.tcl,clock_check_tight,CLOCK_CHECK_REPORT=$(REPORTS)/clock_check_tight.rpt \
+	  CLOCK_INSERTION_LIMIT=150 CLOCK_SKEW_LIMIT=10) > /dev/null; then \
+	  echo "clock-check-tight: the tree passed limits of 150 ps and 10 ps"; exit 1; fi
+	@cat $(REPORTS)/clock_check_tight.rpt
+	@grep -q " FAIL$$" $(REPORTS)/clock_check_tight.rpt || { echo "clock-check-tight: the check failed for another reason"; exit 1; }
+	@echo "clock-check-tight: the tree was rejected at limits of 150 ps and 10 ps, as it must be"
+
+# ----------------------------------------------------------------------------
+# ECO on the routed database
+# ----------------------------------------------------------------------------
+# The ECO writes its database as the fill stage of a variant of its own, and
+# the flow's final report and GDS stream run on that variant.
+eco: $(FINAL_FILES)
+	@mkdir -p $(ECO_RESULTS) $(ECO_REPORTS) $(ECO_DIR)
+	$(call flow_session,eco.tcl,eco,ECO_RESULTS=$(ECO_RESULTS) ECO_REPORTS=$(ECO_REPORTS))
+	$(ORFS) FLOW_VARIANT=eco do-6_report do-gds
+	cp $(ECO_RESULTS)/6_final.def $(ECO_DIR)/frg_slice.def
+	cp $(ECO_RESULTS)/6_final.gds $(ECO_DIR)/frg_slice.gds
+	cp $(ECO_RESULTS)/6_final.v   $(ECO_DIR)/frg_slice.v
+	@cat $(ECO_REPORTS)/eco.rpt
+	@grep -q "^Result: pass" $(ECO_REPORTS)/eco.rpt
+
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+# Each Liberty view is written in a session that loads its own corner alone,
+# from the functional constraints without the input driving cells.
+views: $(FINAL_FILES)
+	@mkdir -p $(VIEWS_DIR)
+	$(call flow_session,views.tcl,views,VIEWS_DIR=$(VIEWS_DIR))
+	$(call flow_session,views_mode.tcl,views_func,VIEWS_DIR=$(VIEWS_DIR) VIEWS_MODE=func)
+	$(call flow_session,views_mode.tcl,views_shift,VIEWS_DIR=$(VIEWS_DIR) VIEWS_MODE=shift)
+	grep -v "^set_driving_cell" $(VIEWS_DIR)/frg_slice_func.sdc > $(VIEWS_DIR)/frg_slice_views.sdc
+	$(call flow_session,views_liberty.tcl,views_slow,VIEWS_DIR=$(VIEWS_DIR) CORNERS=slow)
+	$(call flow_session,views_liberty.tcl,views_fast,VIEWS_DIR=$(VIEWS_DIR) CORNERS=fast)
+	cp $(FINAL_DIR)/frg_slice.v $(FINAL_DIR)/frg_slice.gds $(VIEWS_DIR)/
+	@ls -l $(VIEWS_DIR)
+
+# ----------------------------------------------------------------------------
+# State-file port slack at SS and FF
+# ----------------------------------------------------------------------------
+state-file-report: $(FINAL_FILES)
+	$(call flow_session,state_file_ports.tcl,state_file_ports,STATE_FILE_REPORT=$(REPORTS)/state_file_ports.rpt)
+	@cat $(REPORTS)/state_file_ports.rpt

@@ -1,0 +1,147 @@
+# ============================================================================
+# eco.tcl
+# Timing and slew repair on the routed database
+# ============================================================================
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 6_final.odb 6_final.sdc
+set_propagated_clock [all_clocks]
+set_dont_use $::env(DONT_USE_CELLS)
+
+set block   [ord::get_db_block]
+set results $::env(ECO_RESULTS)
+set report  [open $::env(ECO_REPORTS)/eco.rpt w]
+
+# Violations are counted against these margins, 0 ps unless given.
+set setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 0}]
+set hold_margin  [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 0}]
+
+# ----------------------------------------------------------------------------
+# Extracted parasitics
+# ----------------------------------------------------------------------------
+proc extract_routed {spef} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $spef
+  read_spef $spef
+}
+
+# ----------------------------------------------------------------------------
+# Violations
+# ----------------------------------------------------------------------------
+proc limit_violations {} {
+  with_output_to_variable text {report_check_types -max_slew -max_capacitance -max_fanout -violators}
+  return [regexp -all {VIOLATED} $text]
+}
+
+proc violations {setup_margin hold_margin} {
+  set found [dict create limits [limit_violations]]
+  foreach scene {slow fast} {
+    dict set found setup_$scene [worst_slack -max -scene $scene]
+    dict set found hold_$scene  [worst_slack -min -scene $scene]
+  }
+  set failing [expr {[dict get $found limits] > 0}]
+  foreach scene {slow fast} {
+    if {[dict get $found setup_$scene] < $setup_margin || [dict get $found hold_$scene] < $hold_margin} {
+      set failing 1
+    }
+  }
+  dict set found failing $failing
+  return $found
+}
+
+proc report_line {label found} {
+  format "%-8s %10.1f %10.1f %10.1f %10.1f %8d" $label \
+    [dict get $found setup_slow] [dict get $found setup_fast] \
+    [dict get $found hold_slow] [dict get $found hold_fast] [dict get $found limits]
+}
+
+extract_routed $results/eco_before.spef
+set before [violations $setup_margin $hold_margin]
+
+puts $report "ECO on the routed database, margins $setup_margin ps (setup) and $hold_margin ps (hold)"
+puts $report ""
+puts $report [format "%-8s %10s %10s %10s %10s %8s" "" "setup SS" "setup FF" "hold SS" "hold FF" "limits"]
+puts $report [report_line before $before]
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+# Each cell's master and place are noted first, so that the nets of every
+# cell that the repair adds, resizes or moves can be rerouted.
+proc cell_states {block} {
+  set states {}
+  foreach inst [$block getInsts] {
+    dict set states [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+  }
+  return $states
+}
+
+set changed {}
+if {[dict get $before failing]} {
+  remove_fillers
+  set states [cell_states $block]
+  global_route -start_incremental
+
+  repair_design
+  repair_timing -setup -setup_margin $setup_margin
+  repair_timing -hold -hold_margin $hold_margin
+
+  set_placement_padding -global \
+    -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+    -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+  detailed_placement
+  check_placement -verbose
+
+  set nets {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set state [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+    if {[dict exists $states $name] && [dict get $states $name] eq $state} continue
+    lappend changed $name
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set nets [$net getName] $net
+      }
+    }
+  }
+
+  # Wires of every net on a changed cell are taken out, so that the router
+  # lays them anew from the incremental guides.
+  dict for {name net} $nets {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental
+
+  detailed_route -output_drc $::env(ECO_REPORTS)/eco_route_drc.rpt -verbose 1
+  if {![design_is_routed]} {
+    error "eco: the routed design has unrouted nets"
+  }
+  check_antennas -report_file $::env(ECO_REPORTS)/eco_antennas.log
+
+  filler_placement $::env(FILL_CELLS)
+  check_placement
+  global_connect
+  puts "ECO: [llength $changed] cells added, resized or moved, [dict size $nets] nets rerouted"
+} else {
+  puts "ECO: nothing violated, the routed database is written unchanged"
+}
+
+# ----------------------------------------------------------------------------
+# Result
+# ----------------------------------------------------------------------------
+write_db  $results/6_1_fill.odb
+write_sdc -no_timestamp $results/6_1_fill.sdc
+
+if {[llength $changed]} {
+  extract_routed $results/eco_after.spef
+}
+set after [violations $setup_margin $hold_margin]
+puts $report [report_line after $after]
+puts $report ""
+puts $report "[llength $changed] cells added, resized or moved"
+puts $report "Result: [expr {[dict get $after failing] ? "FAIL, violations remain" : "pass"}]"
+close $report
