@@ -95,7 +95,8 @@ set_false_path -hold -from [get_ports presetn] -to $presetn_sync
 # clk and pclk: register crossing
 # ----------------------------------------------------------------------------
 # The chains keep to one clock each, so the only paths between clk and pclk
-# are those of the register handshake, timed as in function.
+# are those of the register handshake. In shift every flop takes its scan
+# input, so these paths carry nothing and keep the functional bounds.
 set request [get_cells {u_apb.req_q* u_apb.addr_q* u_apb.wdata_q* u_apb.write_q*}]
 set answer  [get_cells {u_facet_table.ack_q* u_facet_table.rdata_q* u_facet_table.error_q*}]
 set capture [get_cells {u_apb.u_ack_sync.stage1_q* u_apb.prdata_q* u_apb.pslverr_q*}]
@@ -103,11 +104,11 @@ set capture [get_cells {u_apb.u_ack_sync.stage1_q* u_apb.prdata_q* u_apb.pslverr
 # The held request words are read in clk only after u_req_sync, so one shift
 # period bounds them.
 set_max_delay 10000 -ignore_clock_latency -from $request -to [get_clocks clk]
-# No hold check into clk, since the held words stay still while req is high.
+# No hold check into clk, since no flop captures its data input in shift.
 set_false_path -hold -from $request -to [get_clocks clk]
 
 # The held answer is captured in pclk only after u_ack_sync, so one shift
 # period bounds it.
 set_max_delay 10000 -ignore_clock_latency -from $answer -to $capture
-# No hold check into pclk, since the held answer stays still while ack is high.
+# No hold check into pclk, since no flop captures its data input in shift.
 set_false_path -hold -from $answer -to $capture
