@@ -3,7 +3,7 @@
 # Sign-off configuration of the slice
 # ----------------------------------------------------------------------------
 
-include = "signoff/frg_slice.limits.toml"
+include = ["signoff/frg_slice.limits.toml", "signoff/bumps.toml"]
 design  = "design.json"
 
 [files]
@@ -21,6 +21,23 @@ sdc  = ["constraints/func.sdc"]
 [[mode]]
 name = "shift"
 sdc  = ["constraints/shift.sdc"]
+
+# ----------------------------------------------------------------------------
+# Ports the function leaves unread
+# ----------------------------------------------------------------------------
+[[allow]]
+what   = "unread_input"
+names  = ["apb_paddr[0]", "apb_paddr[1]", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]",
+          "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
+reason = "registers are word-aligned and at most 24 bits wide, so these bits are ignored by the specification"
+
+# ----------------------------------------------------------------------------
+# Power workload
+# ----------------------------------------------------------------------------
+[power]
+workload = "test=workload"
+from_ns  = "window_start_ns"
+to_ns    = "window_end_ns"
 
 # ----------------------------------------------------------------------------
 # Macros
