@@ -33,6 +33,12 @@ early: place
 	signoff run signoff/frg_slice.toml --early $(PLACED_DEF)
 
 # ----------------------------------------------------------------------------
+# Whole sign-off from a clean checkout, outside CI
+# ----------------------------------------------------------------------------
+signoff:
+	bash scripts/signoff.sh
+
+# ----------------------------------------------------------------------------
 # CI: sources, sign-off functions, flow through global placement
 # ----------------------------------------------------------------------------
 ci:

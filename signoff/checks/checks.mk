@@ -25,7 +25,7 @@ FLOORPLAN_LOGS = $(addprefix $(FLOW_LOGS)/,2_1_floorplan.log 2_2_floorplan_macro
   2_4_floorplan_pdn.log)
 
 # ----------------------------------------------------------------------------
-# Stage under check: place or final
+# Stage under check: place, final or eco
 # ----------------------------------------------------------------------------
 # The checks read what the flow has left and never start it, so a stage that
 # has not been built fails its checks.
@@ -35,6 +35,10 @@ ifeq ($(CHECK_STAGE),final)
 CHECK_DEF     = $(FINAL_DIR)/frg_slice.def
 CHECK_NETLIST = $(FINAL_DIR)/frg_slice.v
 write_check_netlist = test -f $(CHECK_NETLIST) || { echo "FAIL  scan flush: $(CHECK_NETLIST) is missing"; exit 1; }
+else ifeq ($(CHECK_STAGE),eco)
+CHECK_DEF     = $(ECO_DIR)/frg_slice.def
+CHECK_NETLIST = $(ECO_DIR)/frg_slice.v
+write_check_netlist = test -f $(CHECK_NETLIST) || { echo "FAIL  scan flush: $(CHECK_NETLIST) is missing"; exit 1; }
 else ifeq ($(CHECK_STAGE),place)
 CHECK_DEF     = $(PLACED_DEF)
 CHECK_NETLIST = $(CHECKS_DIR)/frg_slice_placed.v
@@ -43,7 +47,7 @@ write_check_netlist = test -f $(PLACED_DB) || { echo "FAIL  scan flush: $(PLACED
   NETLIST_DB=$(PLACED_DB) NETLIST_FILE=$(CHECK_NETLIST) \
   $(call layout_session,$(CHECKS_HOME)/write_netlist.tcl,$(CHECKS_DIR)/write_netlist.log)
 else
-$(error CHECK_STAGE must be place or final, not $(CHECK_STAGE))
+$(error CHECK_STAGE must be place, final or eco, not $(CHECK_STAGE))
 endif
 
 # $(call expect_failure,name,command,pattern) passes only when the command

@@ -1,0 +1,56 @@
+#!/usr/bin/env bash
+# ============================================================================
+# signoff.sh
+# Whole sign-off: every stage to GDS, the command and the own scripts
+# ============================================================================
+set -u
+cd "$(dirname "$0")/.."
+
+threads=${THREADS:-8}
+passed=0
+failed=0
+failures=()
+
+step() {
+    local name=$1
+    shift
+    local log=build/signoff-steps/$name.log
+    local start=$SECONDS
+    echo "=== $name: $*"
+    if "$@" >"$log" 2>&1; then
+        passed=$((passed + 1))
+        echo "--- $name passed ($((SECONDS - start)) s)"
+    else
+        failed=$((failed + 1))
+        failures+=("$name")
+        echo "--- $name FAILED ($((SECONDS - start)) s), last lines of $log:"
+        tail -25 "$log"
+    fi
+}
+
+mkdir -p build/signoff-steps
+
+# Layout, ECO and views
+step layout     make eco THREADS="$threads"
+step views      make views THREADS="$threads"
+step bumps      bash -c "python3 flow/bump_sources.py --def build/flow/eco/frg_slice.def --out build/signoff-steps/bumps.toml \
+                         && cmp build/signoff-steps/bumps.toml signoff/bumps.toml"
+
+# Sign-off command
+step command    signoff run signoff/frg_slice.toml -j "$threads"
+tail -n 60 build/signoff-steps/command.log
+
+# Own scripts
+step clocks     make clock-check
+step ports      make state-file-report
+step scan       make scan-flush CHECK_STAGE=eco THREADS="$threads"
+step slvt       make slvt-share CHECK_STAGE=eco
+step outline    make area-outline CHECK_STAGE=eco
+step floorplan  make check-floorplan
+step xcheck     make xcheck THREADS="$threads"
+
+if ((failed > 0)); then
+    echo "failed steps: ${failures[*]}"
+fi
+echo "$passed passed, $failed failed"
+((failed == 0))
