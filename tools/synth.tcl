@@ -49,7 +49,9 @@ read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 # ----------------------------------------------------------------------------
 # Build and write
 # ----------------------------------------------------------------------------
-synthesize -effort high
+# The inner stages guide the equivalence check of the placed netlist, which
+# finds no relation between the registers without them.
+synthesize -effort high -stages $::env(SYNTH_STAGES)
 
 report_results                  > $report_dir/results.txt
 report_cell_usage               > $report_dir/cells_by_module.txt

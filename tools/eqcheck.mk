@@ -1,0 +1,100 @@
+# ============================================================================
+# eqcheck.mk
+# Equivalence of the placed netlist with the RTL
+# ============================================================================
+
+EQUIVALENCE_TOOL := eqcheck
+
+# eqcheck refuses paths through symbolic links and inputs in its working
+# folder, so it runs in the resolved build folder with its inputs in in/.
+EQ_DIR      = $(BUILD_DIR)/eqcheck
+EQ_INPUTS   = $(EQ_DIR)/in
+EQ_JOB      = $(PROJECT_ROOT)/tools/eqcheck_job.yaml
+EQ_STAGES   = $(SYNTH_DIR)/stages
+
+PLACED_NETLIST     = $(EQ_INPUTS)/frg_slice_placed.v
+SCAN_FREE_NETLIST  = $(EQ_INPUTS)/frg_slice.v
+REFERENCE          = $(EQ_INPUTS)/ref.v
+FAULTY_NETLIST     = $(EQ_INPUTS)/frg_slice_faulty.v
+
+# Libraries as synthesis reads them, slow corner, first flavour first
+EQ_LIB_DIR   = $(FLOW_HOME)/platforms/asap7/lib/NLDM
+EQ_LIBERTY   = $(realpath $(foreach flavour,$(FLAVOURS),$(foreach group,SEQ INVBUF SIMPLE AO OA, \
+  $(wildcard $(EQ_LIB_DIR)/asap7sc7p5t_$(group)_$(flavour)_SS_nldm_*.lib*))) \
+  $(EQ_LIB_DIR)/fakeram_256x64.lib)
+
+EQ_EMPTY        :=
+EQ_SPACE        := $(EQ_EMPTY) $(EQ_EMPTY)
+EQ_COMMA        := ,
+EQ_LIBERTY_LIST  = $(subst $(EQ_SPACE),$(EQ_COMMA)$(EQ_SPACE),$(strip $(patsubst %,'%',$(EQ_LIBERTY))))
+
+.PHONY: eqcheck eqcheck-bad
+
+# ----------------------------------------------------------------------------
+# Placed netlist and its copy without scan outputs
+# ----------------------------------------------------------------------------
+$(PLACED_NETLIST) $(SCAN_FREE_NETLIST) &: $(PLACED_DB) $(PROJECT_ROOT)/flow/placed_netlist.tcl
+	@mkdir -p $(EQ_INPUTS)
+	PLACED_DB=$(PLACED_DB) PLACED_NETLIST=$(PLACED_NETLIST).new SCAN_FREE_NETLIST=$(SCAN_FREE_NETLIST).new \
+	  $(call layout_session,$(PROJECT_ROOT)/flow/placed_netlist.tcl,$(EQ_DIR)/placed_netlist.log)
+	@mv $(PLACED_NETLIST).new $(PLACED_NETLIST)
+	@mv $(SCAN_FREE_NETLIST).new $(SCAN_FREE_NETLIST)
+
+# ----------------------------------------------------------------------------
+# Reference from the RTL
+# ----------------------------------------------------------------------------
+# The SRAMs and clock gates are library cells, so the reference keeps them
+# as instances and the check compares them at their pins.
+$(REFERENCE): $(RTL_FILES) $(PROJECT_ROOT)/design.json
+	@mkdir -p $(EQ_INPUTS)
+	$(SYNTHESIS_TOOL) ref --top frg_slice --threads $(NUM_CORES) $(addprefix --lib ,$(EQ_LIBERTY)) \
+	  --remove-port scan_out --findings $(EQ_DIR)/ref.findings -o $@ $(RTL_FILES) \
+	  > $(EQ_DIR)/ref.log 2>&1 || { tail -20 $(EQ_DIR)/ref.log; exit 1; }
+	@grep -E '^(x|z|undriven|latch|full_case|parallel_case) ' $(EQ_DIR)/ref.findings \
+	  | sed 's/^/reference finding: /' || true
+
+# ----------------------------------------------------------------------------
+# Faulty copy for the negative test
+# ----------------------------------------------------------------------------
+$(FAULTY_NETLIST): $(SCAN_FREE_NETLIST) $(PROJECT_ROOT)/tests/cases/gate_swap.py
+	$(PYTHON) $(PROJECT_ROOT)/tests/cases/gate_swap.py $< $@
+
+# ----------------------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------------------
+# $(call equivalence,job name,candidate file) writes the job and runs it,
+# and leaves the exit code in job name.status.
+define equivalence
+	@test -f $(EQ_STAGES)/hints.lec || { echo "eqcheck: no synthesis stages in $(EQ_STAGES)"; exit 1; }
+	@test -n "$(EQ_LIBERTY)" || { echo "eqcheck: no libraries in $(EQ_LIB_DIR)"; exit 1; }
+	@sed -e 's|@CANDIDATE@|$(2)|' -e 's|@NAME@|$(1)|' -e 's|@THREADS@|$(NUM_CORES)|' \
+	  -e "s|@HINTS@|$$(realpath $(EQ_STAGES))|" \
+	  -e "s|@LIBERTY@|$(EQ_LIBERTY_LIST)|" \
+	  $(EQ_JOB) > $(EQ_DIR)/$(1).yaml
+	@cd "$$(realpath $(EQ_DIR))" && rm -f $(1).json $(1).log $(1).status && \
+	  if $(EQUIVALENCE_TOOL) --config $(1).yaml > $(1).out 2>&1; then echo 0 > $(1).status; \
+	  else echo $$? > $(1).status; fi
+	@grep -h 'Verdict:' $(EQ_DIR)/$(1).out | sed 's/.*Verdict: /$(1): /' \
+	  || { echo "$(1): no verdict, last lines of $(EQ_DIR)/$(1).out:"; tail -20 $(EQ_DIR)/$(1).out; }
+endef
+
+# Only exit 0 is a proof. Exit 2 (no answer) can hide a real difference.
+eqcheck: $(SCAN_FREE_NETLIST) $(REFERENCE)
+	$(call equivalence,placed,$(notdir $(SCAN_FREE_NETLIST)))
+	@status=$$(cat $(EQ_DIR)/placed.status); \
+	if [ "$$status" != 0 ]; then \
+	  echo "eqcheck: the placed netlist is not proven equal to the RTL (exit $$status)"; \
+	  grep -h 'diagnosis:\|Found difference' $(EQ_DIR)/placed.out | head -12 || true; \
+	  exit 1; \
+	fi
+
+# The faulty copy must be found different (exit 1), not merely left unproven.
+eqcheck-bad: $(FAULTY_NETLIST) $(REFERENCE)
+	$(call equivalence,faulty,$(notdir $(FAULTY_NETLIST)))
+	@status=$$(cat $(EQ_DIR)/faulty.status); \
+	if [ "$$status" != 1 ]; then \
+	  echo "eqcheck-bad: the faulty netlist ended with exit $$status, where 1 was expected"; \
+	  exit 1; \
+	fi; \
+	grep -h 'Found difference for' $(EQ_DIR)/faulty.out | sed 's/.*Found/Found/' | head -1 || true; \
+	echo "eqcheck-bad: the faulty netlist was found different, as it must be"
