@@ -64,7 +64,7 @@ foreach entry $::sram_clock_pins {
     }
   }
 
-  set buffer [odb::dbInst_create $block $master "clock_sram_$index"]
+  set buffer [odb::dbInst_create $block $master "clock_sram_buffer_$index"]
   set net [odb::dbNet_create $block "clock_sram_$index"]
   $net setSigType CLOCK
   [$buffer findITerm A] connect $parent

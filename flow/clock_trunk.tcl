@@ -109,7 +109,7 @@ for {set stage 0} {$stage <= $stages} {incr stage} {
   lassign [clear_of_obstacles $x $y] x y
   set x [expr {min(max($x, $core_lx + $width / 2), $core_ux - $width / 2)}]
 
-  set buffer [odb::dbInst_create $block $master "clock_trunk_$stage"]
+  set buffer [odb::dbInst_create $block $master "clock_trunk_buffer_$stage"]
   $buffer setLocation [expr {round(($x - $width / 2) * $dbu)}] [expr {round(($y - $height / 2) * $dbu)}]
   $buffer setPlacementStatus PLACED
   [$buffer findITerm $input_pin] connect $net
