@@ -171,7 +171,7 @@ proc place_at_centre {inst iterms} {
   $inst setDoNotTouch 1
 }
 
-set root     [odb::dbInst_create $block $root_master scan_en_root]
+set root     [odb::dbInst_create $block $root_master scan_en_root_buffer]
 set root_net [odb::dbNet_create $block scan_en_root]
 [$root findITerm A] connect $scan_en
 [$root findITerm Y] connect $root_net
@@ -180,7 +180,7 @@ set chain_inputs {}
 set index 0
 foreach chain $chains {
   set order [lindex $chain 1]
-  set chain_buffer [odb::dbInst_create $block $chain_master "scan_en_chain$index"]
+  set chain_buffer [odb::dbInst_create $block $chain_master "scan_en_chain${index}_buffer"]
   set chain_net    [odb::dbNet_create $block "scan_en_chain$index"]
   [$chain_buffer findITerm A] connect $root_net
   [$chain_buffer findITerm Y] connect $chain_net
@@ -188,7 +188,7 @@ foreach chain $chains {
   set leaves {}
   for {set first 0} {$first < [llength $order]} {incr first 32} {
     set run [lrange $order $first [expr {$first + 31}]]
-    set leaf [odb::dbInst_create $block $leaf_master "scan_en_chain${index}_[llength $leaves]"]
+    set leaf [odb::dbInst_create $block $leaf_master "scan_en_chain${index}_buffer_[llength $leaves]"]
     set leaf_net [odb::dbNet_create $block "scan_en_chain${index}_[llength $leaves]"]
     [$leaf findITerm A] connect $chain_net
     [$leaf findITerm Y] connect $leaf_net

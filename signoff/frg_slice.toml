@@ -8,8 +8,8 @@ design  = "design.json"
 
 [files]
 synth = "build/synth/frg_slice.v"
-def   = "build/flow/final/frg_slice.def"
-gds   = "build/flow/final/frg_slice.gds"
+def   = "build/flow/eco/frg_slice.def"
+gds   = "build/flow/eco/frg_slice.gds"
 
 # ----------------------------------------------------------------------------
 # Modes
