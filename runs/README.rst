@@ -12,12 +12,20 @@ of its own where one was written. WNS, TNS and hold are at SS in the
 functional mode, in ps. Overflow is the global router's, DRC the detailed
 router's violation count, and area the standard-cell area without the SRAMs.
 
-===== ========== ======== ================ ====== ====== ====== ======== ===== ========= ==================
+===== ========== ======== ================ ====== ====== ====== ======== ===== ========= ==========================
 Run   Commit     L        Stage reached    WNS    TNS    Hold   Overflow DRC   Area um2  Record
-===== ========== ======== ================ ====== ====== ====== ======== ===== ========= ==================
+===== ========== ======== ================ ====== ====== ====== ======== ===== ========= ==========================
 001   f3f086f    2        global placement 0      0      n/a    0 (1)    n/a   8,771     ``001-first-placement.rst``
 002   8b0a7e1    1        global placement -14.1  -18.1  n/a    n/a      n/a   8,816     ``002-lane-count.rst``
-===== ========== ======== ================ ====== ====== ====== ======== ===== ========= ==================
+003   a123470    1        GDS              +34.4  0      +7.8   0        0     9,389     ``003-first-route.rst``
+004   56c1fce    1        sign-off, fail   +41.6  0      +5.3   0        0     9,390     ``004-first-signoff.rst``
+005   953e138    1        sign-off, fail   +41.6  0      +6.9   0        0     9,390     ``005-ir-drop.rst``
+006   7982116    1        sign-off, PASS   +45.3  0      +8.2   0        0     9,385     ``006-signoff-pass.rst``
+===== ========== ======== ================ ====== ====== ====== ======== ===== ========= ==========================
 
 (1) from a trial global route made for the congestion picture, not part of
 the flow through placement.
+
+Hold is the worst over both modes at SS and FF. From run 003 on, WNS and
+hold are those of extracted parasitics, from run 004 on the sign-off
+command's.
