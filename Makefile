@@ -51,11 +51,12 @@ clean:
 # ----------------------------------------------------------------------------
 # Layout picture, written to doc/layout.png from the latest placed or routed DEF
 # ----------------------------------------------------------------------------
-PICTURE_DEF ?= $(PLACED_DEF)
+PICTURE_DEF ?= $(ECO_DIR)/frg_slice.def
+PICTURE_LAYERS ?= true
 
 .PHONY: picture
 picture:
 	test -f $(PICTURE_DEF)
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(abspath $(PICTURE_DEF)) PICTURE_PNG=$(abspath doc/layout.png) \
-	  PICTURE_LAYERS=false openroad -exit flow/picture.tcl > $(BUILD)/picture.log 2>&1
+	  PICTURE_LAYERS=$(PICTURE_LAYERS) openroad -exit flow/picture.tcl > $(BUILD)/picture.log 2>&1
 	test -s doc/layout.png
