@@ -5,44 +5,56 @@ ASIC. It takes baseline visibilities on a 128-bit AXI4-Stream, rotates each one
 into eight facet frames with exact CORDIC phasors re-seeded every 32 channels,
 and adds it into the nearest cell of each facet's 16 x 16 tile, held in eight
 256 x 64 SRAMs and read out on a second AXI4-Stream. It is one flat ASAP7
-block at 1.0 GHz with one lane (L = 1), about 53,000 placed cells and eight
+block at 1.0 GHz with one lane (L = 1), about 59,000 placed cells and eight
 SRAM macros. The specification is `doc/spec.rst`, the port and register view
 `doc/interface.rst`.
 
-![Placement of frg_slice](doc/layout.png)
+![Layout of frg_slice](doc/layout.png)
 
-The picture is the placed design of run 002 (global placement, commit
-8b0a7e1): the geometry unit and input on the west, the fenced state file in
-the middle band, the tile macros as mirrored pairs on the north and south
-edges, the drain between the rows.
+The picture is the routed layout of run 006 (commit 7982116), drawn by
+`make picture` without the power grid and fill: the geometry unit and input
+on the west, the fenced state file in the middle band, the tile macros as
+mirrored pairs on the north and south edges, the drain between the rows.
 
 ## Status
 
-The slice is **not signed off**. The RTL, testbench, model, constraints and
-flow through global placement are in place; clock tree, routing and a whole
-sign-off run are the next work. Figures below come from the runs named, on
-the commits given in `runs/README.rst`.
+The slice is **signed off**: the whole sign-off command gave `SIGNOFF PASS`
+on the routed layout of commit 7982116 (run 006, `runs/006-signoff-pass.rst`),
+and the project's own scripts passed on the same layout. The SRAM macro has
+a typical-only Liberty view, so every figure that rests on it (SRAM path
+slack, power, IR drop) is an estimate.
+
+**RTL freeze.** The RTL is frozen as of commit 8b0a7e1, where the lane count
+was set. Later RTL changes need a reason from a report, a review or a
+failing test.
+
+The targets of the specification are compared with the measured results
+below.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Compute clock at SS, setup | 1.0 GHz | WNS -14.1 ps at global placement | 002 |
-| Hold at FF | no violation | not measured yet | |
-| APB clock | 100 MHz, asynchronous | constrained, not yet timed after routing | |
-| Uncertainty | 30 ps setup, 8 ps hold | in both modes' constraints | |
-| Modes | func, scan shift at 100 MHz | both SDCs, `--early` in CI | |
-| Port budgets | 400 ps visibility, 500 ps tile, 4.5 ns APB | in the SDCs from the mean clock arrival | |
-| Insertion delay, skew | at most 350 ps, 80 ps | not measured yet | |
-| SLVT share | at most 35% of cells | 6.9% at placement | 002 |
-| Outline | 3:2, 54% at start | 198.4 x 131.8 um core, 1.506, 55.6% after placement | 002 |
-| Pins | visibility west, tile east, APB and clocks south-west | floorplan check PASS | 002 |
-| Routing layers | signals M1 to M7, power M8 and M9 | set in the flow, not yet routed | |
-| Static IR drop | 3% per rail | not measured yet | |
-| State-file region | one region, under 15% of the core | 42.4 x 42.7 um, 6.9% | 002 |
-| State-file port slack at SS and FF | report | not yet written | |
+| Compute clock at SS, setup | 1.0 GHz | +45.3 ps, func SS | 006 |
+| Hold | no violation at SS and FF, both modes | +8.2 ps at FF, +19.3 ps at SS | 006 |
+| APB clock | 100 MHz, asynchronous | timed, crossing bounded by max delay | 006 |
+| Uncertainty | 30 ps setup, 8 ps hold | in both modes' constraints, checked | 006 |
+| Modes | func, scan shift at 100 MHz | both pass; shift setup +5.02 ns | 006 |
+| Port budgets | 400 ps visibility, 500 ps tile, 4.5 ns APB | from the mean clock arrival, checked | 006 |
+| Insertion delay | at most 350 ps, SRAM clock pins included | 262.5 to 304.4 ps at SS | 006 |
+| Skew | at most 80 ps | 39.4 ps at SS, 23.2 ps at FF (own script); 19.8 ps (sign-off) | 006 |
+| SLVT share | at most 35% of cells | 6.7% of 58,813 | 006 |
+| Outline | 3:2, wider east-west, 54% at start | 198.45 x 131.76 um core (1.506), 54.5% at start, 57.7% routed | 006 |
+| Pins | visibility west, tile east, APB and clocks south-west | floorplan check PASS | 006 |
+| Routing layers | signals M1 to M7, power M8 and M9 | no signal wire on M8 or M9 | 006 |
+| Static IR drop | 3% per rail, 2.5 mW per SRAM | VSS 1.82%, VDD 0.80% (estimate) | 006 |
+| State-file region | one region, under 15% of the core | 42.4 x 42.7 um, 6.9% | 006 |
+| State-file port slack | report at SS and FF | worst setup +127.6 ps (SS), hold +9.8 ps (FF) | 006 |
 | Throughput, cycles x lanes per visibility | at most 8 | 8.0 (L = 1, 8 cycles) | bench workload |
-| Size | about 50,000 placed cells | 53,294 | 002 |
+| Size | about 50,000 placed cells | 58,813 placed, 50,343 synthesized | 006 |
+| Power at the workload | | 44.1 mW (30.1 mW SRAM, estimate) | 006 |
 
-What is open stands in `signoff/pending`, with its figure.
+Nothing stands in `signoff/pending`. The verification gaps that no check
+fails on are listed in `doc/verification.rst`; the lane count of 1 and its
+reason are in the specification's size section.
 
 ## Tests
 
