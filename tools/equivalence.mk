@@ -1,5 +1,5 @@
 # ============================================================================
-# eqcheck.mk
+# equivalence.mk
 # Equivalence of the placed netlist with the RTL
 # ============================================================================
 
@@ -28,7 +28,7 @@ EQ_SPACE        := $(EQ_EMPTY) $(EQ_EMPTY)
 EQ_COMMA        := ,
 EQ_LIBERTY_LIST  = $(subst $(EQ_SPACE),$(EQ_COMMA)$(EQ_SPACE),$(strip $(patsubst %,'%',$(EQ_LIBERTY))))
 
-.PHONY: eqcheck eqcheck-bad
+.PHONY: equivalence equivalence-bad
 
 # ----------------------------------------------------------------------------
 # Placed netlist and its copy without scan outputs
@@ -79,22 +79,22 @@ define equivalence
 endef
 
 # Only exit 0 is a proof. Exit 2 (no answer) can hide a real difference.
-eqcheck: $(SCAN_FREE_NETLIST) $(REFERENCE)
+equivalence: $(SCAN_FREE_NETLIST) $(REFERENCE)
 	$(call equivalence,placed,$(notdir $(SCAN_FREE_NETLIST)))
 	@status=$$(cat $(EQ_DIR)/placed.status); \
 	if [ "$$status" != 0 ]; then \
-	  echo "eqcheck: the placed netlist is not proven equal to the RTL (exit $$status)"; \
+	  echo "equivalence: the placed netlist is not proven equal to the RTL (exit $$status)"; \
 	  grep -h 'diagnosis:\|Found difference' $(EQ_DIR)/placed.out | head -12 || true; \
 	  exit 1; \
 	fi
 
 # The faulty copy must be found different (exit 1), not merely left unproven.
-eqcheck-bad: $(FAULTY_NETLIST) $(REFERENCE)
+equivalence-bad: $(FAULTY_NETLIST) $(REFERENCE)
 	$(call equivalence,faulty,$(notdir $(FAULTY_NETLIST)))
 	@status=$$(cat $(EQ_DIR)/faulty.status); \
 	if [ "$$status" != 1 ]; then \
-	  echo "eqcheck-bad: the faulty netlist ended with exit $$status, where 1 was expected"; \
+	  echo "equivalence-bad: the faulty netlist ended with exit $$status, where 1 was expected"; \
 	  exit 1; \
 	fi; \
 	grep -h 'Found difference for' $(EQ_DIR)/faulty.out | sed 's/.*Found/Found/' | head -1 || true; \
-	echo "eqcheck-bad: the faulty netlist was found different, as it must be"
+	echo "equivalence-bad: the faulty netlist was found different, as it must be"
