@@ -16,7 +16,7 @@ include tools/tools.mk
 include model/model.mk
 include tb/bench.mk
 include flow/flow.mk
-include tools/eqcheck.mk
+include tools/equivalence.mk
 include signoff/checks/checks.mk
 
 # ----------------------------------------------------------------------------

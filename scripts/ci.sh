@@ -40,7 +40,7 @@ step signoff    signoff run signoff/frg_slice.toml --only lock,design,bench,muta
 # Flow through global placement
 step place      make place THREADS="$threads"
 step floorplan  make check-floorplan
-step equivalence make eqcheck THREADS="$threads"
+step equivalence make equivalence THREADS="$threads"
 step early      make early THREADS="$threads"
 
 if ((failed > 0)); then

@@ -16,7 +16,7 @@ UNIT_SEEDS   := 1 2
 
 VERILATE := verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j $(THREADS) --build-jobs $(THREADS)
 
-.PHONY: bench bench-poppy unit xcheck
+.PHONY: bench bench-four-state unit xcheck
 
 # ----------------------------------------------------------------------------
 # Top-level testbench
@@ -29,7 +29,7 @@ $(BENCH_BUILD)/verilator/Vfrg_slice_tb: $(BENCH_FILES)
 bench: $(BENCH_BUILD)/verilator/Vfrg_slice_tb $(BENCH_CASES)
 	tb/run_bench.sh $(BENCH_BUILD)/logs $<
 
-bench-poppy: $(BENCH_FILES) $(BENCH_CASES)
+bench-four-state: $(BENCH_FILES) $(BENCH_CASES)
 	tb/run_bench.sh $(BENCH_BUILD)/four_state $(SIM_FOUR_STATE) $(BENCH_FILES)
 
 # Control outputs must be known from reset on, with every flop starting unknown
