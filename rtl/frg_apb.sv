@@ -142,7 +142,14 @@ module frg_apb (
             wdata_q <= apb_pwdata;
             write_q <= apb_pwrite;
         end
-        if (answer) begin
+    end
+
+    // A read that ends with an error returns zero. An unmapped word answers
+    // zero, and an abort clears the held data.
+    always_ff @(posedge pclk) begin
+        if (preset || abort) begin
+            prdata_q <= '0;
+        end else if (answer) begin
             prdata_q <= ack_rdata;
         end
     end

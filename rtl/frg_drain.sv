@@ -178,6 +178,22 @@ module frg_drain (
         end
     end
 
+    // Queue head
+    // The read index never reaches 3, and that index reads zero.
+    logic [127:0] head_data;
+    logic         head_last;
+
+    always_comb begin
+        head_data = '0;
+        head_last = 1'b0;
+        for (int i = 0; i < QUEUE_DEPTH; i++) begin
+            if (queue_read_q == 2'(i)) begin
+                head_data = queue_data_q[i];
+                head_last = queue_last_q[i];
+            end
+        end
+    end
+
     // Stream register
     always_ff @(posedge clk) begin
         if (reset) begin
@@ -185,13 +201,13 @@ module frg_drain (
             tlast_q  <= 1'b0;
         end else if (load_output) begin
             tvalid_q <= ~queue_empty | push;
-            tlast_q  <= queue_empty ? push_last : queue_last_q[queue_read_q];
+            tlast_q  <= queue_empty ? push_last : head_last;
         end
     end
 
     always_ff @(posedge clk) begin
         if (load_output) begin
-            tdata_q <= queue_empty ? push_data : queue_data_q[queue_read_q];
+            tdata_q <= queue_empty ? push_data : head_data;
         end
     end
 

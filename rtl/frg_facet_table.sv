@@ -259,8 +259,10 @@ module frg_facet_table #(
         if (is_ratio) begin
             read_word = {8'b0, ratio_q};
         end
-        if (is_coef) begin
-            read_word = {8'b0, coef_q[facet][field]};
+        for (int j = 0; j < 9; j++) begin
+            if (is_coef && field == 4'(j)) begin
+                read_word = {8'b0, coef_q[facet][j]};
+            end
         end
         if (is_origin) begin
             read_word = {8'b0, origin_q[facet]};

@@ -253,10 +253,12 @@ module frg_geometry #(
     logic signed [39:0] scaled;
     logic [23:0]        coordinate;
     logic signed [47:0] ratio_part    [3];
-    logic signed [47:0] ratio_part_q  [3];
-    logic signed [55:0] ratio_low_q;
-    logic signed [47:0] ratio_high_q;
-    logic [55:0]        ratio_product;
+    logic signed [47:8] ratio_low_part_q;
+    logic signed [47:0] ratio_mid_part_q;
+    logic signed [39:0] ratio_high_part_q;
+    logic signed [55:16] ratio_low_q;
+    logic signed [55:16] ratio_high_q;
+    logic [55:16]       ratio_product;
 
     // A_u and A_v are the dot product >>> 11, A_p its low 40 bits
     assign scaled = (stage_row_q[3] == 2'd2) ? row_sum_q[39:0] : 40'($signed(row_sum_q[49:11]));
@@ -269,14 +271,19 @@ module frg_geometry #(
         end
     end
 
+    // Only bits 55:16 of A x r are kept. The low bits of the first two
+    // partial products reach them through the carry alone, and the bits of
+    // the third above 55 are shifted out.
     always_ff @(posedge gated_clk) begin
-        ratio_part_q <= ratio_part;
-        ratio_low_q  <= 56'(ratio_part_q[0]) + (56'(ratio_part_q[1]) <<< 8);
-        ratio_high_q <= ratio_part_q[2];
+        ratio_low_part_q  <= ratio_part[0][47:8];
+        ratio_mid_part_q  <= ratio_part[1];
+        ratio_high_part_q <= ratio_part[2][39:0];
+        ratio_low_q       <= 40'((49'(ratio_low_part_q) + 49'(ratio_mid_part_q)) >>> 8);
+        ratio_high_q      <= ratio_high_part_q;
     end
 
-    // Bits 55:0 of A x r, enough for dU, dV and dphi
-    assign ratio_product = ratio_low_q + (56'(ratio_high_q) <<< 16);
+    // Bits 55:16 of A x r, enough for dU, dV and dphi
+    assign ratio_product = ratio_low_q + ratio_high_q;
 
     // ------------------------------------------------------------------------
     // Angle sequence
@@ -449,7 +456,7 @@ module frg_geometry #(
     // ------------------------------------------------------------------------
     logic unused_bits;
 
-    // Header beats leave bits 127:72 free, and the low product bits only carry
-    assign unused_bits = ^{scan_data[127:72], ratio_product[22:0]};
+    // Header beats leave bits 127:72 free, and bits 22:16 of the product only carry
+    assign unused_bits = ^{scan_data[127:72], ratio_product[22:16]};
 
 endmodule

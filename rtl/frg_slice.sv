@@ -351,7 +351,9 @@ module frg_slice #(
         // Facet t belongs to one lane, so only that lane's bus is decoded
         assign tile_update = upd_valid[OWNER] && (upd_facet[OWNER] == 3'(t));
 
-        frg_tile u_tile (
+        frg_tile #(
+            .LANES (LANES)
+        ) u_tile (
             .clk         (clk),
             .reset       (reset),
             .scan_en     (scan_en),

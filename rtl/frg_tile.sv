@@ -3,7 +3,9 @@
 // Accumulator tile with saturating read-modify-write
 // ============================================================================
 
-module frg_tile (
+module frg_tile #(
+    parameter int LANES = 2
+) (
     input  logic        clk,
     input  logic        reset,
     input  logic        scan_en,
@@ -111,16 +113,28 @@ module frg_tile (
         end
     end
 
-    // An update read two cycles after the previous one (L = 4) misses that
-    // update's write, which lands one cycle later. The add stage then takes
-    // the result register in place of the read data.
+    // The owning lane updates a tile once every 8/L cycles, and an update
+    // writes its word three cycles after its read. Only at L = 4 can the next
+    // read come before that write, so only then is the result forwarded.
+    localparam int  UPDATE_SPACING = 8 / LANES;
+    localparam bit  FORWARD        = UPDATE_SPACING < 4;
+
     always_ff @(posedge tile_clk) begin
         if (read_stage_q) begin
-            add_addr_q    <= read_addr_q;
-            add_i_q       <= read_i_q;
-            add_q_q       <= read_q_q;
-            add_forward_q <= write_stage_q && (write_addr_q == read_addr_q);
+            add_addr_q <= read_addr_q;
+            add_i_q    <= read_i_q;
+            add_q_q    <= read_q_q;
         end
+    end
+
+    if (FORWARD) begin : g_forward
+        always_ff @(posedge tile_clk) begin
+            if (read_stage_q) begin
+                add_forward_q <= write_stage_q && (write_addr_q == read_addr_q);
+            end
+        end
+    end else begin : g_no_forward
+        assign add_forward_q = 1'b0;
     end
 
     always_ff @(posedge tile_clk) begin
