@@ -11,8 +11,11 @@ module frg_apb (
     input  logic        apb_psel,
     input  logic        apb_penable,
     input  logic        apb_pwrite,
+    // Byte offset and data bits 31:24 are ignored by the register map
+    /* verilator lint_off UNUSEDSIGNAL */
     input  logic [11:0] apb_paddr,
     input  logic [31:0] apb_pwdata,
+    /* verilator lint_on UNUSEDSIGNAL */
     output logic [31:0] apb_prdata,
     output logic        apb_pready,
     output logic        apb_pslverr,
@@ -131,15 +134,15 @@ module frg_apb (
     // ------------------------------------------------------------------------
     // No reset here. The address and data stay put while the compute side may
     // still be serving a request that a presetn cut short.
-    logic [11:0] addr_q;
-    logic [31:0] wdata_q;
+    logic [11:2] addr_q;
+    logic [23:0] wdata_q;
     logic        write_q;
     logic [31:0] prdata_q;
 
     always_ff @(posedge pclk) begin
         if (start) begin
-            addr_q  <= apb_paddr;
-            wdata_q <= apb_pwdata;
+            addr_q  <= apb_paddr[11:2];
+            wdata_q <= apb_pwdata[23:0];
             write_q <= apb_pwrite;
         end
     end
@@ -155,8 +158,8 @@ module frg_apb (
     end
 
     assign req       = req_q;
-    assign req_addr  = addr_q;
-    assign req_wdata = wdata_q;
+    assign req_addr  = {addr_q, 2'b00};
+    assign req_wdata = {8'b0, wdata_q};
     assign req_write = write_q;
 
     assign apb_prdata  = prdata_q;

@@ -34,8 +34,12 @@ module frg_cordic #(
     };
 
     // The residual entering iteration i stays within the angle of iteration
-    // i - 1, so each stage keeps only the bits that range needs.
+    // i - 1, so each stage keeps only the bits that range needs. The last
+    // iteration reads only the sign, and nothing reads its own residual.
     function automatic int residual_width(input int iteration);
+        if (iteration == ITERATIONS - 1) begin
+            return 1;
+        end
         return (iteration < 3) ? 22 : 24 - iteration;
     endfunction
 
@@ -68,8 +72,7 @@ module frg_cordic #(
     // Iterations
     // ------------------------------------------------------------------------
     for (genvar i = 0; i < ITERATIONS; i++) begin : g_iteration
-        localparam int IN_WIDTH  = residual_width(i);
-        localparam int OUT_WIDTH = residual_width(i + 1);
+        localparam int IN_WIDTH = residual_width(i);
 
         logic signed [19:0]          x_in;
         logic signed [19:0]          y_in;
@@ -79,12 +82,9 @@ module frg_cordic #(
         logic                        rotate_up;
         logic signed [19:0]          x_next;
         logic signed [19:0]          y_next;
-        logic signed [OUT_WIDTH-1:0] z_next;
-        logic [OUT_WIDTH-1:0]        arctan;
 
         logic signed [19:0]          x_q;
         logic signed [19:0]          y_q;
-        logic signed [OUT_WIDTH-1:0] z_q;
         logic [1:0]                  quadrant_q;
         logic [TAG_WIDTH-1:0]        tag_q;
 
@@ -97,33 +97,52 @@ module frg_cordic #(
         end else begin : g_tail
             assign x_in        = g_iteration[i-1].x_q;
             assign y_in        = g_iteration[i-1].y_q;
-            assign z_in        = g_iteration[i-1].z_q;
+            assign z_in        = g_iteration[i-1].g_residual.z_q;
             assign quadrant_in = g_iteration[i-1].quadrant_q;
             assign tag_in      = g_iteration[i-1].tag_q;
         end
 
-        // The sum is exact in the narrower width because its true value fits
         assign rotate_up = ~z_in[IN_WIDTH-1];
-        assign arctan    = ARCTAN[i][OUT_WIDTH-1:0];
 
         always_comb begin
             if (rotate_up) begin
                 x_next = x_in - (y_in >>> i);
                 y_next = y_in + (x_in >>> i);
-                z_next = z_in[OUT_WIDTH-1:0] - arctan;
             end else begin
                 x_next = x_in + (y_in >>> i);
                 y_next = y_in - (x_in >>> i);
-                z_next = z_in[OUT_WIDTH-1:0] + arctan;
             end
         end
 
         always_ff @(posedge gated_clk) begin
             x_q        <= x_next;
             y_q        <= y_next;
-            z_q        <= z_next;
             quadrant_q <= quadrant_in;
             tag_q      <= tag_in;
+        end
+
+        // Residual for the next iteration. The sum is exact in the narrower
+        // width because its true value fits.
+        if (i < ITERATIONS - 1) begin : g_residual
+            localparam int SUM_WIDTH = (i < 2) ? 22 : 23 - i;
+            localparam int OUT_WIDTH = residual_width(i + 1);
+
+            logic [SUM_WIDTH-1:0]        arctan;
+            logic signed [SUM_WIDTH-1:0] z_next;
+            logic signed [OUT_WIDTH-1:0] z_q;
+
+            assign arctan = ARCTAN[i][SUM_WIDTH-1:0];
+            assign z_next = rotate_up ? z_in[SUM_WIDTH-1:0] - arctan : z_in[SUM_WIDTH-1:0] + arctan;
+
+            always_ff @(posedge gated_clk) begin
+                z_q <= z_next[SUM_WIDTH-1 -: OUT_WIDTH];
+            end
+
+            if (OUT_WIDTH < SUM_WIDTH) begin : g_sign_only
+                logic unused_bits;
+
+                assign unused_bits = ^z_next[SUM_WIDTH-OUT_WIDTH-1:0];
+            end
         end
     end
 
@@ -167,8 +186,8 @@ module frg_cordic #(
     assign cosine_sum = cosine_full + 20'sd8;
     assign sine_sum   = sine_full + 20'sd8;
 
-    // The final residual and the rounded-off fraction are not needed
-    assign unused_bits = ^{g_iteration[ITERATIONS-1].z_q, cosine_sum[3:0], sine_sum[3:0]};
+    // The rounded-off fraction is not needed
+    assign unused_bits = ^{cosine_sum[3:0], sine_sum[3:0]};
 
     always_ff @(posedge gated_clk) begin
         out_phasor <= {sine_sum[19:4], cosine_sum[19:4]};
