@@ -87,6 +87,7 @@ equivalence: $(SCAN_FREE_NETLIST) $(REFERENCE)
 	  grep -h 'diagnosis:\|Found difference' $(EQ_DIR)/placed.out | head -12 || true; \
 	  exit 1; \
 	fi
+	$(PYTHON) $(PROJECT_ROOT)/tools/register_map.py --reference $(REFERENCE) --netlist $(SCAN_FREE_NETLIST)
 
 # The faulty copy must be found different (exit 1), not merely left unproven.
 equivalence-bad: $(FAULTY_NETLIST) $(REFERENCE)
@@ -98,3 +99,9 @@ equivalence-bad: $(FAULTY_NETLIST) $(REFERENCE)
 	fi; \
 	grep -h 'Found difference for' $(EQ_DIR)/faulty.out | sed 's/.*Found/Found/' | head -1 || true; \
 	echo "equivalence-bad: the faulty netlist was found different, as it must be"
+	@sed '0,/u_apb\.addr_q\[4\]/s//u_apb.addr_copy_q[4]/' $(SCAN_FREE_NETLIST) > $(EQ_DIR)/renamed_flop.v
+	@if $(PYTHON) $(PROJECT_ROOT)/tools/register_map.py --reference $(REFERENCE) \
+	  --netlist $(EQ_DIR)/renamed_flop.v; then \
+	  echo "equivalence-bad: a netlist with a renamed flop passed the register map"; exit 1; \
+	fi
+	@echo "equivalence-bad: the netlist with a renamed flop failed the register map, as it must"
