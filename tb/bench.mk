@@ -41,7 +41,7 @@ xcheck: $(BENCH_FILES)
 	@test "$$(grep -v '^- ' $(BENCH_BUILD)/xcheck.log | grep -v '^[[:space:]]*$$' | tail -n 1)" = "BENCH PASS"
 
 # ----------------------------------------------------------------------------
-# Unit test of control, state file and lanes, one build per lane count
+# Unit test of control, state file, lanes and tiles, one build per lane count
 # ----------------------------------------------------------------------------
 $(BENCH_BUILD)/unit_L%/Vfrg_core_tb: $(UNIT_FILES)
 	mkdir -p $(@D)

@@ -1,6 +1,6 @@
 // ============================================================================
 // frg_core_tb.sv
-// Unit test of control, state file and lanes
+// Unit test of control, state file, lanes and tiles
 // ============================================================================
 
 `timescale 1ns/1ps
@@ -16,6 +16,8 @@ module frg_core_tb #(
     localparam int MAX_FAILURES = 10;
     localparam int DRAIN_CYCLES = 400;
     localparam int LIMIT_CYCLES = 200000;
+    localparam int WRITE_DELAY  = 3;
+    localparam bit FORWARDING   = SLOT < WRITE_DELAY;
 
     // ------------------------------------------------------------------------
     // Clock and reset
@@ -89,6 +91,15 @@ module frg_core_tb #(
     logic [LANES-1:0][23:0] cw_u;
     logic [LANES-1:0][23:0] cw_v;
 
+    logic [LANES-1:0]       upd_valid;
+    logic [LANES-1:0][2:0]  upd_facet;
+    logic [LANES-1:0][7:0]  upd_addr;
+    logic [LANES-1:0][17:0] upd_i;
+    logic [LANES-1:0][17:0] upd_q;
+    logic [LANES-1:0]       drop_valid;
+    logic [LANES-1:0][2:0]  drop_facet;
+    logic [7:0]             tile_busy;
+
     frg_ctrl #(.LANES(LANES)) u_ctrl (
         .clk                (clk),
         .reset              (reset),
@@ -119,7 +130,7 @@ module frg_core_tb #(
         .lane_busy          (lane_busy),
         .clear_en           (clear_en),
         .clear_addr         (clear_addr),
-        .tile_busy          (8'b0),
+        .tile_busy          (tile_busy),
         .drain_start        (drain_start),
         .drain_active       (1'b0),
         .pause              (1'b0),
@@ -190,15 +201,75 @@ module frg_core_tb #(
             .cw_facet    (cw_facet[lane]),
             .cw_u        (cw_u[lane]),
             .cw_v        (cw_v[lane]),
-            .upd_valid   (),
-            .upd_facet   (),
-            .upd_addr    (),
-            .upd_i       (),
-            .upd_q       (),
-            .drop_valid  (),
-            .drop_facet  (),
+            .upd_valid   (upd_valid[lane]),
+            .upd_facet   (upd_facet[lane]),
+            .upd_addr    (upd_addr[lane]),
+            .upd_i       (upd_i[lane]),
+            .upd_q       (upd_q[lane]),
+            .drop_valid  (drop_valid[lane]),
+            .drop_facet  (drop_facet[lane]),
             .busy        (lane_busy[lane])
         );
+    end
+
+    // ------------------------------------------------------------------------
+    // Tiles, wired as in the slice
+    // ------------------------------------------------------------------------
+    logic [7:0]       tile_update;
+    logic [7:0][7:0]  tile_addr;
+    logic [7:0]       sat_event;
+    logic [7:0]       macro_ce;
+    logic [7:0]       macro_we;
+    logic [7:0][7:0]  macro_addr;
+    logic [7:0][63:0] macro_wdata;
+
+    logic             backdoor_read = 1'b0;
+    logic             backdoor_load = 1'b0;
+    logic [63:0]      backdoor_words [8][256];
+
+    for (genvar t = 0; t < 8; t++) begin : g_tile
+        localparam int OWNER = t / SLOT;
+
+        assign tile_update[t] = upd_valid[OWNER] && (upd_facet[OWNER] == 3'(t));
+        assign tile_addr[t]   = upd_addr[OWNER];
+
+        frg_tile #(.LANES(LANES)) u_tile (
+            .clk         (clk),
+            .reset       (reset),
+            .scan_en     (1'b0),
+            .upd_valid   (tile_update[t]),
+            .upd_addr    (tile_addr[t]),
+            .upd_i       (upd_i[OWNER]),
+            .upd_q       (upd_q[OWNER]),
+            .clear_en    (clear_en),
+            .clear_addr  (clear_addr),
+            .drain_read  (1'b0),
+            .drain_write (1'b0),
+            .drain_addr  (8'd0),
+            .read_data   (),
+            .sat_event   (sat_event[t]),
+            .busy        (tile_busy[t])
+        );
+
+        // Macro pins
+        assign macro_ce[t]    = u_tile.u_sram.u_macro.ce_in;
+        assign macro_we[t]    = u_tile.u_sram.u_macro.we_in;
+        assign macro_addr[t]  = u_tile.u_sram.u_macro.addr_in;
+        assign macro_wdata[t] = u_tile.u_sram.u_macro.wd_in;
+
+        // Backdoor of the SRAM model, between clock edges
+        always @(negedge clk) begin
+            if (backdoor_read) begin
+                for (int word = 0; word < 256; word++) begin
+                    backdoor_words[t][word] = u_tile.u_sram.u_macro.memory[word];
+                end
+            end
+            if (backdoor_load) begin
+                for (int word = 0; word < 256; word++) begin
+                    u_tile.u_sram.u_macro.memory[word] <= backdoor_words[t][word];
+                end
+            end
+        end
     end
 
     // ------------------------------------------------------------------------
@@ -264,8 +335,33 @@ module frg_core_tb #(
         return steps[$urandom_range(0, 4)];
     endfunction
 
+    // Most facets start near the tile and move up to an eighth of a cell a
+    // channel, or not at all, so that consecutive channels often update one
+    // word. Some cross the tile edges in steps of up to two cells, and one in
+    // eight wanders over the whole coordinate range.
+    function automatic logic [23:0] track_start(input int track);
+        if (track < 7) begin
+            return 24'(int'($urandom_range(0, 20 * 4096)) - 2 * 4096);
+        end
+        return 24'($urandom);
+    endfunction
+
+    function automatic logic [23:0] track_step(input int track);
+        if (track == 0) begin
+            return '0;
+        end
+        if (track < 5) begin
+            return 24'(int'($urandom_range(0, 1024)) - 512);
+        end
+        if (track < 7) begin
+            return 24'(int'($urandom_range(0, 16384)) - 8192);
+        end
+        return 24'($urandom);
+    endfunction
+
     function automatic seed_set_t new_set(input int baseline, input int c0, input logic used);
         seed_set_t set;
+        int        track;
         set = '{default: '0};
         set.baseline = baseline;
         set.c0 = c0;
@@ -276,10 +372,11 @@ module frg_core_tb #(
             set.p1[facet] = $urandom;
             if (c0 == 0) begin
                 set.s2[facet] = facet % 2 ? {tie_step(), tie_step()} : $urandom;
-                set.u[facet] = 24'($urandom);
-                set.v[facet] = 24'($urandom);
-                set.du[facet] = 24'($urandom);
-                set.dv[facet] = 24'($urandom);
+                track = $urandom_range(0, 7);
+                set.u[facet] = track_start(track);
+                set.v[facet] = track_start(track);
+                set.du[facet] = track_step(track);
+                set.dv[facet] = track_step(track);
             end
         end
         return set;
@@ -462,7 +559,7 @@ module frg_core_tb #(
     // ------------------------------------------------------------------------
     // Reference of the state file
     // ------------------------------------------------------------------------
-    function automatic logic signed [15:0] round_product(input longint sum);
+    function automatic longint round_even(input longint sum);
         longint quotient;
         longint remainder;
         quotient = sum >>> 14;
@@ -470,13 +567,25 @@ module frg_core_tb #(
         if (remainder > 8192 || (remainder == 8192 && quotient[0])) begin
             quotient++;
         end
-        if (quotient > 32767) begin
-            return 16'sh7FFF;
+        return quotient;
+    endfunction
+
+    function automatic longint clamp(input longint value, input int bits);
+        longint high;
+        longint low;
+        high = (longint'(1) <<< (bits - 1)) - 1;
+        low = -(longint'(1) <<< (bits - 1));
+        if (value > high) begin
+            return high;
         end
-        if (quotient < -32768) begin
-            return 16'sh8000;
+        if (value < low) begin
+            return low;
         end
-        return 16'(quotient);
+        return value;
+    endfunction
+
+    function automatic logic signed [15:0] round_product(input longint sum);
+        return 16'(clamp(round_even(sum), 16));
     endfunction
 
     function automatic logic [31:0] advance(input logic [31:0] phasor, input logic [31:0] step);
@@ -499,6 +608,35 @@ module frg_core_tb #(
     logic [23:0] model_dv [8];
 
     // ------------------------------------------------------------------------
+    // Reference of the tiles
+    // ------------------------------------------------------------------------
+    logic [63:0] model_tile [8][256];
+
+    // Saturating add, with the clamp flag above the sum
+    function automatic logic [32:0] accumulate(input logic [31:0] word, input logic [17:0] delta);
+        longint sum;
+        sum = longint'(signed'(word)) + longint'(signed'(delta));
+        return {clamp(sum, 32) != sum, 32'(clamp(sum, 32))};
+    endfunction
+
+    // A quarter of the words start near either limit or at random, so that
+    // updates saturate. The rest keep the zero of the clear.
+    function automatic logic [63:0] preload_word();
+        logic [31:0] half [2];
+        if ($urandom_range(0, 3) != 0) begin
+            return '0;
+        end
+        for (int part = 0; part < 2; part++) begin
+            case ($urandom_range(0, 2))
+                0:       half[part] = 32'h7FFF_FFFF - $urandom_range(0, 1 << 18);
+                1:       half[part] = 32'h8000_0000 + $urandom_range(0, 1 << 18);
+                default: half[part] = $urandom;
+            endcase
+        end
+        return {half[1], half[0]};
+    endfunction
+
+    // ------------------------------------------------------------------------
     // Monitor
     // ------------------------------------------------------------------------
     typedef struct {
@@ -519,6 +657,32 @@ module frg_core_tb #(
         logic [23:0] v;
     } writeback_t;
 
+    typedef struct {
+        longint      cycle;
+        int          lane;
+        logic [2:0]  facet;
+        logic        in_tile;
+        logic [7:0]  addr;
+        logic [17:0] i;
+        logic [17:0] q;
+    } update_t;
+
+    typedef struct {
+        longint      cycle;
+        int          tile;
+        logic [7:0]  addr;
+        logic [63:0] word;
+        logic        saturated;
+        int          channel;
+        int          baseline;
+    } tile_write_t;
+
+    typedef struct {
+        longint     cycle;
+        int         tile;
+        logic [7:0] addr;
+    } pending_t;
+
     longint     issue [$];
     int         issued_at [longint];
     int         visits [$];
@@ -529,6 +693,15 @@ module frg_core_tb #(
     writeback_t coordinate_expected [$];
     longint     clear_cycles = 0;
     logic [255:0] clear_seen = '0;
+
+    update_t     update_expected [$];
+    tile_write_t tile_expected [$];
+    pending_t    pending [$];
+    int          updates = 0;
+    int          drops = 0;
+    int          saturations = 0;
+    int          meetings [8] = '{default: 0};
+    longint      first_meeting = -1;
 
     // Lane l reads facet l * SLOT + k of the channel issued in cycle I in
     // cycle I + LEAD + 4 l + k.
@@ -591,6 +764,8 @@ module frg_core_tb #(
                 check_visit(lane);
             end
             check_writeback();
+            check_updates();
+            check_tiles();
         end
     end
 
@@ -680,6 +855,8 @@ module frg_core_tb #(
                            model_u[facet], model_v[facet], model_du[facet], model_dv[facet]));
         end
 
+        expect_update(lane, facet, channel, phasor, model_u[facet], model_v[facet]);
+
         model_p[facet][odd] = advance(phasor, step);
         u = model_u[facet] + model_du[facet];
         v = model_v[facet] + model_dv[facet];
@@ -731,6 +908,166 @@ module frg_core_tb #(
             end
             if (cw_en[index] && !coordinate_due[index]) begin
                 fail($sformatf("lane %0d coordinate write without a visit one cycle before", index));
+            end
+        end
+    endtask
+
+    // Rotated visibility and nearest cell, due on the lane's update bus four
+    // cycles after the read and in the tile word three cycles later
+    task automatic expect_update(input int lane, input int facet, input channel_t channel,
+                                 input logic [31:0] phasor, input logic [23:0] u, input logic [23:0] v);
+        longint      vi;
+        longint      vq;
+        longint      pr;
+        longint      pi;
+        longint      cu;
+        longint      cv;
+        logic [17:0] rotated_i;
+        logic [17:0] rotated_q;
+        logic        in_tile;
+        int          word;
+        logic [32:0] sum_i;
+        logic [32:0] sum_q;
+
+        vi = longint'(signed'(channel.i));
+        vq = longint'(signed'(channel.q));
+        pr = longint'(signed'(phasor[15:0]));
+        pi = longint'(signed'(phasor[31:16]));
+        rotated_i = 18'(clamp(round_even(vi * pr - vq * pi), 18));
+        rotated_q = 18'(clamp(round_even(vi * pi + vq * pr), 18));
+
+        cu = (longint'(signed'(u)) + 2048) >>> 12;
+        cv = (longint'(signed'(v)) + 2048) >>> 12;
+        in_tile = cu >= 0 && cu <= 15 && cv >= 0 && cv <= 15;
+        word = in_tile ? int'(cv * 16 + cu) : 0;
+        update_expected.push_back('{cycle: cycle + 4, lane: lane, facet: 3'(facet), in_tile: in_tile,
+                                    addr: 8'(word), i: rotated_i, q: rotated_q});
+        if (!in_tile) begin
+            drops++;
+            return;
+        end
+
+        sum_i = accumulate(model_tile[facet][word][31:0], rotated_i);
+        sum_q = accumulate(model_tile[facet][word][63:32], rotated_q);
+        model_tile[facet][word] = {sum_q[31:0], sum_i[31:0]};
+        updates++;
+        saturations += int'(sum_i[32] | sum_q[32]);
+        tile_expected.push_back('{cycle: cycle + 4 + WRITE_DELAY, tile: facet, addr: 8'(word),
+                                  word: model_tile[facet][word], saturated: sum_i[32] | sum_q[32],
+                                  channel: channel.channel, baseline: channel.baseline});
+    endtask
+
+    task automatic check_updates();
+        update_t          expected;
+        logic [LANES-1:0] due;
+        int               lane;
+        due = '0;
+
+        while (update_expected.size() > 0 && update_expected[0].cycle <= cycle) begin
+            expected = update_expected.pop_front();
+            lane = expected.lane;
+            due[lane] = 1'b1;
+            if (expected.cycle < cycle) begin
+                fail($sformatf("lane %0d update of facet %0d missed its cycle", lane, expected.facet));
+            end
+            else if (expected.in_tile && (upd_valid[lane] !== 1'b1 || drop_valid[lane] !== 1'b0
+                     || upd_facet[lane] !== expected.facet || upd_addr[lane] !== expected.addr
+                     || upd_i[lane] !== expected.i || upd_q[lane] !== expected.q)) begin
+                fail($sformatf("lane %0d update %0d/%0d/%0d/%02h/%05h/%05h, expected facet %0d word %02h %05h %05h",
+                               lane, upd_valid[lane], drop_valid[lane], upd_facet[lane], upd_addr[lane],
+                               upd_i[lane], upd_q[lane], expected.facet, expected.addr, expected.i, expected.q));
+            end
+            else if (!expected.in_tile && (drop_valid[lane] !== 1'b1 || upd_valid[lane] !== 1'b0
+                     || drop_facet[lane] !== expected.facet)) begin
+                fail($sformatf("lane %0d drop %0d/%0d/%0d, expected a drop of facet %0d",
+                               lane, upd_valid[lane], drop_valid[lane], drop_facet[lane], expected.facet));
+            end
+        end
+
+        for (int index = 0; index < LANES; index++) begin
+            if ((upd_valid[index] || drop_valid[index]) && !due[index]) begin
+                fail($sformatf("lane %0d update or drop without a visit four cycles before", index));
+            end
+        end
+    endtask
+
+    // A meeting is an update read of a word while an earlier update of that
+    // word has been read at the tile port but not yet written at the macro.
+    task automatic check_tiles();
+        tile_write_t expected;
+        logic [7:0]  update_write;
+        logic [7:0]  due;
+        int          tile;
+        due = '0;
+
+        for (tile = 0; tile < 8; tile++) begin
+            update_write[tile] = macro_ce[tile] && macro_we[tile] && !clear_en;
+            if (tile_update[tile] && (macro_we[tile] || clear_en)) begin
+                fail($sformatf("tile %0d reads and writes in one cycle", tile));
+            end
+        end
+
+        // Writes against the model
+        while (tile_expected.size() > 0 && tile_expected[0].cycle <= cycle) begin
+            expected = tile_expected.pop_front();
+            tile = expected.tile;
+            due[tile] = 1'b1;
+            if (expected.cycle < cycle || !update_write[tile] || macro_addr[tile] !== expected.addr
+                || macro_wdata[tile] !== expected.word || sat_event[tile] !== expected.saturated) begin
+                fail($sformatf("tile %0d write %0d/%02h/%016h sat %0d, expected word %02h %016h sat %0d (channel %0d of baseline %0d)",
+                               tile, update_write[tile], macro_addr[tile], macro_wdata[tile], sat_event[tile],
+                               expected.addr, expected.word, expected.saturated, expected.channel, expected.baseline));
+            end
+        end
+        for (tile = 0; tile < 8; tile++) begin
+            if ((update_write[tile] || sat_event[tile]) && !due[tile]) begin
+                fail($sformatf("tile %0d write without an update seven cycles before", tile));
+            end
+        end
+
+        // Updates in flight, from the ports alone
+        for (tile = 0; tile < 8; tile++) begin
+            if (update_write[tile]) begin
+                int oldest;
+                oldest = -1;
+                for (int entry = 0; entry < pending.size(); entry++) begin
+                    if (pending[entry].tile == tile) begin
+                        oldest = entry;
+                        break;
+                    end
+                end
+                if (oldest < 0 || pending[oldest].cycle + WRITE_DELAY != cycle
+                    || pending[oldest].addr !== macro_addr[tile]) begin
+                    fail($sformatf("tile %0d writes word %02h with no read of it three cycles before",
+                                   tile, macro_addr[tile]));
+                end
+                if (oldest >= 0) begin
+                    pending.delete(oldest);
+                end
+            end
+        end
+        while (pending.size() > 0 && pending[0].cycle + WRITE_DELAY < cycle) begin
+            fail($sformatf("tile %0d word %02h read in cycle %0d and not written", pending[0].tile,
+                           pending[0].addr, pending[0].cycle));
+            void'(pending.pop_front());
+        end
+
+        for (tile = 0; tile < 8; tile++) begin
+            if (tile_update[tile]) begin
+                foreach (pending[entry]) begin
+                    if (pending[entry].tile == tile && pending[entry].addr == tile_addr[tile]) begin
+                        meetings[tile]++;
+                        if (first_meeting < 0) begin
+                            first_meeting = cycle;
+                        end
+                        if (!FORWARDING) begin
+                            fail($sformatf("tile %0d reads word %02h, read in cycle %0d and not yet written, with no forwarding built",
+                                           tile, tile_addr[tile], pending[entry].cycle));
+                        end
+                        break;
+                    end
+                end
+                pending.push_back('{cycle: cycle, tile: tile, addr: tile_addr[tile]});
             end
         end
     endtask
@@ -868,10 +1205,75 @@ module frg_core_tb #(
     endtask
 
     // ------------------------------------------------------------------------
+    // Tile words through the backdoor
+    // ------------------------------------------------------------------------
+    logic [63:0] preload [8][256];
+
+    task automatic backdoor(input logic load);
+        @(posedge clk);
+        #0.2;
+        backdoor_read = !load;
+        backdoor_load = load;
+        @(posedge clk);
+        #0.2;
+        backdoor_read = 1'b0;
+        backdoor_load = 1'b0;
+    endtask
+
+    // The clear must leave zero in every word, whatever the macros held
+    task automatic load_tiles();
+        int uncleared;
+        backdoor(1'b0);
+        uncleared = 0;
+        for (int tile = 0; tile < 8; tile++) begin
+            for (int word = 0; word < 256; word++) begin
+                uncleared += int'(backdoor_words[tile][word] !== '0);
+            end
+        end
+        if (uncleared > 0) begin
+            fail($sformatf("%0d tile words not cleared", uncleared));
+        end
+        if (issue.size() > 0) begin
+            fail("a visit came before the tiles were loaded");
+        end
+        backdoor_words = preload;
+        model_tile = preload;
+        backdoor(1'b1);
+    endtask
+
+    task automatic compare_tiles(output int mismatches);
+        backdoor(1'b0);
+        mismatches = 0;
+        for (int tile = 0; tile < 8; tile++) begin
+            for (int word = 0; word < 256; word++) begin
+                if (backdoor_words[tile][word] !== model_tile[tile][word]) begin
+                    if (mismatches < 4) begin
+                        fail($sformatf("tile %0d word %02h holds %016h, expected %016h", tile, word,
+                                       backdoor_words[tile][word], model_tile[tile][word]));
+                    end
+                    mismatches++;
+                end
+            end
+        end
+        if (mismatches > 0) begin
+            fail($sformatf("%0d of 2048 tile words differ from the model", mismatches));
+        end
+    endtask
+
+    initial begin
+        wait (!reset && clear_cycles == CLEAR_CYCLES);
+        load_tiles();
+    end
+
+    // ------------------------------------------------------------------------
     // Sequence
     // ------------------------------------------------------------------------
     initial begin
         int unsigned seed;
+        int          mismatches;
+        int          total_meetings;
+        string       forwarding;
+        string       outcome;
         if (!$value$plusargs("seed=%d", seed)) begin
             seed = 1;
         end
@@ -900,7 +1302,17 @@ module frg_core_tb #(
             set_release.push_back(-1);
         end
 
-        repeat (8) @(posedge clk);
+        for (int tile = 0; tile < 8; tile++) begin
+            for (int word = 0; word < 256; word++) begin
+                preload[tile][word] = preload_word();
+                backdoor_words[tile][word] = {$urandom, $urandom};
+            end
+        end
+
+        // Random macro contents in reset
+        repeat (4) @(posedge clk);
+        backdoor(1'b1);
+        repeat (2) @(posedge clk);
         #0.2;
         reset = 1'b0;
 
@@ -924,6 +1336,29 @@ module frg_core_tb #(
         check_schedule();
         $display("L=%0d: %0d channels, %0d seed sets, %0d re-seed writes, %0d cycles",
                  LANES, issue.size(), sets.size(), reseeds.size(), cycle);
+
+        // Tiles after the last write
+        if (update_expected.size() > 0 || tile_expected.size() > 0 || pending.size() > 0 || tile_busy != '0) begin
+            fail($sformatf("tiles still busy at the end, %0d updates and %0d writes due",
+                           update_expected.size(), tile_expected.size()));
+        end
+        compare_tiles(mismatches);
+
+        // Only forwarding can serve a read that meets a write in flight
+        total_meetings = meetings.sum();
+        if (FORWARDING && total_meetings == 0) begin
+            fail("no update read met a write in flight, so forwarding went unused");
+        end
+        if (!FORWARDING && total_meetings > 0) begin
+            fail($sformatf("%0d update reads met a write in flight, the first in cycle %0d, with no forwarding built",
+                           total_meetings, first_meeting));
+        end
+        forwarding = FORWARDING ? "forwarding built" : "no forwarding built";
+        outcome = mismatches == 0 ? "match" : "differ from";
+        $display("L=%0d: %0d updates, %0d dropped, %0d saturated, %0d meetings (%s), tiles %s model",
+                 LANES, updates, drops, saturations, total_meetings, forwarding, outcome);
+        $display("L=%0d: meetings by tile %0d %0d %0d %0d %0d %0d %0d %0d", LANES, meetings[0], meetings[1],
+                 meetings[2], meetings[3], meetings[4], meetings[5], meetings[6], meetings[7]);
         if (failures == 0) begin
             $display("UNIT PASS L=%0d", LANES);
         end
