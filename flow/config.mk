@@ -29,10 +29,15 @@ export FAST_LIB_FILES      = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 # ----------------------------------------------------------------------------
 # Floorplan
 # ----------------------------------------------------------------------------
-# Outline, from the synthesized area with every flop at its scan size
+# Outline frozen at RTL freeze: a core of 198.45 x 131.76 um inside a
+# 2.16 um margin. The derivation is in the specification's floorplan section.
+export DIE_AREA                = 0 0 202.77 136.08
+export CORE_AREA               = 2.16 2.16 200.61 133.92
+
+# Starting utilization and aspect that the outline was sized for, which the
+# floorplan check holds the placement to
 export CORE_TARGET_UTILIZATION = 54
 export CORE_TARGET_ASPECT      = 1.5
-export CORE_TARGET_MARGIN      = 2
 
 # Logic channel shared by the two tiles of a mirrored pair
 export TILE_CHANNEL_WIDTH      = 18
@@ -50,7 +55,6 @@ export MACRO_ROWS_HALO_Y       = 1
 # placement would remove them.
 export REMOVE_ABC_BUFFERS      = 1
 
-export PRE_FLOORPLAN_TCL       = $(FLOW_DIR)/outline.tcl
 export POST_FLOORPLAN_TCL      = $(FLOW_DIR)/floorplan.tcl
 export POST_MACRO_PLACE_TCL    = $(FLOW_DIR)/scan_swap.tcl
 export PDN_TCL                 = $(FLOW_DIR)/pdn.tcl

@@ -59,7 +59,7 @@ SYNTH_INPUTS = $(RTL_FILES) $(PROJECT_ROOT)/tools/synth.tcl $(PROJECT_ROOT)/cons
   /opt/signoff/sdc.tcl
 
 FLOORPLAN_INPUTS = $(SYNTH_NETLIST) $(PROJECT_ROOT)/flow/config.mk $(PROJECT_ROOT)/flow/flow.sdc \
-  $(PROJECT_ROOT)/constraints/func.sdc $(PROJECT_ROOT)/flow/outline.tcl $(PROJECT_ROOT)/flow/floorplan.tcl \
+  $(PROJECT_ROOT)/constraints/func.sdc $(PROJECT_ROOT)/flow/floorplan.tcl \
   $(PROJECT_ROOT)/flow/scan_swap.tcl $(PROJECT_ROOT)/flow/pdn.tcl $(PROJECT_ROOT)/flow/check_grid.tcl
 
 # The floorplan is stood for by its own stamp, since its database is not

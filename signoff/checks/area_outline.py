@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 # ============================================================================
 # area_outline.py
-# Core aspect, starting and final utilization
+# Frozen outline, core aspect, starting and final utilization
 # ============================================================================
 
 import argparse
@@ -10,6 +10,9 @@ import os
 import re
 import sys
 
+DIE_WIDTH = 202.77
+DIE_HEIGHT = 136.08
+CORE_MARGIN = 2.16
 ASPECT = 1.5
 ASPECT_TOLERANCE = 0.02
 UTILIZATION = 54.0
@@ -54,10 +57,16 @@ def cell_sizes(platform):
     return sizes
 
 
-def placed_area(path, sizes):
+def die_box(text):
+    units = re.search(r"^UNITS DISTANCE MICRONS (\d+) ;", text, re.M)
+    box = re.search(r"^DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \) ;", text, re.M)
+    if not units or not box:
+        raise ValueError("no UNITS or DIEAREA in the DEF")
+    return [int(value) / int(units.group(1)) for value in box.groups()]
+
+
+def placed_area(text, sizes):
     """Area of every placed instance but the fill cells."""
-    with open(path) as file:
-        text = file.read()
     start = text.index("\nCOMPONENTS")
     section = text[start:text.index("END COMPONENTS", start)]
     area = 0.0
@@ -74,7 +83,7 @@ def placed_area(path, sizes):
 # Main
 # ----------------------------------------------------------------------------
 def main():
-    parser = argparse.ArgumentParser(description="Core aspect, starting and final utilization")
+    parser = argparse.ArgumentParser(description="Frozen outline, core aspect, starting and final utilization")
     parser.add_argument("--floorplan-logs", nargs="+", required=True, help="logs of the floorplan steps, in order")
     parser.add_argument("--def", dest="def_file", required=True, help="placed or routed DEF")
     parser.add_argument("--platform", required=True)
@@ -82,7 +91,10 @@ def main():
 
     try:
         (left, bottom, right, top), start_area = read_floorplan(arguments.floorplan_logs)
-        final_area = placed_area(arguments.def_file, cell_sizes(arguments.platform))
+        with open(arguments.def_file) as file:
+            text = file.read()
+        die = die_box(text)
+        final_area = placed_area(text, cell_sizes(arguments.platform))
     except (OSError, ValueError) as error:
         print(f"FAIL  area and outline: {error}")
         return 1
@@ -94,7 +106,15 @@ def main():
     start = 100.0 * start_area / core_area
     final = 100.0 * final_area / core_area
 
+    die_width = die[2] - die[0]
+    die_height = die[3] - die[1]
+    margins = [left - die[0], bottom - die[1], die[2] - right, die[3] - top]
+
     checks = [
+        ("Die", f"{die_width:.2f} x {die_height:.2f} um", f"{DIE_WIDTH} x {DIE_HEIGHT} um, frozen",
+         abs(die_width - DIE_WIDTH) < 0.001 and abs(die_height - DIE_HEIGHT) < 0.001 and die[:2] == [0.0, 0.0]),
+        ("Core margin", f"{min(margins):.2f} to {max(margins):.2f} um", f"{CORE_MARGIN} um on every side",
+         all(abs(margin - CORE_MARGIN) < 0.001 for margin in margins)),
         ("Core", f"{width:.2f} x {height:.2f} um", "wider east-west", width > height),
         ("Aspect", f"{aspect:.3f}", f"{ASPECT} within {100 * ASPECT_TOLERANCE:.0f}%",
          abs(aspect - ASPECT) <= ASPECT_TOLERANCE * ASPECT),
@@ -102,9 +122,9 @@ def main():
          abs(start - UTILIZATION) <= UTILIZATION_TOLERANCE),
         ("Final utilization", f"{final:.1f}%", "reported", True),
     ]
-    print(f"{'Item':<21}  {'Measured':<20}  {'Target':<22}  Result")
+    print(f"{'Item':<21}  {'Measured':<20}  {'Target':<28}  Result")
     for name, measured, target, passed in checks:
-        print(f"{name:<21}  {measured:<20}  {target:<22}  {'PASS' if passed else 'FAIL'}")
+        print(f"{name:<21}  {measured:<20}  {target:<28}  {'PASS' if passed else 'FAIL'}")
 
     failed = [name.lower() for name, _, _, passed in checks if not passed]
     if failed:
