@@ -11,5 +11,8 @@ set file [open $report]
 set violations [regexp -all -line {^violation type:} [read $file]]
 close $file
 puts "Detailed route: $violations violations left, listed in [file tail $report]"
+if {$violations} {
+  error "check_route: the detailed route left $violations violations"
+}
 
 write_def $::env(RESULTS_DIR)/5_2_route.def

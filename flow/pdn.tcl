@@ -58,8 +58,9 @@ add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.8   -pitch 10.8 -off
 # wider over the tiles. Each band gets its own straps at a common pitch of
 # 10.8 um, under which every 16 um bump pad covers a strap of its own net.
 # At 1.6 um on that pitch, VSS dropped 3.5% at the south row, whose nearest
-# VSS pads lie 27 um north of the macros' centres. The kit allows 2 um at
-# most on M8, so the tile bands take 2 um straps at half the pitch.
+# VSS pads lie 27 um north of the macros' centres, so the tile bands take
+# straps at half the pitch. Straps of 1 um or wider need 1 um of spacing
+# along their length, which at 5.4 um per pair leaves 1.7 um straps.
 set mesh_pitch 10.8
 proc add_band_straps {layer width low high origin pitch} {
   set offset [expr {$low - $origin + $pitch / 4}]
@@ -68,11 +69,11 @@ proc add_band_straps {layer width low high origin pitch} {
     -pitch $pitch -offset $offset -number_of_straps $count
 }
 
-add_band_straps M8 2.0 $core_ly  $south_uy $core_ly [expr {$mesh_pitch / 2}]
+add_band_straps M8 1.7 $core_ly  $south_uy $core_ly [expr {$mesh_pitch / 2}]
 add_band_straps M8 1.0 $south_uy $north_ly $core_ly $mesh_pitch
-add_band_straps M8 2.0 $north_ly $core_uy  $core_ly [expr {$mesh_pitch / 2}]
+add_band_straps M8 1.7 $north_ly $core_uy  $core_ly [expr {$mesh_pitch / 2}]
 add_band_straps M9 1.0 $core_lx  $tiles_lx $core_lx $mesh_pitch
-add_band_straps M9 2.0 $tiles_lx $core_ux  $core_lx [expr {$mesh_pitch / 2}]
+add_band_straps M9 1.7 $tiles_lx $core_ux  $core_lx [expr {$mesh_pitch / 2}]
 
 # Vias above M6 take the cut pitches of the kit's spacing rules for V6 to V8.
 add_pdn_connect -grid core -layers {M1 M2}
