@@ -57,63 +57,94 @@ foreach inst [[ord::get_db_block] getInsts] {
 # Insertion delay is the late arrival of the rising edge at a sink, derates
 # included. Skew is the spread of the sinks' arrivals midway between early
 # and late, since the clock's variation is budgeted apart from it.
-set report [open $::env(CLOCK_CHECK_REPORT) w]
-puts $report [format "Clock insertion delay and skew, %s, limits %s ps and %s ps" $stage $insertion_limit $skew_limit]
-puts $report ""
-puts $report [format "%-6s %-6s %7s %10s %10s %8s %10s %10s  %s" \
-  clock corner sinks "first ps" "last ps" "skew ps" "SRAM from" "SRAM to" result]
+set insertion_rows {}
+set skew_rows      {}
+set details        {}
+set failures       0
 
-set failures 0
-set details {}
 foreach clock [all_clocks] {
   set name [get_name $clock]
   set head "($name ^) r "
   foreach scene {slow fast} {
-    set latest {}
-    set middle {}
-    set sram {}
+    set late_arrivals {}
+    set mid_arrivals  {}
+    set sram          {}
     foreach pin [concat $sinks $macro_pins] {
       with_output_to_variable text {report_arrival -scene $scene -digits 3 $pin}
       set at [string first $head $text]
       if {$at < 0} continue
       if {[scan [string range $text [expr {$at + [string length $head]}] end] %f:%f early late] != 2} continue
       set label [get_full_name $pin]
-      lappend latest [list $late $label]
-      lappend middle [list [expr {($early + $late) / 2}] $label]
+      lappend late_arrivals [list $late $label]
+      lappend mid_arrivals [list [expr {($early + $late) / 2}] $label]
       if {$pin in $macro_pins} {
         lappend sram $late
       }
     }
-    if {![llength $latest]} continue
+    if {![llength $late_arrivals]} continue
 
-    set latest [lsort -real -index 0 $latest]
-    set middle [lsort -real -index 0 $middle]
-    set first [lindex $latest 0 0]
-    set last  [lindex $latest end 0]
-    set skew  [expr {[lindex $middle end 0] - [lindex $middle 0 0]}]
-    set result pass
-    if {$last > $insertion_limit || $skew > $skew_limit} {
-      set result FAIL
+    set late_arrivals [lsort -real -index 0 $late_arrivals]
+    set mid_arrivals  [lsort -real -index 0 $mid_arrivals]
+    set count [llength $late_arrivals]
+    set total 0.0
+    foreach item $late_arrivals {
+      set total [expr {$total + [lindex $item 0]}]
+    }
+    set first [lindex $late_arrivals 0]
+    set last  [lindex $late_arrivals end]
+    set early_mid [lindex $mid_arrivals 0]
+    set late_mid  [lindex $mid_arrivals end]
+    set skew [expr {[lindex $late_mid 0] - [lindex $early_mid 0]}]
+
+    set insertion_result pass
+    if {[lindex $last 0] > $insertion_limit} {
+      set insertion_result FAIL
       incr failures
     }
+    set skew_result pass
+    if {$skew > $skew_limit} {
+      set skew_result FAIL
+      incr failures
+    }
+
     set sram_from -
     set sram_to   -
     if {[llength $sram]} {
       set sram_from [format %.1f [tcl::mathfunc::min {*}$sram]]
       set sram_to   [format %.1f [tcl::mathfunc::max {*}$sram]]
     }
-    puts $report [format "%-6s %-6s %7d %10.1f %10.1f %8.1f %10s %10s  %s" $name $scene [llength $latest] \
-      $first $last $skew $sram_from $sram_to $result]
-    lappend details [format "%s %s: latest %s (%.1f ps), earliest %s (%.1f ps)" $name $scene \
-      [lindex $latest end 1] $last [lindex $middle 0 1] [lindex $middle 0 0]]
+    lappend insertion_rows [format "%-6s %-6s %7d %9.1f %9.1f %9.1f %9s %9s  %s" $name $scene $count \
+      [lindex $first 0] [lindex $last 0] [expr {$total / $count}] $sram_from $sram_to $insertion_result]
+    lappend skew_rows [format "%-6s %-6s %7d %9.1f %9.1f %9.1f  %s" $name $scene $count \
+      [lindex $early_mid 0] [lindex $late_mid 0] $skew $skew_result]
+    lappend details [format "%s %s insertion: shortest %.1f ps at %s, longest %.1f ps at %s" $name $scene \
+      [lindex $first 0] [lindex $first 1] [lindex $last 0] [lindex $last 1]]
+    lappend details [format "%s %s skew: earliest midpoint %.1f ps at %s, latest %.1f ps at %s" $name $scene \
+      [lindex $early_mid 0] [lindex $early_mid 1] [lindex $late_mid 0] [lindex $late_mid 1]]
   }
 }
 
+# ----------------------------------------------------------------------------
+# Report
+# ----------------------------------------------------------------------------
+set report [open $::env(CLOCK_CHECK_REPORT) w]
+puts $report [format "Clock insertion delay and skew, %s, limits %s ps and %s ps" $stage $insertion_limit $skew_limit]
+puts $report ""
+puts $report "Insertion delay, late arrival at every sink, SRAM clock pins included (ps)"
+puts $report ""
+puts $report [format "%-6s %-6s %7s %9s %9s %9s %9s %9s  %s" \
+  clock corner sinks shortest longest mean "SRAM from" "SRAM to" result]
+puts $report [join $insertion_rows \n]
+puts $report ""
+puts $report "Skew, spread of the midpoint between early and late arrival (ps)"
+puts $report ""
+puts $report [format "%-6s %-6s %7s %9s %9s %9s  %s" clock corner sinks earliest latest skew result]
+puts $report [join $skew_rows \n]
 puts $report ""
 puts $report [join $details \n]
 close $report
 
 if {$failures} {
-  error "clock_check: $failures clock and corner pairs exceed the limits, listed in [file tail $::env(CLOCK_CHECK_REPORT)]"
+  error "clock_check: $failures limits exceeded, listed in [file tail $::env(CLOCK_CHECK_REPORT)]"
 }
 puts "Clock check: every sink within $insertion_limit ps of insertion delay and $skew_limit ps of skew"
