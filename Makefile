@@ -49,14 +49,20 @@ clean:
 	rm -rf $(BUILD)/*
 
 # ----------------------------------------------------------------------------
-# Layout picture, written to doc/layout.png from the latest placed or routed DEF
+# Layout pictures: units for doc/layout.png, cell density for a run record
 # ----------------------------------------------------------------------------
-PICTURE_DEF ?= $(ECO_DIR)/frg_slice.def
-PICTURE_LAYERS ?= true
+PICTURE_DEF  ?= $(ECO_DIR)/frg_slice.def
+PICTURE_LEFS  = $(wildcard $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_*.lef \
+  $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_*.lef) $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef
 
-.PHONY: picture
+.PHONY: picture density-picture
 picture:
 	test -f $(PICTURE_DEF)
-	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(abspath $(PICTURE_DEF)) PICTURE_PNG=$(abspath doc/layout.png) \
-	  PICTURE_LAYERS=$(PICTURE_LAYERS) openroad -exit flow/picture.tcl > $(BUILD)/picture.log 2>&1
+	$(PYTHON) flow/picture.py --def $(PICTURE_DEF) --lef $(PICTURE_LEFS) --png doc/layout.png
 	test -s doc/layout.png
+
+density-picture:
+	$(if $(DENSITY_PNG),,$(error DENSITY_PNG must name the image, for example runs/007-density.png))
+	test -f $(PICTURE_DEF)
+	$(PYTHON) flow/picture.py --density --def $(PICTURE_DEF) --lef $(PICTURE_LEFS) --png $(DENSITY_PNG)
+	test -s $(DENSITY_PNG)
