@@ -241,23 +241,34 @@ module frg_ctrl #(
     logic [STEP_BITS-1:0] select_step_q;
     logic                 run_first_q;
     logic                 rs_even_q;
-    logic                 rs_odd_q;
     logic                 rs_first_q;
     logic [2:0]           rs_facet_q;
     logic                 release_q;
     logic [2:0]           step_facet;
     logic                 step_even;
-    logic                 step_odd;
     logic                 select_last;
 
+    // Only at L = 4 do the two halves of a re-seed fall in different cycles,
+    // so only there is the odd half's strobe a register of its own
     if (LANES == 4) begin : g_split
+        logic rs_odd_q;
+
         assign step_facet = {select_step_q[3:2], select_step_q[0]};
         assign step_even  = ~select_step_q[1];
-        assign step_odd   = select_step_q[1];
+
+        always_ff @(posedge clk) begin
+            if (reset) begin
+                rs_odd_q <= 1'b0;
+            end else begin
+                rs_odd_q <= seed_select_valid & select_step_q[1];
+            end
+        end
+
+        assign rs_odd = rs_odd_q;
     end else begin : g_whole
         assign step_facet = select_step_q;
         assign step_even  = 1'b1;
-        assign step_odd   = 1'b1;
+        assign rs_odd     = rs_even_q;
     end
 
     assign select_last       = select_step_q == STEP_BITS'(STEPS - 1);
@@ -270,7 +281,6 @@ module frg_ctrl #(
             select_step_q   <= '0;
             run_first_q     <= 1'b0;
             rs_even_q       <= 1'b0;
-            rs_odd_q        <= 1'b0;
             rs_first_q      <= 1'b0;
             rs_facet_q      <= '0;
             release_q       <= 1'b0;
@@ -287,7 +297,6 @@ module frg_ctrl #(
             end
 
             rs_even_q  <= seed_select_valid & step_even;
-            rs_odd_q   <= seed_select_valid & step_odd;
             rs_first_q <= start_run ? channel_zero : (select_active_q & run_first_q);
             rs_facet_q <= step_facet;
             release_q  <= (select_active_q & select_last) | discard;
@@ -295,7 +304,6 @@ module frg_ctrl #(
     end
 
     assign rs_even      = rs_even_q;
-    assign rs_odd       = rs_odd_q;
     assign rs_first     = rs_first_q;
     assign rs_facet     = rs_facet_q;
     assign seed_release = release_q;
