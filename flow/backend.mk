@@ -12,7 +12,6 @@ FINAL_FILES = $(FINAL_DIR)/frg_slice.def $(FINAL_DIR)/frg_slice.gds $(FINAL_DIR)
 ECO_RESULTS = $(FLOW_WORK)/results/asap7/frg_slice/eco
 ECO_REPORTS = $(FLOW_WORK)/reports/asap7/frg_slice/eco
 ECO_DIR     = $(FLOW_WORK)/eco
-VIEWS_DIR   = $(FLOW_WORK)/views
 
 # A session of the layout tool with the flow's variables, libraries and
 # corners: $(call flow_session,script,log name,extra variables)
@@ -41,7 +40,7 @@ $(FLOW_WORK)/route.sha256: $(GRT_DB) stamps-force
 $(FLOW_WORK)/final.sha256: $(ROUTED_DB) stamps-force
 	$(call stamp,$@,$(FINAL_INPUTS),)
 
-.PHONY: cts grt route final clock-check clock-check-tight eco views state-file-report
+.PHONY: cts grt route final clock-check clock-check-tight eco state-file-report
 
 # ----------------------------------------------------------------------------
 # Clock tree: legal placement, trunk, tree and repair
@@ -116,24 +115,10 @@ eco: $(FINAL_FILES)
 	@grep -q "^Result: pass" $(ECO_REPORTS)/eco.rpt
 
 # ----------------------------------------------------------------------------
-# Hand-off views
-# ----------------------------------------------------------------------------
-# Each Liberty view is written in a session that loads its own corner alone,
-# from the functional constraints without the input driving cells.
-views: $(FINAL_FILES)
-	@mkdir -p $(VIEWS_DIR)
-	$(call flow_session,views.tcl,views,VIEWS_DIR=$(VIEWS_DIR))
-	$(call flow_session,views_mode.tcl,views_func,VIEWS_DIR=$(VIEWS_DIR) VIEWS_MODE=func)
-	$(call flow_session,views_mode.tcl,views_shift,VIEWS_DIR=$(VIEWS_DIR) VIEWS_MODE=shift)
-	grep -v "^set_driving_cell" $(VIEWS_DIR)/frg_slice_func.sdc > $(VIEWS_DIR)/frg_slice_views.sdc
-	$(call flow_session,views_liberty.tcl,views_slow,VIEWS_DIR=$(VIEWS_DIR) CORNERS=slow)
-	$(call flow_session,views_liberty.tcl,views_fast,VIEWS_DIR=$(VIEWS_DIR) CORNERS=fast)
-	cp $(FINAL_DIR)/frg_slice.v $(FINAL_DIR)/frg_slice.gds $(VIEWS_DIR)/
-	@ls -l $(VIEWS_DIR)
-
-# ----------------------------------------------------------------------------
 # State-file port slack at SS and FF
 # ----------------------------------------------------------------------------
 state-file-report: $(FINAL_FILES)
 	$(call flow_session,state_file_ports.tcl,state_file_ports,STATE_FILE_REPORT=$(REPORTS)/state_file_ports.rpt)
 	@cat $(REPORTS)/state_file_ports.rpt
+
+include $(PROJECT_ROOT)/flow/views.mk

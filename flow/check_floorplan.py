@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 # ============================================================================
 # check_floorplan.py
-# Floorplan, pin and scan checks of the placed slice
+# Floorplan, pin, scan and abstract checks of the slice
 # ============================================================================
 
 import argparse
@@ -14,6 +14,14 @@ from collections import defaultdict
 SOUTH_PIN_REACH = 45.0
 STATE_FILE_SHARE = 0.15
 UTILIZATION_GROWTH = 5.0
+
+# Layers of the pins on each edge, and of the grid's supply pins
+PIN_LAYERS = {"west": "M4", "east": "M4", "south": "M5"}
+SUPPLY_LAYER = "M9"
+
+# Signals on M1 to M7 and the grid on M8 and M9, all closed in the abstract
+BLOCKED_LAYERS = [f"M{index}" for index in range(1, 10)]
+EDGE_TOLERANCE = 0.001
 
 
 # ----------------------------------------------------------------------------
@@ -49,6 +57,65 @@ def read_lefs(folder):
                 elif words[0] == "DIRECTION" and cell and pin:
                     directions[cell][pin] = words[1]
     return sizes, directions
+
+
+def read_abstract(path):
+    """Size, pins and obstructions of the one macro in a LEF abstract."""
+    with open(path) as lef:
+        text = re.sub(r"#[^\n]*", "", lef.read())
+    tokens = text.replace(";", " ; ").split()
+    abstract = {"size": None, "origin": (0.0, 0.0), "pins": {}, "obstructions": defaultdict(list)}
+    blocks = []
+    pin = layer = None
+    index = 0
+    while index < len(tokens):
+        word = tokens[index]
+        if word == "END":
+            if blocks and blocks[-1] in ("PORT", "OBS"):
+                blocks.pop()
+                index += 1
+                continue
+            if index + 1 < len(tokens) and tokens[index + 1] == pin:
+                pin = None
+            if blocks:
+                blocks.pop()
+            index += 2
+            continue
+        if word in ("MACRO", "PIN"):
+            blocks.append(word)
+            if word == "PIN":
+                pin = tokens[index + 1]
+                abstract["pins"][pin] = {"use": "SIGNAL", "shapes": []}
+            index += 2
+            continue
+        if word in ("PORT", "OBS"):
+            blocks.append(word)
+            index += 1
+            continue
+        statement = []
+        while index < len(tokens) and tokens[index] != ";":
+            statement.append(tokens[index])
+            index += 1
+        index += 1
+        if not statement:
+            continue
+        if statement[0] == "SIZE" and "MACRO" in blocks:
+            abstract["size"] = (float(statement[1]), float(statement[3]))
+        elif statement[0] == "ORIGIN" and "MACRO" in blocks:
+            abstract["origin"] = (float(statement[1]), float(statement[2]))
+        elif statement[0] == "USE" and pin:
+            abstract["pins"][pin]["use"] = statement[1]
+        elif statement[0] == "LAYER":
+            layer = statement[1]
+        elif statement[0] == "RECT":
+            numbers = [float(value) for value in statement[1:] if re.match(r"^-?[\d.]+$", value)][-4:]
+            rect = (min(numbers[0], numbers[2]), min(numbers[1], numbers[3]),
+                    max(numbers[0], numbers[2]), max(numbers[1], numbers[3]))
+            if blocks and blocks[-1] == "OBS":
+                abstract["obstructions"][layer].append(rect)
+            elif pin:
+                abstract["pins"][pin]["shapes"].append((layer, rect))
+    return abstract
 
 
 def unescape(name):
@@ -354,31 +421,138 @@ def check_state_file(report, layout, sizes, core):
 
 
 # ----------------------------------------------------------------------------
+# Abstract checks
+# ----------------------------------------------------------------------------
+def covered_area(rects, width, height):
+    """Area of the die that the union of the rectangles covers."""
+    clipped = [(max(0.0, lx), max(0.0, ly), min(width, ux), min(height, uy)) for lx, ly, ux, uy in rects]
+    clipped = [rect for rect in clipped if rect[0] < rect[2] and rect[1] < rect[3]]
+    edges = sorted({x for rect in clipped for x in (rect[0], rect[2])})
+    area = 0.0
+    for left, right in zip(edges, edges[1:]):
+        spans = sorted((ly, uy) for lx, ly, ux, uy in clipped if lx <= left and ux >= right)
+        covered, reach = 0.0, None
+        for low, high in spans:
+            if reach is None or low > reach:
+                covered += high - low
+                reach = high
+            elif high > reach:
+                covered += high - reach
+                reach = high
+        area += covered * (right - left)
+    return area
+
+
+def check_abstract(report, abstract, settings):
+    die = settings.get("DIE_AREA", "").split()
+    if abstract["size"] is None:
+        report.result("die size", False, "the abstract has no SIZE")
+        return
+    width, height = abstract["size"]
+    if len(die) != 4:
+        report.result("die size", False, "the flow's settings give no DIE_AREA")
+    else:
+        wanted = (float(die[2]) - float(die[0]), float(die[3]) - float(die[1]))
+        report.result("die size", abs(width - wanted[0]) < EDGE_TOLERANCE and abs(height - wanted[1]) < EDGE_TOLERANCE
+                      and abstract["origin"] == (0.0, 0.0),
+                      f"{width} x {height} um at origin {abstract['origin'][0]:g} {abstract['origin'][1]:g}, "
+                      f"for {wanted[0]:g} x {wanted[1]:g} um")
+
+    sides = {}
+    faults = []
+    south = []
+    middle_low, middle_high = height / 3, 2 * height / 3
+    signals = {name: pin for name, pin in abstract["pins"].items() if pin["use"] not in ("POWER", "GROUND")}
+    for name, pin in signals.items():
+        if not pin["shapes"]:
+            faults.append(f"{name} has no shape")
+            continue
+        lx = min(rect[0] for _, rect in pin["shapes"])
+        ly = min(rect[1] for _, rect in pin["shapes"])
+        ux = max(rect[2] for _, rect in pin["shapes"])
+        uy = max(rect[3] for _, rect in pin["shapes"])
+        side = ("west" if lx < EDGE_TOLERANCE else "east" if ux > width - EDGE_TOLERANCE
+                else "south" if ly < EDGE_TOLERANCE else "north" if uy > height - EDGE_TOLERANCE else None)
+        sides[name] = side
+        middle = (ly + uy) / 2
+        if name.startswith("s_axis_vis_"):
+            if side != "west" or not middle_low <= middle <= middle_high:
+                faults.append(f"{name} is not on the west edge at mid-height")
+        elif name.startswith("m_axis_tile_"):
+            if side != "east" or not middle_low <= middle <= middle_high:
+                faults.append(f"{name} is not on the east edge at mid-height")
+        elif re.match(r"(clk|rst_n|pclk|presetn|apb_|scan_)", name):
+            if side != "south" or ux > SOUTH_PIN_REACH:
+                faults.append(f"{name} is not on the south edge within {SOUTH_PIN_REACH:.0f} um of the corner")
+            south.append((lx, name))
+        else:
+            faults.append(f"{name} has no side")
+    if south and min(south)[1] != "clk":
+        faults.append(f"{min(south)[1]}, not clk, is nearest the southwest corner")
+    report.result("pin sides", not faults, "; ".join(faults[:6]) or
+                  f"{len(signals)} pins: streams west and east, clock, resets, APB and scan south-west, clk first")
+
+    faults = []
+    for name, pin in signals.items():
+        wanted = PIN_LAYERS.get(sides.get(name))
+        layers = sorted({layer for layer, _ in pin["shapes"]})
+        if wanted and layers != [wanted]:
+            faults.append(f"{name} on {', '.join(layers)}, not {wanted}")
+    for name, use in (("VDD", "POWER"), ("VSS", "GROUND")):
+        pin = abstract["pins"].get(name)
+        if not pin or pin["use"] != use or not pin["shapes"]:
+            faults.append(f"no {use.lower()} pin {name}")
+        elif {layer for layer, _ in pin["shapes"]} != {SUPPLY_LAYER}:
+            faults.append(f"{name} not on {SUPPLY_LAYER} alone")
+    report.result("pin layers", not faults, "; ".join(faults[:6]) or
+                  f"west and east pins on {PIN_LAYERS['west']}, south pins on {PIN_LAYERS['south']}, "
+                  f"VDD and VSS on {SUPPLY_LAYER}")
+
+    faults = []
+    die_area = width * height
+    for layer in BLOCKED_LAYERS:
+        share = covered_area(abstract["obstructions"].get(layer, []), width, height) / die_area
+        if share < 1.0 - 1e-9:
+            faults.append(f"{layer} {100 * share:.1f}% closed")
+    report.result("obstructions", not faults, "; ".join(faults[:6]) or
+                  f"{BLOCKED_LAYERS[0]} to {BLOCKED_LAYERS[-1]} closed over the whole die")
+
+
+# ----------------------------------------------------------------------------
 # Main
 # ----------------------------------------------------------------------------
 def main():
-    parser = argparse.ArgumentParser(description="Floorplan, pin and scan checks of the placed slice")
-    parser.add_argument("--def", dest="def_file", required=True)
+    parser = argparse.ArgumentParser(description="Floorplan, pin, scan and abstract checks of the slice")
+    parser.add_argument("--def", dest="def_file", help="placed layout")
+    parser.add_argument("--lef", help="LEF abstract of the finished slice")
     parser.add_argument("--config", required=True)
-    parser.add_argument("--platform", required=True)
+    parser.add_argument("--platform", help="platform folder, needed with --def")
     arguments = parser.parse_args()
+    if not arguments.def_file and not arguments.lef:
+        parser.error("give --def, --lef or both")
+    if arguments.def_file and not arguments.platform:
+        parser.error("--def needs --platform")
 
     settings = read_settings(arguments.config)
-    sizes, directions = read_lefs(arguments.platform)
-    layout = read_def(arguments.def_file)
-    core = core_of(layout)
-
     report = Report()
-    check_outline(report, layout, sizes, settings, core)
-    check_macros(report, layout, sizes, settings, core)
-    check_pins(report, layout, core)
-    check_layers(report, layout, settings)
-    check_scan(report, layout, directions, settings)
-    check_state_file(report, layout, sizes, core)
+    if arguments.def_file:
+        sizes, directions = read_lefs(arguments.platform)
+        layout = read_def(arguments.def_file)
+        core = core_of(layout)
+        check_outline(report, layout, sizes, settings, core)
+        check_macros(report, layout, sizes, settings, core)
+        check_pins(report, layout, core)
+        check_layers(report, layout, settings)
+        check_scan(report, layout, directions, settings)
+        check_state_file(report, layout, sizes, core)
+    if arguments.lef:
+        check_abstract(report, read_abstract(arguments.lef), settings)
+
+    name = "FLOORPLAN CHECK" if arguments.def_file else "LEF CHECK"
     if report.failed:
-        print(f"FLOORPLAN CHECK FAIL: {report.failed} checks failed")
+        print(f"{name} FAIL: {report.failed} checks failed")
         return 1
-    print("FLOORPLAN CHECK PASS")
+    print(f"{name} PASS")
     return 0
 
 

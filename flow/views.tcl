@@ -3,8 +3,7 @@
 # LEF abstract and parasitics for hand-off
 # ============================================================================
 
-source $::env(SCRIPTS_DIR)/load.tcl
-load_design 6_final.odb 6_final.sdc
+read_db $::env(RESULTS_DIR)/6_final.odb
 set views $::env(VIEWS_DIR)
 
 # ----------------------------------------------------------------------------
@@ -15,8 +14,9 @@ write_abstract_lef -bloat_occupied_layers $views/frg_slice.lef
 # ----------------------------------------------------------------------------
 # Parasitics
 # ----------------------------------------------------------------------------
-# The kit has one set of extraction rules, so both corners carry the same
-# parasitics under their own names.
+# The platform has one set of extraction rules, a single nominal model with
+# no slow or fast variant, and sign-off extracts both corners from it too. So
+# each corner's file carries the same parasitics under the corner's name.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 foreach corner $::env(CORNERS) {

@@ -11,7 +11,7 @@ set views  $::env(VIEWS_DIR)
 set corner $::env(CORNERS)
 
 read_db $::env(RESULTS_DIR)/6_final.odb
-read_sdc $views/frg_slice_views.sdc
+read_sdc $::env(VIEWS_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
 read_spef $views/frg_slice_$corner.spef
 set_propagated_clock [all_clocks]

@@ -1,0 +1,151 @@
+# ============================================================================
+# views.mk
+# Hand-off views of frg_slice and their checks
+# ============================================================================
+
+VIEWS_DIR    = $(BUILD_DIR)/views
+VIEWS_WORK   = $(FLOW_WORK)/views_work
+ECO_LOGS     = $(FLOW_WORK)/logs/asap7/frg_slice/eco
+ECO_FILES    = $(ECO_DIR)/frg_slice.def $(ECO_DIR)/frg_slice.gds $(ECO_DIR)/frg_slice.v
+VIEW_CORNERS = slow fast
+VIEW_MODES   = func shift
+
+# Run record that the manifest names, as in make views RUN=007
+RUN ?= unrecorded
+
+VIEW_FILES = $(addprefix $(VIEWS_DIR)/,frg_slice.gds frg_slice.lef frg_slice.v \
+  $(foreach corner,$(VIEW_CORNERS),frg_slice_$(corner).spef frg_slice_$(corner).lib) \
+  $(foreach mode,$(VIEW_MODES),frg_slice_$(mode).sdc) frg_slice_state_file.rpt)
+
+# A session on the ECO stage's database, its log under the eco variant:
+# $(call eco_session,script,log name,extra variables)
+eco_session = $(call flow_session,$(1),$(2),FLOW_VARIANT=eco $(3)) > /dev/null \
+  || { tail -20 $(ECO_LOGS)/$(2).log; exit 1; }
+
+.PHONY: views views-check views-check-bad check-lef check-lef-bad
+
+# ----------------------------------------------------------------------------
+# ECO stage's layout
+# ----------------------------------------------------------------------------
+# The views start from the ECO stage's files, which its own target builds when
+# they are missing or older than the final stage's.
+$(ECO_FILES) &: $(FINAL_FILES)
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) eco
+
+# ----------------------------------------------------------------------------
+# Layout and netlist
+# ----------------------------------------------------------------------------
+$(VIEWS_DIR)/frg_slice.gds $(VIEWS_DIR)/frg_slice.v: $(VIEWS_DIR)/%: $(ECO_DIR)/%
+	@mkdir -p $(VIEWS_DIR)
+	cp $< $@
+
+# ----------------------------------------------------------------------------
+# LEF abstract and parasitics
+# ----------------------------------------------------------------------------
+$(VIEWS_DIR)/frg_slice.lef $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/frg_slice_$(corner).spef) &: \
+  $(ECO_FILES) $(PROJECT_ROOT)/flow/views.tcl
+	@mkdir -p $(VIEWS_DIR)
+	$(call eco_session,views.tcl,views,VIEWS_DIR=$(VIEWS_DIR) CORNERS='$(VIEW_CORNERS)')
+
+# ----------------------------------------------------------------------------
+# Constraints of each mode
+# ----------------------------------------------------------------------------
+$(VIEWS_DIR)/frg_slice_%.sdc: $(PROJECT_ROOT)/constraints/%.sdc $(VIEWS_DIR)/frg_slice_slow.spef \
+  $(PROJECT_ROOT)/flow/views_mode.tcl
+	$(call eco_session,views_mode.tcl,views_$*,VIEWS_DIR=$(VIEWS_DIR) VIEWS_MODE=$*)
+
+# ----------------------------------------------------------------------------
+# Liberty views
+# ----------------------------------------------------------------------------
+# Each view is written in a session that loads its own corner alone, from the
+# functional constraints without the driving cells, which would otherwise be
+# counted into every arc from the clock.
+$(VIEWS_WORK)/frg_slice_liberty.sdc: $(VIEWS_DIR)/frg_slice_func.sdc
+	@mkdir -p $(VIEWS_WORK)
+	grep -v "^set_driving_cell" $< > $@
+
+$(VIEWS_DIR)/frg_slice_%.lib: $(VIEWS_WORK)/frg_slice_liberty.sdc $(VIEWS_DIR)/frg_slice_%.spef \
+  $(PROJECT_ROOT)/flow/views_liberty.tcl
+	$(call eco_session,views_liberty.tcl,views_$*,VIEWS_DIR=$(VIEWS_DIR) VIEWS_SDC=$< CORNERS=$*)
+
+# ----------------------------------------------------------------------------
+# State-file region and port report
+# ----------------------------------------------------------------------------
+$(VIEWS_DIR)/frg_slice_state_file.rpt: $(ECO_FILES) $(PROJECT_ROOT)/flow/views_region.tcl \
+  $(PROJECT_ROOT)/flow/state_file_ports.tcl
+	@mkdir -p $(VIEWS_WORK)
+	$(call eco_session,views_region.tcl,views_region,STATE_FILE_REGION=$(VIEWS_WORK)/state_file_region.rpt)
+	$(call eco_session,state_file_ports.tcl,views_state_file_ports,STATE_FILE_REPORT=$(VIEWS_WORK)/state_file_ports.rpt)
+	cat $(VIEWS_WORK)/state_file_region.rpt $(VIEWS_WORK)/state_file_ports.rpt > $@
+
+# ----------------------------------------------------------------------------
+# Views and manifest
+# ----------------------------------------------------------------------------
+# The manifest is written anew on every call, with the commit of the work
+# tree (marked dirty when it holds changes) and the run given.
+views: $(VIEW_FILES)
+	@commit=$$(git -C $(PROJECT_ROOT) rev-parse HEAD); \
+	if [ -n "$$(git -C $(PROJECT_ROOT) status --porcelain)" ]; then commit=$$commit-dirty; fi; \
+	{ echo "file,bytes,sha256,commit,run"; \
+	  for file in $(notdir $(VIEW_FILES)); do \
+	    echo "$$file,$$(stat -c %s $(VIEWS_DIR)/$$file),$$(sha256sum < $(VIEWS_DIR)/$$file | cut -c1-64),$$commit,$(RUN)"; \
+	  done; } > $(VIEWS_DIR)/manifest.csv
+	@column -t -s , $(VIEWS_DIR)/manifest.csv
+
+# ----------------------------------------------------------------------------
+# LEF abstract against the floorplan
+# ----------------------------------------------------------------------------
+check-lef: $(VIEWS_DIR)/frg_slice.lef
+	$(PYTHON) $(PROJECT_ROOT)/flow/check_floorplan.py --lef $< --config $(PROJECT_ROOT)/flow/config.mk
+
+# The check must reject an abstract of the wrong size, with pins on the wrong
+# edges and layers and a layer left open.
+LEF_FAULTS = die size|pin sides|pin layers|obstructions
+
+check-lef-bad:
+	@mkdir -p $(VIEWS_WORK)
+	@if $(PYTHON) $(PROJECT_ROOT)/flow/check_floorplan.py --lef $(PROJECT_ROOT)/tests/cases/lef_bad.lef \
+	  --config $(PROJECT_ROOT)/flow/config.mk > $(VIEWS_WORK)/check_lef_bad.txt 2>&1; then \
+	  cat $(VIEWS_WORK)/check_lef_bad.txt; echo "check-lef-bad: the faulty abstract passed"; exit 1; fi
+	@cat $(VIEWS_WORK)/check_lef_bad.txt
+	@test $$(grep -c -E "^FAIL  ($(LEF_FAULTS)) " $(VIEWS_WORK)/check_lef_bad.txt) -eq 4 \
+	  || { echo "check-lef-bad: the check failed for another reason"; exit 1; }
+	@echo "check-lef-bad: the faulty abstract was rejected, as it must be"
+
+# ----------------------------------------------------------------------------
+# Liberty views against the block's own timing
+# ----------------------------------------------------------------------------
+# The block's port figures are taken once a corner from the ECO stage's
+# database and parasitics, then each view is timed in a one-instance wrapper.
+$(VIEWS_WORK)/block_ports_%.txt: $(ECO_FILES) $(PROJECT_ROOT)/constraints/func.sdc \
+  $(PROJECT_ROOT)/flow/views_block.tcl $(PROJECT_ROOT)/flow/views_ports.tcl
+	@mkdir -p $(VIEWS_WORK)
+	$(call eco_session,views_block.tcl,views_block_$*,CORNERS=$* VIEWS_PORTS=$@)
+
+# $(call view_check,log name,corner,Liberty view,report) times one view at one
+# corner.
+view_check = $(call flow_session,views_check.tcl,$(1),FLOW_VARIANT=eco CORNERS=$(2) \
+  VIEWS_LIBERTY=$(3) VIEWS_DIR=$(VIEWS_DIR) VIEWS_BLOCK_PORTS=$(VIEWS_WORK)/block_ports_$(2).txt \
+  VIEWS_CHECK_REPORT=$(4)) > /dev/null 2>&1
+
+views-check: check-lef $(VIEW_FILES) $(foreach corner,$(VIEW_CORNERS),$(VIEWS_WORK)/block_ports_$(corner).txt)
+	@failed=0; \
+	for corner in $(VIEW_CORNERS); do \
+	  report=$(VIEWS_WORK)/views_check_$$corner.rpt; \
+	  rm -f $$report; \
+	  $(call view_check,views_check_$$corner,$$corner,$(VIEWS_DIR)/frg_slice_$$corner.lib,$$report) || failed=1; \
+	  if [ -f $$report ]; then cat $$report; else tail -20 $(ECO_LOGS)/views_check_$$corner.log; failed=1; fi; \
+	done; \
+	exit $$failed
+
+# The check must fail on differences beyond its tolerance when the slow view
+# is timed as the fast one.
+views-check-bad: $(VIEWS_DIR)/frg_slice_slow.lib $(VIEWS_DIR)/frg_slice.lef $(VIEWS_DIR)/frg_slice.v \
+  $(VIEWS_DIR)/frg_slice_func.sdc $(VIEWS_WORK)/block_ports_fast.txt
+	@rm -f $(VIEWS_WORK)/views_check_bad.rpt
+	@if $(call view_check,views_check_bad,fast,$(VIEWS_DIR)/frg_slice_slow.lib,$(VIEWS_WORK)/views_check_bad.rpt); then \
+	  cat $(VIEWS_WORK)/views_check_bad.rpt; echo "views-check-bad: the slow view passed as the fast one"; exit 1; fi
+	@cat $(VIEWS_WORK)/views_check_bad.rpt 2> /dev/null || tail -20 $(ECO_LOGS)/views_check_bad.log
+	@grep -q "^VIEWS CHECK FAIL: .* beyond the tolerance" $(VIEWS_WORK)/views_check_bad.rpt \
+	  || { echo "views-check-bad: the check failed for another reason"; exit 1; }
+	@echo "views-check-bad: the slow view timed as the fast one was rejected, as it must be"
