@@ -14,20 +14,28 @@ set db    [ord::get_db]
 global_placement -density $::env(PLACE_DENSITY) -skip_io
 
 # ----------------------------------------------------------------------------
-# Flops by clock port
+# Flops by clock port and branch
 # ----------------------------------------------------------------------------
 # A flop's clock is traced back through clock gates and buffers to its port.
-proc clock_port {flop} {
+# Its branch is the first clock gate on the way, or the port for a free flop.
+proc clock_source {flop} {
+  set branch ""
   set net [[$flop findITerm CLK] getNet]
   while {$net ne "NULL"} {
     foreach bterm [$net getBTerms] {
-      return [$bterm getName]
+      if {$branch eq ""} {
+        set branch [$bterm getName]
+      }
+      return [list [$bterm getName] $branch]
     }
     set driver [$net getFirstOutput]
     if {$driver eq "NULL"} break
     set cell [$driver getInst]
     set master [[$cell getMaster] getName]
     if {[string match ICG* $master]} {
+      if {$branch eq ""} {
+        set branch [$cell getName]
+      }
       set net [[$cell findITerm CLK] getNet]
     } elseif {[string match BUF* $master]} {
       set net [[$cell findITerm A] getNet]
@@ -35,44 +43,86 @@ proc clock_port {flop} {
       break
     }
   }
-  return ""
+  return [list "" $branch]
 }
 
 set domains {clk {} pclk {}}
 foreach inst [$block getInsts] {
   if {![string match SDFH* [[$inst getMaster] getName]]} continue
-  set port [clock_port $inst]
+  lassign [clock_source $inst] port branch
   if {![dict exists $domains $port]} {
     error "scan_stitch: [$inst getName] is clocked from '$port', neither clk nor pclk"
   }
   lassign [$inst getLocation] x y
-  dict lappend domains $port [list $inst $x $y]
+  dict lappend domains $port [list $inst $x $y $branch]
 }
 
 # ----------------------------------------------------------------------------
 # Chain order
 # ----------------------------------------------------------------------------
-# Chains 0 to 14 share the clk flops and chain 15 takes the pclk flops. A
-# domain is cut into bands of equal count from south to north, one band a
-# chain. Each chain runs east along the lower half of its band and back west
-# along the upper half, so that it starts and ends at the west side, near
-# the scan pins.
+# A shift path between two clock branches sees the skew between them and
+# needs hold buffers, so each domain is walked branch by branch. From the
+# scan pins the walk steps to the nearest flop left in its branch, and moves
+# to the branch of the nearest flop left anywhere only when its own branch
+# is used up. Chains 0 to 14 cut the clk walk into runs of equal count, and
+# chain 15 takes the pclk walk, so a chain changes branch only where the
+# walk does.
+proc branch_walk {flops x y} {
+  set remaining {}
+  foreach entry $flops {
+    lassign $entry inst flop_x flop_y branch
+    dict lappend remaining $branch [list $inst $flop_x $flop_y]
+  }
+  set order {}
+  set branch ""
+  set crossings 0
+  while {[dict size $remaining]} {
+    set candidates [expr {$branch ne "" && [dict exists $remaining $branch] ? [list $branch] : [dict keys $remaining]}]
+    set best_distance inf
+    foreach candidate $candidates {
+      set index 0
+      foreach entry [dict get $remaining $candidate] {
+        lassign $entry inst flop_x flop_y
+        set distance [expr {abs($flop_x - $x) + abs($flop_y - $y)}]
+        if {$distance < $best_distance} {
+          set best_distance $distance
+          set best [list $candidate $index]
+        }
+        incr index
+      }
+    }
+    lassign $best next index
+    if {$branch ne "" && $next ne $branch} {
+      incr crossings
+    }
+    set branch $next
+    set members [dict get $remaining $branch]
+    lassign [lindex $members $index] inst x y
+    lappend order $inst
+    if {[llength $members] == 1} {
+      dict unset remaining $branch
+    } else {
+      dict set remaining $branch [lreplace $members $index $index]
+    }
+  }
+  return [list $order $crossings]
+}
+
+set pin_box [[$block findBTerm "scan_in\[0\]"] getBBox]
+set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+
 set clock_chains [expr {$::env(SCAN_CHAINS) - 1}]
 set chains {}
+set branch_crossings {}
 foreach {port count} [list clk $clock_chains pclk 1] {
-  set flops [lsort -integer -index 2 [dict get $domains $port]]
-  set total [llength $flops]
-  for {set band 0} {$band < $count} {incr band} {
-    set first [expr {$band * $total / $count}]
-    set last  [expr {($band + 1) * $total / $count - 1}]
-    set members [lrange $flops $first $last]
-    set half [expr {[llength $members] / 2}]
-    set outward [lsort -integer -index 1 [lrange $members 0 [expr {$half - 1}]]]
-    set back    [lsort -integer -decreasing -index 1 [lrange $members $half end]]
-    set order {}
-    foreach entry [concat $outward $back] {
-      lappend order [lindex $entry 0]
-    }
+  lassign [branch_walk [dict get $domains $port] $pin_x $pin_y] walk crossings
+  lappend branch_crossings "$port $crossings"
+  set total [llength $walk]
+  for {set chain 0} {$chain < $count} {incr chain} {
+    set first [expr {$chain * $total / $count}]
+    set last  [expr {($chain + 1) * $total / $count - 1}]
+    set order [lrange $walk $first $last]
 
     # A chain must not end on a synchronizer's first stage, whose output
     # then reaches a port besides the second stage.
@@ -87,6 +137,7 @@ foreach {port count} [list clk $clock_chains pclk 1] {
     lappend chains [list $port $order]
   }
 }
+puts "Scan: changes of clock branch along the walks, [join $branch_crossings {, }]"
 
 # ----------------------------------------------------------------------------
 # Stitching
