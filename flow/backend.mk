@@ -121,4 +121,15 @@ state-file-report: $(FINAL_FILES)
 	$(call flow_session,state_file_ports.tcl,state_file_ports,STATE_FILE_REPORT=$(REPORTS)/state_file_ports.rpt)
 	@cat $(REPORTS)/state_file_ports.rpt
 
+# ----------------------------------------------------------------------------
+# Hold buffers of the ECO stage by class, unit and stage
+# ----------------------------------------------------------------------------
+.PHONY: hold-report
+hold-report:
+	test -f $(ECO_RESULTS)/6_final.odb
+	@rm -f $(REPORTS)/hold_buffers.rpt
+	@$(call flow_session,hold_buffers.tcl,hold_buffers,HOLD_LAYOUT=$(ECO_RESULTS) HOLD_REPORT=$(REPORTS)/hold_buffers.rpt \
+	  HOLD_TREE_DEF=$(RESULTS)/4_cts.def HOLD_ROUTED_NETLIST=$(RESULTS)/6_final.v) > /dev/null
+	@cat $(REPORTS)/hold_buffers.rpt
+
 include $(PROJECT_ROOT)/flow/views.mk
