@@ -36,7 +36,11 @@ proc clock_leaves {net} {
 
 set db     [ord::get_db]
 set dbu    [$block getDbUnitsPerMicron]
-set master [$db findMaster [lindex $::env(CLOCK_TREE_BUFFERS) 0]]
+# The macro's clock pin is the heaviest leaf load. With the smallest tree
+# buffer the SRAMs were clocked about 35 ps after the registers that drive
+# them, which the 50 ps hold then paid for in buffers on every input, so the
+# largest tree buffer drives it.
+set master [$db findMaster [lindex $::env(CLOCK_TREE_BUFFERS) end]]
 set index  0
 foreach entry $::sram_clock_pins {
   lassign $entry iterm net_name
