@@ -114,6 +114,14 @@ export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 
 # ----------------------------------------------------------------------------
+# ECO on the routed database
+# ----------------------------------------------------------------------------
+# A chip that times the slice flat reads its hold a few ps worse than the
+# slice alone, so the ECO restores 6 ps of hold margin at both corners.
+export ECO_SETUP_MARGIN        = 0
+export ECO_HOLD_MARGIN         = 6
+
+# ----------------------------------------------------------------------------
 # Finishing
 # ----------------------------------------------------------------------------
 # The sign-off command judges the drop with the bump feed points, so the

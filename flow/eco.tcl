@@ -120,6 +120,12 @@ if {[dict get $before failing]} {
   if {![design_is_routed]} {
     error "eco: the routed design has unrouted nets"
   }
+  set drc_file [open $::env(ECO_REPORTS)/eco_route_drc.rpt]
+  set drc_count [regexp -all -line {^violation type:} [read $drc_file]]
+  close $drc_file
+  if {$drc_count} {
+    error "eco: the detailed route left $drc_count violations"
+  }
   check_antennas -report_file $::env(ECO_REPORTS)/eco_antennas.log
 
   filler_placement $::env(FILL_CELLS)
