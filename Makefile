@@ -55,7 +55,7 @@ PICTURE_DEF  ?= $(ECO_DIR)/frg_slice.def
 PICTURE_LEFS  = $(wildcard $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_*.lef \
   $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_*.lef) $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef
 
-.PHONY: picture density-picture
+.PHONY: picture density-picture unit-cells
 picture:
 	test -f $(PICTURE_DEF)
 	$(PYTHON) flow/picture.py --def $(PICTURE_DEF) --lef $(PICTURE_LEFS) --png doc/layout.png
@@ -66,3 +66,8 @@ density-picture:
 	test -f $(PICTURE_DEF)
 	$(PYTHON) flow/picture.py --density --def $(PICTURE_DEF) --lef $(PICTURE_LEFS) --png $(DENSITY_PNG)
 	test -s $(DENSITY_PNG)
+
+# Placed cells by unit, from the same DEF
+unit-cells:
+	test -f $(PICTURE_DEF)
+	$(PYTHON) flow/unit_cells.py --def $(PICTURE_DEF)

@@ -40,6 +40,7 @@ step signoff    signoff run signoff/frg_slice.toml --only lock,design,bench,muta
 # Flow through global placement
 step place      make place THREADS="$threads"
 step floorplan  make check-floorplan
+step lef-bad    make check-lef-bad
 step equivalence make equivalence THREADS="$threads"
 step early      make early THREADS="$threads"
 

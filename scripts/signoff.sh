@@ -32,7 +32,7 @@ mkdir -p build/signoff-steps
 
 # Layout, ECO and views
 step layout     make eco THREADS="$threads"
-step views      make views THREADS="$threads"
+step views      make views THREADS="$threads" RUN="${RUN:-unrecorded}"
 step bumps      bash -c "python3 flow/bump_sources.py --def build/flow/eco/frg_slice.def --out build/signoff-steps/bumps.toml \
                          && cmp build/signoff-steps/bumps.toml signoff/bumps.toml"
 
@@ -47,6 +47,10 @@ step scan       make scan-flush CHECK_STAGE=eco THREADS="$threads"
 step slvt       make slvt-share CHECK_STAGE=eco
 step outline    make area-outline CHECK_STAGE=eco
 step floorplan  make check-floorplan
+step lef        make check-lef
+step views-check make views-check
+step hold       make hold-report
+step units      make unit-cells
 step xcheck     make xcheck THREADS="$threads"
 
 if ((failed > 0)); then
