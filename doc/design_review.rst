@@ -19,9 +19,9 @@ test of the control unit and state file at L = 1, 2 and 4.
 
 The findings are listed in the table below.
 
-===== ======================================= ======== ========================================== ==========================
+===== ======================================= ======== ========================================== ============================
 Item  Failing case                            Severity Fix                                        Cover
-===== ======================================= ======== ========================================== ==========================
+===== ======================================= ======== ========================================== ============================
 R-1   L = 2, re-seed at c0 = 32 with the      serious  lane l runs 4 l cycles behind lane 0; one  ``workload``, ``edges``,
       lanes in step: facets k and 4 + k need           re-seed write a cycle, 8 cycles at L = 1   ``unit``
       the one re-seed port in one cycle                and 2, 16 at L = 4 (specification 6.2)
@@ -30,10 +30,10 @@ R-2   L = 4, six-beat FIFO shows the next     serious  FIFO of 2L + 2 beats, geo
       64 needed; a 36-channel baseline holds           due within 64 cycles of the later of its
       its c0 = 32 seeds and delays the next            header and the last write; full rate for
                                                        multiples of 32 channels
-R-3   the throughput figure credits the FIFO  serious  measured from the first data beat of the  ``workload``
+R-3   the throughput figure credits the FIFO  serious  measured from the first data beat of the   ``workload``
       fill (7.99 on long baselines, 8.4 on             second baseline to that of the last, with
       32-channel ones)                                 tvalid high, over 2,000 visibilities
-R-4   L = 4, a one-cycle tvalid gap puts a    serious  free-running slot of 8/L cycles; an       ``backpressure``, ``unit``
+R-4   L = 4, a one-cycle tvalid gap puts a    serious  free-running slot of 8/L cycles; an        ``backpressure``, ``unit``
       tile read on the cycle of the previous           empty slot is a whole slot
       update's write
 R-5   gated flops never see the synchronous   serious  each clock gate is forced on while its     gate-level runs of every
@@ -73,4 +73,4 @@ R-16  table writes during a drain without a   serious  writes need the pause bit
 R-17  IR drop signed off for one bump         serious  the bump origin is fixed relative to the   ``ir`` at sign-off, with
       alignment while 16 slices abut with              slice and every copy keeps it              the integration notes
       others                                           (specification 13)
-===== ======================================= ======== ========================================== ==========================
+===== ======================================= ======== ========================================== ============================

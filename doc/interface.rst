@@ -154,8 +154,9 @@ high and changes nothing in the cases below.
   set)
 - any access while the ``clk`` domain is in reset
 
-The read data of an access that ends with an error is undefined. Reads of the
-facet table are always allowed.
+A read that ends with an error returns zero in ``apb_prdata``, whether the
+address is not mapped (for example word 12 to 15 of a facet) or the ``clk``
+domain is in reset. Reads of the facet table are always allowed.
 
 5.2 Map
 -------
@@ -185,20 +186,20 @@ follow the write rule of section 5.1.
 
 The fields of CTRL and STATUS are described below.
 
-=============== ==================================================================
-Field           Meaning
-=============== ==================================================================
-CTRL.PAUSE      1 stops new baselines from starting in the lanes. Resets to 1, so
-                software must write the table and then clear it.
-CTRL.DRAIN      Write 1 to request a drain. Reads 1 while a drain is pending or
-                running. Writing 0 has no effect.
-STATUS.BUSY     a clear or a drain is pending or running
-STATUS.IDLE     no baseline is open in the lanes, nothing is in flight in the
-                lanes, tiles or geometry unit, and no clear or drain is pending or
-                running
-STATUS.PAUSED   CTRL.PAUSE is 1 and no baseline is open in the lanes
+================ ==================================================================
+Field            Meaning
+================ ==================================================================
+CTRL.PAUSE       1 stops new baselines from starting in the lanes. Resets to 1, so
+                 software must write the table and then clear it.
+CTRL.DRAIN       Write 1 to request a drain. Reads 1 while a drain is pending or
+                 running. Writing 0 has no effect.
+STATUS.BUSY      a clear or a drain is pending or running
+STATUS.IDLE      no baseline is open in the lanes, nothing is in flight in the
+                 lanes, tiles or geometry unit, and no clear or drain is pending or
+                 running
+STATUS.PAUSED    CTRL.PAUSE is 1 and no baseline is open in the lanes
 STATUS.BASELINES baselines started in the lanes since ``rst_n``, modulo 2^24
-=============== ==================================================================
+================ ==================================================================
 
 The counters saturate at 65,535. A write of any value clears a counter.
 

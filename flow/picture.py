@@ -24,10 +24,15 @@ UNITS = [
     ("State file",          "#e15759", ("u_state_file.",)),
     ("Tiles",               "#76b7b2", ("g_tile[",)),
     ("Drain",               "#edc948", ("u_drain.",)),
-    ("APB and facet table", "#ff9da7", ("u_apb.", "u_facet_table.", "u_reset_sync.")),
+    ("APB, table, top",     "#ff9da7", ("u_apb.", "u_facet_table.", "u_reset_sync.")),
     ("Clock and repair",    "#9a9a9a", ()),
 ]
 FILL_CELLS = ("FILLER", "DECAP")
+
+# The APB unit, the facet table and the top level are flattened by synthesis,
+# so their gates carry only a generated name (_1234_).
+GENERATED = re.compile(r"^_\d+_$")
+REGISTERS = 7
 TAP_CELLS  = ("TAPCELL",)
 MACROS     = ("fakeram",)
 
@@ -125,6 +130,8 @@ def unit_of(name):
     for index, (label, colour, prefixes) in enumerate(UNITS):
         if name.startswith(prefixes):
             return index
+    if GENERATED.match(name):
+        return REGISTERS
     return len(UNITS) - 1
 
 
