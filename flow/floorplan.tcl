@@ -16,8 +16,8 @@ set core_uy [expr {double([$core yMax]) / $dbu}]
 # ----------------------------------------------------------------------------
 # Tile macros
 # ----------------------------------------------------------------------------
-# Tiles 0 to 3 (lane 0) form the north row and tiles 4 to 7 (lane 1) the
-# south row, each flush with its core edge. A row is two mirrored pairs, the
+# Tiles 0 to 3 form the north row and tiles 4 to 7 the south row, each
+# flush with its core edge. A row is two mirrored pairs, the
 # drain's tile pairs (0 1, 2 3, 4 5, 6 7), with the east pair flush with the
 # east edge. The west macro of a pair is flipped (MY) so that its pins face
 # east, and both macros of a pair face the logic channel between them.

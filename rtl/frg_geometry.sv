@@ -4,7 +4,7 @@
 // ============================================================================
 
 module frg_geometry #(
-    parameter int LANES = 2
+    parameter int LANES = 1
 ) (
     input  logic         clk,
     input  logic         reset,
@@ -216,11 +216,13 @@ module frg_geometry #(
     // Dot product
     // ------------------------------------------------------------------------
     // Each coefficient multiplies the low and high halves of its header
-    // value in separate products, which are summed in the next stage.
-    logic signed [35:0] product_low  [3];
-    logic signed [35:0] product_high [3];
-    logic signed [35:0] product_low_q  [3];
-    logic signed [35:0] product_high_q [3];
+    // value in separate products, which are summed in the next stage. The
+    // products are packed, so that their flops are named by flat bit index
+    // as the register-transfer comparison names them in the RTL.
+    logic [2:0][35:0]   product_low;
+    logic [2:0][35:0]   product_high;
+    logic [2:0][35:0]   product_low_q;
+    logic [2:0][35:0]   product_high_q;
     logic signed [49:0] row_sum;
     logic signed [49:0] row_sum_q;
 
@@ -239,7 +241,7 @@ module frg_geometry #(
     always_comb begin
         row_sum = '0;
         for (int k = 0; k < 3; k++) begin
-            row_sum = row_sum + (50'(product_high_q[k]) <<< 12) + 50'(product_low_q[k]);
+            row_sum = row_sum + (50'($signed(product_high_q[k])) <<< 12) + 50'($signed(product_low_q[k]));
         end
     end
 

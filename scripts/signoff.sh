@@ -37,7 +37,9 @@ step bumps      bash -c "python3 flow/bump_sources.py --def build/flow/eco/frg_s
                          && cmp build/signoff-steps/bumps.toml signoff/bumps.toml"
 
 # Sign-off command
-step command    signoff run signoff/frg_slice.toml -j "$threads"
+# SIGNOFF_ARGS passes more options, such as --record after a change that
+# moves the recorded figures.
+step command    signoff run signoff/frg_slice.toml -j "$threads" ${SIGNOFF_ARGS:-}
 tail -n 60 build/signoff-steps/command.log
 
 # Own scripts
