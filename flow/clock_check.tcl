@@ -35,19 +35,25 @@ proc passes_clock {cell} {
   return 0
 }
 
-set sinks {}
-foreach pin [all_registers -edge_triggered -clock_pins] {
-  if {![passes_clock [get_cells -of_objects $pin]]} {
-    lappend sinks $pin
-  }
-}
 set macro_pins {}
+set macro_names {}
 foreach inst [[ord::get_db_block] getInsts] {
   if {![[$inst getMaster] isBlock]} continue
   foreach pin [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == input"] {
     if {[get_property $pin is_clock]} {
       lappend macro_pins $pin
+      dict set macro_names [get_full_name $pin] 1
     }
+  }
+}
+
+# The macros' clock pins are among the registers' clock pins as well, and
+# are counted once, with the macros.
+set sinks {}
+foreach pin [all_registers -edge_triggered -clock_pins] {
+  if {[dict exists $macro_names [get_full_name $pin]]} continue
+  if {![passes_clock [get_cells -of_objects $pin]]} {
+    lappend sinks $pin
   }
 }
 
