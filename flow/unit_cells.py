@@ -88,6 +88,7 @@ def main():
         if counts[label]:
             print(f"{label:<30} {counts[label]:>7,}")
     print(f"{'Placed cells':<30} {sum(counts.values()):>7,}")
+    print(f"{'Placed cells, taps aside':<30} {sum(counts.values()) - counts['Taps']:>7,}")
     print(f"{'SRAM macros':<30} {macros:>7}")
     return 0
 
