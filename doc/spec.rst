@@ -254,11 +254,15 @@ coordinates comes 8/L cycles later.
 
 An update reads the word in cycle t + 4 and writes it in t + 7. Updates of
 one tile come at least 8/L cycles apart and always on slot boundaries, so at
-L = 4 reads fall on even and writes on odd cycles, even across stalls. At
-L = 4 an update can read a word that the previous update writes one cycle
+L = 4 reads fall on even and writes on odd cycles, even across stalls.
+
+At L = 4 an update can read a word that the previous update writes one cycle
 later. The add stage then takes the previous result from the tile's result
 register in place of the read data whenever the previous update of that tile
-was read two cycles earlier and addressed the same word.
+was read two cycles earlier and addressed the same word. At L = 1 and 2 the
+next read comes after the write, so this forwarding is built only at L = 4.
+The unit test counts reads that meet a write in flight at every L and
+requires none at L = 1 and 2.
 
 5 State file
 ============
@@ -374,10 +378,12 @@ A first set is computed in three cycles a facet (one row of the matrix a
 cycle, on three 24 x 24 multipliers) and finishes about 50 cycles after it
 starts. A later set needs 16 CORDIC angles and finishes about 36 cycles after
 it starts. The FIFO of 2L + 2 beats shows the next header at least 2L + 1
-beats before its first channel is due, which at L = 2 is 80 cycles or more.
+beats before its first channel is due, which is 96 cycles or more at L = 1
+and 80 at L = 2.
 
 A first set is due within 64 cycles of the later of its header reaching the
-scan pointer and the previous set's last write. At L = 2 a back-to-back run
+scan pointer and the previous set's last write. At L = 1 a 32-channel
+baseline lasts 256 cycles, four times that bound. At L = 2 a back-to-back run
 of 32-channel baselines leaves 120 cycles, so full rate holds. At L = 4 the
 same run leaves 48 cycles, so each such baseline loses a few cycles.
 
@@ -469,6 +475,13 @@ Clock     Source                        func      shift     Loads
 Setup uncertainty is 30 ps and hold uncertainty 8 ps in both modes. Setup and
 hold are signed off in both modes at SS and FF with 5% OCV.
 
+Insertion delay is the late arrival of the clock's rising edge at a sink,
+derates included. Skew is the spread, over all sinks of one clock, of the
+arrival midway between early and late, because the clock's on-chip variation
+is budgeted apart from it (section 14). Sinks are the registers' clock pins
+and the SRAMs' clock pins. The limits are 350 ps of insertion delay and
+80 ps of skew at every sink.
+
 10.2 Resets
 -----------
 
@@ -518,7 +531,9 @@ error flag, and raises the acknowledge. The ``pclk`` side synchronizes the
 acknowledge and then captures the held data. The held read data and error
 flag have no reset and no reset-forced clock enable, so that a ``clk`` reset
 that lands while the acknowledge crosses cannot change what the ``pclk`` side
-captures.
+captures. The ``pclk`` side's read data register is cleared by ``presetn``
+and by an access that ends because the ``clk`` domain is in reset, so every
+read that ends with ``apb_pslverr`` returns zero.
 
 After its reset, the ``clk`` side waits for the request to fall before it
 serves one, so a request that was answered with an error during the reset is
@@ -541,10 +556,14 @@ chip enable is held off while ``scan_en`` is high.
 12 Floorplan
 ============
 
-Data flows from west to east. The core is 3:2, wider east-west, at a
-starting utilization of 54%. The outline is set from the first synthesis
-(section 16). Region coordinates are in um from the core's southwest corner
-and are scaled with the outline.
+Data flows from west to east. The outline was set from the synthesis at the
+lane count's choice (section 16) and is frozen since the RTL freeze. The die
+is 202.77 x 136.08 um (27,593 um2) and holds a core of 198.45 x 131.76 um
+(3:2, wider east-west) inside a 2.16 um margin. The core was sized for a
+starting utilization of 54%. Its north and south edges lie on multiples of
+2.16 um, the least common multiple of the row height (0.27 um) and the M4 pitch
+(0.048 um), so that the tile rows stand flush with them and the SRAM pins on
+M4 fall on tracks. The regions are listed below.
 
 =================== ======================== ============================================
 Region              Place                    Contents
@@ -633,29 +652,43 @@ project's own with plain writes.
 16 Size
 =======
 
-The lane count and the outline are set from the first synthesis. The first
-synthesis was made at the planned L = 2 and placed through global
-placement. Its cells by unit are compared with the plan's estimates in the
-table below (run 001).
+The requirement estimated the slice at 50,000 cells for the planned L = 2.
+The first synthesis at L = 2 placed at about 57,600 cells (run 001), most of
+the excess in the geometry unit. One lane is about 6,000 cells, so L = 4
+would add two lanes and the larger state-file ports, about 70,000. At L = 1
+the slice placed at 53,294 cells (run 002), the nearest of the three to the
+estimate, so it is built with L = 1. It then takes one visibility every 8
+cycles, 125 million a second, which the requirement accepts for L = 1 to 4.
+At L = 1 the state file has one phasor and one coordinate read port, one
+phasor and one coordinate write port, and the re-seed port.
 
-==================== ========= ========== ==========================================
-Unit                 Estimate  Synthesis  Main cause of the difference
-==================== ========= ========== ==========================================
-Lanes (2)            24,000    12,098     Booth multipliers smaller than estimated
-State file           8,000     5,728
-Geometry             5,000     19,178     seed buffer, phase registers, 17-stage
-                                          CORDIC, hold multiplexers (3,988 flops)
-Input, drain, control 5,000    6,029      FIFO and drain buffer flops
-Tiles (8)                      8,400      about 1,050 each
-Registers                      6,139      facet table flops, read multiplexers
-Total                50,000    57,589
-==================== ========= ========== ==========================================
+The requirement's estimates are compared below with the placed cells of
+each unit in the final layout (run 007, counted by ``flow/unit_cells.py``)
+and with the planned size of each unit that follows from them at L = 1.
 
-One lane is about 6,000 cells. At L = 2 the slice placed at about 57,600
-cells, and L = 4 would add two lanes and the larger state-file ports, about
-70,000. At L = 1 it placed at 53,294 cells (run 002), the nearest of the
-three to the 50,000 planned, so the slice is built with L = 1. It then takes
-one visibility every 8 cycles, 125 million a second, which the
-specification accepts for L = 1 to 4. At L = 1 the state file has one
-phasor and one coordinate read port, one phasor and one coordinate write
-port, and the re-seed port.
+=============================== ========== ========= ======== ==============================
+Unit                            Estimate   Placed    Planned  Main cause of the difference
+                                (L = 2)    (L = 1)   (L = 1)
+=============================== ========== ========= ======== ==============================
+Lanes                           32,000     5,959     6,000    one lane, radix-4 Booth
+                                                              multipliers
+State file                      8,000      5,588     5,600    1,600 flops, muxes of one lane
+Geometry                        5,000      18,872    19,000   seed buffer, phase registers,
+                                                              17-stage CORDIC, hold muxes
+Input, drain and control        5,000      4,851     4,900
+Tiles (8)                                  7,631     7,700    accumulators, macro port
+APB, facet table, top level                5,694     5,700    facet table flops, read muxes
+Hold, clock, repair and scan               5,814     5,900    added by the layout
+enable buffers
+Taps                                       3,334     3,300    one per 30 um of row
+Total                           50,000     57,743    58,100
+=============================== ========== ========= ======== ==============================
+
+The sign-off command counts 54,409 placed cells in the same layout, taps
+aside.
+
+The forwarding select of the tiles, which acts only at L = 4, and the odd
+re-seed strobe, which only L = 4 separates from the even one, are built only
+at that lane count. Together with the removal of register bits that nothing
+read, this took 1,388 cells from the synthesized netlist (50,351 at run 006
+to 48,963 at run 007), 720 of them in the tiles.

@@ -49,27 +49,49 @@ Run               Content
 ================= =================================================================
 
 The unit test (``tests/unit/frg_core_tb.sv``, ``make unit``) drives the
-control unit, state file and lane at L = 1, 2 and 4 with stand-ins for the
-input and geometry units. It holds every re-seed write to the cycle table of
-the specification, checks the windows, the slot alignment under stalls, the
-absence of lost slots at boundaries and the phasor recurrence.
+control unit, state file, lanes and the eight tiles at L = 1, 2 and 4 with
+stand-ins for the input and geometry units. It holds every re-seed write to
+the cycle table of the specification, checks the windows, the slot alignment
+under stalls, the absence of lost slots at boundaries and the phasor
+recurrence. It checks every lane update and tile write against its own model
+of the rotation, nearest cell and saturating sum, and compares every tile
+word with the model at the end of each run.
+
+The unit test also counts tile reads that meet a write of the same word still
+in flight. It requires none at L = 1 and 2, where no forwarding is built, and
+some at L = 4, where the forwarding select must then give the model's sums.
+Two seeds at each L give the counts below (``make unit``).
+
+====== ============ ============ ===================================
+L      Updates      Meetings     Forwarding
+====== ============ ============ ===================================
+1      1,720, 1,320 0, 0         not built
+2      1,720, 1,320 0, 0         not built
+4      1,720, 1,320 1,434, 1,054 built, tile words equal the model
+====== ============ ============ ===================================
+
+With forwarding removed from a copy of the tile at L = 4, 174 of 2,048 tile
+words differed from the model, and a meeting injected at L = 1 failed at
+once.
 
 3 Coverage and mutants
 ======================
 
 The figures below come from the sign-off command's coverage and mutant
-checks on commit 2de9a81.
+checks of run 007 (commit a6b10ec; the same survivors as at run 006).
 
-=========================== ========== ==========
-Check                       Result     Bar
-=========================== ========== ==========
-Line and branch coverage    pass       90%
-Mutants over all modules    27 of 30   26 of 30
-Mutants in control logic    19 of 20   14 of 20
-=========================== ========== ==========
+=========================== ================== ==========
+Check                       Result             Bar
+=========================== ================== ==========
+Line coverage               99.7% (616 of 618) 90%
+Branch coverage             97.5% (268 of 275) 90%
+Mutants over all modules    27 of 30           26 of 30
+Mutants in control logic    19 of 20           14 of 20
+=========================== ================== ==========
 
 Four mutants survive. Each was examined and changes no output at L = 1, as
-given below.
+given below. The first, second and fourth change no output at any L, so no
+test can catch them.
 
 =============================================== ===============================================
 Mutant                                          Reason it changes no output
@@ -89,12 +111,12 @@ stuck at 1 (control)
 
 The points below are not covered by the top-level testbench.
 
-- The tile forwarding path acts only at L = 4, and the testbench cannot
-  change L, so forwarding is exercised only by the unit-level tests of the
-  tile's author, not by a project test.
+- The tile forwarding path is built only at L = 4, which the top-level
+  testbench cannot build. It is exercised by the unit test at L = 4 alone.
 - At L = 4 the state-file mutant above would change results, because the
   even and odd halves of a re-seed are written apart there. The unit test
-  builds L = 4 but is not one of the sign-off benches.
+  builds L = 4 but is not one of the sign-off benches, so the mutant is not
+  run against it.
 - The SATS counter is not driven to its 65,535 limit, and the 16-bit and
   18-bit saturations of the advanced phasor and rotated visibility cannot be
   reached with CORDIC phasors; the model's self-test covers them.
@@ -102,3 +124,22 @@ The points below are not covered by the top-level testbench.
   baselines lose cycles to the geometry unit's first-set latency (8.5
   cycles x lanes in the unit test).
 - The coordinate wrap at 4,096 cells is reached by one baseline only.
+
+5 Equivalence
+=============
+
+CI proves the placed netlist equal to the RTL with the scan enable held low
+(``make equivalence``). An unknown value of the RTL must hold for every
+value in the netlist, and the only unknown values left in the RTL are the
+unreachable defaults of priority selects in front of enabled registers.
+Registers are related by the synthesis stages, not paired one to one by
+name, because the reference's word registers carry generated names. A
+separate count (``register_map.py``) holds every RTL register bit to one
+flop of its name in the netlist: 11,597 bits in 556 registers at run 007. A
+netlist with one gate changed is found different, and one with a renamed
+flop fails the count (``make equivalence-bad``).
+
+The sign-off command's own ``rtl`` check proves the final netlist against
+the RTL and falls back on 20,000 random cycles for the compare points that
+its proof leaves open. The part that rests on random cycles is printed in
+its note and in the run record.

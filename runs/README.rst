@@ -21,6 +21,7 @@ Run   Commit     L        Stage reached    WNS    TNS    Hold   Overflow DRC   A
 004   56c1fce    1        sign-off, fail   +41.6  0      +5.3   0        0     9,390     ``004-first-signoff.rst``
 005   953e138    1        sign-off, fail   +41.6  0      +6.9   0        0     9,390     ``005-ir-drop.rst``
 006   7982116    1        sign-off, PASS   +45.3  0      +8.2   0        0     9,385     ``006-signoff-pass.rst``
+007   4236042    1        sign-off, PASS   +47.5  0      +8.1   0        0     9,017     ``007-closure.rst``
 ===== ========== ======== ================ ====== ====== ====== ======== ===== ========= ==========================
 
 (1) from a trial global route made for the congestion picture, not part of
@@ -28,4 +29,6 @@ the flow through placement.
 
 Hold is the worst over both modes at SS and FF. From run 003 on, WNS and
 hold are those of extracted parasitics, from run 004 on the sign-off
-command's.
+command's. The DRC column of run 006 gave the router's count as 0, but its
+report listed 66 spacing violations between the M8 supply straps of that
+layout (run 007's record). Run 007 has none.
