@@ -3,74 +3,464 @@
 .. Notes for placing the slice in the imager
 .. ===========================================================================
 
-================================
-Moonsnail-FRG integration notes
-================================
+======================================
+Moonsnail-FRG slice integration notes
+======================================
 
-1 Placement
-===========
+``frg_slice`` is the facet phase rotator and regridder slice of the survey
+imager, which carries 16 identical copies of it. Each copy takes baseline
+visibilities from the correlator on a 128-bit AXI4-Stream, grids them into
+eight 16 x 16 facet tiles held in eight SRAM macros, and sends the tiles to
+the DMA engine on a second 128-bit AXI4-Stream. It is one flat ASAP7 hard
+macro on the 1.0 GHz compute clock ``clk``, with APB3 registers on the
+asynchronous 100 MHz clock ``pclk`` and 16 scan chains. It is built with one
+lane and takes one visibility every 8 cycles.
 
-The imager carries 16 copies of ``frg_slice``. Each copy is placed unrotated
-(R0) or mirrored about its vertical axis only if its pins are then re-timed,
-because the pin sides of the slice follow its data flow. The visibility
-input is on the west edge, the tile drain on the east edge, and ``clk``,
-``rst_n``, ``pclk``, ``presetn``, APB and scan on the south edge near the
-southwest corner.
+The figures below come from run 007, the whole ``make signoff`` of commit
+4236042 with the clock check of commit 59c455d. The sign-off command gave
+SIGNOFF PASS, and all 15 steps of ``make signoff`` passed, the project's own
+checks among them (section 8). The function is specified in the
+Moonsnail-FRG slice specification, and the ports and registers in the
+Moonsnail-FRG slice interface.
 
-The compute clock must arrive at the ``clk`` pin from the chip spine. The
-slice's insertion delay is at most 350 ps at every sink, matched across the
-16 copies.
+1 Outline, orientation and pins
+===============================
 
-2 Power and bumps
-=================
+1.1 Outline
+-----------
 
-The slice's power grid ends in horizontal M8 and vertical M9 straps. It is
-fed from the chip's bump array, VDD and VSS bumps each on a 50 um grid and
-offset 25 um from each other, each bump a 16 um pad over the M9 straps.
+The die is 202.77 x 136.08 um (27,593 um2) and holds a core of
+198.45 x 131.76 um inside a margin of 2.16 um on every side. The abstract's
+origin is the die's southwest corner, with no ORIGIN offset, and every
+coordinate in this document is measured from it in the slice's unmirrored
+frame. Signals are routed on M2 to M7 over the cells' M1, and M8 and M9 carry
+the supply alone. The abstract closes M1 to M9 over the whole die, so the
+chip routes no wire across the slice.
 
-The drop analysis of the slice assumes one bump alignment. VDD pads are
-centred at (25 + 50 i, 25 + 50 j) um from the slice's die origin and VSS pads
-at (50 + 50 i, 50 + 50 j) um. Every copy must be placed so that the bump
-grid keeps that alignment. A copy placed with another alignment needs its
-own drop analysis. The static drop of the slice is budgeted at 3% per rail,
-so the chip-level grid above the bumps has its own budget on top.
+1.2 Orientation
+---------------
 
-3 Port timing
-=============
+Two orientations are allowed, R0 and MX, as given below. The abstract states
+no SYMMETRY, so each MX copy is placed with its orientation given.
 
-The port budgets are taken from the mean clock arrival at the slice's
-registers. The budgets below are those the slice is signed off with.
+========================= ======= ========================================================================
+Orientation               Allowed Reason
+========================= ======= ========================================================================
+R0 (DEF N)                yes     the orientation that was signed off
+MX (DEF FS)               yes     the streams keep their edges, and the clock pins face a spine to the north
+MY (DEF FN), R180 (DEF S) no      the streams would swap edges, against the data flow of the floorplan
+R90, R270 and mirrors     no      pins and straps would turn across the chip's routing directions
+========================= ======= ========================================================================
 
-==================== =========== ============ ==============================
-Interface            Input delay Output delay Reason
-==================== =========== ============ ==============================
-``s_axis_vis_*``     400 ps      400 ps       correlator output stage adjacent
-``m_axis_tile_*``    500 ps      500 ps       DMA engine across the die
-``apb_*``            4.5 ns      4.5 ns       ``pclk`` at 100 MHz
-every port, shift    4.5 ns      4.5 ns       shift clock at 10 ns
-==================== =========== ============ ==============================
+The drop analysis assumes VDD pads centred at (25 + 50 i, 25 + 50 j) um and
+VSS pads at (50 + 50 i, 50 + 50 j) um from the die origin (specification,
+section 13). The die origin of an MX copy is its upper left corner, so from
+its lower left corner its VDD pads lie at (25 + 50 i, 11.08 + 50 j) um and
+its VSS pads at (50 + 50 i, 36.08 + 50 j) um, the die height of 136.08 um
+less 25 and 50 um, modulo 50 um. On one bump grid, copies in a row and rows
+of one orientation must therefore stand a multiple of 50 um apart, and an R0
+row and an MX row whose clock edges face each other across the spine leave a
+gap between their dies that is a multiple of 50 um, zero included. A copy
+placed in any other way needs a drop analysis of its own.
 
-Inputs are driven by ``BUFx2_ASAP7_75t_L`` in sign-off. Outputs see 4 fF,
-and 10 fF on the tile drain.
+1.3 Pins
+--------
 
-4 Resets
+The abstract has 381 signal pins. Each is a rectangle at the die edge,
+0.024 um along the edge and 0.084 um deep, and neighbours stand four tracks
+(0.192 um) apart. The centre of each pin along its edge is given below, read
+from the LEF view, with n the bit of a bus.
+
+============ ======================================================= ===== ===== ==================================
+Interface    Pins                                                    Edge  Layer Centre along the edge (um)
+============ ======================================================= ===== ===== ==================================
+Clock, reset ``clk``, ``rst_n``, ``pclk``, ``presetn``               south M5    x = 2.172, 2.364, 2.556, 2.748
+APB          ``apb_paddr[n]``, n = 0 to 11                           south M5    x = 2.940 + 0.192 n
+APB          ``apb_penable``                                         south M5    x = 5.244
+APB          ``apb_prdata[n]``, n = 0 to 31                          south M5    x = 5.436 + 0.192 n
+APB          ``apb_pready``, ``apb_psel``, ``apb_pslverr``           south M5    x = 11.580, 11.772, 11.964
+APB          ``apb_pwdata[n]``, n = 0 to 31                          south M5    x = 12.156 + 0.192 n
+APB          ``apb_pwrite``                                          south M5    x = 18.300
+Scan         ``scan_en``                                             south M5    x = 18.492
+Scan         ``scan_in[n]``, n = 0 to 15                             south M5    x = 18.684 + 0.192 n
+Scan         ``scan_out[n]``, n = 0 to 15                            south M5    x = 21.756 + 0.192 n
+Visibility   ``s_axis_vis_tdata[n]``, n = 0 to 127                   west  M4    y = 55.452 + 0.192 n
+Visibility   ``s_axis_vis_tlast``, ``tready``, ``tuser``, ``tvalid`` west  M4    y = 80.028, 80.220, 80.412, 80.604
+Tile         ``m_axis_tile_tdata[n]``, n = 0 to 127                  east  M4    y = 55.548 + 0.192 n
+Tile         ``m_axis_tile_tlast``, ``tready``, ``tvalid``           east  M4    y = 80.124, 80.316, 80.508
+============ ======================================================= ===== ===== ==================================
+
+VDD and VSS are vertical M9 straps that run from y = 2.15 um to 133.93 um,
+and the narrow VDD straps to 134.62 um. VDD has 28 straps and VSS 27. They
+are 1.7 um wide over the tile columns, from x = 100.93 um eastward (19 VDD
+and 18 VSS straps), and 1.0 um wide to the west of them (9 of each).
+
+2 Clocks
 ========
 
-``rst_n`` and ``presetn`` are asynchronous and synchronized inside the slice.
-Each must be held low for at least 40 ns. The effect of each reset alone is
-given in the specification's reset section.
+2.1 Clock entry and insertion delay
+-----------------------------------
 
-5 Test
-======
+``clk`` enters at x = 2.172 um on the south edge, at the core's southwest
+corner, and ``pclk`` at x = 2.556 um. Inside the slice a trunk runs from the
+``clk`` pin along the south edge and up to the core's centre, and a balanced
+tree reaches every register and the eight SRAM clock pins from there. In the
+Liberty views the clock pins load the chip's tree with 2.43 fF (``clk``) and
+8.87 fF (``pclk``) at SS.
 
-The slice has 16 scan chains on ``scan_in`` and ``scan_out``, 15 on ``clk``
-and one on ``pclk``, shifted at 10 ns with ``scan_en`` high. The SRAMs are
-not in the chains, and their chip enable is held off during shift.
+The insertion delay is the late arrival of the rising edge at a sink,
+measured from the slice's clock pin with the 5% derate. The skew is the
+spread over all sinks of the midpoint between early and late arrival
+(specification, section 10.1). The limits are 350 ps and 80 ps. The
+project's clock check measured the figures below, in ps, on the routed
+layout before the hold ECO, which changed nothing in run 007. ``clk`` has
+11,525 sinks (11,517 registers and the eight SRAM clock pins), and ``pclk``
+has 79 registers.
 
-6 Views
+====== ====== ======== ======= ===== ================= =====
+Clock  Corner Shortest Longest Mean  SRAM clock pins   Skew
+====== ====== ======== ======= ===== ================= =====
+clk    SS     258.9    281.2   269.7 268.6 to 276.5    20.8
+clk    FF     159.5    176.9   167.2 163.7 to 168.6    15.5
+pclk   SS     67.9     69.8    69.0                    1.5
+pclk   FF     37.0     39.0    38.2                    1.8
+====== ====== ======== ======= ===== ================= =====
+
+Every copy has the same tree, so the chip's tree has only to balance the
+arrival at the sixteen ``clk`` pins. The arrival at a register of a copy is
+the chip's arrival at that copy's pin plus the figures above.
+
+2.2 Sign-off figures
+--------------------
+
+The sign-off command measures the mean clock arrival at the registers, from
+which the port budgets count (section 3), and how far the registers on port
+paths (735 on ``clk``, 73 on ``pclk``) lie from that mean. Its figures are
+given below in ps.
+
+================================================ ===== ===== =====
+Figure                                           SS    TT    FF
+================================================ ===== ===== =====
+``clk`` mean arrival at the registers            250.2 189.7 156.1
+``pclk`` mean arrival at the registers           64.6  46.3  36.0
+``clk`` port registers, farthest from the mean   10.2  7.9   6.9
+``pclk`` port registers, farthest from the mean  1.0   1.0   1.1
+================================================ ===== ===== =====
+
+The limit on the port registers is 50 ps for ``clk`` and 500 ps for
+``pclk`` in func. The command's skew figure is 20.8 ps, and the clock slew at
+TT is at most 29.7 ps against a limit of 60 ps.
+
+2.3 Clock latency in the Liberty views
+--------------------------------------
+
+The Liberty views state the clock path from the clock pin to the registers
+as an early and a late latency, the extremes of the tree, while the port
+budgets count from the mean register arrival. The views check measured
+both, with the sign-off derates and drivers, in a one-instance wrapper of
+each view. The figures are given below in ps.
+
+====== ====== ========== ========= ============================
+Clock  Corner View early View late Block's mean register arrival
+====== ====== ========== ========= ============================
+clk    SS     230.3      268.3     249.1
+clk    FF     144.7      168.9     155.1
+pclk   SS     57.6       68.4      62.5
+pclk   FF     32.7       38.7      35.0
+====== ====== ========== ========= ============================
+
+The check (``make views-check``) sets each port budget on a virtual clock
+that carries the view's latency, compares every port's setup, hold and clock
+to output times with the block's, allowing 10 ps, and holds the LEF to the
+floorplan. It rejects the slow view timed as the fast one and a faulty
+abstract (``make views-check-bad``, ``make check-lef-bad``). The largest
+differences were +3.3 ps in setup (``scan_in[8]``, FF) and -3.1 ps in hold
+(``scan_in[2]``, SS), where the view lumps a long net into a pin load, and
+no port outside the scan group differed by more than 1.2 ps. A chip that times the slice
+through its Liberty view, with its port constraints on the view's latency,
+therefore works to the signed-off budgets. The sign-off command's mean
+arrivals (section 2.2) are later than the views check's by 1.2 ps (SS) and
+0.9 ps (FF) on ``clk`` and by 2.2 ps and 1.0 ps on ``pclk``, the
+differences of the two tables.
+
+3 Port budgets
+==============
+
+3.1 Budgets
+-----------
+
+Every budget counts from the mean arrival of the port's clock at the
+slice's registers (section 2.2), and every minimum delay is 0 ps. The
+budgets are given below in ps. ``clk`` runs at 1.0 ns and ``pclk`` at 10 ns
+in func, and both run at 10 ns in shift.
+
+============================== ===== ========== =========== =========== ============
+Ports                          Clock func input func output shift input shift output
+============================== ===== ========== =========== =========== ============
+``s_axis_vis_*``               clk   400        400         4,500       4,500
+``m_axis_tile_*``              clk   500        500         4,500       4,500
+``apb_*``                      pclk  4,500      4,500       4,500       4,500
+``scan_*`` bits 0 to 14        clk   450        450         4,500       4,500
+``scan_*`` bit 15              pclk  4,500      4,500       4,500       4,500
+============================== ===== ========== =========== =========== ============
+
+The func budgets of the scan ports are 45% of their clock's period, the
+share that shift gives them, because the chains hang off the port
+registers' scan inputs. The other budgets are locked sign-off limits.
+
+``rst_n`` and ``presetn`` are asynchronous and have no budget. The
+constraints bound only their wires inside the slice to the first stage of
+each synchronizer, with no hold check, at 1,000 ps for ``rst_n`` into
+``clk`` (10,000 ps in shift) and 10,000 ps for ``rst_n`` into the ``pclk``
+side and for ``presetn``. ``scan_en`` is held at 0 in func and at 1 in shift
+by case analysis, so no path from it is timed in either mode, and the chip
+must time its changes itself.
+
+Every budget was signed off with each input, ``clk`` and ``pclk`` included,
+driven by ``BUFx2_ASAP7_75t_L`` and each output loaded with 4 fF (10 fF on
+``m_axis_tile_*``), as the limits require in both modes. A chip that drives
+an input with a weaker cell, or loads an output more, must time that port
+again with the Liberty view.
+
+3.2 Slack inside the budgets
+----------------------------
+
+The worst slack of each port group inside its budgets, at the block's own
+timing in func, is given below in ps, from the views check. The visibility
+inputs go straight to flops at the west edge and the tile outputs come
+straight from flops at the east edge (specification, section 14).
+
+=================== ===== ======== ======= ======== =======
+Group               Ports Setup SS Hold SS Setup FF Hold FF
+=================== ===== ======== ======= ======== =======
+``s_axis_vis_*``    132   151.8    53.6    347.9    15.5
+``m_axis_tile_*``   131   124.7    42.5    275.5    18.6
+``apb_*``           81    5,040.8  25.4    5,240.9  8.3
+``scan_*``          33    212.4    18.5    360.3    6.3
+=================== ===== ======== ======= ======== =======
+
+4 Power
 =======
 
-The hand-off views are the GDS, the LEF abstract, the sign-off netlist, the
-SDC of each mode, Liberty timing views at SS and FF written one corner a
-session, the SPEF of each corner, and the state-file report. Figures that
-rest on the SRAM's typical-only Liberty are estimates.
+4.1 Workload power
+------------------
+
+The sign-off command measures power at the typical corner (0.7 V, 25 C) in
+func, with the activity of the testbench's workload run on the final
+netlist from 7,014.5 to 26,726.5 ns. The slice takes 43.80 mW, made up as
+below.
+
+================================================== =====
+Part                                               mW
+================================================== =====
+Clock network cells                                2.92
+Sequential cells                                   6.13
+Combinational cells                                4.66
+SRAMs by their typical Liberty (0.98 to 1.45 each) 10.09
+SRAMs, 2.5 mW each added by the limits             20.00
+Total                                              43.80
+Leakage, inside the total (SRAMs 1.03, cells 0.12) 1.16
+================================================== =====
+
+The slice has one supply, so VDD and VSS carry the same current, 62.6 mA
+(43.80 mW over 0.7 V). The SRAM figures are estimates, and so is every
+figure below that includes them.
+
+4.2 Bumps and static drop
+-------------------------
+
+The drop analysis feeds each rail at the M9 straps under the bump pads, with
+the pads in the alignment of section 1.2. The feed points are generated
+from the layout's straps and compared with the sign-off configuration in
+every run, and in run 007 they matched. The static drop at the workload's
+power is given below. 3% of 0.7 V is 21 mV, and the drops of the two levels
+add, so the chip's bumps and grid down to these feed points must stay within
+what is left, 3% less the slice's drop.
+
+===== ==== =========== ================= ================================== =================
+Rail  Pads Feed points Drop              Worst at                           Left for the chip
+===== ==== =========== ================= ================================== =================
+VDD   12   27          0.91% (6.37 mV)   tile 5 SRAM, (140.81, 23.33) um    2.09% (14.63 mV)
+VSS   8    12          2.11% (14.78 mV)  tile 7 SRAM, (192.25, 22.94) um    0.89% (6.22 mV)
+===== ==== =========== ================= ================================== =================
+
+VSS has fewer pads and feed points over the die than VDD, which is why its
+drop is the larger.
+
+5 Resets and registers
+======================
+
+Both resets are asserted asynchronously at their ports and synchronized
+inside the slice, and each must be held for at least 40 ns. The
+specification, section 10.2, gives the effect of each reset alone and
+derives that length from both clocks' synchronizers, the clock gate's latch
+cycle and the crossing's handshake.
+
+After ``rst_n`` the slice clears its tiles for 256 ``clk`` cycles, with
+``s_axis_vis_tready`` low, before it accepts a visibility. An APB access
+while the ``clk`` domain is in reset ends with ``apb_pslverr``. The
+testbench applies each reset at 40 ns, alone and together, and that run
+passed in run 007 on the RTL and on both netlists. The register map and the
+start-up sequence are in the interface specification, sections 5 and 6.1.
+``CTRL.PAUSE`` resets to 1, so software writes the facet table and then
+clears it.
+
+6 Test
+======
+
+6.1 Chains
+----------
+
+The slice has 16 scan chains of 11,596 SDFH flops, which are all of its
+flops. Chains 0 to 14 are on ``clk`` and chain 15 on ``pclk``, and the
+chains are stitched by placement, walking each clock branch before the next.
+Shift runs at 100 MHz, with both clocks at 10 ns in the shift constraints.
+In run 007 the scan flush simulation shifted through all 16 chains of the
+final netlist in 832 cycles and passed. The layout's ``scan_chains.txt``
+lists each chain's clock and length, then each flop's position, instance and
+polarity in shift order.
+
+SDFH has only an inverted output, so every flop inverts the shifted data
+once. A bit shifted into a chain of N flops leaves ``scan_out`` N cycles
+later, inverted when N is odd, and the flop at position p, counted from 0
+next to ``scan_in``, holds the complement of the bit that entered when p is
+even. The chains are listed below.
+
+========================= ===== ===== ========== ============================
+Chains                    Clock Flops Inversions ``scan_out`` against the bit
+                                                 shifted in
+========================= ===== ===== ========== ============================
+0, 5, 10                  clk   767   767        inverted
+1 to 4, 6 to 9, 11 to 14  clk   768   768        same polarity
+15                        pclk  79    79         inverted
+========================= ===== ===== ========== ============================
+
+6.2 Scan enable
+---------------
+
+``scan_en`` reaches every flop through a buffer tree of its own, with a root
+at the port, a buffer for each chain and a leaf for each run of 32 flops,
+380 buffers in all. In the Liberty view its pin loads the chip with 3.72 fF
+at SS. While it is high every SDFH flop takes its scan input, the clock
+gates' test enable holds every gate open, and the SRAM chip enable is held
+off. The SRAMs are in no chain, and a shift does not change their contents.
+
+7 Views
+=======
+
+7.1 Files
+---------
+
+``make views RUN=007`` writes the hand-off views and their manifest into
+``views/`` of the build folder, from the layout of the ECO stage, which
+repairs hold on the routed database. The files are listed below.
+
+================================== ====================================================================
+File                               Written from
+================================== ====================================================================
+``frg_slice.gds``                  the ECO stage's GDS, with the kit's cells merged
+``frg_slice.lef``                  an abstract of the ECO stage's database
+``frg_slice.v``                    the ECO stage's netlist, chains stitched
+``frg_slice_slow.spef``, ``_fast`` one extraction, under each corner's name
+``frg_slice_slow.lib``, ``_fast``  each corner's SPEF and the func constraints without driving cells
+``frg_slice_func.sdc``, ``_shift`` each mode's constraints, port delays set against the register whose
+                                   clock arrival is nearest the mean
+``frg_slice_state_file.rpt``       the state file's region and port slack
+``manifest.csv``                   size, SHA-256, commit and run of each file
+================================== ====================================================================
+
+The manifest names commit 4236042, marked dirty because the work tree also
+held the clock check of commit 59c455d. The RTL, constraints and testbench
+that the sign-off command read were those of commit 4236042.
+
+7.2 Limits of the views
+-----------------------
+
+The views carry the limits below.
+
+- Every figure that rests on the SRAM's typical-only Liberty is an estimate.
+  These are the slack of the SRAM paths, timed with a 10% derate on the
+  macro, the SRAM power and the static drop.
+- The GDS holds the eight SRAMs as empty cells, because the kit has no layout
+  for ``fakeram_256x64``. DRC and LVS took them as their LEF pins.
+- The SPEF of both corners comes from the platform's one set of nominal
+  extraction rules, so the two files are identical.
+- The Liberty arcs are nominal, so the top must apply the 5% derate (early
+  0.95, late 1.05) to the instance. Shift mode has no Liberty view, and the
+  chip times shift with the netlist, the SPEF and the shift constraints.
+- The view lumps each long scan input net into a pin load of 1.0 to 12.8 fF
+  (``scan_in[1]``) at SS, which the top's driver sees without the wire's
+  resistance.
+- The LEF's M9 obstruction covers the whole die and with it the VDD and VSS
+  pins, so a chip router that honours it can reach them only from above M9.
+- The port delays of the two SDC files name an internal register as their
+  reference, so they serve flat timing only.
+- A chip that times the slice flat reads its hold a few ps worse than the
+  slice alone, so the ECO leaves 6 ps of hold margin at both corners. The
+  sign-off command measured a worst hold slack of 8.1 ps at FF, on
+  ``apb_paddr[2]``.
+
+8 Known limitations
+===================
+
+8.1 Sign-off of run 007
+-----------------------
+
+The sign-off command passed 28 checks in run 007. Six had nothing to judge
+(``frozen``, ``rebuilt``, ``faults``, ``antenna``, ``levels`` and
+``record``, whose figures were written to the run table uncompared).
+The layout step of ``make signoff`` redid only the ECO stage (13 s), on the
+routed database already in the build folder. The ECO found the hold slack at
+FF at 6.6 ps, above its 6 ps margin, and changed nothing.
+
+The equivalence of the final netlist with the RTL is not a full proof. The
+command proved all 165 outputs, every register's clock and reset, the 600
+SRAM inputs and 11,254 of the 11,604 registers' next states. The other 350
+of its 35,561 compare points rest on 20,000 random cycles, in 64 runs with
+no difference. They are the geometry unit's product registers (192), row
+sums (37) and ratio parts (120), and one bit of the facet table's held read
+data. The final netlist was proved equal to the synthesized one at every
+register.
+
+8.2 What the checks left out
+----------------------------
+
+The sign-off command noted the points below in run 007.
+
+=============== ==========================================================================
+Check           Note
+=============== ==========================================================================
+``rtl``,        compared with ``scan_en`` = 0 only, without the 16 scan outputs, which
+``equiv``       rest on the scan flush simulation
+``slack``       the paths through the SRAMs are estimates
+``corners``     one set of RC rules serves the slow and the fast corner
+``power``       no glitch power, and SRAM power only as Liberty and the limits state it
+``ir``          static, with ideal supplies at the feed points
+``drc``         59 of the die's 294 windows, and 47,827 markers in 13 rules that stock
+                blocks break too not judged
+``lvs``         no LVS deck in the kit, so wiring was traced to cell pins and no device
+                extracted
+``crossings``   structure only, shift mode not searched, clocked inputs taken as synchronous
+``constrained`` ``rst_n`` and ``presetn`` timed by maximum delays alone
+``electrical``  neither Liberty nor the constraints limit fanout
+``routing``     nets with a non-default rule held to the LEF's spacing
+``structure``   10 unread inputs allowed (``apb_paddr[1:0]``, ``apb_pwdata[31:24]``)
+``sdc``         the flow's constraints name the shift file, which the main mode does not
+                list
+``coverage``    2 lines and 7 branches not covered (99.7% and 97.5%), and 18 points that
+                constants switch off not counted
+``mutants``     27 of 30 caught (19 of 20 in control). 11 that change only idle SRAM pins,
+                unused reads, word order or scan mode were set aside and redrawn. The
+                four survivors are examined in the Moonsnail-FRG verification, section 3.
+=============== ==========================================================================
+
+8.3 Verification gaps
+---------------------
+
+The Moonsnail-FRG verification, section 4, lists what the top-level
+testbench does not cover. The tile forwarding path is exercised only by the
+unit test at L = 4, which is not run against the one surviving state-file
+mutant that would change results at L = 4.
+The SATS counter is not driven to its limit, the phasor and visibility
+saturations rest on the model's self-test, throughput is measured at L = 1
+only, and the coordinate wrap at 4,096 cells is reached by one baseline.

@@ -690,5 +690,5 @@ aside.
 The forwarding select of the tiles, which acts only at L = 4, and the odd
 re-seed strobe, which only L = 4 separates from the even one, are built only
 at that lane count. Together with the removal of register bits that nothing
-read, this took 1,388 cells from the synthesized netlist (50,351 at run 006
-to 48,963 at run 007), 720 of them in the tiles.
+read, this took 1,388 cells from the synthesized netlist as synthesis counts
+them (50,351 at run 006 to 48,963 at run 007), 720 of them in the tiles.

@@ -78,7 +78,7 @@ once.
 ======================
 
 The figures below come from the sign-off command's coverage and mutant
-checks of run 007 (commit a6b10ec; the same survivors as at run 006).
+checks of run 007 (commit 4236042; the same survivors as at run 006).
 
 =========================== ================== ==========
 Check                       Result             Bar

@@ -182,5 +182,6 @@ share, the outline, the floorplan check, the LEF check, the views check
 report, the unit count and the four-state reset check.
 
 The register-transfer check's random part covers 350 of 35,561 compare
-points, in the geometry's products and ratio parts, two CORDIC stages and
-one bit of the facet table's held read data.
+points: the geometry unit's products (192), row sums (37) and ratio parts
+(120), and one bit of the facet table's held read data. The 64 random runs
+of 20,000 cycles found no difference.
