@@ -285,9 +285,9 @@ is seeded before it is read.
 
 Each lane has a phasor read port (P and S2, 64 bits), a coordinate read port
 (96 bits), a phasor write port and a coordinate write port. The geometry unit
-writes through the re-seed port. That gives four read and five write buses at
-L = 2. Reads are combinational from the flip-flops and are registered in the
-lane. A write in cycle W is seen by a read in W + 1.
+writes through the re-seed port. That gives two read and three write buses at
+the built L = 1, and four read and five write buses at L = 2. Reads are
+combinational from the flip-flops and are registered in the lane. A write in cycle W is seen by a read in W + 1.
 
 When the re-seed port and a lane port write the same field of the same facet
 in one cycle, the re-seed port wins. This happens in every re-seed, by
@@ -330,8 +330,8 @@ writes once a cycle for 8 cycles (L = 1 and 2) or 16 cycles (L = 4).
 When the slot before c0 was empty, the write-backs of c0 - 1 and c0 - 2 came
 earlier, and the writes above still fall inside the windows. The same
 schedule therefore serves a re-seed point, a baseline boundary and the first
-baseline after reset or an idle gap, where no write-back exists. For L = 2
-the cycles of facets 0 to 7 are I to I + 7, for every case.
+baseline after reset or an idle gap, where no write-back exists. At L = 1
+and L = 2 the cycles of facets 0 to 7 are I to I + 7, for every case.
 
 The control unit gives the geometry unit the facet one cycle ahead of each
 write, and the geometry unit registers the selected entry, so the write data

@@ -22,6 +22,7 @@ Run   Commit     L        Stage reached    WNS    TNS    Hold   Overflow DRC   A
 005   953e138    1        sign-off, fail   +41.6  0      +6.9   0        0     9,390     ``005-ir-drop.rst``
 006   7982116    1        sign-off, PASS   +45.3  0      +8.2   0        0     9,385     ``006-signoff-pass.rst``
 007   4236042    1        sign-off, PASS   +47.5  0      +8.1   0        0     9,017     ``007-closure.rst``
+008   976337b    1        release, PASS    +47.5  0      +8.1   0        0     9,017     ``008-release.rst``
 ===== ========== ======== ================ ====== ====== ====== ======== ===== ========= ==========================
 
 (1) from a trial global route made for the congestion picture, not part of

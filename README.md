@@ -25,6 +25,14 @@ unit, facet table and top level are flattened by synthesis and are found by
 their generated names. Grey cells are clock, hold, repair and scan-enable
 buffers.
 
+## Release 1.0
+
+Release 1.0 is commit 976337b. On its layout the sign-off command's release
+bars gave `SIGNOFF PASS` with nothing open, and `make signoff` from a clean
+clone of it rebuilt the same layout, byte for byte, and reproduced every
+figure below (run 008, `runs/008-release.rst`). The figures of this README
+come from run 007 (commit 4236042), whose layout the release shares.
+
 ## Status
 
 The slice is **signed off**: the whole sign-off command gave `SIGNOFF PASS`
