@@ -6,6 +6,7 @@
 module frg_drain (
     input  logic             clk,
     input  logic             reset,
+    input  logic             scan_en,
     input  logic             start,
     output logic             active,
 
@@ -153,12 +154,21 @@ module frg_drain (
 
     // The credits keep the slot at the write index free whenever a beat
     // arrives, so it is written on every push and its enable needs no tready
-    always_ff @(posedge clk) begin
-        for (int i = 0; i < QUEUE_DEPTH; i++) begin
-            if (push && queue_write_q == 2'(i)) begin
-                queue_data_q[i] <= push_data;
-                queue_last_q[i] <= push_last;
-            end
+    // Each slot has a clock gate, so that its flops need no hold multiplexer
+    for (genvar i = 0; i < QUEUE_DEPTH; i++) begin : g_slot
+        logic slot_clk;
+
+        frg_clock_gate u_gate (
+            .clk         (clk),
+            .enable      (push & (queue_write_q == 2'(i))),
+            .test_enable (scan_en),
+            .force_on    (reset),
+            .gated_clk   (slot_clk)
+        );
+
+        always_ff @(posedge slot_clk) begin
+            queue_data_q[i] <= push_data;
+            queue_last_q[i] <= push_last;
         end
     end
 

@@ -221,17 +221,48 @@ module frg_geometry #(
     assign ratio_done = pipe_valid_q[6] & pipe_high_q[6];
 
     // ------------------------------------------------------------------------
+    // Word clock gates
+    // ------------------------------------------------------------------------
+    // Words that load on a condition have clock gates of their own inside
+    // the unit's, so that their loads need no hold multiplexer.
+    localparam int WORD_HEADER     = 0;
+    localparam int WORD_ORIGIN     = 1;
+    localparam int WORD_SCALED     = 2;
+    localparam int WORD_RATIO_HIGH = 3;
+    localparam int WORD_RATIO_LOW  = 4;
+    localparam int WORD_SEED       = 5;
+    localparam int WORDS           = 6;
+
+    logic [WORDS-1:0] word_load;
+    logic [WORDS-1:0] word_clk;
+
+    assign word_load[WORD_HEADER]     = header_start;
+    assign word_load[WORD_ORIGIN]     = matrix_row_q == ROW_V;
+    assign word_load[WORD_SCALED]     = pipe_high_q[3];
+    assign word_load[WORD_RATIO_HIGH] = pipe_high_q[5];
+    assign word_load[WORD_RATIO_LOW]  = ~pipe_high_q[5];
+    assign word_load[WORD_SEED]       = seed_select_valid;
+
+    for (genvar word = 0; word < WORDS; word++) begin : g_word
+        frg_clock_gate u_gate (
+            .clk         (clk),
+            .enable      (gate_enable & word_load[word]),
+            .test_enable (scan_en),
+            .force_on    (reset),
+            .gated_clk   (word_clk[word])
+        );
+    end
+
+    // ------------------------------------------------------------------------
     // Header and table row
     // ------------------------------------------------------------------------
     logic signed [23:0] header_q [3];
     logic signed [23:0] coef_q   [3];
     logic [23:0]        origin_q;
 
-    always_ff @(posedge gated_clk) begin
-        if (header_start) begin
-            for (int k = 0; k < 3; k++) begin
-                header_q[k] <= scan_data[24*k +: 24];
-            end
+    always_ff @(posedge word_clk[WORD_HEADER]) begin
+        for (int k = 0; k < 3; k++) begin
+            header_q[k] <= scan_data[24*k +: 24];
         end
     end
 
@@ -243,10 +274,8 @@ module frg_geometry #(
 
     // The V row is the facet's last, and its origin stays until both
     // coordinate rows have subtracted it
-    always_ff @(posedge gated_clk) begin
-        if (matrix_row_q == ROW_V) begin
-            origin_q <= table_origin;
-        end
+    always_ff @(posedge word_clk[WORD_ORIGIN]) begin
+        origin_q <= table_origin;
     end
 
     // ------------------------------------------------------------------------
@@ -304,22 +333,20 @@ module frg_geometry #(
     assign origin_part = (pipe_row_q[3] == ROW_U) ? origin_q[11:0] : origin_q[23:12];
     assign coordinate  = {scaled[23:12] - origin_part, scaled[11:0]};
 
-    always_ff @(posedge gated_clk) begin
-        if (pipe_high_q[3]) begin
-            scaled_q <= scaled;
-        end
+    always_ff @(posedge word_clk[WORD_SCALED]) begin
+        scaled_q <= scaled;
     end
 
     // A x r is taken as A x r[11:0] and then A x r[23:12]
     assign ratio_half    = pipe_high_q[5] ? ratio[23:12] : ratio[11:0];
     assign ratio_product = 53'(scaled_q) * 53'($signed({1'b0, ratio_half}));
 
-    always_ff @(posedge gated_clk) begin
-        if (pipe_high_q[5]) begin
-            ratio_high_q <= ratio_product[43:0];
-        end else begin
-            ratio_low_q <= ratio_product[51:12];
-        end
+    always_ff @(posedge word_clk[WORD_RATIO_HIGH]) begin
+        ratio_high_q <= ratio_product[43:0];
+    end
+
+    always_ff @(posedge word_clk[WORD_RATIO_LOW]) begin
+        ratio_low_q <= ratio_product[51:12];
     end
 
     // Bits 55:12 of A x r. Bits 55:32 give dU and dV, bits 54:23 give dphi,
@@ -410,15 +437,42 @@ module frg_geometry #(
 
     assign angle_sum = angle_base + angle_offset;
 
-    always_ff @(posedge gated_clk) begin
-        if (row_done && pipe_row_q[3] == ROW_PHASE) begin
-            phase_q[pipe_facet_q[3]] <= {row_sum_q[22:0], 9'd0};
+    // Each facet's phase and step have clock gates of their own, so that
+    // their writes need no hold multiplexer. The angle write wins over the
+    // row write, as it comes later in a set.
+    for (genvar facet = 0; facet < FACETS; facet++) begin : g_phase
+        logic phase_row_write;
+        logic phase_angle_write;
+        logic step_write;
+        logic phase_clk;
+        logic step_clk;
+
+        assign phase_row_write   = row_done & (pipe_row_q[3] == ROW_PHASE) & (pipe_facet_q[3] == 3'(facet));
+        assign phase_angle_write = angle_issue & ~first_q & (angle_kind_q == KIND_P0) & (angle_facet_q == 3'(facet));
+        assign step_write        = ratio_done & (pipe_row_q[6] == ROW_PHASE) & (pipe_facet_q[6] == 3'(facet));
+
+        frg_clock_gate u_phase_gate (
+            .clk         (clk),
+            .enable      (gate_enable & (phase_row_write | phase_angle_write)),
+            .test_enable (scan_en),
+            .force_on    (reset),
+            .gated_clk   (phase_clk)
+        );
+
+        frg_clock_gate u_step_gate (
+            .clk         (clk),
+            .enable      (gate_enable & step_write),
+            .test_enable (scan_en),
+            .force_on    (reset),
+            .gated_clk   (step_clk)
+        );
+
+        always_ff @(posedge phase_clk) begin
+            phase_q[facet] <= phase_angle_write ? angle_sum : {row_sum_q[22:0], 9'd0};
         end
-        if (angle_issue && !first_q && angle_kind_q == KIND_P0) begin
-            phase_q[angle_facet_q] <= angle_sum;
-        end
-        if (ratio_done && pipe_row_q[6] == ROW_PHASE) begin
-            step_q[pipe_facet_q[6]] <= ratio_sum[42:11];
+
+        always_ff @(posedge step_clk) begin
+            step_q[facet] <= ratio_sum[42:11];
         end
     end
 
@@ -469,45 +523,51 @@ module frg_geometry #(
     logic [23:0] du_q [FACETS];
     logic [23:0] dv_q [FACETS];
 
-    always_ff @(posedge gated_clk) begin
-        if (row_done) begin
-            if (pipe_row_q[3] == ROW_U) begin
-                u_q[pipe_facet_q[3]] <= coordinate;
-            end
-            if (pipe_row_q[3] == ROW_V) begin
-                v_q[pipe_facet_q[3]] <= coordinate;
-            end
+    // One clock gate a field and facet, so that a write needs no hold
+    // multiplexer
+    for (genvar facet = 0; facet < FACETS; facet++) begin : g_seed
+        logic [6:0] field_write;
+        logic [6:0] field_clk;
+
+        assign field_write[0] = row_done & (pipe_row_q[3] == ROW_U) & (pipe_facet_q[3] == 3'(facet));
+        assign field_write[1] = row_done & (pipe_row_q[3] == ROW_V) & (pipe_facet_q[3] == 3'(facet));
+        assign field_write[2] = ratio_done & (pipe_row_q[6] == ROW_U) & (pipe_facet_q[6] == 3'(facet));
+        assign field_write[3] = ratio_done & (pipe_row_q[6] == ROW_V) & (pipe_facet_q[6] == 3'(facet));
+        assign field_write[4] = cordic_valid & (result_kind_q == KIND_P0) & (result_facet_q == 3'(facet));
+        assign field_write[5] = cordic_valid & (result_kind_q == KIND_P1) & (result_facet_q == 3'(facet));
+        assign field_write[6] = cordic_valid & (result_kind_q != KIND_P0) & (result_kind_q != KIND_P1)
+                              & (result_facet_q == 3'(facet));
+
+        for (genvar field = 0; field < 7; field++) begin : g_field
+            frg_clock_gate u_gate (
+                .clk         (clk),
+                .enable      (gate_enable & field_write[field]),
+                .test_enable (scan_en),
+                .force_on    (reset),
+                .gated_clk   (field_clk[field])
+            );
         end
-        if (ratio_done) begin
-            if (pipe_row_q[6] == ROW_U) begin
-                du_q[pipe_facet_q[6]] <= ratio_sum[43:20];
-            end
-            if (pipe_row_q[6] == ROW_V) begin
-                dv_q[pipe_facet_q[6]] <= ratio_sum[43:20];
-            end
-        end
-        if (cordic_valid) begin
-            case (result_kind_q)
-                KIND_P0: p0_q[result_facet_q] <= cordic_phasor;
-                KIND_P1: p1_q[result_facet_q] <= cordic_phasor;
-                default: s2_q[result_facet_q] <= cordic_phasor;
-            endcase
-        end
+
+        always_ff @(posedge field_clk[0]) u_q[facet]  <= coordinate;
+        always_ff @(posedge field_clk[1]) v_q[facet]  <= coordinate;
+        always_ff @(posedge field_clk[2]) du_q[facet] <= ratio_sum[43:20];
+        always_ff @(posedge field_clk[3]) dv_q[facet] <= ratio_sum[43:20];
+        always_ff @(posedge field_clk[4]) p0_q[facet] <= cordic_phasor;
+        always_ff @(posedge field_clk[5]) p1_q[facet] <= cordic_phasor;
+        always_ff @(posedge field_clk[6]) s2_q[facet] <= cordic_phasor;
     end
 
     // ------------------------------------------------------------------------
     // Seed output register
     // ------------------------------------------------------------------------
-    always_ff @(posedge gated_clk) begin
-        if (seed_select_valid) begin
-            seed_p0 <= p0_q[seed_select];
-            seed_p1 <= p1_q[seed_select];
-            seed_s2 <= s2_q[seed_select];
-            seed_u  <= u_q[seed_select];
-            seed_v  <= v_q[seed_select];
-            seed_du <= du_q[seed_select];
-            seed_dv <= dv_q[seed_select];
-        end
+    always_ff @(posedge word_clk[WORD_SEED]) begin
+        seed_p0 <= p0_q[seed_select];
+        seed_p1 <= p1_q[seed_select];
+        seed_s2 <= s2_q[seed_select];
+        seed_u  <= u_q[seed_select];
+        seed_v  <= v_q[seed_select];
+        seed_du <= du_q[seed_select];
+        seed_dv <= dv_q[seed_select];
     end
 
     // ------------------------------------------------------------------------

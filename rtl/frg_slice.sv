@@ -160,6 +160,7 @@ module frg_slice #(
     ) u_vis_in (
         .clk               (clk),
         .reset             (reset),
+        .scan_en           (scan_en),
         .accept            (accept),
         .s_axis_vis_tdata  (s_axis_vis_tdata),
         .s_axis_vis_tuser  (s_axis_vis_tuser),
@@ -381,6 +382,7 @@ module frg_slice #(
     frg_drain u_drain (
         .clk                (clk),
         .reset              (reset),
+        .scan_en            (scan_en),
         .start              (drain_start),
         .active             (drain_active),
         .drain_read         (drain_read),

@@ -69,6 +69,7 @@ module frg_state_file #(
         logic        lane_coord;
         logic        write_any;
         logic        entry_clk;
+        logic        whole_clk;
 
         logic [31:0] p0_q;
         logic [31:0] p1_q;
@@ -95,6 +96,16 @@ module frg_state_file #(
             .gated_clk   (entry_clk)
         );
 
+        // The step and increments change only with a whole-entry re-seed, so
+        // they have a gate of their own and no hold multiplexer
+        frg_clock_gate u_whole_gate (
+            .clk         (clk),
+            .enable      (seed_whole),
+            .test_enable (scan_en),
+            .force_on    (reset),
+            .gated_clk   (whole_clk)
+        );
+
         // The re-seed replaces the lane write-back of the same cycle, so it
         // takes priority field by field. A later set leaves U and V to the lane.
         always_ff @(posedge entry_clk) begin
@@ -111,15 +122,18 @@ module frg_state_file #(
             end
 
             if (seed_whole) begin
-                s2_q <= rs_s2;
-                u_q  <= rs_u;
-                v_q  <= rs_v;
-                du_q <= rs_du;
-                dv_q <= rs_dv;
+                u_q <= rs_u;
+                v_q <= rs_v;
             end else if (lane_coord) begin
-                u_q  <= cw_u[OWNER];
-                v_q  <= cw_v[OWNER];
+                u_q <= cw_u[OWNER];
+                v_q <= cw_v[OWNER];
             end
+        end
+
+        always_ff @(posedge whole_clk) begin
+            s2_q <= rs_s2;
+            du_q <= rs_du;
+            dv_q <= rs_dv;
         end
 
         assign phasor_even[facet] = p0_q;

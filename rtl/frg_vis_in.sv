@@ -8,6 +8,7 @@ module frg_vis_in #(
 ) (
     input  logic         clk,
     input  logic         reset,
+    input  logic         scan_en,
     input  logic         accept,
 
     input  logic [127:0] s_axis_vis_tdata,
@@ -135,14 +136,23 @@ module frg_vis_in #(
 
     // The free entry at the write pointer takes the bus in every ready cycle,
     // so the data inputs reach flops with no port in their enable. A beat
-    // that is not stored is overwritten by the next one.
-    always_ff @(posedge clk) begin
-        for (int i = 0; i < DEPTH; i++) begin
-            if (tready_q && write_pointer_q[INDEX_BITS-1:0] == INDEX_BITS'(i)) begin
-                entry_data_q[i]   <= s_axis_vis_tdata;
-                entry_header_q[i] <= s_axis_vis_tuser;
-                entry_last_q[i]   <= entry_last_in;
-            end
+    // that is not stored is overwritten by the next one. Each entry has a
+    // clock gate, so that its flops need no hold multiplexer.
+    for (genvar i = 0; i < DEPTH; i++) begin : g_entry
+        logic entry_clk;
+
+        frg_clock_gate u_gate (
+            .clk         (clk),
+            .enable      (tready_q & (write_pointer_q[INDEX_BITS-1:0] == INDEX_BITS'(i))),
+            .test_enable (scan_en),
+            .force_on    (reset),
+            .gated_clk   (entry_clk)
+        );
+
+        always_ff @(posedge entry_clk) begin
+            entry_data_q[i]   <= s_axis_vis_tdata;
+            entry_header_q[i] <= s_axis_vis_tuser;
+            entry_last_q[i]   <= entry_last_in;
         end
     end
 
