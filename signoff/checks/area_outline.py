@@ -16,7 +16,6 @@ CORE_MARGIN = 2.16
 ASPECT = 1.5
 ASPECT_TOLERANCE = 0.02
 UTILIZATION = 54.0
-UTILIZATION_TOLERANCE = 2.0
 FILL = re.compile(r"^(FILLER|DECAP)")
 
 CORE_BOX = re.compile(r"Core BBox: \(\s*(\S+)\s+(\S+)\s*\) \(\s*(\S+)\s+(\S+)\s*\)")
@@ -118,8 +117,7 @@ def main():
         ("Core", f"{width:.2f} x {height:.2f} um", "wider east-west", width > height),
         ("Aspect", f"{aspect:.3f}", f"{ASPECT} within {100 * ASPECT_TOLERANCE:.0f}%",
          abs(aspect - ASPECT) <= ASPECT_TOLERANCE * ASPECT),
-        ("Starting utilization", f"{start:.1f}%", f"{UTILIZATION:.0f}% within {UTILIZATION_TOLERANCE:.0f} points",
-         abs(start - UTILIZATION) <= UTILIZATION_TOLERANCE),
+        ("Starting utilization", f"{start:.1f}%", f"at most {UTILIZATION:.1f}%", round(start, 1) <= UTILIZATION),
         ("Final utilization", f"{final:.1f}%", "reported", True),
     ]
     print(f"{'Item':<21}  {'Measured':<20}  {'Target':<28}  Result")

@@ -129,5 +129,7 @@ area-outline-bad:
 	@mkdir -p $(CHECKS_DIR)
 	$(call expect_failure,area-outline-bad,$(AREA_OUTLINE) --floorplan-logs $(CASES)/outline_bad.log \
 	  --def $(CASES)/outline_bad.def,die, core, aspect, starting utilization off target)
+	$(call expect_failure,area-outline-full,$(AREA_OUTLINE) --floorplan-logs $(CASES)/outline_full.log \
+	  --def $(CASES)/outline_full.def,FAIL  area and outline: starting utilization off target)
 	$(call expect_failure,area-outline-missing,$(AREA_OUTLINE) --floorplan-logs $(CASES)/outline_bad.log \
 	  --def $(CASES)/missing.def,^FAIL  area and outline)
