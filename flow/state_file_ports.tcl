@@ -27,7 +27,7 @@ set lane_registers {}
 set outside_registers {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {![$master isSequential] || [string match ICG* [$master getName]]} continue
+  if {![$master isSequential] || [$master isBlock] || [string match ICG* [$master getName]]} continue
   set name [string map {\\ {}} [$inst getName]]
   if {[regexp {^u_state_file\.g_facet\[(\d+)\]\.(p0|p1|s2|u|v|du|dv)_q} $name -> facet field]} {
     dict lappend storage $facet,$field [$inst getName]
@@ -38,7 +38,7 @@ foreach inst [$block getInsts] {
   }
 }
 set lane_count [dict size $lane_registers]
-if {!$lane_count || ![dict size $storage]} {
+if {!$lane_count || 8 % $lane_count || ![dict size $storage]} {
   error "state_file_ports: found $lane_count lanes and [dict size $storage] storage fields"
 }
 set slot [expr {8 / $lane_count}]
@@ -52,15 +52,37 @@ proc fields {storage facets names} {
       }
     }
   }
-  return [get_cells $cells]
+  return $cells
+}
+
+# A port whose cells or data pins are not found stops the run here, under
+# the port's own name.
+proc cells {label names} {
+  set found [get_cells $names]
+  if {![llength $found]} {
+    error "state_file_ports: $label has no cells"
+  }
+  return $found
+}
+
+proc data_pins {label names} {
+  set found [get_pins -of_objects [cells $label $names] -filter "lib_pin_name == D"]
+  if {![llength $found]} {
+    error "state_file_ports: $label has no data pins"
+  }
+  return $found
 }
 
 # ----------------------------------------------------------------------------
 # Ports
 # ----------------------------------------------------------------------------
-# A read port is every path that starts at its fields. A lane's write port is
-# every path from that lane's registers to its fields, and the re-seed port
-# every path from outside the lanes and the state file to any field.
+# Every flop is a scan flop, and a field's output also feeds the next flop's
+# SI pin in its chain. Each port is therefore bounded at both ends, so that
+# chain links and the scan ports fall outside every row. A read port runs from
+# its fields to the D pins of its own lane's registers. A lane's write port
+# runs from that lane's registers to the D pins of its fields, and the re-seed
+# port from the flops outside the lanes and the state file to the D pins of
+# every field.
 set ports {}
 set all_facets {}
 for {set lane 0} {$lane < $lane_count} {incr lane} {
@@ -69,57 +91,93 @@ for {set lane 0} {$lane < $lane_count} {incr lane} {
     lappend facets $facet
   }
   lappend all_facets {*}$facets
-  set sources [get_cells [dict get $lane_registers $lane]]
-  lappend ports [list "lane $lane phasor read"     [list -from [fields $storage $facets {p0 p1 s2}]]]
-  lappend ports [list "lane $lane coordinate read" [list -from [fields $storage $facets {u v du dv}]]]
-  lappend ports [list "lane $lane phasor write"    [list -from $sources -to [fields $storage $facets {p0 p1}]]]
-  lappend ports [list "lane $lane coordinate write" [list -from $sources -to [fields $storage $facets {u v}]]]
+  set registers [dict get $lane_registers $lane]
+  set label "lane $lane phasor read"
+  lappend ports [list $label [list -from [cells $label [fields $storage $facets {p0 p1 s2}]] \
+    -to [data_pins $label $registers]]]
+  set label "lane $lane coordinate read"
+  lappend ports [list $label [list -from [cells $label [fields $storage $facets {u v du dv}]] \
+    -to [data_pins $label $registers]]]
+  set label "lane $lane phasor write"
+  lappend ports [list $label [list -from [cells $label $registers] \
+    -to [data_pins $label [fields $storage $facets {p0 p1}]]]]
+  set label "lane $lane coordinate write"
+  lappend ports [list $label [list -from [cells $label $registers] \
+    -to [data_pins $label [fields $storage $facets {u v}]]]]
 }
-lappend ports [list "re-seed write" [list -from [get_cells $outside_registers] \
-  -to [fields $storage $all_facets {p0 p1 s2 u v du dv}]]]
+set label "re-seed write"
+lappend ports [list $label [list -from [cells $label $outside_registers] \
+  -to [data_pins $label [fields $storage $all_facets {p0 p1 s2 u v du dv}]]]]
 
 # ----------------------------------------------------------------------------
-# Slack at SS and FF
+# Slack at each corner
 # ----------------------------------------------------------------------------
 proc worst {selection delay scene} {
   set ends [find_timing_paths {*}$selection -path_delay $delay -scenes $scene -group_path_count 1 -sort_by_slack]
   if {![llength $ends]} {
-    return [list "" ""]
+    return {}
   }
   set end [lindex $ends 0]
-  return [list [get_property $end slack] [get_full_name [get_property $end endpoint]]]
+  return [list [get_property $end slack] [get_full_name [get_property $end startpoint]] \
+    [get_full_name [get_property $end endpoint]]]
 }
 
-set report [open $::env(STATE_FILE_REPORT) w]
-puts $report "State-file port slack in ps, functional mode, extracted parasitics, $lane_count lane(s)"
-puts $report ""
-puts $report [format "%-26s %10s %10s %10s %10s" port "setup SS" "hold SS" "setup FF" "hold FF"]
-set details {}
+set scenes $::env(CORNERS)
+set heading [format %-26s port]
+foreach scene $scenes {
+  set corner [string map {slow SS fast FF} $scene]
+  append heading [format " %10s %10s" "setup $corner" "hold $corner"]
+}
+
+set rows {}
+set paths {setup {} hold {}}
+set start_width 10
 set missing 0
 foreach port $ports {
   lassign $port label selection
-  set row [list $label]
-  foreach scene {slow fast} {
-    foreach delay {max min} {
-      lassign [worst $selection $delay $scene] slack endpoint
-      if {$slack eq ""} {
+  set row [format %-26s $label]
+  foreach scene $scenes {
+    set corner [string map {slow SS fast FF} $scene]
+    foreach delay {max min} check {setup hold} {
+      set found [worst $selection $delay $scene]
+      if {![llength $found]} {
         incr missing
-        lappend row "-"
+        append row [format " %10s" -]
+        dict lappend paths $check [list $label $corner - -]
         continue
       }
-      lappend row [format %.1f $slack]
-      if {$scene eq "slow" && $delay eq "max"} {
-        lappend details [format "%-26s worst setup at SS ends at %s" $label $endpoint]
-      }
+      lassign $found slack startpoint endpoint
+      append row [format " %10.1f" $slack]
+      dict lappend paths $check [list $label $corner $startpoint $endpoint]
+      set start_width [expr {max($start_width, [string length $startpoint])}]
     }
   }
-  lassign $row label setup_slow hold_slow setup_fast hold_fast
-  puts $report [format "%-26s %10s %10s %10s %10s" $label $setup_slow $hold_slow $setup_fast $hold_fast]
+  lappend rows $row
 }
+
+# ----------------------------------------------------------------------------
+# Report
+# ----------------------------------------------------------------------------
+set report [open $::env(STATE_FILE_REPORT) w]
+puts $report "State-file port slack in ps, functional mode, extracted parasitics, $lane_count lane(s)"
 puts $report ""
-puts $report [join $details \n]
+puts $report $heading
+puts $report [join $rows \n]
+puts $report ""
+puts $report "Read ports end at the D pins of their lane's registers and write ports at the"
+puts $report "D pins of their fields. Scan links (QN to SI) and the scan ports are in no row."
+foreach check {setup hold} {
+  puts $report ""
+  puts $report "Worst $check path of each port"
+  puts $report ""
+  puts $report [format "%-26s %-6s %-*s %s" port corner $start_width startpoint endpoint]
+  foreach path [dict get $paths $check] {
+    lassign $path label corner startpoint endpoint
+    puts $report [format "%-26s %-6s %-*s %s" $label $corner $start_width $startpoint $endpoint]
+  }
+}
 close $report
 
 if {$missing} {
-  error "state_file_ports: $missing port and corner pairs have no timed path"
+  error "state_file_ports: $missing port, corner and check combinations have no timed path"
 }
