@@ -67,7 +67,7 @@ FLOORPLAN_INPUTS = $(SYNTH_NETLIST) $(PROJECT_ROOT)/flow/config.mk $(PROJECT_ROO
 PLACE_INPUTS = $(FLOW_WORK)/floorplan.sha256 $(PROJECT_ROOT)/flow/scan_stitch.tcl \
   $(PROJECT_ROOT)/flow/check_place.tcl
 
-.PHONY: synth floorplan place place-report check-floorplan check-floorplan-bad stamps-force
+.PHONY: synth floorplan place place-report area-by-kind check-floorplan check-floorplan-bad stamps-force
 stamps-force:
 
 $(SYNTH_DIR)/inputs.sha256: stamps-force
@@ -130,5 +130,13 @@ place-report: $(PLACED_DB)
 	RESULTS_DIR=$(RESULTS) REPORTS_DIR=$(REPORTS) FLOW_HOME=$(FLOW_HOME) \
 	  $(call layout_session,$(PROJECT_ROOT)/flow/report_place.tcl,$(REPORTS)/3_3_place_gp_report.log)
 	@cat $(REPORTS)/3_3_place_gp_units.rpt $(REPORTS)/3_3_place_gp_slow.rpt | head -40
+
+# ----------------------------------------------------------------------------
+# Area by unit and kind, and each unit's slack at placement
+# ----------------------------------------------------------------------------
+# It only reads the build folder, so BUILD_DIR may name a run kept elsewhere,
+# and it prints its tables.
+area-by-kind:
+	@LAYOUT_TOOL=$(LAYOUT_TOOL) $(PYTHON) $(PROJECT_ROOT)/flow/area_by_kind.py $(BUILD_DIR)
 
 include $(PROJECT_ROOT)/flow/backend.mk
