@@ -407,8 +407,10 @@ module frg_geometry #(
     // ------------------------------------------------------------------------
     // phase_q starts at phi0 and gains 32 dphi with each later set, so it
     // always holds the phase of the last re-seed point c0.
-    logic [31:0] phase_q [FACETS];
-    logic [31:0] step_q  [FACETS];
+    // Packed, because each facet's word has a clock of its own, and an
+    // unpacked array would be read as a memory with eight write clocks
+    logic [FACETS-1:0][31:0] phase_q;
+    logic [FACETS-1:0][31:0] step_q;
     logic [31:0] facet_phase;
     logic [31:0] facet_step;
     logic [31:0] angle_base;
@@ -515,13 +517,14 @@ module frg_geometry #(
     // ------------------------------------------------------------------------
     // Seed buffer
     // ------------------------------------------------------------------------
-    logic [31:0] p0_q [FACETS];
-    logic [31:0] p1_q [FACETS];
-    logic [31:0] s2_q [FACETS];
-    logic [23:0] u_q  [FACETS];
-    logic [23:0] v_q  [FACETS];
-    logic [23:0] du_q [FACETS];
-    logic [23:0] dv_q [FACETS];
+    // Packed for the same reason as the phase and step words
+    logic [FACETS-1:0][31:0] p0_q;
+    logic [FACETS-1:0][31:0] p1_q;
+    logic [FACETS-1:0][31:0] s2_q;
+    logic [FACETS-1:0][23:0] u_q;
+    logic [FACETS-1:0][23:0] v_q;
+    logic [FACETS-1:0][23:0] du_q;
+    logic [FACETS-1:0][23:0] dv_q;
 
     // One clock gate a field and facet, so that a write needs no hold
     // multiplexer
