@@ -17,10 +17,11 @@ UNIT_SEEDS   := 1 2
 GEOMETRY_FILES := tests/unit/frg_geometry_tb.sv $(BENCH_MODELS) $(BENCH_RTL)
 GEOMETRY_MODEL := $(BENCH_BUILD)/geometry_model/frg_model.o
 PAUSE_FILES    := tests/unit/frg_pause_tb.sv $(BENCH_MODELS) $(BENCH_RTL)
+SRAM_FILES     := tests/unit/frg_sram_scan_tb.sv tb/fakeram_256x64.sv rtl/frg_sram_256x64.sv
 
 VERILATE := verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j $(THREADS) --build-jobs $(THREADS)
 
-.PHONY: bench bench-four-state unit unit-core unit-geometry unit-pause xcheck
+.PHONY: bench bench-four-state unit unit-core unit-geometry unit-pause unit-sram xcheck
 
 # ----------------------------------------------------------------------------
 # Top-level testbench
@@ -52,7 +53,7 @@ $(BENCH_BUILD)/unit_L%/Vfrg_core_tb: $(UNIT_FILES)
 	$(VERILATE) --top-module frg_core_tb -GLANES=$* --Mdir $(@D) $(UNIT_FILES) > $(@D).log 2>&1 \
 	  || { tail -n 20 $(@D).log; exit 1; }
 
-unit: unit-core unit-geometry unit-pause
+unit: unit-core unit-geometry unit-pause unit-sram
 
 unit-core: $(foreach lanes,$(UNIT_LANES),$(BENCH_BUILD)/unit_L$(lanes)/Vfrg_core_tb)
 	@failed=0; \
@@ -109,3 +110,16 @@ unit-pause: $(BENCH_BUILD)/pause/Vfrg_pause_tb
 	  if grep -q "UNIT FAIL" $$log || ! grep -q "^UNIT PASS" $$log; then failed=1; fi; \
 	done; \
 	exit $$failed
+
+# ----------------------------------------------------------------------------
+# SRAM wrapper during scan shift
+# ----------------------------------------------------------------------------
+$(BENCH_BUILD)/sram/Vfrg_sram_scan_tb: $(SRAM_FILES)
+	mkdir -p $(@D)
+	$(VERILATE) --top-module frg_sram_scan_tb --Mdir $(@D) $(SRAM_FILES) > $(@D).log 2>&1 \
+	  || { tail -n 20 $(@D).log; exit 1; }
+
+unit-sram: $(BENCH_BUILD)/sram/Vfrg_sram_scan_tb
+	@$< > $(BENCH_BUILD)/sram_run.log 2>&1 || true
+	@grep -E "^UNIT" $(BENCH_BUILD)/sram_run.log
+	@! grep -q "UNIT FAIL" $(BENCH_BUILD)/sram_run.log && grep -q "^UNIT PASS" $(BENCH_BUILD)/sram_run.log
