@@ -279,9 +279,11 @@ U, V      48    lane coordinate port, re-seed port (first set)
 dU, dV    48    re-seed port (first set)
 ========= ===== ===============================================
 
-That is 192 bits a facet, 1,536 in all, in flip-flops grouped by facet
-behind one clock gate each. The state file has no reset, since every entry
-is seeded before it is read.
+That is 192 bits a facet, 1,536 in all, in flip-flops grouped by facet. P0,
+P1, U and V of a facet share one clock gate. S2, dU and dV change only with
+a whole-entry re-seed, so they have a second gate whose enable is that
+write, and need no hold multiplexer. The state file has no reset, since
+every entry is seeded before it is read.
 
 Each lane has a phasor read port (P and S2, 64 bits), a coordinate read port
 (96 bits), a phasor write port and a coordinate write port. The geometry unit
@@ -631,9 +633,33 @@ Full scan uses ``SDFH`` flops, whose output is inverted, so the stitching
 follows each chain's polarity. There are 16 chains, 15 on ``clk`` and one on
 ``pclk``, stitched by placement. No chain ends on a synchronizer's first
 stage. Clock gates are ``ICG`` cells behind ``frg_clock_gate``, with the test
-enable tied to ``scan_en``. The gated groups are the state-file entries per
-facet, the facet table, each lane, each tile and the geometry unit. The SRAM
-chip enable is held off while ``scan_en`` is high.
+enable tied to ``scan_en``. The gated groups are listed below. A word that
+loads on a condition known early in the cycle has a gate of its own, so
+that its flops need no hold multiplexer. Inside the gated geometry unit the
+word's gate also takes the unit's enable, so every register loads in
+exactly the cycles in which it loaded behind a multiplexer.
+
+=================== ==========================================================
+Unit                Gated groups
+=================== ==========================================================
+``frg_vis_in``      each FIFO entry
+``frg_geometry``    the unit, each seed buffer field of each facet, each
+                    facet's phase and step, and the header, origin, scaled,
+                    ratio and seed output words
+``frg_state_file``  each facet's P0, P1, U and V, and its S2, dU and dV
+``frg_lane``        each lane
+``frg_tile``        each tile, with its macro
+``frg_drain``       each output queue slot
+``frg_facet_table`` each table word and the ratio
+=================== ==========================================================
+
+The tiles keep one gate each. Gates on their pipeline words started the
+slice 0.5 points lower but put the macro inputs' launch flops on other
+branches than the macro's clock pin, which cost about 1,100 more hold
+buffers for the same routed utilization (run 012a). The output register of
+the drain keeps its multiplexer, because its load depends on
+``m_axis_tile_tready``, which arrives late. The SRAM chip enable is held off
+while ``scan_en`` is high.
 
 12 Floorplan
 ============
@@ -755,27 +781,57 @@ the excess in the geometry unit, so release 1.0 was built with L = 1 (53,294
 placed cells at run 002). It takes one visibility every 8 cycles, 125 million
 a second, which the requirement accepts for L = 1 to 4. Release 2.0 is the
 planned L = 2, one visibility every 4 cycles, 250 million a second, in the
-same die, with the geometry unit folded to its work (section 7.3).
+same die, with the geometry unit folded to its work (section 7.3). Release
+2.1 is the same grade with clock gates in place of the hold multiplexers of
+its widest loaded words (sections 11 and 16.1).
 
 16.1 Area of the two-lane grade
 -------------------------------
 
-The die is frozen, so the grade must start inside the outline's window of
-54% plus or minus 2 points of the 26,148 um2 core. That is a design area
-(cells and macros at the floorplan) between 13,597 and 14,643 um2. Release
-1.0 started at 14,118 um2 (54.0%, run 007). With the unfolded geometry unit,
-L = 2 started at 15,191 um2 (58.1%): the second lane, the FIFO's two more
-beats and the state file's second set of ports added 1,073 um2. The state
-file keeps its size, because each lane's read selects narrow from eight
-entries to four. The geometry unit therefore had to give back between 548
-and 1,594 um2.
+The die is frozen, so the grade must start at no more than 54.0% of the
+26,148 um2 core, a design area (cells and macros at the floorplan) of at
+most 14,120 um2. Release 1.0 started at 14,118 um2 (54.0%, run 007). With the
+unfolded geometry unit, L = 2 started at 15,191 um2 (58.1%): the second lane,
+the FIFO's two more beats and the state file's second set of ports added
+1,073 um2. The state file keeps its size, because each lane's read selects
+narrow from eight entries to four.
 
-The fold of section 7.3 gives back 582 um2 at synthesis, where the unit
-falls from 2,908 to 2,326 um2 (19,443 to 16,436 cells, 3,987 to 3,083 flops),
-and 647 um2 at the floorplan, where its flops take their scan size. The
-grade starts at 14,635 um2 (56.0%, run 010) with its flops at scan size,
-inside the window but at its top. The parts of the unit are given below, at
-synthesis.
+The fold of section 7.3 gave back 582 um2 at synthesis, where the unit fell
+from 2,908 to 2,326 um2 (19,443 to 16,436 cells, 3,987 to 3,083 flops), and
+647 um2 at the floorplan, where its flops take their scan size. Release 2.0
+started at 14,635 um2 (56.0%, run 010).
+
+At run 010 the flops were 47% of the standard-cell area at the floorplan,
+and 7,684 of the 11,649 register bits loaded on a condition through a hold
+multiplexer in front of each flop, 841 um2 of gates in all (294 um2 in the
+geometry unit, 213 in the tiles, 126 in the state file, 93 in the input FIFO
+and 69 in the drain). Clock gates on those words (section 11) remove the
+multiplexers everywhere but in the tiles, and release 2.1 starts at 13,994
+um2 (53.5%, run 012). The table below gives the standard-cell area of each
+unit at the floorplan, with the flops at scan size.
+
+=============== ========== ========== ===========================================
+Unit            Run 010    Run 012    Change
+=============== ========== ========== ===========================================
+Input FIFO      518.5      394.5      six entry gates
+Geometry        2,551.4    2,198.8    seed buffer, phase, step and words gated
+State file      995.7      902.4      S2, dU, dV gated apart
+Lanes (2)       1,867.9    1,861.9
+Tiles (8)       1,235.9    1,224.7    unchanged RTL
+Drain           366.5      311.8      three queue slot gates
+Control         111.6      110.1
+Registers       1,262.5    1,264.8    APB, facet table and synchronizers
+Other           103.3      103.3      taps
+Total           9,016.9    8,376.0
+=============== ========== ========== ===========================================
+
+The input FIFO keeps its 2L + 2 = 6 beats. At L = 2 the same bench measured
+4.42 cycles a visibility with 4 beats and 4.00 with 5, so the sixth beat is
+the margin of the first-set budget (section 7.2), not rate, and it costs
+about 47 um2 at the floorplan now that the entries need no multiplexer.
+
+The geometry unit's storage is unchanged. The parts of the unit are given
+below, at synthesis, before the fold and at run 010.
 
 =================================== ============== ==============
 Part                                Before         After
@@ -792,41 +848,43 @@ Control                             56 flops       75 flops
 The requirement's estimate of 5,000 cells for the unit is not reachable,
 because the unit must hold a whole seed set for eight facets (1,536 bits),
 the phase and step of every facet for the later sets (512 bits) and the
-selected entry (192 bits). These 2,240 flops, each with its write select,
-and the eight-way read select of the 192-bit entry come to about 5,000 cells
-by themselves. The CORDIC cannot fold further, since
-one angle every two cycles is what the first-set budget needs, and a unit
-small enough for the estimate would also start the grade below the
-outline's window.
+selected entry (192 bits). These 2,240 flops and the eight-way read select
+of the 192-bit entry come to about 3,000 cells by themselves, and the rest
+of the unit, mostly the multipliers and the CORDIC, to about 9,000 more
+(12,142 cells at the floorplan of run 012). The CORDIC cannot fold
+further, since one angle every two cycles is what the first-set budget
+needs. The seed set cannot be written as it is computed, because all eight
+facets are re-seeded within eight consecutive cycles (section 6.2) while the
+CORDIC takes 42 to 64 cycles to compute a set.
 
 At L = 2 the state file has two phasor and two coordinate read ports, two
 phasor and two coordinate write ports, and the re-seed port.
 
 The requirement's estimates are compared below with the placed cells of
-each unit in the final layout of each grade (runs 007 and 010, counted by
-``flow/unit_cells.py``). The planned size of each unit at L = 2 is that of
-run 010.
+each unit in the final layout of each release (runs 007, 010 and 012,
+counted by ``flow/unit_cells.py``). The planned size of each unit at L = 2
+is that of run 012.
 
-=============================== ========== ========= ========= ==============================
-Unit                            Estimate   Placed    Placed    Main cause of the difference
-                                (L = 2)    (L = 1)   (L = 2)   from the estimate
-=============================== ========== ========= ========= ==============================
-Lanes                           32,000     5,959     11,922    radix-4 Booth multipliers
-State file                      8,000      5,588     5,714     1,600 flops, muxes of
-                                                               four entries a port
-Geometry                        5,000      18,872    16,213    seed buffer, phase registers,
-                                                               folded CORDIC
-Input, drain and control        5,000      4,851     5,988     FIFO of 2L + 2 beats
-Tiles (8)                                  7,631     7,542     accumulators, macro port
-APB, facet table, top level                5,694     5,697     facet table flops, read muxes
-Hold, clock, repair and scan               5,814     6,721     added by the layout
+=============================== ========== ========= ========= ========= ==============================
+Unit                            Estimate   Placed    Placed    Placed    Main cause of the difference
+                                (L = 2)    1.0       2.0       2.1       from the estimate
+=============================== ========== ========= ========= ========= ==============================
+Lanes                           32,000     5,959     11,922    11,874    radix-4 Booth multipliers
+State file                      8,000      5,588     5,714     4,533     1,600 flops, muxes of
+                                                                         four entries a port
+Geometry                        5,000      18,872    16,213    11,881    seed buffer, phase registers,
+                                                                         folded CORDIC
+Input, drain and control        5,000      4,851     5,988     3,762     FIFO of 2L + 2 beats
+Tiles (8)                                  7,631     7,542     7,338     accumulators, macro port
+APB, facet table, top level                5,694     5,697     5,708     facet table flops, read muxes
+Hold, clock, repair and scan               5,814     6,721     5,899     added by the layout
 enable buffers
-Taps                                       3,334     3,334     one per 30 um of row
-Total                           50,000     57,743    63,131
-=============================== ========== ========= ========= ==============================
+Taps                                       3,334     3,334     3,334     one per 30 um of row
+Total                           50,000     57,743    63,131    54,329
+=============================== ========== ========= ========= ========= ==============================
 
-The sign-off command counts 54,409 (L = 1) and 59,797 (L = 2) placed cells
-in the same layouts, taps aside.
+The sign-off command counts 54,409 (release 1.0), 59,797 (release 2.0) and
+50,995 (release 2.1) placed cells in the same layouts, taps aside.
 
 The forwarding select of the tiles, which acts only at L = 4, and the odd
 re-seed strobe, which only L = 4 separates from the even one, are built only

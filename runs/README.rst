@@ -27,6 +27,10 @@ Run   Commit     L        Stage reached    WNS    TNS    Hold   Overflow DRC   A
 009   4c3963e    2        sign-off, PASS   +47.5  0      +7.6   0        0     9,625     ``009-two-lane.rst``
 010   835ce46    2        sign-off, PASS   +65.4  0      +8.8   0        0     9,598     ``010-equivalence.rst``
 011   38d796c    2        release, PASS    +65.4  0      +8.8   0        0     9,598     ``011-release.rst``
+012a  (trial)    2        GDS              n/a    n/a    n/a    n/a      n/a   n/a       ``012-area-recovery.rst``
+012b  (trial)    2        GDS, 3 versions  n/a    n/a    n/a    n/a      n/a   n/a       ``012-area-recovery.rst``
+012c  28bbf60    2        sign-off, fail   n/a    n/a    n/a    n/a      0     n/a       ``012-area-recovery.rst``
+012   d3bfcc4    2        sign-off, PASS   +57.5  0      +8.8   0        0     8,875     ``012-area-recovery.rst``
 ===== ========== ======== ================ ====== ====== ====== ======== ===== ========= ==========================
 
 (1) from a trial global route made for the congestion picture, not part of
@@ -39,4 +43,7 @@ report listed 66 spacing violations between the M8 supply straps of that
 layout (run 007's record). Run 007 has none. Run 009a is the first whole
 run of the two-lane grade, which failed the drop check (VSS 3.57%). Run 009
 signed off, but its placed netlist could not be proven equal to the RTL
-(run 010's record).
+(run 010's record). Runs 012a and 012b were laid out only to compare
+versions of the tiles, and only their utilization and hold buffers were
+read. Run 012c failed the register-transfer check, whose figures it did not
+keep (run 012's record).
