@@ -5,7 +5,7 @@ ASIC. It takes baseline visibilities on a 128-bit AXI4-Stream, rotates each one
 into eight facet frames with exact CORDIC phasors re-seeded every 32 channels,
 and adds it into the nearest cell of each facet's 16 x 16 tile, held in eight
 256 x 64 SRAMs and read out on a second AXI4-Stream. It is one flat ASAP7
-block at 1.0 GHz with about 60,000 placed cells and eight SRAM macros.
+block at 1.0 GHz with about 51,000 placed cells and eight SRAM macros.
 
 It is built with two lanes (L = 2), so it takes one visibility every 4
 cycles, 250 million visibilities a second. The lane count sets the rate (one
@@ -15,7 +15,7 @@ and register view `doc/interface.rst`, and the notes for chip integration
 
 ![Cells of frg_slice by unit](doc/layout.png)
 
-The picture shows the cells of the routed layout of run 010 (commit 835ce46)
+The picture shows the cells of the routed layout of run 012 (commit d3bfcc4)
 by unit, drawn by `make picture`: the input and geometry unit on the west,
 the fenced state file in the middle band, lane 0 and lane 1 fenced east of
 it between the state file and their tile rows, the tile macros as mirrored
@@ -28,80 +28,85 @@ generated names. Grey cells are clock, hold, repair and scan-enable buffers.
 
 | Release | Commit | Lanes | Rate | Record |
 |---|---|---|---|---|
+| 2.1 | named in `runs/013-release.rst`, with the layout of run 012 | 2 | one visibility every 4 cycles, 250 million a second | run 012, `runs/012-area-recovery.rst` |
 | 2.0 | 38d796c | 2 | one visibility every 4 cycles, 250 million a second | runs 010 and 011, `runs/011-release.rst` |
 | 1.0 | 976337b | 1 | one visibility every 8 cycles, 125 million a second | runs 007 and 008, `runs/008-release.rst` |
 
-Release 2.0 is the two-lane grade, a drop-in for release 1.0 in the chip's
-floorplan: the same die, pins, clock entry, port budgets and limits. Its
-geometry unit is folded to the work of two lanes, its lanes are fenced
-beside their tile rows, its top mesh is wider, and its LEF leaves the supply
-straps open on M9 (`doc/integration.rst` lists the changes for the chip).
-The figures of this README come from run 010 (commit 835ce46), whose layout
-the release shares. On the release commit the sign-off command's release
-bars gave `SIGNOFF PASS` with nothing open, and `make signoff` from a clean
-clone rebuilt the same layout byte for byte and reproduced every figure
-(run 011, `runs/011-release.rst`).
+Release 2.1 is release 2.0 with its area recovered, a drop-in for it: the
+same function, rate, die, pins, clock entry, port budgets, limits and views'
+format. Clock gates now stand in place of the hold multiplexers of the
+widest loaded words (the geometry unit's seed buffer, the input FIFO, the
+drain queue and the state file's step fields), so the slice starts at 53.5%
+of its core instead of 56.0% (`runs/012-area-recovery.rst`,
+`doc/integration.rst` lists what changed for the chip). The figures of this
+README come from run 012 (commit d3bfcc4), whose layout the release shares.
 
-Release 1.0 is rebuilt from its own commit, whose files include the
-testbench that now stands in the lock:
+Release 2.0 is the two-lane grade as first released (run 010) and release
+1.0 the one-lane grade (run 007). Each is rebuilt from its own commit, whose
+files include the testbench that now stands in the lock:
+
+    git clone <this repository> frg-2.0 && cd frg-2.0 && git checkout 38d796c
+    make signoff
 
     git clone <this repository> frg-1.0 && cd frg-1.0 && git checkout 976337b
     make signoff
 
-Run 008 did so and reproduced its layout byte for byte.
+Run 011 did so for release 2.0 and run 008 for release 1.0, and each
+reproduced its layout byte for byte.
 
 ## Status
 
-The two-lane grade is **signed off**: the whole sign-off command gave
-`SIGNOFF PASS` on the routed layout of commit 835ce46 (run 010,
-`runs/010-equivalence.rst`), with the die-area goal and the grade's own goal
-of at most 4.0 cycles a visibility passing, and every own script passed on
-the same layout. The SRAM macro has a typical-only Liberty view, so every
-figure that rests on it (SRAM path slack, power, IR drop) is an estimate.
+Release 2.1 is **signed off**: the whole sign-off command gave `SIGNOFF PASS`
+on the routed layout of commit d3bfcc4 (run 012, `runs/012-area-recovery.rst`),
+with the die-area goal and the grade's own goal of at most 4.0 cycles a
+visibility passing, and every own script passed on the same layout. The SRAM
+macro has a typical-only Liberty view, so every figure that rests on it (SRAM
+path slack, power, IR drop) is an estimate.
 
 The targets of the specification are compared with the measured results of
-run 010 below.
+run 012 below.
 
-| Target | Specification | Measured, run 010 |
+| Target | Specification | Measured, run 012 |
 |---|---|---|
-| Compute clock at SS, setup | 1.0 GHz | +65.4 ps, func SS |
-| Hold | no violation at SS and FF, both modes | +8.8 ps at FF, +26.1 ps at SS |
+| Compute clock at SS, setup | 1.0 GHz | +57.5 ps, func SS |
+| Hold | no violation at SS and FF, both modes | +8.8 ps at FF, +26.8 ps at SS |
 | APB clock | 100 MHz, asynchronous | timed, crossing bounded by max delay |
 | Uncertainty | 30 ps setup, 8 ps hold | in both modes' constraints, checked |
-| Modes | func, scan shift at 100 MHz | both pass; shift setup +5.03 ns |
+| Modes | func, scan shift at 100 MHz | both pass; shift setup +5.01 ns |
 | Port budgets | 400 ps visibility, 500 ps tile, 4.5 ns APB | from the mean clock arrival, checked |
-| Insertion delay | at most 350 ps, SRAM clock pins included | 278.6 to 303.5 ps at SS, 172.7 to 189.4 ps at FF |
-| Skew | at most 80 ps | 23.5 ps at SS, 15.6 ps at FF |
-| SLVT share | at most 35% of cells | 8.7% of 59,797 |
-| Outline | 3:2, wider east-west, 54% at start; die at most 27,593 um2 | die 202.77 x 136.08 um (27,593 um2), core 198.45 x 131.76 um, 56.0% at start, 58.6% routed |
+| Insertion delay | at most 350 ps, SRAM clock pins included | 251.7 to 284.2 ps at SS, 152.7 to 177.6 ps at FF |
+| Skew | at most 80 ps | 30.1 ps at SS, 22.8 ps at FF |
+| SLVT share | at most 35% of cells | 7.4% of 50,995 |
+| Outline | 3:2, wider east-west, at most 54.0% at start; die at most 27,593 um2 | die 202.77 x 136.08 um (27,593 um2), core 198.45 x 131.76 um, 53.5% at start, 55.8% routed |
 | Pins | visibility west, tile east, APB and clocks south-west | floorplan and LEF checks pass |
 | Routing layers | signals M1 to M7, power M8 and M9 | no signal wire on M8 or M9 |
-| Static IR drop | 3% per rail, 2.5 mW per SRAM | VDD 1.69%, VSS 1.62% (estimate) |
-| State-file region | one region, under 15% of the core | 42.5 x 42.7 um, 6.9% |
-| State-file port slack | report of all nine ports at SS and FF | worst setup +106.0 ps (SS), hold +9.6 ps (FF) |
+| Static IR drop | 3% per rail, 2.5 mW per SRAM | VDD 1.62%, VSS 1.75% (estimate) |
+| State-file region | one region, under 15% of the core | 40.5 x 40.8 um, 6.3% |
+| State-file port slack | report of all nine ports at SS and FF | worst setup +102.5 ps (SS), hold +21.3 ps (FF), each row's paths named |
 | Throughput | cycles x lanes per visibility at most 8; the grade at most 4.0 cycles | 4.0 cycles a visibility at L = 2, product 8.0; 250 million a second |
-| Size | about 50,000 placed cells | 59,797 placed (63,131 with taps), 53,553 synthesized |
-| Power at the workload | | 64.3 mW, 39.1 mW of it the SRAMs (estimate) |
+| Size | about 50,000 placed cells | 50,995 placed (54,329 with taps), 45,573 synthesized |
+| Power at the workload | | 59.9 mW, 39.1 mW of it the SRAMs (estimate) |
 
 Nothing stands in `signoff/pending` or `tb/pending`. The verification gaps
 that no check fails on are listed in `doc/verification.rst`, and the
 limitations that an integrator needs in `doc/integration.rst`. Open and
 known weak points:
 
-- The starting utilization stands at 56.0%, at the top of the outline's
-  window of 54% plus or minus 2 points. The geometry unit gave back 647 um2
-  of the 1,073 um2 that the second lane, the deeper FIFO and the state
-  file's second ports added. It stays far above the requirement's estimate
-  of 5,000 cells (16,213 placed), because its seed storage alone is about
-  that size.
+- The geometry unit stays far above the requirement's estimate of 5,000
+  cells (11,881 placed), because its seed storage and multipliers alone are
+  larger; the specification's size section gives the parts.
+- 2,072 hold buffers, 420 of them on the visibility inputs. Their causes and
+  the fixes measured in trials but not yet taken (input flops one clock-tree
+  level higher, chains stitched by clock leaf, ECO repair of missed
+  endpoints only) are in `runs/012-area-recovery.rst`.
 - Three mutants survive, each reasoned to change no output at L = 2; one
-  would change results at L = 4, which no sign-off bench builds.
+  would change results at L = 4, which no sign-off bench builds. A fourth,
+  drawn only in run 012c (the SRAM enable left on during scan shift), no
+  top-level bench can see; a unit test catches it.
 - L = 4 is correct but loses about 16 cycles at every 32-channel baseline
   to the geometry unit's first-set latency (2.47 cycles a visibility).
 - The sign-off command's register-transfer check rests on 20,000 random
-  cycles for 216 of 35,720 compare points.
-- 395 hold buffers sit on the visibility inputs, whose flops are clocked
-  after the mean clock arrival that the port budget counts from.
+  cycles for 168 of 35,720 compare points.
 - Hold at FF has 8.8 ps of margin.
 
 ## Hand-off views
@@ -111,7 +116,7 @@ known weak points:
 LEF abstract, the sign-off netlist with its scan chains, the SPEF and
 Liberty view of the slow and fast corners, the SDC of the func and shift
 modes, and the state-file region and port report, with `manifest.csv`
-giving each file's size, checksum, commit and run (`make views RUN=010`).
+giving each file's size, checksum, commit and run (`make views RUN=012`).
 None of them is committed. The LEF closes M1 to M8 over the whole die and M9
 but for the VDD and VSS straps, which the chip's router reaches there.
 `make views-check` compares the Liberty views with the block's own extracted
@@ -127,8 +132,9 @@ The test command, which CI runs, is
 
 It runs the model's self-test, regenerates the bench cases and compares them,
 the unit tests (control, state file, lanes and tiles at L = 1, 2 and 4, the
-geometry unit against the model at L = 1, 2 and 4 with its set latency, and
-a table rewrite during a pause with traffic arriving), the
+geometry unit against the model at L = 1, 2 and 4 with its set latency, a
+table rewrite during a pause with traffic arriving, and the SRAM wrapper
+during scan shift), the
 sign-off command's lock, design, bench, coverage and mutant checks, synthesis
 and the flow through global placement with its own checks, the floorplan and
 scan check and the LEF check's faulty case, the equivalence proof of the
@@ -138,7 +144,8 @@ placed DEF. `make test` runs the parts that need only the sources.
 GDS, writes the views, runs the whole sign-off command and then the own
 scripts: clock check, state-file report, scan flush, SLVT share, outline,
 floorplan, LEF and views checks, hold-buffer report, unit count and the
-four-state reset check.
+four-state reset check. `make area-by-kind` gives the area by unit and kind
+of a build.
 
 ## Tools
 
