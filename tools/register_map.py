@@ -24,18 +24,22 @@ def reference_registers(path):
         if not width or not output:
             raise ValueError(f"unparsed register in {path}: {pins[:80]}")
         name = re.sub(r"\s+", "", output.group(1)).lstrip("\\")
+        # Registers are compared by their name without indices, so that a word
+        # written in parts, such as one clock-gated slice a facet, and an
+        # array of words each count as one register
+        name = re.sub(r"(\[\d+(?::\d+)?\])+$", "", name)
         bits[name] += int(width.group(1))
     return bits
 
 
 def netlist_flops(path):
-    """Flops of the netlist, by register name without bit index and cell suffix."""
+    """Flops of the netlist, by register name without indices and cell suffix."""
     with open(path) as file:
         text = file.read()
     flops = collections.Counter()
     for _, instance in NETLIST_FLOP.findall(text):
         name = re.sub(r"\$_\w+_$", "", instance.lstrip("\\"))
-        flops[re.sub(r"\[\d+\]$", "", name)] += 1
+        flops[re.sub(r"(\[\d+\])+$", "", name)] += 1
     return flops
 
 
