@@ -15,13 +15,16 @@ the DMA engine on a second 128-bit AXI4-Stream. It is one flat ASAP7 hard
 macro on the 1.0 GHz compute clock ``clk``, with APB3 registers on the
 asynchronous 100 MHz clock ``pclk`` and 16 scan chains. It is built with two
 lanes (L = 2) and takes one visibility every 4 cycles, 250 million
-visibilities a second. It stands in the die of release 1.0 with the same
-pins, clock entry and port budgets, and section 9 lists what changed.
+visibilities a second. This is release 2.1, a drop-in for release 2.0 in
+the die of release 1.0, with the same pins, clock entry and port budgets.
+Section 9 lists what changed from release 1.0 and section 10 what changed
+from release 2.0.
 
-The figures below come from run 010, the whole ``make signoff`` of commit
-835ce46. The sign-off command gave SIGNOFF PASS with 28 checks passed, and
-all 15 steps of ``make signoff`` passed, the project's own checks among them
-(section 8). The function is specified in the Moonsnail-FRG slice
+The figures below come from run 012, the whole ``make signoff`` of commit
+d3bfcc4, except where sections 9 and 10 give those of earlier releases for
+comparison. The sign-off command gave SIGNOFF PASS with 28 checks passed,
+and all 15 steps of ``make signoff`` passed, the project's own checks among
+them (section 8). The function is specified in the Moonsnail-FRG slice
 specification, and the ports and registers in the Moonsnail-FRG slice
 interface.
 
@@ -112,52 +115,54 @@ corner, and ``pclk`` at x = 2.556 um. Inside the slice a trunk runs from the
 ``clk`` pin along the south edge and up to the core's centre, and a balanced
 tree reaches every register and the eight SRAM clock pins from there. In the
 Liberty views the clock pins load the chip's tree with 2.43 fF (``clk``) and
-4.17 fF (``pclk``) at SS.
+5.13 fF (``pclk``) at SS.
 
 The insertion delay is the late arrival of the rising edge at a sink,
 measured from the slice's clock pin with the 5% derate. The skew is the
 spread over all sinks of the midpoint between early and late arrival
 (specification, section 10.1). The limits are 350 ps and 80 ps. The
 project's clock check measured the figures below, in ps, on the routed
-layout before the hold ECO. The ECO of run 010 added and resized buffers on
-data paths only, and left the clock tree as it was. ``clk`` has 11,578 sinks
+layout before the hold ECO. The ECO of run 012 changed no cell, so the
+figures hold for the delivered layout. ``clk`` has 11,578 sinks
 (11,570 registers and the eight SRAM clock pins), and ``pclk`` has 79
 registers.
 
 ====== ====== ======== ======= ===== ================= =====
 Clock  Corner Shortest Longest Mean  SRAM clock pins   Skew
 ====== ====== ======== ======= ===== ================= =====
-clk    SS     278.6    303.5   290.1 291.0 to 303.5    23.5
-clk    FF     172.7    189.4   181.5 181.1 to 189.4    15.6
-pclk   SS     68.0     69.9    68.9                    1.6
-pclk   FF     38.9     40.6    39.6                    1.6
+clk    SS     251.7    284.2   269.2 270.9 to 282.7    30.1
+clk    FF     152.7    177.6   165.6 165.6 to 175.8    22.8
+pclk   SS     72.9     74.8    73.7                    1.6
+pclk   FF     41.2     43.0    42.1                    1.6
 ====== ====== ======== ======= ===== ================= =====
 
-The latest ``clk`` sink at both corners is the clock pin of the tile 5
-SRAM. Every copy has the same tree, so the chip's tree has only to balance
-the arrival at the sixteen ``clk`` pins. The arrival at a register of a copy
-is the chip's arrival at that copy's pin plus the figures above.
+The latest ``clk`` sink at both corners is a result register of tile 2
+(``g_tile[2].u_tile.result_q[62]``), and the latest SRAM clock pin comes
+1.5 ps (SS) and 1.8 ps (FF) before it. Every copy has the same tree, so the
+chip's tree has only to balance the arrival at the sixteen ``clk`` pins. The
+arrival at a register of a copy is the chip's arrival at that copy's pin
+plus the figures above.
 
 2.2 Sign-off figures
 --------------------
 
 The sign-off command measures the mean clock arrival at the registers, from
 which the port budgets count (section 3), and how far the registers on port
-paths (996 on ``clk``, 73 on ``pclk``) lie from that mean. Its figures are
+paths (994 on ``clk``, 73 on ``pclk``) lie from that mean. Its figures are
 given below in ps.
 
 ================================================ ===== ===== =====
 Figure                                           SS    TT    FF
 ================================================ ===== ===== =====
-``clk`` mean arrival at the registers            270.6 206.5 170.8
-``pclk`` mean arrival at the registers           64.0  46.9  37.0
-``clk`` port registers, farthest from the mean   7.3   6.8   6.6
-``pclk`` port registers, farthest from the mean  0.8   0.9   1.0
+``clk`` mean arrival at the registers            250.4 189.4 155.4
+``pclk`` mean arrival at the registers           69.7  50.6  39.9
+``clk`` port registers, farthest from the mean   15.0  10.8  8.7
+``pclk`` port registers, farthest from the mean  0.7   0.7   0.8
 ================================================ ===== ===== =====
 
 The limit on the port registers is 50 ps for ``clk`` and 500 ps for
-``pclk`` in func. The command's skew figure is 21.7 ps, and the clock slew
-at TT is at most 29.3 ps against a limit of 60 ps.
+``pclk`` in func. The command's skew figure is 29.7 ps, and the clock slew
+at TT is at most 31.2 ps against a limit of 60 ps.
 
 2.3 Clock latency in the Liberty views
 --------------------------------------
@@ -171,10 +176,10 @@ each view. The figures are given below in ps.
 ====== ====== ========== ========= ============================
 Clock  Corner View early View late Block's mean register arrival
 ====== ====== ========== ========= ============================
-clk    SS     250.5      289.7     268.5
-clk    FF     157.3      180.8     168.9
-pclk   SS     59.1       67.4      63.0
-pclk   FF     34.7       39.3      36.6
+clk    SS     224.0      271.2     248.4
+clk    FF     138.4      169.5     153.7
+pclk   SS     63.7       72.2      67.6
+pclk   FF     36.9       41.7      38.9
 ====== ====== ========== ========= ============================
 
 The check (``make views-check``) sets each port budget on a virtual clock
@@ -183,13 +188,13 @@ to output times with the block's, allowing 10 ps, and holds the LEF to the
 floorplan. It rejects the slow view timed as the fast one, and abstracts with
 a faulty outline, pins or obstruction, one of them with its M9 obstruction
 over a supply pin (``make views-check-bad``, ``make check-lef-bad``). The
-largest differences were +5.0 ps in setup at FF and -4.7 ps in hold at SS,
-both on ``scan_in[8]``, where the view lumps a long net into a pin load, and
-no port outside the scan group differed by more than 0.8 ps. A chip that
+largest differences were +4.5 ps in setup at FF and -4.1 ps in hold at SS,
+both on ``scan_in[12]``, where the view lumps a long net into a pin load, and
+no port outside the scan group differed by more than 1.5 ps. A chip that
 times the slice through its Liberty view, with its port constraints on the
 view's latency, therefore works to the signed-off budgets. The sign-off
 command's mean arrivals (section 2.2) are later than the views check's by
-0.4 to 2.1 ps.
+1.0 to 2.1 ps.
 
 3 Port budgets
 ==============
@@ -241,10 +246,10 @@ straight from flops at the east edge (specification, section 14).
 =================== ===== ======== ======= ======== =======
 Group               Ports Setup SS Hold SS Setup FF Hold FF
 =================== ===== ======== ======= ======== =======
-``s_axis_vis_*``    132   160.2    51.3    348.4    16.8
-``m_axis_tile_*``   131   100.1    77.5    267.9    31.8
-``apb_*``           81    5,022.8  30.8    5,224.4  10.0
-``scan_*``          33    198.7    29.2    350.8    11.4
+``s_axis_vis_*``    132   100.7    44.8    317.9    14.8
+``m_axis_tile_*``   131   106.0    47.6    271.2    13.8
+``apb_*``           81    5,029.6  27.2    5,234.6  8.6
+``scan_*``          33    237.8    28.4    373.8    11.1
 =================== ===== ======== ======= ======== =======
 
 4 Power
@@ -256,32 +261,32 @@ Group               Ports Setup SS Hold SS Setup FF Hold FF
 The sign-off command measures power at the typical corner (0.7 V, 25 C) in
 func, with the activity of the testbench's workload run on the final
 netlist from 6,770.5 to 16,626.5 ns, at one visibility every 4 cycles. The
-slice takes 64.32 mW, made up as below.
+slice takes 59.86 mW, made up as below.
 
 ================================================== =====
 Part                                               mW
 ================================================== =====
-Clock network cells                                4.99
-Sequential cells                                   10.36
-Combinational cells                                9.83
+Clock network cells                                3.60
+Sequential cells                                   7.32
+Combinational cells                                9.82
 SRAMs by their typical Liberty (1.82 to 2.77 each) 19.13
 SRAMs, 2.5 mW each added by the limits             20.00
-Total                                              64.32
+Total                                              59.86
 ================================================== =====
 
-The power computed from Liberty, the first four rows (44.32 mW), splits by
+The power computed from Liberty, the first four rows (39.86 mW), splits by
 kind as below. The 20 mW that the limits add is not split.
 
 ================================================== =====
 Kind                                               mW
 ================================================== =====
-Internal                                           33.43
-Switching                                          9.73
-Leakage (SRAMs 1.03, cells 0.13)                   1.16
+Internal                                           29.84
+Switching                                          8.88
+Leakage (SRAMs 1.03, cells 0.11)                   1.14
 ================================================== =====
 
-The slice has one supply, so VDD and VSS carry the same current, 91.9 mA
-(64.32 mW over 0.7 V). The SRAM figures are estimates, and so is every
+The slice has one supply, so VDD and VSS carry the same current, 85.5 mA
+(59.86 mW over 0.7 V). The SRAM figures are estimates, and so is every
 figure below that includes them.
 
 4.2 Bumps and static drop
@@ -290,7 +295,7 @@ figure below that includes them.
 The drop analysis feeds each rail at the M9 straps under the bump pads, with
 the pads in the alignment of section 1.2. The feed points are generated
 from the layout's straps and compared with the sign-off configuration in
-every run, and in run 010 they matched. The static drop at the workload's
+every run, and in run 012 they matched. The static drop at the workload's
 power is given below. 3% of 0.7 V is 21 mV, and the drops of the two levels
 add, so the chip's bumps and grid down to these feed points must stay within
 what is left, 3% less the slice's drop.
@@ -298,14 +303,16 @@ what is left, 3% less the slice's drop.
 ===== ==== =========== ================= ======================================= =================
 Rail  Pads Feed points Drop              Worst at                                Left for the chip
 ===== ==== =========== ================= ======================================= =================
-VDD   12   36          1.69% (11.85 mV)  lane 1 clock buffer, (131.00, 44.01) um 1.31% (9.15 mV)
-VSS   8    22          1.62% (11.32 mV)  lane 1 clock buffer, (131.00, 44.28) um 1.38% (9.68 mV)
+VDD   12   36          1.62% (11.33 mV)  lane 1 clock buffer, (131.00, 44.55) um 1.38% (9.67 mV)
+VSS   8    22          1.75% (12.22 mV)  lane 0 clock buffer, (130.52, 91.26) um 1.25% (8.78 mV)
 ===== ==== =========== ================= ======================================= =================
 
-The worst point of both rails is the same cell, a leaf buffer of lane 1's
-clock tree (``clkbuf_leaf_20_g_lane_1__u_lane__00667_``) at the north end
-of the channel between tiles 4 and 5. The two drops differ by less than 0.1
-point, although VSS has fewer pads and feed points over the die than VDD.
+The worst point of VDD is a leaf buffer of lane 1's clock tree
+(``clkbuf_leaf_16_g_lane_1__u_lane__00667_``) at the north end of the
+channel between tiles 4 and 5. That of VSS is a leaf buffer of lane 0's
+clock tree (``clkbuf_leaf_20_g_lane_0__u_lane__00667_``) at the south end of
+the channel between tiles 0 and 1. VSS, with fewer pads and feed points over
+the die, drops 0.13 point more than VDD.
 
 5 Resets and registers
 ======================
@@ -320,7 +327,7 @@ After ``rst_n`` the slice clears its tiles for 256 ``clk`` cycles, with
 ``s_axis_vis_tready`` low, before it accepts a visibility. An APB access
 while the ``clk`` domain is in reset ends with ``apb_pslverr``. The
 testbench applies each reset at 40 ns, alone and together, and that run
-passed in run 010 on the RTL and on both netlists. The register map and the
+passed in run 012 on the RTL and on both netlists. The register map and the
 start-up sequence are in the interface specification, sections 5 and 6.1.
 The ID register's L field reads 2. ``CTRL.PAUSE`` resets to 1, so software
 writes the facet table and then clears it. Table writes made during a pause
@@ -337,7 +344,7 @@ The slice has 16 scan chains of 11,649 SDFH flops, which are all of its
 flops. Chains 0 to 14 are on ``clk`` and chain 15 on ``pclk``, and the
 chains are stitched by placement, walking each clock branch before the next.
 Shift runs at 100 MHz, with both clocks at 10 ns in the shift constraints.
-In run 010 the scan flush simulation shifted through all 16 chains of the
+In run 012 the scan flush simulation shifted through all 16 chains of the
 final netlist in 836 cycles and passed. The layout's ``scan_chains.txt``
 lists each chain's clock and length, then each flop's position, instance and
 polarity in shift order.
@@ -362,7 +369,7 @@ Chains                           Clock Flops Inversions ``scan_out`` against the
 
 ``scan_en`` reaches every flop through a buffer tree of its own, with a root
 at the port, a buffer for each chain and a leaf for each run of 32 flops,
-395 buffers in all. In the Liberty view its pin loads the chip with 2.55 fF
+395 buffers in all. In the Liberty view its pin loads the chip with 3.32 fF
 at SS. While it is high every SDFH flop takes its scan input, the clock
 gates' test enable holds every gate open, and the SRAM chip enable is held
 off. The SRAMs are in no chain, and a shift does not change their contents.
@@ -373,7 +380,7 @@ off. The SRAMs are in no chain, and a shift does not change their contents.
 7.1 Files
 ---------
 
-``make views RUN=010`` writes the hand-off views and their manifest into
+``make views RUN=012`` writes the hand-off views and their manifest into
 ``views/`` of the build folder, from the layout of the ECO stage, which
 repairs hold on the routed database. The files are listed below.
 
@@ -391,7 +398,7 @@ File                               Written from
 ``manifest.csv``                   size, SHA-256, commit and run of each file
 ================================== ====================================================================
 
-The manifest names commit 835ce46 and run 010. It marks the commit dirty,
+The manifest names commit d3bfcc4 and run 012. It marks the commit dirty,
 because the work tree held uncommitted changes during the run, but the RTL,
 testbench, constraints and design file that the sign-off command read match
 the commit. Its GDS is the one that the sign-off command read.
@@ -411,44 +418,45 @@ The views carry the limits below.
 - The Liberty arcs are nominal, so the top must apply the 5% derate (early
   0.95, late 1.05) to the instance. Shift mode has no Liberty view, and the
   chip times shift with the netlist, the SPEF and the shift constraints.
-- The view lumps each scan input net into a pin load of 0.8 to 12.5 fF
-  (``scan_in[8]``) at SS, which the top's driver sees without the wire's
+- The view lumps each scan input net into a pin load of 0.8 to 14.2 fF
+  (``scan_in[6]``) at SS, which the top's driver sees without the wire's
   resistance.
 - The port delays of the two SDC files name an internal register as their
   reference, so they serve flat timing only.
 - A chip that times the slice flat reads its hold a few ps worse than the
   slice alone, so the ECO leaves 6 ps of hold margin at both corners. The
   sign-off command measured a worst hold slack of 8.8 ps at FF, on the scan
-  input of a geometry-unit flop (``u_geometry.header_q[2][10]``).
+  input of a state-file flop (``u_state_file.g_facet[7].du_q[0]``).
 
 8 Known limitations
 ===================
 
-8.1 Sign-off of run 010
+8.1 Sign-off of run 012
 -----------------------
 
-The sign-off command passed 28 checks in run 010 and was run without its
+The sign-off command passed 28 checks in run 012 and was run without its
 release bars. Six checks had nothing to judge (``frozen``, ``rebuilt``,
 ``faults``, ``antenna``, ``levels`` and ``record``, whose 19 figures were
 written to the run table uncompared). The layout step of ``make signoff``
-rebuilt the layout from synthesis. The ECO found the hold slack at FF at
-3.6 ps, below its 6 ps margin, and added 229 hold buffers and resized 24
-cells, which left 8.9 ps.
+found the routed layout already built from the same RTL and ran the ECO
+stage alone. The ECO found the hold slack at FF at 8.9 ps, above its 6 ps
+margin, and the setup slack at SS at 51.1 ps, so it changed no cell and
+wrote the routed database unchanged. No hold buffer of this release comes
+from the ECO.
 
 The equivalence of the final netlist with the RTL is not a full proof. The
 command proved all 165 outputs, every register's clock and reset, the 600
-SRAM inputs and 11,441 of the 11,657 registers' next states. The other 216
+SRAM inputs and 11,489 of the 11,657 registers' next states. The other 168
 of its 35,720 compare points rest on 20,000 random cycles, in 64 runs with
-no difference. All but one of them are in the geometry unit: its product
-registers (96), ratio parts (80), row sums (37) and two registers of the
-CORDIC stages. The other is bit 7 of the facet table's read data
-(``u_facet_table.rdata_q[7]``). The final netlist was proved equal to the
-synthesized one at every register.
+no difference. All of them are in the geometry unit, in its product
+registers (90) and in the high and low parts of its ratio registers (38 and
+40). The final netlist was proved equal to the synthesized one at every
+register.
 
 8.2 What the checks left out
 ----------------------------
 
-The sign-off command noted the points below in run 010.
+The sign-off command noted the points below in run 012.
 
 =============== ==========================================================================
 Check           Note
@@ -459,7 +467,7 @@ Check           Note
 ``corners``     one set of RC rules serves the slow and the fast corner
 ``power``       no glitch power, and SRAM power only as Liberty and the limits state it
 ``ir``          static, with ideal supplies at the feed points
-``drc``         59 of the die's 294 windows, and 59,448 markers in 13 rules that stock
+``drc``         59 of the die's 294 windows, and 61,656 markers in 13 rules that stock
                 blocks break too not judged
 ``lvs``         no LVS deck in the kit, so wiring was traced to cell pins and no device
                 extracted
@@ -470,11 +478,12 @@ Check           Note
 ``structure``   10 unread inputs allowed (``apb_paddr[1:0]``, ``apb_pwdata[31:24]``)
 ``sdc``         the flow's constraints name the shift file, which the main mode does not
                 list
-``coverage``    2 lines and 7 branches not covered (99.7% and 97.7%), and 15 points that
+``coverage``    2 lines and 7 branches not covered (99.7% and 97.4%), and 15 points that
                 constants switch off not counted
-``mutants``     27 of 30 caught (20 of 20 in control). 11 that change only idle SRAM pins,
-                unused reads, word order or scan mode were set aside and redrawn. The
-                three survivors are examined in the Moonsnail-FRG verification, section 3.
+``mutants``     27 of 30 caught (20 of 20 in control). One mutant, which leaves the SRAM
+                chip enable on during shift, changes scan mode alone and was set aside and
+                redrawn. The unit test of the SRAM wrapper catches it. The three survivors
+                are examined in the Moonsnail-FRG verification, section 3.
 =============== ==========================================================================
 
 8.3 Verification gaps
@@ -491,13 +500,14 @@ baseline.
 9 Changes from release 1.0
 ==========================
 
-The two-lane grade replaces release 1.0 (commit 976337b, run 007) in the
-same die, with the same pins, clock entry, port budgets and limits. The
-changes that a chip team sees are listed below, for release 1.0 at run 007
-and for the grade at run 010. Power and drop are estimates in both.
+Release 2.0, the two-lane grade (commit 38d796c), replaced release 1.0
+(commit 976337b, run 007) in the same die, with the same pins, clock entry,
+port budgets and limits. The changes that a chip team sees are listed
+below, for release 1.0 at run 007 and for release 2.0 at run 010. Power and
+drop are estimates in both.
 
 =========================== ===================================== =====================================
-Item                        Release 1.0                           Two-lane grade
+Item                        Release 1.0                           Release 2.0
 =========================== ===================================== =====================================
 Lanes (ID register L)       1                                     2
 Rate                        one visibility every 8 cycles,        one visibility every 4 cycles,
@@ -534,3 +544,72 @@ Chains inverted at          0, 5, 10 and 15                       0, 1, 3, 4, 6,
 Scan flush length           832 cycles                            836 cycles
 ``scan_en`` buffers, load   380, 3.72 fF                          395, 2.55 fF
 =========================== ===================================== =====================================
+
+10 Changes from release 2.0
+===========================
+
+Release 2.1 (commit d3bfcc4, run 012) replaces release 2.0 (commit 38d796c,
+run 010) as a drop-in. Clock gates take the place of hold multiplexers on
+the widest conditionally loaded words. These are the geometry unit's seed
+buffer, phase and step fields of each facet, its header, origin, scaled,
+ratio and seed output words, each input FIFO entry and each drain queue
+slot. The state file's S2, dU and dV fields of each facet, which change only
+with a whole-entry re-seed, get a second gate beside the facet's own. Every
+register loads in the same cycles as before, so the function and the rate
+are those of release 2.0. The changes that a chip team sees are listed
+below, for release 2.0 at run 010 and for release 2.1 at run 012. Power and
+drop are estimates in both.
+
+=========================== ===================================== =====================================
+Item                        Release 2.0                           Release 2.1
+=========================== ===================================== =====================================
+Pins, die and orientations  381 signal pins, 202.77 x 136.08 um,  unchanged
+                            R0 and MX
+Port budgets and limits     section 3                             unchanged
+Views and their format      the files of section 7.1              unchanged, but for the rows of the
+                                                                  state-file report (below)
+LEF obstructions            M1 to M8 closed, M9 closed but for    unchanged
+                            the 74 supply straps
+Function, rate and          one visibility every 4 cycles,        unchanged
+register map                ID register L = 2
+``clk`` insertion delay     278.6 to 303.5 ps (SS),               251.7 to 284.2 ps (SS),
+                            172.7 to 189.4 ps (FF)                152.7 to 177.6 ps (FF)
+``clk`` skew, SS and FF     23.5, 15.6 ps                         30.1, 22.8 ps
+``clk`` mean register       270.6, 170.8 ps                       250.4, 155.4 ps
+arrival, SS and FF
+``clk`` Liberty latency,    250.5, 289.7 ps (SS),                 224.0, 271.2 ps (SS),
+early and late              157.3, 180.8 ps (FF)                  138.4, 169.5 ps (FF)
+``pclk`` pin load, SS       4.17 fF                               5.13 fF
+Workload power, current     64.32 mW, 91.9 mA                     59.86 mW, 85.5 mA
+Static drop, VDD and VSS    1.69%, 1.62%                          1.62%, 1.75%
+Left for the chip           1.31%, 1.38%                          1.38%, 1.25%
+Visibility inputs, setup    160.2 ps                              100.7 ps
+slack at SS
+Tile outputs, setup slack   100.1 ps                              106.0 ps
+at SS
+Worst hold slack at FF      8.8 ps (geometry-unit scan input)     8.8 ps (state-file scan input)
+Hold buffers                2,349, of which 229 from the ECO      2,072, none from the ECO
+Placed cells, taps aside    59,797                                50,995
+``scan_en`` buffers, load   395, 2.55 fF                          395, 3.32 fF
+``scan_in`` pin loads, SS   0.8 to 12.5 fF                        0.8 to 14.2 fF
+State-file ports, worst     106.0 ps (lane 1 coordinate write)    102.5 ps (lane 0 coordinate write)
+setup at SS
+State-file ports, worst     9.5 ps (a scan link, in the lane 1    14.4 ps (re-seed write)
+hold at FF                  coordinate read row)
+Utilization, start and      56.0%, 58.6%                          53.5%, 55.8%
+routed
+=========================== ===================================== =====================================
+
+The state-file port report was corrected between the two runs. A read port
+is now the paths from its fields to the D pins of its own lane's registers,
+and a write port the paths into its fields' D pins. Scan links and scan
+ports are in no row, and the report gives the start and end of each row's
+worst setup and hold path at both corners. Run 010's report counted every
+path from a read port's fields, so two read rows ended at scan outputs and
+every read row's hold was a scan link into the next flop. Timed the
+corrected way on run 010's layout, its read rows give 19.4 to 22.1 ps of
+hold at FF, its write rows are unchanged, and the worst hold at FF is the
+re-seed write's 16.7 ps.
+
+The starting utilization fell from 14,635 to 13,994 um2, and the outline
+check now holds it to at most 54.0%.

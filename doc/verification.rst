@@ -48,7 +48,8 @@ Run               Content
                   data without a header
 ================= =================================================================
 
-The unit test (``tests/unit/frg_core_tb.sv``, ``make unit``) drives the
+``make unit`` runs four unit tests, which are not sign-off benches. The
+core test (``tests/unit/frg_core_tb.sv``, ``make unit-core``) drives the
 control unit, state file, lanes and the eight tiles at L = 1, 2 and 4 with
 stand-ins for the input and geometry units. It holds every re-seed write to
 the cycle table of the specification, checks the windows, the slot alignment
@@ -57,10 +58,10 @@ recurrence. It checks every lane update and tile write against its own model
 of the rotation, nearest cell and saturating sum, and compares every tile
 word with the model at the end of each run.
 
-The unit test also counts tile reads that meet a write of the same word still
+The core test also counts tile reads that meet a write of the same word still
 in flight. It requires none at L = 1 and 2, where no forwarding is built, and
 some at L = 4, where the forwarding select must then give the model's sums.
-Two seeds at each L give the counts below (``make unit``).
+Two seeds at each L give the counts below (``make unit-core``).
 
 ====== ============ ============ ===================================
 L      Updates      Meetings     Forwarding
@@ -103,27 +104,34 @@ mid-baseline and rewrites the table under a held set. It failed with the
 control unit's set hold tied low (one write error, four wrong words) and
 with the geometry unit's recompute at resume removed (17 wrong words).
 
+The SRAM test (``tests/unit/frg_sram_scan_tb.sv``, ``make unit-sram``)
+drives the SRAM wrapper alone. It writes six reference words, writes over
+them with ``scan_en`` high, reads them back and requires every one
+unchanged, and then requires a functional write after the shift to land.
+It failed on a copy of the wrapper whose chip enable stays on while
+``scan_en`` is high (all six words overwritten). The top-level testbench
+holds ``scan_en`` low throughout and cannot catch that mutant.
+
 3 Coverage and mutants
 ======================
 
 The figures below come from the sign-off command's coverage and mutant
-checks of run 010 (commit 835ce46).
+checks of run 012 (commit d3bfcc4).
 
 =========================== ================== ==========
 Check                       Result             Bar
 =========================== ================== ==========
-Line coverage               99.7% (662 of 664) 90%
-Branch coverage             97.7% (300 of 307) 90%
+Line coverage               99.7% (646 of 648) 90%
+Branch coverage             97.4% (265 of 272) 90%
 Mutants over all modules    27 of 30 (90%)     85%
 Mutants in control logic    20 of 20 (100%)    70%
 =========================== ================== ==========
 
 Three mutants survive, the first three of the table below. The fourth
-survived at release 1.0 and was not among the mutants drawn in runs 009
-and 010. Each
-was examined and changes no output at the built L = 2, as given below. The
-first, second and fourth change no output at any L, so no test can catch
-them.
+survived at release 1.0 and was not among the mutants drawn in runs 009,
+010 and 012. Each was examined and changes no output at the built L = 2, as
+given below. The first, second and fourth change no output at any L, so no
+test can catch them.
 
 =============================================== ===============================================
 Mutant                                          Reason it changes no output
@@ -138,6 +146,12 @@ written on any odd lane write                   replaces it, overwrites it befor
 stuck at 1 (control)
 =============================================== ===============================================
 
+The mutant check runs the top-level testbench alone, so the SRAM test does
+not count there. The draw over all modules holds the mutant that leaves the
+SRAM chip enable on during shift (mutant 11). Run 012c listed it among the
+survivors, and run 012 set it aside by rule as a change of scan mode alone,
+without a verdict, and drew another in its place.
+
 4 Known gaps
 ============
 
@@ -149,6 +163,8 @@ The points below are not covered by the top-level testbench.
   even and odd halves of a re-seed are written apart there. The unit test
   builds L = 4 but is not one of the sign-off benches, so the mutant is not
   run against it.
+- The top-level testbench never raises ``scan_en``, so the SRAM chip
+  enable's hold-off during shift rests on the SRAM test alone.
 - The SATS counter is not driven to its 65,535 limit, and the 16-bit and
   18-bit saturations of the advanced phasor and rotated visibility cannot be
   reached with CORDIC phasors; the model's self-test covers them.
@@ -172,9 +188,12 @@ unreachable defaults of priority selects in front of enabled registers.
 Registers are related by the synthesis stages, not paired one to one by
 name, because the reference's word registers carry generated names. A
 separate count (``register_map.py``) holds every RTL register bit to one
-flop of its name in the netlist: 11,649 bits in 531 registers at run 010. A
-netlist with one gate changed is found different, and one with a renamed
-flop fails the count (``make equivalence-bad``).
+flop of its name in the netlist, comparing names without their indices, so
+that a word written in parts (one clock-gated slice a facet) counts as one
+register. On the placed netlist of commit d3bfcc4 it counted 11,649 bits in
+464 registers, and the placed netlist was proven equivalent to the RTL. A netlist with one gate changed is
+found different, and one with a renamed flop fails the count
+(``make equivalence-bad``).
 
 At L = 2 the input FIFO has six entries, and its reads at the two index
 values that no pointer reaches fell outside the entry arrays. The proof
@@ -186,4 +205,6 @@ stages as its guide.
 The sign-off command's own ``rtl`` check proves the final netlist against
 the RTL and falls back on 20,000 random cycles for the compare points that
 its proof leaves open. The part that rests on random cycles is printed in
-its note and in the run record.
+its note and in the run record. In run 012 it was 168 of the 35,720 compare
+points, all of them registers of the geometry unit, and 64 random runs found
+no difference.

@@ -12,7 +12,9 @@ d3bfcc4. It took 16 minutes and gave SIGNOFF PASS with all fifteen steps
 passing, run with ``--record``. The slice starts at 13,994 um2, 53.5% of the
 frozen core, against 14,635 um2 (56.0%) in run 010, and the outline check
 now holds the start to at most 54.0%. Function, rate, die, pins and port
-budgets are those of release 2.0. The figures of the README, the
+budgets are those of release 2.0. The stages of its layout had been built from the same
+inputs just before, so its layout step found their content stamps unchanged
+and ran only the ECO stage. The figures of the README, the
 specification's size section and the integration notes come from this run.
 
 ::
@@ -147,8 +149,15 @@ survivor that run 010 had not drawn, the SRAM wrapper's chip enable left on
 while ``scan_en`` is high. No top-level bench run shifts with traffic, so
 none can see it. A unit test now writes words with ``scan_en`` high and
 reads them back (``tests/unit/frg_sram_scan_tb.sv``, commit d3bfcc4), and it
-fails on that mutant. Run 012 did not draw it. Every other check of run
-012c passed.
+fails on that mutant. Run 012 drew it too and set it aside by rule as a
+change of scan mode alone. Every other check of run 012c passed.
+
+After run 012 the placed netlist of commit d3bfcc4 was proven equivalent to
+the RTL (``make equivalence``), but the project's register map beside the
+proof failed: it compared register names with their last index, and the
+packed words, written one facet slice at a time, came out as eight
+registers in the reference. It now compares names without indices and
+counts 11,649 bits in 464 registers, each with one flop of its name.
 
 4 Hold buffers
 ==============
@@ -268,8 +277,9 @@ bounded at the first placement. Skew rose by 6.6 ps at SS with 95 more gated
 branches and stays far below its 80 ps limit. The state-file port report
 of run 012 is in ``reports/state_file_ports.txt``, with the endpoints of
 every row's worst setup and hold path at both corners. Its worst setup is
-+102.5 ps at SS (lane 0 coordinate write) and its worst hold +21.3 ps at FF
-(lane 1 coordinate read).
++102.5 ps at SS (lane 0 coordinate write) and its worst hold +14.4 ps at FF
+(the re-seed write, from the geometry unit's seed output words, now on a
+gate of their own, to the state file's).
 
 6 Not done
 ==========

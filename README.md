@@ -82,7 +82,7 @@ run 012 below.
 | Routing layers | signals M1 to M7, power M8 and M9 | no signal wire on M8 or M9 |
 | Static IR drop | 3% per rail, 2.5 mW per SRAM | VDD 1.62%, VSS 1.75% (estimate) |
 | State-file region | one region, under 15% of the core | 40.5 x 40.8 um, 6.3% |
-| State-file port slack | report of all nine ports at SS and FF | worst setup +102.5 ps (SS), hold +21.3 ps (FF), each row's paths named |
+| State-file port slack | report of all nine ports at SS and FF | worst setup +102.5 ps (SS), hold +14.4 ps (FF), each row's paths named |
 | Throughput | cycles x lanes per visibility at most 8; the grade at most 4.0 cycles | 4.0 cycles a visibility at L = 2, product 8.0; 250 million a second |
 | Size | about 50,000 placed cells | 50,995 placed (54,329 with taps), 45,573 synthesized |
 | Power at the workload | | 59.9 mW, 39.1 mW of it the SRAMs (estimate) |
@@ -101,8 +101,9 @@ known weak points:
   endpoints only) are in `runs/012-area-recovery.rst`.
 - Three mutants survive, each reasoned to change no output at L = 2; one
   would change results at L = 4, which no sign-off bench builds. A fourth,
-  drawn only in run 012c (the SRAM enable left on during scan shift), no
-  top-level bench can see; a unit test catches it.
+  the SRAM enable left on during scan shift, no top-level bench can see: run
+  012c counted it as a survivor and run 012 set it aside. A unit test
+  catches it.
 - L = 4 is correct but loses about 16 cycles at every 32-channel baseline
   to the geometry unit's first-set latency (2.47 cycles a visibility).
 - The sign-off command's register-transfer check rests on 20,000 random
