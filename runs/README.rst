@@ -31,6 +31,7 @@ Run   Commit     L        Stage reached    WNS    TNS    Hold   Overflow DRC   A
 012b  (trial)    2        GDS, 3 versions  n/a    n/a    n/a    n/a      n/a   n/a       ``012-area-recovery.rst``
 012c  28bbf60    2        sign-off, fail   n/a    n/a    n/a    n/a      0     n/a       ``012-area-recovery.rst``
 012   d3bfcc4    2        sign-off, PASS   +57.5  0      +8.8   0        0     8,875     ``012-area-recovery.rst``
+013   308198f    2        release, PASS    +57.5  0      +8.8   0        0     8,875     ``013-release.rst``
 ===== ========== ======== ================ ====== ====== ====== ======== ===== ========= ==========================
 
 (1) from a trial global route made for the congestion picture, not part of

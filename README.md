@@ -28,7 +28,7 @@ generated names. Grey cells are clock, hold, repair and scan-enable buffers.
 
 | Release | Commit | Lanes | Rate | Record |
 |---|---|---|---|---|
-| 2.1 | named in `runs/013-release.rst`, with the layout of run 012 | 2 | one visibility every 4 cycles, 250 million a second | run 012, `runs/012-area-recovery.rst` |
+| 2.1 | 308198f | 2 | one visibility every 4 cycles, 250 million a second | runs 012 and 013, `runs/013-release.rst` |
 | 2.0 | 38d796c | 2 | one visibility every 4 cycles, 250 million a second | runs 010 and 011, `runs/011-release.rst` |
 | 1.0 | 976337b | 1 | one visibility every 8 cycles, 125 million a second | runs 007 and 008, `runs/008-release.rst` |
 
@@ -40,6 +40,10 @@ drain queue and the state file's step fields), so the slice starts at 53.5%
 of its core instead of 56.0% (`runs/012-area-recovery.rst`,
 `doc/integration.rst` lists what changed for the chip). The figures of this
 README come from run 012 (commit d3bfcc4), whose layout the release shares.
+On the release commit the sign-off command's release bars gave `SIGNOFF PASS`
+with nothing open, and `make signoff` from a clean clone rebuilt the same
+layout byte for byte and reproduced every figure (run 013,
+`runs/013-release.rst`).
 
 Release 2.0 is the two-lane grade as first released (run 010) and release
 1.0 the one-lane grade (run 007). Each is rebuilt from its own commit, whose
