@@ -149,14 +149,15 @@ high and changes nothing in the cases below.
 
 - the address is not listed in section 5.2
 - a write to a read-only register
-- a write to the step ratio, a facet register or a counter while the pause
-  is not in effect or the slice is not idle (status PAUSED and IDLE not both
-  set)
+- a write to the step ratio, a facet register, a counter or ENABLE while
+  the pause is not in effect or the slice is not idle (status PAUSED and IDLE
+  not both set)
 - any access while the ``clk`` domain is in reset
 
 A read that ends with an error returns zero in ``apb_prdata``, whether the
 address is not mapped (for example word 12 to 15 of a facet) or the ``clk``
-domain is in reset. Reads of the facet table are always allowed.
+domain is in reset. Reads of the facet table and of ENABLE are always
+allowed.
 
 5.2 Map
 -------
@@ -171,6 +172,7 @@ Address         Name   Access Fields
 0x004           CTRL   RW     [0] PAUSE (reset 1), [1] DRAIN
 0x008           STATUS RO     [0] BUSY, [1] IDLE, [2] PAUSED, [31:8] BASELINES
 0x00C           RATIO  RW     [23:0] channel step ratio, 2^-32 per channel (reset 0)
+0x014           ENABLE RW     [7:0] bit f enables facet f (reset 0xFF, ``rst_n`` only)
 0x100 + 64 f    M      RW     nine words, M[r][k] at + 4 (3 r + k), [23:0] signed
 + 4 (3 r + k)
 0x124 + 64 f    ORIGIN RW     [11:0] ou, [23:12] ov, both signed cells (reset 0)
@@ -178,8 +180,9 @@ Address         Name   Access Fields
 0x12C + 64 f    SATS   RW     [15:0] saturating updates of tile f, write clears
 =============== ====== ====== ========================================================
 
-f runs from 0 to 7. RATIO, M, ORIGIN, DROPS and SATS are the facet table and
-follow the write rule of section 5.1.
+f runs from 0 to 7. RATIO, M, ORIGIN, DROPS and SATS are the facet table.
+They and ENABLE follow the write rule of section 5.1. ENABLE is new in
+release 2.2, and in release 2.1 the word at 0x014 is not mapped.
 
 5.3 Control and status
 ----------------------
@@ -203,6 +206,20 @@ STATUS.BASELINES baselines started in the lanes since ``rst_n``, modulo 2^24
 
 The counters saturate at 65,535. A write of any value clears a counter.
 
+5.4 Facet enable
+----------------
+
+While bit f of ENABLE is 0, no update reaches tile f, so its words keep their
+values. DROPS and SATS of facet f do not count, and they keep their values,
+can be read and are cleared by a write under the rule of section 5.1. The
+lanes still visit the facet, its phasors and coordinates still advance and
+are re-seeded, and the rate of section 3.3 is unchanged. Tile f takes no
+clock while its bit is 0, except during a clear or a drain.
+
+The clear after ``rst_n`` and every drain act on all eight tiles whatever
+ENABLE holds, because the SRAM has no reset and a drain always sends 1,024
+beats.
+
 6 Operation
 ===========
 
@@ -210,20 +227,21 @@ The counters saturate at 65,535. A write of any value clears a counter.
 ------------
 
 After both resets the slice clears its tiles for 256 cycles. Software then
-writes RATIO and each facet's M and ORIGIN, and clears CTRL.PAUSE. The
-visibility stream may start at any time. Data beats before the first header
-are discarded, and baselines wait in the FIFO while the pause is set.
+writes RATIO and each facet's M and ORIGIN, writes ENABLE if facets are to be
+left out, and clears CTRL.PAUSE. The visibility stream may start at any time.
+Data beats before the first header are discarded, and baselines wait in the
+FIFO while the pause is set.
 
 6.2 Pause and table changes
 ---------------------------
 
-To change the table, software sets CTRL.PAUSE, waits for STATUS.PAUSED and
-STATUS.IDLE, writes the table, and clears CTRL.PAUSE. The pause takes effect
-at the next baseline boundary. Every baseline is gridded with the table in
-force when it started in the lanes, including a baseline whose header had
-arrived before the pause. Beats that arrive while the pause is in effect
-wait in the FIFO and start no work, so STATUS.IDLE stays 1 and the table
-writes succeed.
+To change the table or ENABLE, software sets CTRL.PAUSE, waits for
+STATUS.PAUSED and STATUS.IDLE, writes the new values, and clears CTRL.PAUSE.
+The pause takes effect at the next baseline boundary. Every baseline is
+gridded with the table and ENABLE in force when it started in the lanes,
+including a baseline whose header had arrived before the pause, and no update
+in flight sees a change. Beats that arrive while the pause is in effect wait
+in the FIFO and start no work, so STATUS.IDLE stays 1 and the writes succeed.
 
 6.3 Drain
 ---------
@@ -232,6 +250,14 @@ To read the tiles, software writes CTRL.DRAIN. The drain starts at the next
 baseline boundary, once the lanes and tiles are empty, and sends 1,024 beats.
 The visibility input is not ready during the drain. A new baseline then
 starts unless the pause is set.
+
+6.4 Resets
+----------
+
+``rst_n`` returns the facet table and STATUS.BASELINES to 0, CTRL.PAUSE to 1
+and ENABLE to 0xFF, and starts the clear of section 6.1. ``presetn`` resets
+only the APB port. The facet table and ENABLE keep their values through it,
+so a baseline that is running grids the same facets to its end.
 
 7 Concurrent requests
 =====================
@@ -261,4 +287,24 @@ visibility beat in the first cycle after not accepted until the clear ends
 re-seed and lane write to one facet in   the re-seed wins, by design
 one cycle
 two updates of one tile word in flight   the second takes the first's result by forwarding
+ENABLE write while a baseline is running ``apb_pslverr``, ENABLE unchanged
+ENABLE write while a drain is requested  ``apb_pslverr``, ENABLE unchanged
+or running
+drain of a disabled tile that holds data its words are sent and cleared like any other
+                                         tile's, and the drain sends all 1,024 beats
+ENABLE across ``rst_n``                  returns to 0xFF; a read in the first cycle after
+                                         ``rst_n`` ends returns 0xFF, or ``apb_pslverr`` while
+                                         the ``clk`` domain is still in reset, and a write
+                                         ends with ``apb_pslverr`` until the clear ends
+ENABLE across ``presetn``                unchanged; an access in the first cycle after
+                                         ``presetn`` ends reads the value held before it
+``presetn`` during an ENABLE write       the access is abandoned; the write may or may not
+                                         take effect, so ENABLE then reads the old or the
+                                         new value and never another
+``presetn`` during a running baseline    the baseline grids the same facets to its end
+with some facets disabled
+last update of a facet in flight at a    the update lands in the tile, because the write is
+pause, then that facet disabled          accepted only once the slice is idle
+counter that saturated before its facet  stays at 65,535, can be read, and a write clears it
+was disabled                             under the rule of section 5.1
 ======================================== ======================================================

@@ -23,6 +23,11 @@ into all eight facets, so the slice takes one visibility every 8/L cycles.
 L must divide eight, so 1, 2 and 4 are legal. The slice is built with L = 2,
 and section 16 gives the size of each lane count.
 
+Release 2.2 adds the facet enable register ENABLE (section 9.5), with which
+software leaves facets out of the gridding. It is release 2.1's routed
+layout changed by a functional ECO, so its pins, outline and rate are those
+of release 2.1. Release 2.1 does not have the register.
+
 The port and register view, fully enough to verify from, is in the
 Moonsnail-FRG interface specification. This document gives the function, the
 numerics, the cycle schedule, the units and the physical plan.
@@ -46,7 +51,7 @@ Unit                Function
 ``frg_apb``         APB3 slave in the ``pclk`` domain, request side of the
                     crossing
 ``frg_facet_table`` serving side of the crossing, control and facet registers,
-                    counters
+                    facet enable, counters
 ``frg_sram_256x64`` wrapper of ``fakeram_256x64``
 ``frg_clock_gate``  wrapper of the kit's integrated clock gate
 ``frg_sync``        two-flop synchronizer
@@ -58,8 +63,8 @@ each facet's coordinates, step values and exact phasors, and holds one seed
 set at a time. The control unit issues one channel per slot to the lanes and
 writes each seed set into the state file in the cycles given in section 6.
 Each lane visits its facets one per cycle, rotates the visibility, advances
-the phasor and the coordinates, and sends an update to the facet's tile. A
-drain reads every tile out and leaves it cleared.
+the phasor and the coordinates, and sends an update to the facet's tile if
+the facet is enabled. A drain reads every tile out and leaves it cleared.
 
 3 Numerics
 ==========
@@ -197,6 +202,7 @@ phasor is written back as P(c mod 2), the phasor of channel c + 2.
 The cell lies inside the tile when 0 <= cu <= 15 and 0 <= cv <= 15. The
 update then goes to word cv x 16 + cu of the facet's tile. Otherwise the
 visibility is dropped for that facet and the facet's drop counter counts it.
+A disabled facet sends neither the update nor the drop (section 9.5).
 
 3.6 Accumulation
 ----------------
@@ -237,7 +243,8 @@ t     state-file read of P, S2, U, V, dU, dV, registered with the visibility
 t + 1 coordinate add and write-back, cell and bounds, multiply stage 1
       (Booth recoding and compression)
 t + 2 multiply stage 2 (final adders)
-t + 3 rounding and saturation, phasor write-back, registered update
+t + 3 rounding and saturation, phasor write-back, registered update and
+      drop, both masked by the facet's enable bit (section 9.5)
 t + 4 tile read (the update is presented to the tile)
 t + 5 tile read data registered
 t + 6 saturating add, with forwarding
@@ -498,6 +505,12 @@ in 256 cycles, because the SRAM has no reset. The clear counts as busy, the
 visibility input is not ready during it, and a drain request waits for it to
 end.
 
+The clear and every drain act on all eight tiles whatever ENABLE holds, and
+a drain always sends 1,024 beats. A disabled tile that holds data from before
+it was disabled is therefore read out and cleared by the next drain like any
+other. A disabled tile receives no update, so its clock gate stays off
+outside a clear or a drain.
+
 9 Control
 =========
 
@@ -528,9 +541,9 @@ it is full.
 
 The slice is idle when no baseline is open in the lanes, no lane or tile
 update is in flight, the geometry unit is not computing, and no clear or
-drain is pending or running. Writes to the facet table, the step ratio and
-the counters are accepted only while the pause is in effect and the slice is
-idle. A drain alone never permits them.
+drain is pending or running. Writes to the facet table, the step ratio, the
+counters and ENABLE are accepted only while the pause is in effect and the
+slice is idle. A drain alone never permits them.
 
 9.4 Drain
 ---------
@@ -540,6 +553,26 @@ tiles to empty and for the clear to end. The control unit then lowers
 ``s_axis_vis_tready``, starts the drain, and raises it again when the last
 beat has been accepted. No baseline starts while a drain is pending. A
 request made while a drain is pending or running has no effect.
+
+9.5 Facet enable
+----------------
+
+ENABLE holds one bit per facet, bit f for facet f. It is eight flops in
+``frg_facet_table`` on ``clk``, loaded through a clock gate of its own whose
+enable is an accepted write to 0x014, like the other table words. The gate
+is forced on in reset (section 10.2), so the flops take 0xFF.
+
+Each lane masks its update strobe and its drop strobe with the enable bit of
+the facet that it visits in cycle t + 3 of section 4.2, the cycle in which
+the update and the drop are registered before they leave the lane. With no
+update, the facet's saturation counter cannot count either. The tile, its
+clock gate and the slot schedule are unchanged. The lanes still visit a
+disabled facet, and its phasors and coordinates advance and are re-seeded as
+in sections 4 and 6, so the rate does not change.
+
+ENABLE changes only under the write rule of section 9.3. Every baseline is
+therefore gridded with the value in force when it started in the lanes, and
+no update in flight sees a change.
 
 10 Clocks, resets and crossings
 ===============================
@@ -581,15 +614,18 @@ The effect of each reset alone is given below.
 Reset       Effect
 =========== ================================================================
 ``rst_n``   The FIFO, lanes, geometry unit, control unit, drain and counters
-            return to reset. The facet table, step ratio and counters read 0
-            and the pause bit reads 1. The tiles are cleared in the 256
-            cycles after the reset ends. An APB access during the reset ends
-            with ``apb_pslverr``, or with its true result if it completed
-            before the reset reached the ``pclk`` side.
+            return to reset. The facet table, step ratio and counters read
+            0, ENABLE reads 0xFF and the pause bit reads 1. The tiles are
+            cleared in the 256 cycles after the reset ends. An APB access
+            during the reset ends with ``apb_pslverr``, or with its true
+            result if it completed before the reset reached the ``pclk``
+            side.
 ``presetn`` The APB slave and the request side of the crossing return to
             reset, with ``apb_pready`` low. The compute side finishes its
             handshake and drops it. A write that was in flight may or may
-            not take effect. Nothing else changes.
+            not take effect. Nothing else changes, so the facet table and
+            ENABLE keep their values and a running baseline grids the same
+            facets.
 =========== ================================================================
 
 The minimum length of each reset is given below. It covers both clocks'
@@ -650,7 +686,7 @@ Unit                Gated groups
 ``frg_lane``        each lane
 ``frg_tile``        each tile, with its macro
 ``frg_drain``       each output queue slot
-``frg_facet_table`` each table word and the ratio
+``frg_facet_table`` each table word, the ratio and ENABLE
 =================== ==========================================================
 
 The tiles keep one gate each. Gates on their pipeline words started the
@@ -783,7 +819,8 @@ a second, which the requirement accepts for L = 1 to 4. Release 2.0 is the
 planned L = 2, one visibility every 4 cycles, 250 million a second, in the
 same die, with the geometry unit folded to its work (section 7.3). Release
 2.1 is the same grade with clock gates in place of the hold multiplexers of
-its widest loaded words (sections 11 and 16.1).
+its widest loaded words (sections 11 and 16.1). Release 2.2 is release 2.1
+changed by the functional ECO of section 1.
 
 16.1 Area of the two-lane grade
 -------------------------------
