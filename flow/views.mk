@@ -5,7 +5,8 @@
 
 VIEWS_DIR    = $(BUILD_DIR)/views
 VIEWS_WORK   = $(FLOW_WORK)/views_work
-ECO_LOGS     = $(FLOW_WORK)/logs/asap7/frg_slice/eco
+VIEWS_VARIANT ?= eco
+ECO_LOGS     = $(FLOW_WORK)/logs/asap7/frg_slice/$(VIEWS_VARIANT)
 ECO_FILES    = $(ECO_DIR)/frg_slice.def $(ECO_DIR)/frg_slice.gds $(ECO_DIR)/frg_slice.v
 VIEW_CORNERS = slow fast
 VIEW_MODES   = func shift
@@ -17,9 +18,9 @@ VIEW_FILES = $(addprefix $(VIEWS_DIR)/,frg_slice.gds frg_slice.lef frg_slice.v \
   $(foreach corner,$(VIEW_CORNERS),frg_slice_$(corner).spef frg_slice_$(corner).lib) \
   $(foreach mode,$(VIEW_MODES),frg_slice_$(mode).sdc) frg_slice_state_file.rpt)
 
-# A session on the ECO stage's database, its log under the eco variant:
+# A session on the ECO stage's database, its log under its variant:
 # $(call eco_session,script,log name,extra variables)
-eco_session = $(call flow_session,$(1),$(2),FLOW_VARIANT=eco $(3)) > /dev/null \
+eco_session = $(call flow_session,$(1),$(2),FLOW_VARIANT=$(VIEWS_VARIANT) $(3)) > /dev/null \
   || { tail -20 $(ECO_LOGS)/$(2).log; exit 1; }
 
 .PHONY: views views-check views-check-bad check-lef check-lef-bad
