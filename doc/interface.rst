@@ -213,8 +213,9 @@ While bit f of ENABLE is 0, no update reaches tile f, so its words keep their
 values. DROPS and SATS of facet f do not count, and they keep their values,
 can be read and are cleared by a write under the rule of section 5.1. The
 lanes still visit the facet, its phasors and coordinates still advance and
-are re-seeded, and the rate of section 3.3 is unchanged. Tile f takes no
-clock while its bit is 0, except during a clear or a drain.
+are re-seeded, and the rate of section 3.3 is unchanged. In functional
+operation tile f takes no clock while its bit is 0, except in reset, during
+the clear and during a drain.
 
 The clear after ``rst_n`` and every drain act on all eight tiles whatever
 ENABLE holds, because the SRAM has no reset and a drain always sends 1,024
@@ -271,7 +272,8 @@ drain request during a drain             no effect, one drain is sent
 drain request during the post-reset      the drain waits for the clear to end
 clear
 drain request with a baseline open       the drain starts after that baseline ends
-table write while running or draining    ``apb_pslverr``, nothing changes
+table write while running, or while a     ``apb_pslverr``, nothing changes
+drain is requested or running
 pause while a baseline is open           the baseline completes, the next one waits
 pause cleared before it took effect      no effect on the open baseline
 header arriving during table writes in   every write succeeds; the baseline waits for the
@@ -280,8 +282,10 @@ a pause                                  pause to be cleared
                                          acknowledge had already crossed
 ``presetn`` during an APB access         the access is abandoned; a write may or may not
                                          take effect
-APB access in the first cycle after      served normally; a table write during the
-``rst_n`` ends                           post-reset clear ends with ``apb_pslverr``
+APB access in the first cycle after      ``apb_pslverr`` while the ``pclk`` side still sees
+``rst_n`` ends                           the reset, else served normally; a table or ENABLE
+                                         write during the post-reset clear ends with
+                                         ``apb_pslverr``
 visibility beat in the first cycle after not accepted until the clear ends
 ``rst_n`` ends
 re-seed and lane write to one facet in   the re-seed wins, by design
@@ -292,10 +296,8 @@ ENABLE write while a drain is requested  ``apb_pslverr``, ENABLE unchanged
 or running
 drain of a disabled tile that holds data its words are sent and cleared like any other
                                          tile's, and the drain sends all 1,024 beats
-ENABLE across ``rst_n``                  returns to 0xFF; a read in the first cycle after
-                                         ``rst_n`` ends returns 0xFF, or ``apb_pslverr`` while
-                                         the ``clk`` domain is still in reset, and a write
-                                         ends with ``apb_pslverr`` until the clear ends
+ENABLE across ``rst_n``                  returns to 0xFF, which a read after the reset
+                                         returns (access in the first cycle as above)
 ENABLE across ``presetn``                unchanged; an access in the first cycle after
                                          ``presetn`` ends reads the value held before it
 ``presetn`` during an ENABLE write       the access is abandoned; the write may or may not

@@ -508,8 +508,12 @@ end.
 The clear and every drain act on all eight tiles whatever ENABLE holds, and
 a drain always sends 1,024 beats. A disabled tile that holds data from before
 it was disabled is therefore read out and cleared by the next drain like any
-other. A disabled tile receives no update, so its clock gate stays off
-outside a clear or a drain.
+other. The tile's clock gate is enabled by an update arriving from its lane,
+an update still in the tile's read, add or write stage, a drain read or
+write, and the clear, and it is forced on in reset and in scan shift
+(sections 10.2 and 11). A disabled tile receives no update, so in
+functional operation its gate stays off outside reset, the clear and a
+drain.
 
 9 Control
 =========
@@ -563,8 +567,8 @@ enable is an accepted write to 0x014, like the other table words. The gate
 is forced on in reset (section 10.2), so the flops take 0xFF.
 
 Each lane masks its update strobe and its drop strobe with the enable bit of
-the facet that it visits in cycle t + 3 of section 4.2, the cycle in which
-the update and the drop are registered before they leave the lane. With no
+the visit's own facet, read at t, whose index travels with the visit and is
+taken where the update and the drop are registered at t + 3 of section 4.2. With no
 update, the facet's saturation counter cannot count either. The tile, its
 clock gate and the slot schedule are unchanged. The lanes still visit a
 disabled facet, and its phasors and coordinates advance and are re-seeded as
@@ -688,6 +692,10 @@ Unit                Gated groups
 ``frg_drain``       each output queue slot
 ``frg_facet_table`` each table word, the ratio and ENABLE
 =================== ==========================================================
+
+The eight ENABLE flops, added by the ECO of release 2.2, join chain 0 after
+the read data flop of bit 0, which then holds 779 flops. Eight inversions
+leave the chain's polarity as it was.
 
 The tiles keep one gate each. Gates on their pipeline words started the
 slice 0.5 points lower but put the macro inputs' launch flops on other
