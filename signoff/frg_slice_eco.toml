@@ -76,8 +76,10 @@ max    = 216
 # ----------------------------------------------------------------------------
 # Power workload
 # ----------------------------------------------------------------------------
+# The command names a run by its plusargs, and leaves out the case folder's
+# path, which holds slashes
 [power]
-workload = "test=$workload +cases=build/eco/src/tests/cases/"
+workload = "test=$workload,cases="
 from_ns  = "window_start_ns"
 to_ns    = "window_end_ns"
 
