@@ -180,9 +180,17 @@ if {[llength $allowed_nets] != 1} {
 }
 set allowed [lindex $allowed_nets 0]
 
-# The new flops take the free clock leaf and the scan enable of the read
+# The new flops take the free clock and the scan enable of the read
 # data register beside them
 set clock_leaf [pin_net $read_flop(0) CLK]
+
+# The gate takes the net one level above that leaf, so that it stands in
+# the place of a leaf buffer and its flops are clocked with the leaves
+set leaf_buffer [[$clock_leaf getFirstOutput] getInst]
+if {![string match BUF* [[$leaf_buffer getMaster] getName]]} {
+  error "facet enable: [$clock_leaf getName] is not driven by a clock buffer"
+}
+set clock_branch [pin_net $leaf_buffer A]
 set scan_enable [pin_net $read_flop(0) SE]
 
 # ----------------------------------------------------------------------------
@@ -272,7 +280,7 @@ add_cell $table.write_nor   NOR2x1_ASAP7_75t_L [list A $access_n B $write_n Y $w
 # Gate enable: an accepted write, or reset, which loads 0xFF
 add_cell $table.gate_ao     AO21x1_ASAP7_75t_L [list A1 $write_match A2 $allowed B $reset Y $gate_enable] table
 add_cell $table.reset_inv   INVx1_ASAP7_75t_L [list A $reset Y $reset_n] table
-add_cell u_facet_table.u_enable_gate.u_icg ICGx1_ASAP7_75t_L [list CLK $clock_leaf ENA $gate_enable \
+add_cell u_facet_table.u_enable_gate.u_icg ICGx1_ASAP7_75t_L [list CLK $clock_branch ENA $gate_enable \
   SE $scan_enable GCLK $clock] table
 
 # Registers: data is the write data, or ones in reset
@@ -343,7 +351,7 @@ puts $report ""
 puts $report "Named points"
 puts $report "  write_allowed  [$allowed getName]"
 puts $report "  reset          [$reset getName]"
-puts $report "  clock leaf     [$clock_leaf getName]"
+puts $report "  clock branch   [$clock_branch getName], above [$clock_leaf getName]"
 puts $report "  scan enable    [$scan_enable getName]"
 puts $report "  cells added    [llength $added]"
 
