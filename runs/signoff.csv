@@ -23,17 +23,17 @@ frg_slice_eco-workload,bench_cycles_per_visibility,4
 frg_slice_eco-workload,bench_lanes,2
 frg_slice_eco-workload,bench_window_end_ns,16626.5
 frg_slice_eco-workload,bench_window_start_ns,6770.5
-frg_slice_eco-workload,cell_area_um2,8882.88
+frg_slice_eco-workload,cell_area_um2,8882.81
 frg_slice_eco-workload,core_area_um2,26147.8
 frg_slice_eco-workload,die_area_um2,27592.9
 frg_slice_eco-workload,excepted_endpoints,9452
 frg_slice_eco-workload,exceptions,20
-frg_slice_eco-workload,hold_slack_ns,0.008455
+frg_slice_eco-workload,hold_slack_ns,0.008789
 frg_slice_eco-workload,lane_cycles_per_visibility,8
 frg_slice_eco-workload,max_delays_ns,11
 frg_slice_eco-workload,period_ns,1
-frg_slice_eco-workload,power_mw,59.8679
-frg_slice_eco-workload,setup_slack_ns,0.057457
+frg_slice_eco-workload,power_mw,59.8682
+frg_slice_eco-workload,setup_slack_ns,0.057442
 frg_slice_eco-workload,synth_cells,45773
 frg_slice_eco-workload,timed_endpoints,48510
-frg_slice_eco-workload,wire_length_um,352298
+frg_slice_eco-workload,wire_length_um,352297
