@@ -160,3 +160,20 @@ enable-xcheck: $(ECO_SRC)/.patched
 enable-unit: $(ECO_SRC)/.patched
 	$(ENABLE_MAKE) unit-core BENCH_BUILD=$(ECO_BUILD)/bench \
 	  UNIT_FILES="$(ECO_SRC)/tests/unit/frg_core_tb.sv tb/fakeram_256x64.sv tb/cells/ICGx1_ASAP7_75t_L.sv $(ECO_RTL)"
+
+# ----------------------------------------------------------------------------
+# Mutants of the patch against the ECO's bench runs
+# ----------------------------------------------------------------------------
+# The sign-off command draws its mutants over the whole design, so the patch
+# gets its own. The bad case, an edit that changes nothing, must survive.
+.PHONY: eco-patch-mutants eco-patch-mutants-bad
+ECO_PATCH_MUTANTS = $(PYTHON) $(PROJECT_ROOT)/eco/patch_mutants.py --source $(ECO_SRC) --design $(ECO_DESIGN) \
+  --threads $(NUM_CORES)
+
+eco-patch-mutants: $(ECO_SRC)/.patched
+	$(ECO_PATCH_MUTANTS) --work $(ECO_BUILD)/patch_mutants
+
+eco-patch-mutants-bad: $(ECO_SRC)/.patched
+	@if $(ECO_PATCH_MUTANTS) --work $(ECO_BUILD)/patch_mutants_bad --null; then \
+	  echo "eco-patch-mutants-bad: an edit that changes nothing was reported caught"; exit 1; fi
+	@echo "eco-patch-mutants-bad: the edit that changes nothing survived and the check failed, as it must"
