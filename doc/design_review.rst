@@ -14,7 +14,13 @@ The plan was reviewed before design work against the requirement, by working
 concrete cases through it. A second review added the cases R-12 to R-17. The
 plan of the two-lane grade (specification 7.2, 7.3, 12 and 16.1) was
 reviewed in the same way before its RTL was written, given only the
-requirement and the specification, and added R-18 to R-26.
+requirement and the specification, and added R-18 to R-26. The facet enable
+register of release 2.2 (specification 9.5) was reviewed the same way,
+given only the requirement of the change and the changed specification.
+Its cases are R-27 to R-38, those that hold among them. The request for the
+change had itself been reviewed before the work, and its five faults, fixed
+in the request, are R-39 to R-43. The ENABLE runs of the bench belong to the
+ECO's copy of the sources, and run 014 is the ECO's sign-off.
 Each finding below gives the failing case, its severity, the fix now in the
 specification, and the test or run that covers it. Bench runs are named as
 ``+test=NAME`` of the top-level testbench, and ``unit`` is the unit-level
@@ -112,4 +118,46 @@ R-25  section 12 gave each lane four read     minor    wording corrected: two re
 R-26  the area of the grade left out the      minor    16.1 counts from the measured start of     ``outline`` own check at
       FIFO's two extra beats at L = 2                  L = 2 with the unfolded unit (58.1%)       sign-off
       (about 95 um2)
+R-27  ENABLE written with a baseline open     none     holds: the write is refused unless PAUSED  ``+test=enable``
+      (pause clear, or set with the                    and IDLE are both set (interface 5.1)
+      baseline still in the lanes)
+R-28  the last update of a facet in flight at none     holds: IDLE needs the update to have       ``+test=enable``
+      the pause, then the facet disabled               landed, so the write waits for it
+R-29  drain of a disabled tile that holds     none     holds: every drain reads and clears all    ``+test=enable``
+      data from before it was disabled                 eight tiles in 1,024 beats
+R-30  ``rst_n`` in mid-drain with facets      none     holds: the drain ends, ENABLE returns to   ``+test=enable_resets``,
+      disabled                                         0xFF, the clear zeroes every tile          ``+test=reset_traffic``
+R-31  ``presetn`` during an ENABLE write      none     holds: ENABLE reads the old or the new     ``+test=reset_apb`` sweeps
+                                                       value, never another                       the same crossing for RATIO;
+                                                                                                  ENABLE itself not swept
+R-32  a counter saturated before its facet is none     holds: it stays at 65,535, is read, and a  ``+test=enable`` (DROPS at
+      disabled                                         write clears it under the table's rule     65,535; SATS not driven to
+                                                                                                  its limit)
+R-33  the mask was described as taking the    minor    specification 9.5 names the visit's own    ``+test=enable`` (mixed
+      facet visited at t + 3, which is                 facet, whose index travels with it         ENABLE, tiles and counters
+      another facet's bit                                                                         against the model)
+R-34  the tile's clock gate enable was not    minor    specification 8 lists the enable; the      run 014 ``power`` with
+      stated, and the power saving rests on            disabled tile's gate stays off             ``+test=workload_half``
+      it                                                                                          (per-macro power)
+R-35  a disabled tile's clock is on in scan   minor    interface 5.4 qualified to functional      none needed
+      shift and in reset                               operation outside reset
+R-36  the first access after ``rst_n`` had    minor    one row in interface 7                     ``+test=enable_resets``,
+      two outcomes in two rows                                                                    ``+test=reset_apb``
+R-37  the chain of the eight new flops was    minor    specification 11 names chain 0 (779 flops) scan flush on the ECO's
+      not named                                                                                   netlist (run 014)
+R-38  rules repeated, an old row's wording    minor    old row aligned with the new one           none needed
+      differs from the new
+R-39  ``presetn`` returns ENABLE to 0xFF in   serious  ``rst_n`` alone resets ENABLE; ``presetn`` ``+test=enable_resets``
+      mid-baseline, so tiles 4 to 7 take the           leaves it, like the facet table            (``presetn`` mid-baseline at
+      rest of a baseline at a channel set by                                                      0x0F, tiles compared)
+      the reset's phase
+R-40  copying the fan-in of every changed     serious  the change is made at named points; the    run 014 ``frozen``: cells
+      register brings about 1,000 cells                patched synthesis is only the equivalence  added, removed and moved
+      against a cap of 510                             reference; goal of twice a trial           under goals
+R-41  the 2.5 mW allowance per SRAM hides the minor    each macro's own power is reported beside  run 014 ``power``, both
+      saving of disabled tiles                         the allowance                              workloads, per macro
+R-42  ENABLE's clock gate fails the frozen    minor    the gate and the eight flops are listed    run 014 ``frozen``
+      clock tree                                       under the frozen check's exceptions        ``clock_tree`` item
+R-43  CI leaves out coverage of the ECO's     minor    CI runs the ECO configuration's lock,      CI step ``eco-signoff``
+      configuration                                    design, bench, coverage and mutants
 ===== ======================================= ======== ========================================== ============================

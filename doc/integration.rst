@@ -613,3 +613,49 @@ re-seed write's 16.7 ps.
 
 The starting utilization fell from 14,635 to 13,994 um2, and the outline
 check now holds it to at most 54.0%.
+
+11 Changes from release 2.1
+===========================
+
+Release 2.2 (run 014, commit 75ac957) is release 2.1's routed layout changed
+by a functional ECO, and adds one register. ENABLE, at 0x014, holds a bit
+for each facet (reset 0xFF by ``rst_n`` alone). A facet whose bit is 0 is
+still visited and re-seeded, but sends no update to its tile and counts no
+drop, and its tile and SRAM take no clock outside reset, the clear and a
+drain. Software writes it under the facet table's rule, while the pause is
+in effect and the slice is idle. The register is described in the
+interface's register map. With every bit set the slice behaves as release
+2.1 does, and every release case passes unchanged.
+
+The ECO moved no cell and left the pins, outline and clock tree as they
+were, so the LEF abstract is byte for byte release 2.1's. The views keep
+their files and format. The changes that a chip team sees are listed
+below, for release 2.1 at run 012 and release 2.2 at run 014. Power and
+drop are estimates in both.
+
+=========================== ===================================== =====================================
+Item                        Release 2.1                           Release 2.2
+=========================== ===================================== =====================================
+Pins, die, orientations,    as section 1; LEF of run 012          unchanged; the LEF is identical
+LEF
+Port budgets and limits     section 3                             unchanged
+Views and their format      the files of section 7.1              unchanged
+Register map                no register at 0x014                  ENABLE at 0x014
+Function and rate           one visibility every 4 cycles         unchanged with ENABLE at 0xFF
+``clk`` insertion delay     251.7 to 284.2 ps (SS),               252.0 to 285.6 ps (SS),
+                            152.7 to 177.6 ps (FF)                152.7 to 177.6 ps (FF)
+``clk`` skew, SS and FF     30.1, 22.8 ps                         30.9, 22.8 ps
+Worst setup and hold        +57.5 ps (SS), +8.8 ps (FF)           +57.4 ps (SS), +8.8 ps (FF)
+Placed cells, taps aside    50,995                                51,053
+Scan chain 0                771 flops                             779 flops, same polarity
+Workload power              59.86 mW                              59.87 mW
+Workload power, facets 4    not available                         49.05 mW
+to 7 disabled
+Static drop, VDD and VSS    1.62%, 1.75%                          1.62%, 1.75% (1.40%, 1.71% with
+                                                                  facets 4 to 7 disabled)
+=========================== ===================================== =====================================
+
+The views of release 2.2 are built with ``make enable-views`` into
+``build/views_enable``, and ``make views`` still builds those of release
+2.1. The Liberty figures of the two releases agree within the views
+check's tolerance at every port group.

@@ -208,3 +208,62 @@ its proof leaves open. The part that rests on random cycles is printed in
 its note and in the run record. In run 012 it was 168 of the 35,720 compare
 points, all of them registers of the geometry unit, and 64 random runs found
 no difference.
+
+6 Facet enable ECO
+==================
+
+Release 2.2 is verified on the patched copy of the sources that the ECO
+signs off (``eco/``). The model gains ENABLE and a self-test of its write
+rule, reset value, masked updates and counters, and its generator writes
+the eight release cases byte for byte as before, which ``make eco-source``
+checks. The copy's testbench differs from the locked one only in taking
+the case folder from ``+cases`` and in three more run names. All eleven
+runs take 6.3 s in the simulator. The three new runs are listed below.
+
+=================== =================================================================
+Run                 Content
+=================== =================================================================
+``enable``          ENABLE at 0x5A over a table with fast facets, then changed
+                    between baselines to 0xA5, 0xFF and 0xCC, with drained tiles
+                    compared bit for bit; writes refused while running, with the
+                    pause set but a baseline open, and while a drain is requested;
+                    DROPS and SATS of disabled facets held while enabled ones count;
+                    DROPS of two facets driven to 65,535, then disabled and held,
+                    one cleared; disabled tiles holding data drained and cleared
+``enable_resets``   ``rst_n`` alone in mid-baseline with ENABLE at 0x3C (0xFF read
+                    in the first access after it, a write during the clear refused);
+                    ``presetn`` alone with 0xC3 (kept); ``presetn`` near channel 100
+                    of a 256-channel baseline with ENABLE at 0x0F, tiles compared
+``workload_half``   the release workload with facets 4 to 7 disabled; 4.0 cycles a
+                    visibility, and the second power workload
+=================== =================================================================
+
+The three runs fail on release 2.1's RTL, and on a model whose drops are
+not masked. The sign-off command's coverage and mutant checks of the ECO's
+configuration (run 014) are given below.
+
+=========================== ================== ==========
+Check                       Result             Bar
+=========================== ================== ==========
+Line coverage               99.7% (651 of 653) 90%
+Branch coverage             97.5% (269 of 276) 90%
+Mutants over all modules    27 of 30 (90%)     85%
+Mutants in control logic    20 of 20 (100%)    70%
+=========================== ================== ==========
+
+The survivors are the three of section 3, and no mutant of the draw fell in
+the patch. A draw with ``--seed 2`` placed one in it (a bit of the ENABLE
+read word, caught) and left four survivors outside it: the APB read data's
+reset or abort term stuck at 0, the reset of lane 0's ``valid2_q`` stuck on
+(control), tile 0's Q saturation flag stuck at 0 (control), and a constant
+bit in the CORDIC's entry reset (control). They were not examined further
+and stand as known weak points of the release 2.1 bench. Because the draw
+seldom lands in the patch, ``make eco-patch-mutants`` runs nine mutants of
+the patch itself through the three ENABLE runs, and all nine are caught;
+an edit that changes no logic survives it (``make eco-patch-mutants-bad``).
+
+The gaps of the ENABLE runs are these. They run at L = 2 only. The bench
+sweeps ``presetn`` across an access for RATIO alone, so ``presetn`` during
+an ENABLE write rests on the shared crossing. The SATS counter of a
+disabled facet is shown holding a value, not at its limit. The unit test
+of control, state file, lanes and tiles ties every enable bit high.

@@ -103,7 +103,7 @@ ENABLE_LAYOUT  = ECO_DIR=$(ENABLE_DIR) ECO_RESULTS=$(ENABLE_RESULTS) VIEWS_VARIA
 ENABLE_MAKE    = $(MAKE) --no-print-directory -f $(PROJECT_ROOT)/Makefile
 
 # Release 2.1's final stage is taken as it stands and never remade here
-ENABLE_KEEP    = $(addprefix -o ,$(FINAL_FILES) $(ENABLE_FILES))
+ENABLE_KEEP    = $(addprefix -o ,$(FINAL_FILES))
 
 .PHONY: enable-clock-check enable-state-file-report enable-scan-flush enable-slvt-share enable-area-outline \
   enable-views enable-views-check enable-check-lef enable-lef-same enable-hold-report \

@@ -32,6 +32,12 @@ Run   Commit     L        Stage reached    WNS    TNS    Hold   Overflow DRC   A
 012c  28bbf60    2        sign-off, fail   n/a    n/a    n/a    n/a      0     n/a       ``012-area-recovery.rst``
 012   d3bfcc4    2        sign-off, PASS   +57.5  0      +8.8   0        0     8,875     ``012-area-recovery.rst``
 013   308198f    2        release, PASS    +57.5  0      +8.8   0        0     8,875     ``013-release.rst``
+014a  (trial)    2        ECO, GDS         n/a    n/a    n/a    0        0     n/a       ``014-facet-enable-eco.rst``
+014b  (trial)    2        ECO, GDS         n/a    n/a    n/a    0        0     n/a       ``014-facet-enable-eco.rst``
+014c  e67622d    2        ECO sign-off,    +57.5  0      +8.5   0        0     8,883     ``014-facet-enable-eco.rst``
+                          PASS
+014   75ac957    2        ECO sign-off,    +57.4  0      +8.8   0        0     8,883     ``014-facet-enable-eco.rst``
+                          PASS
 ===== ========== ======== ================ ====== ====== ====== ======== ===== ========= ==========================
 
 (1) from a trial global route made for the congestion picture, not part of
@@ -47,4 +53,7 @@ signed off, but its placed netlist could not be proven equal to the RTL
 (run 010's record). Runs 012a and 012b were laid out only to compare
 versions of the tiles, and only their utilization and hold buffers were
 read. Run 012c failed the register-transfer check, whose figures it did not
-keep (run 012's record).
+keep (run 012's record). Runs 014a to 014c are trials of the facet enable ECO on
+release 2.1's routed database, and run 014 is its layout. Their area is that
+of the routed cells; the trials' timing was read from the stage's own
+extraction only (run 014's record).

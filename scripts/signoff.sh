@@ -77,6 +77,8 @@ step eco-hold    make enable-hold-report THREADS="$threads"
 step eco-units   make enable-unit-cells THREADS="$threads"
 step eco-unit    make enable-unit THREADS="$threads"
 step eco-xcheck  make enable-xcheck THREADS="$threads"
+step eco-mutants make eco-patch-mutants THREADS="$threads"
+step eco-mutants-bad make eco-patch-mutants-bad THREADS="$threads"
 
 if ((failed > 0)); then
     echo "failed steps: ${failures[*]}"

@@ -15,8 +15,8 @@ and register view `doc/interface.rst`, and the notes for chip integration
 
 ![Cells of frg_slice by unit](doc/layout.png)
 
-The picture shows the cells of the routed layout of run 012 (commit d3bfcc4)
-by unit, drawn by `make picture`: the input and geometry unit on the west,
+The picture shows the cells of the routed layout of run 014 (commit 75ac957),
+release 2.2, by unit, drawn by `make enable-picture`: the input and geometry unit on the west,
 the fenced state file in the middle band, lane 0 and lane 1 fenced east of
 it between the state file and their tile rows, the tile macros as mirrored
 pairs on the north and south edges, the drain between the rows, and the
@@ -28,9 +28,23 @@ generated names. Grey cells are clock, hold, repair and scan-enable buffers.
 
 | Release | Commit | Lanes | Rate | Record |
 |---|---|---|---|---|
+| 2.2 | see below | 2 | one visibility every 4 cycles, 250 million a second | run 014, `runs/014-facet-enable-eco.rst` |
 | 2.1 | 308198f | 2 | one visibility every 4 cycles, 250 million a second | runs 012 and 013, `runs/013-release.rst` |
 | 2.0 | 38d796c | 2 | one visibility every 4 cycles, 250 million a second | runs 010 and 011, `runs/011-release.rst` |
 | 1.0 | 976337b | 1 | one visibility every 8 cycles, 125 million a second | runs 007 and 008, `runs/008-release.rst` |
+
+Release 2.2 adds the facet enable register ENABLE (specification section
+9.5, interface section 5.4): a facet whose bit is 0 is still visited and
+re-seeded, but its tile takes no update and no clock, so its SRAM draws no
+power, and its counters do not count. It is made the way a block is changed
+after hand-off, as a functional ECO on release 2.1's routed database: 58
+cells added at named points, none moved, the pins, outline, clock tree and
+LEF unchanged (`runs/014-facet-enable-eco.rst`, and `doc/integration.rst`
+section 11 for the chip). The sources of release 2.1 stay as they are, and
+the changes to the RTL, model, bench and cases are patches in `eco/` that
+make applies to a copy under `build/eco/src`. `make enable` runs the ECO
+stage on release 2.1's database and `signoff/frg_slice_eco.toml` signs it
+off. The figures of this README come from run 014 (commit 75ac957).
 
 Release 2.1 is release 2.0 with its area recovered, a drop-in for it: the
 same function, rate, die, pins, clock entry, port budgets, limits and views'
@@ -38,16 +52,22 @@ format. Clock gates now stand in place of the hold multiplexers of the
 widest loaded words (the geometry unit's seed buffer, the input FIFO, the
 drain queue and the state file's step fields), so the slice starts at 53.5%
 of its core instead of 56.0% (`runs/012-area-recovery.rst`,
-`doc/integration.rst` lists what changed for the chip). The figures of this
-README come from run 012 (commit d3bfcc4), whose layout the release shares.
-On the release commit the sign-off command's release bars gave `SIGNOFF PASS`
+`doc/integration.rst` lists what changed for the chip). Its figures come
+from run 012 (commit d3bfcc4), whose layout the release shares. On the
+release commit the sign-off command's release bars gave `SIGNOFF PASS`
 with nothing open, and `make signoff` from a clean clone rebuilt the same
 layout byte for byte and reproduced every figure (run 013,
 `runs/013-release.rst`).
 
-Release 2.0 is the two-lane grade as first released (run 010) and release
-1.0 the one-lane grade (run 007). Each is rebuilt from its own commit, whose
-files include the testbench that now stands in the lock:
+Release 2.1's layout is rebuilt by every `make signoff`, since the ECO
+starts from it, and its own configuration `signoff/frg_slice.toml` is run on
+it there. Release 2.0 is the two-lane grade as first released (run 010) and
+release 1.0 the one-lane grade (run 007). Each of the three is rebuilt from
+its own commit, whose files include the testbench that now stands in the
+lock:
+
+    git clone <this repository> frg-2.1 && cd frg-2.1 && git checkout 308198f
+    make signoff
 
     git clone <this repository> frg-2.0 && cd frg-2.0 && git checkout 38d796c
     make signoff
@@ -60,36 +80,40 @@ reproduced its layout byte for byte.
 
 ## Status
 
-Release 2.1 is **signed off**: the whole sign-off command gave `SIGNOFF PASS`
-on the routed layout of commit d3bfcc4 (run 012, `runs/012-area-recovery.rst`),
-with the die-area goal and the grade's own goal of at most 4.0 cycles a
-visibility passing, and every own script passed on the same layout. The SRAM
-macro has a typical-only Liberty view, so every figure that rests on it (SRAM
-path slack, power, IR drop) is an estimate.
+Release 2.2 is **signed off**: the whole sign-off command gave `SIGNOFF PASS`
+for the ECO's configuration on the layout of commit 75ac957 (run 014,
+`runs/014-facet-enable-eco.rst`), with the die-area goal, the grade's rate
+goal and the ECO's own goals (no start cell moved or removed, at most 216
+cells added) passing, and every own script passed on the same layout.
+Release 2.1's configuration still passes on its own layout, from which the
+ECO starts (run 012). The SRAM macro has a typical-only Liberty view, so
+every figure that rests on it (SRAM path slack, power, IR drop) is an
+estimate.
 
 The targets of the specification are compared with the measured results of
-run 012 below.
+run 014 below.
 
-| Target | Specification | Measured, run 012 |
+| Target | Specification | Measured, run 014 |
 |---|---|---|
-| Compute clock at SS, setup | 1.0 GHz | +57.5 ps, func SS |
+| Compute clock at SS, setup | 1.0 GHz | +57.4 ps, func SS |
 | Hold | no violation at SS and FF, both modes | +8.8 ps at FF, +26.8 ps at SS |
 | APB clock | 100 MHz, asynchronous | timed, crossing bounded by max delay |
 | Uncertainty | 30 ps setup, 8 ps hold | in both modes' constraints, checked |
 | Modes | func, scan shift at 100 MHz | both pass; shift setup +5.01 ns |
 | Port budgets | 400 ps visibility, 500 ps tile, 4.5 ns APB | from the mean clock arrival, checked |
-| Insertion delay | at most 350 ps, SRAM clock pins included | 251.7 to 284.2 ps at SS, 152.7 to 177.6 ps at FF |
-| Skew | at most 80 ps | 30.1 ps at SS, 22.8 ps at FF |
-| SLVT share | at most 35% of cells | 7.4% of 50,995 |
+| Insertion delay | at most 350 ps, SRAM clock pins included | 252.0 to 285.6 ps at SS, 152.7 to 177.6 ps at FF |
+| Skew | at most 80 ps | 30.9 ps at SS, 22.8 ps at FF |
+| SLVT share | at most 35% of cells | 7.4% of 51,053 |
 | Outline | 3:2, wider east-west, at most 54.0% at start; die at most 27,593 um2 | die 202.77 x 136.08 um (27,593 um2), core 198.45 x 131.76 um, 53.5% at start, 55.8% routed |
-| Pins | visibility west, tile east, APB and clocks south-west | floorplan and LEF checks pass |
+| Pins | visibility west, tile east, APB and clocks south-west | unchanged from release 2.1 (frozen check); LEF check passes and the LEF is identical |
 | Routing layers | signals M1 to M7, power M8 and M9 | no signal wire on M8 or M9 |
 | Static IR drop | 3% per rail, 2.5 mW per SRAM | VDD 1.62%, VSS 1.75% (estimate) |
 | State-file region | one region, under 15% of the core | 40.5 x 40.8 um, 6.3% |
-| State-file port slack | report of all nine ports at SS and FF | worst setup +102.5 ps (SS), hold +14.4 ps (FF), each row's paths named |
-| Throughput | cycles x lanes per visibility at most 8; the grade at most 4.0 cycles | 4.0 cycles a visibility at L = 2, product 8.0; 250 million a second |
-| Size | about 50,000 placed cells | 50,995 placed (54,329 with taps), 45,573 synthesized |
-| Power at the workload | | 59.9 mW, 39.1 mW of it the SRAMs (estimate) |
+| State-file port slack | report of all nine ports at SS and FF | worst setup +102.5 ps (SS), hold +14.5 ps (FF), each row's paths named |
+| Throughput | cycles x lanes per visibility at most 8; the grade at most 4.0 cycles | 4.0 cycles a visibility at L = 2, product 8.0, also with facets 4 to 7 disabled |
+| Size | about 50,000 placed cells | 51,053 placed (54,387 with taps) |
+| ECO | no start cell moved; added cells at most 1% of placed cells and twice the trial's 108 | 58 added, 0 moved, removed or resized |
+| Power at the workload | | 59.9 mW, 39.1 mW of it the SRAMs with their allowance; 49.1 mW with facets 4 to 7 disabled, where the macros' own power falls from 19.1 to 10.4 mW (estimates) |
 
 Nothing stands in `signoff/pending` or `tb/pending`. The verification gaps
 that no check fails on are listed in `doc/verification.rst`, and the
@@ -101,8 +125,21 @@ known weak points:
   larger; the specification's size section gives the parts.
 - 2,072 hold buffers, 420 of them on the visibility inputs. Their causes and
   the fixes measured in trials but not yet taken (input flops one clock-tree
-  level higher, chains stitched by clock leaf, ECO repair of missed
-  endpoints only) are in `runs/012-area-recovery.rst`.
+  level higher, chains stitched by clock leaf) are in
+  `runs/012-area-recovery.rst`. The visibility inputs' setup slack fell from
+  +160.2 to +100.7 ps at release 2.1 because three of those buffers sit on
+  the `tuser` pin's stem, where every path from it passes them
+  (`runs/014-facet-enable-eco.rst` section 4).
+- The ENABLE runs of the bench run at L = 2 only; `presetn` during an
+  ENABLE write rests on the RATIO sweep of the shared crossing, and a
+  disabled facet's SATS counter is not driven to its limit. The sign-off
+  command's mutant draw did not land in the patch, so the patch has nine
+  mutants of its own (`make eco-patch-mutants`, all caught). A second draw
+  (`--seed 2`) left four survivors in release 2.1's logic, listed in
+  `doc/verification.rst` section 6.
+- The equivalence checker of CI proves release 2.1's placed netlist, not the
+  ECO's; the ECO's netlist is proved against its patched synthesis by the
+  sign-off command's `equiv` check.
 - Three mutants survive, each reasoned to change no output at L = 2; one
   would change results at L = 4, which no sign-off bench builds. A fourth,
   the SRAM enable left on during scan shift, no top-level bench can see: run
@@ -111,7 +148,7 @@ known weak points:
 - L = 4 is correct but loses about 16 cycles at every 32-channel baseline
   to the geometry unit's first-set latency (2.47 cycles a visibility).
 - The sign-off command's register-transfer check rests on 20,000 random
-  cycles for 168 of 35,720 compare points.
+  cycles for 218 of 35,744 compare points of the ECO's netlist.
 - Hold at FF has 8.8 ps of margin.
 
 ## Hand-off views
@@ -127,7 +164,10 @@ but for the VDD and VSS straps, which the chip's router reaches there.
 `make views-check` compares the Liberty views with the block's own extracted
 timing at every port group, and `make check-lef` holds the LEF to the
 floorplan. Their use and limits are in
-`doc/integration.rst`.
+`doc/integration.rst`. These are release 2.1's. Release 2.2's are built by
+`make enable-views` into `build/views_enable/`, checked by
+`make enable-views-check` and `make enable-check-lef`, and
+`make enable-lef-same` holds its LEF equal to release 2.1's.
 
 ## Tests
 
@@ -144,12 +184,17 @@ sign-off command's lock, design, bench, coverage and mutant checks, synthesis
 and the flow through global placement with its own checks, the floorplan and
 scan check and the LEF check's faulty case, the equivalence proof of the
 placed netlist against the RTL, and the sign-off command's early check on the
-placed DEF. `make test` runs the parts that need only the sources.
-`make signoff` rebuilds every stage from a clean checkout to the ECO stage's
+placed DEF. It then makes the patched copy of the ECO and runs the sign-off
+command's lock, design, bench, coverage and mutant checks of the ECO's
+configuration. `make test` runs the parts that need only the sources.
+`make signoff` rebuilds release 2.1 from a clean checkout to its ECO stage's
 GDS, writes the views, runs the whole sign-off command and then the own
 scripts: clock check, state-file report, scan flush, SLVT share, outline,
 floorplan, LEF and views checks, hold-buffer report, unit count and the
-four-state reset check. `make area-by-kind` gives the area by unit and kind
+four-state reset check. It then builds the patched copy, its synthesis and
+the facet enable ECO on that layout, runs the ECO's whole sign-off, its
+second power workload (`-D workload=workload_half`) and the same own
+scripts on the ECO's layout, with the unit test on the patched RTL. `make area-by-kind` gives the area by unit and kind
 of a build.
 
 ## Tools
