@@ -38,6 +38,7 @@ Run   Commit     L        Stage reached    WNS    TNS    Hold   Overflow DRC   A
                           PASS
 014   75ac957    2        ECO sign-off,    +57.4  0      +8.8   0        0     8,883     ``014-facet-enable-eco.rst``
                           PASS
+015   6ea1aa1    2        release, PASS    +57.4  0      +8.8   0        0     8,883     ``015-release.rst``
 ===== ========== ======== ================ ====== ====== ====== ======== ===== ========= ==========================
 
 (1) from a trial global route made for the congestion picture, not part of

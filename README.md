@@ -28,7 +28,7 @@ generated names. Grey cells are clock, hold, repair and scan-enable buffers.
 
 | Release | Commit | Lanes | Rate | Record |
 |---|---|---|---|---|
-| 2.2 | see below | 2 | one visibility every 4 cycles, 250 million a second | run 014, `runs/014-facet-enable-eco.rst` |
+| 2.2 | 6ea1aa1 | 2 | one visibility every 4 cycles, 250 million a second | runs 014 and 015, `runs/015-release.rst` |
 | 2.1 | 308198f | 2 | one visibility every 4 cycles, 250 million a second | runs 012 and 013, `runs/013-release.rst` |
 | 2.0 | 38d796c | 2 | one visibility every 4 cycles, 250 million a second | runs 010 and 011, `runs/011-release.rst` |
 | 1.0 | 976337b | 1 | one visibility every 8 cycles, 125 million a second | runs 007 and 008, `runs/008-release.rst` |
@@ -44,7 +44,11 @@ section 11 for the chip). The sources of release 2.1 stay as they are, and
 the changes to the RTL, model, bench and cases are patches in `eco/` that
 make applies to a copy under `build/eco/src`. `make enable` runs the ECO
 stage on release 2.1's database and `signoff/frg_slice_eco.toml` signs it
-off. The figures of this README come from run 014 (commit 75ac957).
+off. The figures of this README come from run 014 (commit 75ac957), whose
+layout the release shares. On the release commit the sign-off command's
+release bars gave `SIGNOFF PASS` with nothing open on both configurations,
+and `make signoff` from a clean clone rebuilt release 2.1 and the ECO byte
+for byte and reproduced every figure (run 015, `runs/015-release.rst`).
 
 Release 2.1 is release 2.0 with its area recovered, a drop-in for it: the
 same function, rate, die, pins, clock entry, port budgets, limits and views'
