@@ -18,7 +18,6 @@ include tb/bench.mk
 include flow/flow.mk
 include tools/equivalence.mk
 include signoff/checks/checks.mk
-include eco/eco.mk
 
 # ----------------------------------------------------------------------------
 # Tests that need only the sources

@@ -40,7 +40,10 @@
       "+test=reset_apb",
       "+test=drain",
       "+test=pause_table",
-      "+test=edges"
+      "+test=edges",
+   "+test=enable",
+   "+test=enable_resets",
+   "+test=workload_half"
     ]
   },
   "spec": "doc/spec.rst",

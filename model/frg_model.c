@@ -239,6 +239,10 @@ static void grid_channel(frg_model *m, uint32_t channel, frg_complex visibility)
         state->u = (uint32_t)frg_wrap((int64_t)state->u + state->du, 24);
         state->v = (uint32_t)frg_wrap((int64_t)state->v + state->dv, 24);
 
+        /* a disabled facet neither updates nor drops */
+        if (!(m->enable & (1u << f)))
+            continue;
+
         /* update or drop */
         if (cu >= 0 && cu < FRG_TILE_SIDE && cv >= 0 && cv < FRG_TILE_SIDE)
             accumulate(m, f, (unsigned)(cv * FRG_TILE_SIDE + cu), rotated);
@@ -321,6 +325,7 @@ void frg_reset(frg_model *m)
 {
     memset(m, 0, sizeof *m);
     m->pause = 1;
+    m->enable = FRG_ENABLE_ALL;
 }
 
 int frg_stream(frg_model *m, const frg_beat *beat)
@@ -393,11 +398,17 @@ int frg_apb_write(frg_model *m, uint32_t address, uint32_t data)
         return 0;
     }
 
-    /* facet table and step ratio */
+    /* facet table, step ratio and enable */
     if (address == FRG_REG_RATIO) {
         if (!table_open)
             return 1;
         m->ratio = data & 0xFFFFFFu;
+        return 0;
+    }
+    if (address == FRG_REG_ENABLE) {
+        if (!table_open)
+            return 1;
+        m->enable = data & FRG_ENABLE_ALL;
         return 0;
     }
     if (facet_field(address, &facet, &offset)) {
@@ -440,6 +451,9 @@ int frg_apb_read(const frg_model *m, uint32_t address, uint32_t *data)
         return 0;
     case FRG_REG_RATIO:
         *data = m->ratio;
+        return 0;
+    case FRG_REG_ENABLE:
+        *data = m->enable;
         return 0;
     default:
         break;

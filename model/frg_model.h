@@ -28,6 +28,7 @@
 #define FRG_REG_CTRL          0x004u
 #define FRG_REG_STATUS        0x008u
 #define FRG_REG_RATIO         0x00Cu
+#define FRG_REG_ENABLE        0x014u
 #define FRG_REG_FACET(f)      (0x100u + 64u * (uint32_t)(f))
 #define FRG_REG_M(f, r, k)    (FRG_REG_FACET(f) + 4u * (3u * (uint32_t)(r) + (uint32_t)(k)))
 #define FRG_REG_ORIGIN(f)     (FRG_REG_FACET(f) + 0x24u)
@@ -39,6 +40,7 @@
 #define FRG_STATUS_BUSY       0x1u
 #define FRG_STATUS_IDLE       0x2u
 #define FRG_STATUS_PAUSED     0x4u
+#define FRG_ENABLE_ALL        0xFFu
 
 /* The lane count in ID[7:0] belongs to the RTL build, so the model reads it
    as 0 and comparisons mask it with FRG_ID_MASK. */
@@ -93,6 +95,7 @@ typedef struct {
 typedef struct {
     /* registers */
     uint32_t ratio;
+    uint32_t enable;
     int pause;
     int drain_pending;
     uint32_t baselines;

@@ -429,13 +429,17 @@ static void clear_table(facet_setup table[FRG_FACETS])
  * Cases
  * ---------------------------------------------------------------------------- */
 
-static void case_workload(case_writer *w)
+static void run_workload(case_writer *w, uint32_t enable)
 {
     facet_setup table[FRG_FACETS];
     int n;
 
     realistic_table(w, table, 0x52u);
     load_table(w, table, 429497u);
+    if (enable != FRG_ENABLE_ALL) {
+        write_reg(w, FRG_REG_ENABLE, enable);
+        read_reg(w, FRG_REG_ENABLE, FULL_MASK);
+    }
     read_table_sample(w);
     resume(w);
 
@@ -455,6 +459,11 @@ static void case_workload(case_writer *w)
     drain(w, 0);
     read_counters(w);
     read_status(w);
+}
+
+static void case_workload(case_writer *w)
+{
+    run_workload(w, FRG_ENABLE_ALL);
 }
 
 static void case_backpressure(case_writer *w)
@@ -969,6 +978,240 @@ static void case_edges(case_writer *w)
 }
 
 /* ----------------------------------------------------------------------------
+ * Facet enable cases
+ * ---------------------------------------------------------------------------- */
+
+static void read_enable(case_writer *w)
+{
+    read_reg(w, FRG_REG_ENABLE, FULL_MASK);
+}
+
+static void write_enable(case_writer *w, uint32_t enable)
+{
+    write_reg(w, FRG_REG_ENABLE, enable);
+    read_enable(w);
+}
+
+/* Even facets grid every channel of a baseline at v = 0 into one cell, at a
+   phase of 1/8 or 3/8 turn, so that one accumulator limit is reached after
+   about 46,340 updates of (32767, 32767). At v = 8,192 their cell moves 1,024
+   cells along U and every channel is dropped. Odd facets are always dropped. */
+static void counter_table(facet_setup table[FRG_FACETS])
+{
+    static const int32_t phase[FRG_FACETS] = { -128, 0, 384, 0, 128, 0, -384, 0 };
+    static const int32_t cell[FRG_FACETS][2] = {
+        { 3, 12 }, { -100, 0 }, { 15, 0 }, { 0, -100 }, { 0, 15 }, { 100, 0 }, { 7, 7 }, { 0, 100 }
+    };
+    int f;
+
+    clear_table(table);
+    for (f = 0; f < FRG_FACETS; f++) {
+        table[f].coeff[2][0] = phase[f];
+        table[f].ou = -cell[f][0];
+        table[f].ov = -cell[f][1];
+        if (f % 2 == 0)
+            table[f].coeff[0][1] = 1 << 20;
+    }
+}
+
+static void clear_counters(case_writer *w)
+{
+    int f;
+
+    for (f = 0; f < FRG_FACETS; f++) {
+        write_reg(w, FRG_REG_DROPS(f), 0);
+        write_reg(w, FRG_REG_SATS(f), 0);
+    }
+}
+
+/* Disabled facets must keep both counters, and enabled even facets must
+   have dropped and saturated, so that the traffic shows the difference. */
+static void check_counters(case_writer *w, const frg_facet_regs before[FRG_FACETS], uint32_t enable)
+{
+    int f;
+
+    for (f = 0; f < FRG_FACETS; f++) {
+        const frg_facet_regs *now = &w->model->facet[f];
+        int enabled = (enable & (1u << f)) != 0;
+        int dropped = now->drops != before[f].drops;
+        int saturated = now->sats != before[f].sats;
+
+        if (!enabled && (dropped || saturated))
+            fail(w, "a disabled facet counted");
+        if (enabled && f % 2 == 0 && !(dropped && saturated))
+            fail(w, "an enabled facet did not drop and saturate");
+    }
+}
+
+static void case_enable(case_writer *w)
+{
+    facet_setup table[FRG_FACETS];
+    frg_facet_regs before[FRG_FACETS];
+    int32_t uvw[3];
+    int32_t saturating[3] = { 8192, 0, 0 };
+    int32_t dropping[3] = { 8192, 8192, 0 };
+    int n;
+
+    /* facets 1, 3, 4 and 6 enabled */
+    realistic_table(w, table, 0x99u);
+    load_table(w, table, 429497u);
+    read_enable(w);
+    write_enable(w, 0x5Au);
+    resume(w);
+    for (n = 0; n < 4; n++)
+        send_random_baseline(w, 32);
+    send_random_baseline(w, 64);
+
+    /* ENABLE writes while running */
+    write_rejected(w, FRG_REG_ENABLE, 0xFFu);
+    read_enable(w);
+    send_random_baseline(w, 96);
+    write_rejected(w, FRG_REG_ENABLE, 0x00u);
+    read_enable(w);
+
+    /* pause requested while a baseline is open */
+    random_uvw(w, uvw);
+    send_header(w, uvw, 0);
+    send_data(w, 3, 0, 0, 0);
+    settle_stream(w);
+    write_reg(w, FRG_REG_CTRL, FRG_CTRL_PAUSE);
+    write_rejected(w, FRG_REG_ENABLE, 0xA5u);
+    read_enable(w);
+    read_status(w);
+    send_data(w, 5, 1, 0, 0);
+
+    /* the complement, so that tiles 1, 3, 4 and 6 keep their data */
+    poll_idle(w);
+    write_enable(w, 0xA5u);
+    resume(w);
+    for (n = 0; n < 4; n++)
+        send_random_baseline(w, 32);
+    send_random_baseline(w, 128);
+
+    /* ENABLE write during a drain, with the pause in effect */
+    pause_at_boundary(w);
+    poll_idle(w);
+    request_drain(w, FRG_CTRL_PAUSE);
+    write_rejected(w, FRG_REG_ENABLE, 0xFFu);
+    drain(w, FRG_CTRL_PAUSE);
+    read_enable(w);
+    read_counters(w);
+
+    /* counters built up with every facet enabled */
+    counter_table(table);
+    load_table(w, table, 0);
+    write_enable(w, FRG_ENABLE_ALL);
+    clear_counters(w);
+    read_counters(w);
+    resume(w);
+    send_baseline(w, dropping, 64);
+    for (n = 0; n < 16; n++) {
+        send_header(w, saturating, 0);
+        send_data(w, 1024, 1, 0x7FFF7FFFu, 1);
+    }
+    pause_at_boundary(w);
+    poll_idle(w);
+    read_counters(w);
+    if (w->model->facet[1].drops != FRG_COUNTER_MAX || w->model->facet[0].sats == 0)
+        fail(w, "counters not built up");
+
+    /* disabled facets that would drop and saturate */
+    memcpy(before, w->model->facet, sizeof before);
+    write_enable(w, 0xCCu);
+    resume(w);
+    send_header(w, saturating, 0);
+    send_data(w, 64, 1, 0x7FFF7FFFu, 1);
+    send_baseline(w, dropping, 256);
+    send_header(w, saturating, 0);
+    send_data(w, 8, 1, 0x7FFF7FFFu, 1);
+    settle_stream(w);
+    read_counters(w);
+    check_counters(w, before, 0xCCu);
+
+    /* saturated words of disabled tiles 0 and 4 are sent */
+    drain(w, 0);
+    read_counters(w);
+
+    /* a disabled facet's counter clears under the table rule */
+    pause_at_boundary(w);
+    poll_idle(w);
+    write_reg(w, FRG_REG_DROPS(1), 0);
+    read_reg(w, FRG_REG_DROPS(1), FULL_MASK);
+    read_reg(w, FRG_REG_DROPS(5), FULL_MASK);
+    read_enable(w);
+    read_status(w);
+}
+
+static void case_enable_resets(case_writer *w)
+{
+    facet_setup table[FRG_FACETS];
+    int32_t uvw[3];
+
+    realistic_table(w, table, 0x21u);
+    load_table(w, table, 429497u);
+    write_enable(w, 0x3Cu);
+    resume(w);
+    send_random_baseline(w, 32);
+    send_random_baseline(w, 64);
+
+    /* rst_n alone in mid-baseline */
+    random_uvw(w, uvw);
+    send_header(w, uvw, 0);
+    send_data(w, 20, 0, 0, 0);
+    reset(w, RESET_CLK, RESET_MINIMUM);
+    read_enable(w);
+    write_rejected(w, FRG_REG_ENABLE, 0x3Cu);
+    read_enable(w);
+    read_reg(w, FRG_REG_CTRL, FULL_MASK);
+
+    /* the rest of that baseline arrives without its header */
+    send_data(w, 4, 1, 0, 0);
+    poll_idle(w);
+    read_status(w);
+    read_counters(w);
+    realistic_table(w, table, 0x44u);
+    load_table(w, table, 380000u);
+    write_enable(w, 0xC3u);
+    resume(w);
+    send_random_baseline(w, 32);
+    send_random_baseline(w, 96);
+    settle_stream(w);
+
+    /* presetn alone between baselines */
+    reset(w, RESET_APB, RESET_MINIMUM);
+    read_enable(w);
+    write_rejected(w, FRG_REG_ENABLE, 0xFFu);
+    read_reg(w, FRG_REG_CTRL, FULL_MASK);
+    read_table_sample(w);
+    send_random_baseline(w, 32);
+
+    /* presetn near channel 100 of a 256-channel baseline, tiles 4 to 7 left alone */
+    pause_at_boundary(w);
+    poll_idle(w);
+    write_enable(w, 0x0Fu);
+    resume(w);
+    random_uvw(w, uvw);
+    send_header(w, uvw, 0);
+    send_data(w, 25, 0, 0, 0);
+    reset(w, RESET_APB, 60);
+    read_enable(w);
+    send_data(w, 39, 1, 0, 0);
+    read_reg(w, FRG_REG_CTRL, FULL_MASK);
+    send_random_baseline(w, 32);
+
+    settle_stream(w);
+    drain(w, 0);
+    read_enable(w);
+    read_counters(w);
+    read_status(w);
+}
+
+static void case_workload_half(case_writer *w)
+{
+    run_workload(w, 0x0Fu);
+}
+
+/* ----------------------------------------------------------------------------
  * Main
  * ---------------------------------------------------------------------------- */
 
@@ -987,6 +1230,9 @@ static const case_entry cases[] = {
     { "drain",         case_drain,         0x94D049BB133111EBull },
     { "pause_table",   case_pause_table,   0xBF58476D1CE4E5B9ull },
     { "edges",         case_edges,         0x6A09E667F3BCC909ull },
+    { "enable",        case_enable,        0xBB67AE8584CAA73Bull },
+    { "enable_resets", case_enable_resets, 0x3C6EF372FE94F82Bull },
+    { "workload_half", case_workload_half, 0x9E3779B97F4A7C15ull },
 };
 
 #define CASE_COUNT (sizeof cases / sizeof cases[0])

@@ -10,7 +10,8 @@ MODEL_CFLAGS     := -O2 -std=c99 -Wall -Wextra -Werror
 MODEL_CORE       := $(MODEL_DIR)/frg_model.c $(MODEL_DIR)/frg_model.h
 
 MODEL_CASE_DIR   := tests/cases
-MODEL_CASE_NAMES := workload backpressure reset_traffic reset_minimum reset_apb drain pause_table edges
+MODEL_CASE_NAMES := workload backpressure reset_traffic reset_minimum reset_apb drain pause_table edges \
+                    enable enable_resets workload_half
 
 .PHONY: model cases model-test cases-check
 

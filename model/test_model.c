@@ -303,6 +303,118 @@ static void test_saturation(void)
     check_equal("saturating updates", data, 3);
 }
 
+/* ----------------------------------------------------------------------------
+ * Facet enable
+ * ---------------------------------------------------------------------------- */
+
+static frg_model reference;
+
+static void enable_setup(frg_model *m, uint32_t enable)
+{
+    int f;
+
+    frg_reset(m);
+    frg_settle(m);
+    check_equal("ENABLE write settled", frg_apb_write(m, FRG_REG_ENABLE, enable), 0);
+
+    /* zero matrix, facets 6 and 7 outside their tiles */
+    for (f = 0; f < FRG_FACETS; f++)
+        frg_apb_write(m, FRG_REG_ORIGIN(f), (uint32_t)frg_wrap(-f, 12));
+    frg_apb_write(m, FRG_REG_ORIGIN(6), 16u);
+    frg_apb_write(m, FRG_REG_ORIGIN(7), 16u);
+
+    /* tiles 0 and 1 at the I limit, tiles 2 and 3 holding data */
+    m->tile_i[0][0] = 2147483647;
+    m->tile_i[1][1] = 2147483647;
+    m->tile_q[2][2] = 77;
+    m->tile_q[3][3] = 77;
+    frg_apb_write(m, FRG_REG_CTRL, 0);
+}
+
+static void enable_baseline(frg_model *m)
+{
+    send(m, 1, 0, 0, 0, 0, 0);
+    send(m, 0, 1, 0x00020001u, 0x00040003u, 0x00060005u, 0x00080007u);
+}
+
+static void test_enable(void)
+{
+    frg_model *m = &model;
+    frg_model *r = &reference;
+    uint32_t data;
+    int f;
+
+    /* reset value and write rule */
+    frg_reset(m);
+    check_equal("ENABLE read error", frg_apb_read(m, FRG_REG_ENABLE, &data), 0);
+    check_equal("ENABLE after reset", data, FRG_ENABLE_ALL);
+    check_equal("ENABLE before settle", frg_apb_write(m, FRG_REG_ENABLE, 0), 1);
+    frg_apb_read(m, FRG_REG_ENABLE, &data);
+    check_equal("ENABLE unchanged", data, FRG_ENABLE_ALL);
+    frg_settle(m);
+    check_equal("ENABLE upper bits", frg_apb_write(m, FRG_REG_ENABLE | 2u, 0xFFFFFF5Au), 0);
+    frg_apb_read(m, FRG_REG_ENABLE, &data);
+    check_equal("ENABLE read", data, 0x5A);
+
+    /* facets 1, 3, 4 and 6 enabled */
+    enable_setup(m, 0x5Au);
+    enable_setup(r, FRG_ENABLE_ALL);
+    enable_baseline(m);
+    enable_baseline(r);
+
+    check_equal("ENABLE while running", frg_apb_write(m, FRG_REG_ENABLE, 0xFF), 1);
+    frg_apb_read(m, FRG_REG_ENABLE, &data);
+    check_equal("ENABLE kept while running", data, 0x5A);
+
+    /* disabled tiles keep their words and counters */
+    check_equal("tile 0 kept", m->tile_i[0][0], 2147483647LL);
+    check_equal("tile 2 kept", m->tile_q[2][2], 77);
+    check_equal("tile 5 kept", m->tile_i[5][5], 0);
+    check_equal("tile 1 updated", m->tile_i[1][1], 2147483647LL);
+    check_equal("tile 3 updated", m->tile_q[3][3], r->tile_q[3][3]);
+    check_equal("tile 4 updated", m->tile_i[4][4], 1 + 3 + 5 + 7);
+    frg_apb_read(m, FRG_REG_SATS(0), &data);
+    check_equal("SATS 0 disabled", data, 0);
+    frg_apb_read(m, FRG_REG_SATS(1), &data);
+    check_equal("SATS 1 enabled", data, 4);
+    frg_apb_read(m, FRG_REG_DROPS(6), &data);
+    check_equal("DROPS 6 enabled", data, 4);
+    frg_apb_read(m, FRG_REG_DROPS(7), &data);
+    check_equal("DROPS 7 disabled", data, 0);
+
+    /* phasors and coordinates of a disabled facet still advance */
+    for (f = 0; f < FRG_FACETS; f++) {
+        check_equal("phasor advanced", m->state[f].phasor[0].re, r->state[f].phasor[0].re);
+        check_equal("phasor advanced", m->state[f].phasor[1].im, r->state[f].phasor[1].im);
+        check_equal("coordinate advanced", m->state[f].u, r->state[f].u);
+    }
+
+    /* a drain sends and clears disabled tiles too */
+    frg_apb_write(m, FRG_REG_CTRL, FRG_CTRL_PAUSE | FRG_CTRL_DRAIN);
+    check_equal("ENABLE while draining", frg_apb_write(m, FRG_REG_ENABLE, 0xFF), 1);
+    check_equal("drain", frg_drain(m, drained), 0);
+    check_equal("disabled tile 0 drained", drained[0][0], 0x7FFFFFFF);
+    check_equal("disabled tile 2 drained", drained[5][1], 77);
+    check_equal("disabled tile cleared", m->tile_i[0][0] | m->tile_q[2][2], 0);
+    frg_apb_read(m, FRG_REG_ENABLE, &data);
+    check_equal("ENABLE kept across the drain", data, 0x5A);
+
+    /* counters keep their values and clear under the write rule */
+    m->facet[7].drops = FRG_COUNTER_MAX;
+    check_equal("DROPS write while not settled", frg_apb_write(m, FRG_REG_DROPS(7), 0), 1);
+    frg_apb_read(m, FRG_REG_DROPS(7), &data);
+    check_equal("DROPS 7 saturated kept", data, FRG_COUNTER_MAX);
+    frg_settle(m);
+    check_equal("DROPS write settled", frg_apb_write(m, FRG_REG_DROPS(7), 0), 0);
+    frg_apb_read(m, FRG_REG_DROPS(7), &data);
+    check_equal("DROPS 7 cleared", data, 0);
+
+    /* only rst_n returns ENABLE to all facets */
+    frg_reset(m);
+    frg_apb_read(m, FRG_REG_ENABLE, &data);
+    check_equal("ENABLE after rst_n", data, FRG_ENABLE_ALL);
+}
+
 int main(void)
 {
     test_rounding();
@@ -311,6 +423,7 @@ int main(void)
     test_registers();
     test_gridding();
     test_saturation();
+    test_enable();
 
     printf("model: %u passed, %u failed\n", passed, failed);
     return failed == 0 ? 0 : 1;

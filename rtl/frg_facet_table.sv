@@ -32,6 +32,7 @@ module frg_facet_table #(
     output logic [71:0]           table_coef,
     output logic [23:0]           table_origin,
     output logic [23:0]           ratio,
+    output logic [7:0]            facet_enable,
 
     input  logic [LANES-1:0]      drop_valid,
     input  logic [LANES-1:0][2:0] drop_facet,
@@ -84,6 +85,7 @@ module frg_facet_table #(
     logic       is_ctrl;
     logic       is_status;
     logic       is_ratio;
+    logic       is_enable;
     logic       is_coef;
     logic       is_origin;
     logic       is_drops;
@@ -101,12 +103,13 @@ module frg_facet_table #(
     assign is_ctrl   = word == 10'h001;
     assign is_status = word == 10'h002;
     assign is_ratio  = word == 10'h003;
+    assign is_enable = word == 10'h005;
     assign is_coef   = in_facets & (field <= 4'd8);
     assign is_origin = in_facets & (field == 4'd9);
     assign is_drops  = in_facets & (field == 4'd10);
     assign is_sats   = in_facets & (field == 4'd11);
 
-    assign guarded = is_ratio | is_coef | is_origin | is_drops | is_sats;
+    assign guarded = is_ratio | is_enable | is_coef | is_origin | is_drops | is_sats;
 
     assign error = ~(is_id | is_ctrl | is_status | guarded)
                  | (req_write & (is_id | is_status))
@@ -202,6 +205,31 @@ module frg_facet_table #(
     assign ratio        = ratio_q;
 
     // ------------------------------------------------------------------------
+    // Facet enable
+    // ------------------------------------------------------------------------
+    // Reset sets every bit, so the word takes its own data rather than the
+    // table's zeroed write data
+    logic       enable_clk;
+    logic [7:0] enable_data;
+    logic [7:0] enable_q;
+
+    assign enable_data = reset ? 8'hFF : req_wdata[7:0];
+
+    frg_clock_gate u_enable_gate (
+        .clk         (clk),
+        .enable      (write_accepted & is_enable),
+        .test_enable (scan_en),
+        .force_on    (reset),
+        .gated_clk   (enable_clk)
+    );
+
+    always_ff @(posedge enable_clk) begin
+        enable_q <= enable_data;
+    end
+
+    assign facet_enable = enable_q;
+
+    // ------------------------------------------------------------------------
     // Counters
     // ------------------------------------------------------------------------
     logic             counter_write;
@@ -258,6 +286,9 @@ module frg_facet_table #(
         end
         if (is_ratio) begin
             read_word = {8'b0, ratio_q};
+        end
+        if (is_enable) begin
+            read_word = {24'b0, enable_q};
         end
         for (int j = 0; j < 9; j++) begin
             if (is_coef && field == 4'(j)) begin

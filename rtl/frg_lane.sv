@@ -16,6 +16,10 @@ module frg_lane #(
     input  logic        visit_odd,
     input  logic [15:0] visit_i,
     input  logic [15:0] visit_q,
+    // Only the bits of the lane's own facets are read
+    /* verilator lint_off UNUSEDSIGNAL */
+    input  logic [7:0]  facet_enable,
+    /* verilator lint_on UNUSEDSIGNAL */
 
     output logic [2:0]  pr_facet,
     output logic        pr_odd,
@@ -166,6 +170,7 @@ module frg_lane #(
     );
 
     logic in_tile2_q;
+    logic enabled2;
 
     always_ff @(posedge clk) begin
         if (reset) begin
@@ -178,8 +183,8 @@ module frg_lane #(
             valid0_q     <= visit_valid;
             valid1_q     <= valid0_q;
             valid2_q     <= valid1_q;
-            upd_valid_q  <= valid2_q & in_tile2_q;
-            drop_valid_q <= valid2_q & ~in_tile2_q;
+            upd_valid_q  <= valid2_q & in_tile2_q & enabled2;
+            drop_valid_q <= valid2_q & ~in_tile2_q & enabled2;
         end
     end
 
@@ -376,6 +381,10 @@ module frg_lane #(
             total2_q[sum] <= sum1_q[sum] + carry1_q[sum];
         end
     end
+
+    // Facets switched off in ENABLE keep their visits but send no update
+    // and count no drop
+    assign enabled2 = facet_enable[FACET_BASE | 3'(facet2_q)];
 
     // ------------------------------------------------------------------------
     // Rounding, phasor write-back and update (t + 3)

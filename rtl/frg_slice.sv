@@ -71,6 +71,7 @@ module frg_slice #(
     logic [71:0]  table_coef;
     logic [23:0]  table_origin;
     logic [23:0]  ratio;
+    logic [7:0]   facet_enable;
 
     logic         seed_ready;
     logic         seed_first;
@@ -306,39 +307,40 @@ module frg_slice #(
             .LANES (LANES),
             .LANE  (l)
         ) u_lane (
-            .clk         (clk),
-            .reset       (reset),
-            .scan_en     (scan_en),
-            .visit_valid (visit_valid[l]),
-            .visit_facet (visit_facet[l]),
-            .visit_odd   (visit_odd[l]),
-            .visit_i     (visit_i[l]),
-            .visit_q     (visit_q[l]),
-            .pr_facet    (pr_facet[l]),
-            .pr_odd      (pr_odd[l]),
-            .cr_facet    (cr_facet[l]),
-            .pr_phasor   (pr_phasor[l]),
-            .pr_step     (pr_step[l]),
-            .cr_u        (cr_u[l]),
-            .cr_v        (cr_v[l]),
-            .cr_du       (cr_du[l]),
-            .cr_dv       (cr_dv[l]),
-            .pw_en       (pw_en[l]),
-            .pw_facet    (pw_facet[l]),
-            .pw_odd      (pw_odd[l]),
-            .pw_data     (pw_data[l]),
-            .cw_en       (cw_en[l]),
-            .cw_facet    (cw_facet[l]),
-            .cw_u        (cw_u[l]),
-            .cw_v        (cw_v[l]),
-            .upd_valid   (upd_valid[l]),
-            .upd_facet   (upd_facet[l]),
-            .upd_addr    (upd_addr[l]),
-            .upd_i       (upd_i[l]),
-            .upd_q       (upd_q[l]),
-            .drop_valid  (drop_valid[l]),
-            .drop_facet  (drop_facet[l]),
-            .busy        (lane_busy[l])
+            .clk          (clk),
+            .reset        (reset),
+            .scan_en      (scan_en),
+            .visit_valid  (visit_valid[l]),
+            .visit_facet  (visit_facet[l]),
+            .visit_odd    (visit_odd[l]),
+            .visit_i      (visit_i[l]),
+            .visit_q      (visit_q[l]),
+            .facet_enable (facet_enable),
+            .pr_facet     (pr_facet[l]),
+            .pr_odd       (pr_odd[l]),
+            .cr_facet     (cr_facet[l]),
+            .pr_phasor    (pr_phasor[l]),
+            .pr_step      (pr_step[l]),
+            .cr_u         (cr_u[l]),
+            .cr_v         (cr_v[l]),
+            .cr_du        (cr_du[l]),
+            .cr_dv        (cr_dv[l]),
+            .pw_en        (pw_en[l]),
+            .pw_facet     (pw_facet[l]),
+            .pw_odd       (pw_odd[l]),
+            .pw_data      (pw_data[l]),
+            .cw_en        (cw_en[l]),
+            .cw_facet     (cw_facet[l]),
+            .cw_u         (cw_u[l]),
+            .cw_v         (cw_v[l]),
+            .upd_valid    (upd_valid[l]),
+            .upd_facet    (upd_facet[l]),
+            .upd_addr     (upd_addr[l]),
+            .upd_i        (upd_i[l]),
+            .upd_q        (upd_q[l]),
+            .drop_valid   (drop_valid[l]),
+            .drop_facet   (drop_facet[l]),
+            .busy         (lane_busy[l])
         );
     end
 
@@ -442,6 +444,7 @@ module frg_slice #(
         .table_coef    (table_coef),
         .table_origin  (table_origin),
         .ratio         (ratio),
+        .facet_enable  (facet_enable),
         .drop_valid    (drop_valid),
         .drop_facet    (drop_facet),
         .sat_event     (sat_event)

@@ -36,8 +36,6 @@ step model      make model-test
 step cases      make cases-check
 step unit       make unit THREADS="$threads"
 step signoff    signoff run signoff/frg_slice.toml --only lock,design,bench,mutants,coverage -j "$threads"
-step eco-source make eco-source
-step eco-signoff signoff run signoff/frg_slice_eco.toml --only lock,design,bench,mutants,coverage -j "$threads"
 
 # Flow through global placement
 step place      make place THREADS="$threads"

@@ -1,7 +1,7 @@
 #!/usr/bin/env bash
 # ============================================================================
 # signoff.sh
-# Whole sign-off: every stage to GDS, the ECO, the command and own scripts
+# Whole sign-off: every stage to GDS, the command and own scripts
 # ============================================================================
 set -u
 cd "$(dirname "$0")/.."
@@ -55,30 +55,12 @@ step hold       make hold-report
 step units      make unit-cells
 step xcheck     make xcheck THREADS="$threads"
 
-# Facet enable ECO on release 2.1's routed database, and its sign-off.
-# ECO_SIGNOFF_ARGS passes more options to the ECO's command, such as --record.
-step eco-source  make eco-source THREADS="$threads"
-step eco-synth   make eco-synth THREADS="$threads"
-step eco-layout  make enable THREADS="$threads"
-step eco-views   make enable-views THREADS="$threads" RUN="${RUN:-unrecorded}"
-step eco-command signoff run signoff/frg_slice_eco.toml -j "$threads" ${ECO_SIGNOFF_ARGS:-}
-tail -n 60 build/signoff-steps/eco-command.log
-step eco-half    signoff run signoff/frg_slice_eco.toml -D workload=workload_half --only bench,power,ir -j "$threads"
-tail -n 12 build/signoff-steps/eco-half.log
-step eco-clocks  make enable-clock-check THREADS="$threads"
-step eco-ports   make enable-state-file-report THREADS="$threads"
-step eco-scan    make enable-scan-flush THREADS="$threads"
-step eco-slvt    make enable-slvt-share THREADS="$threads"
-step eco-outline make enable-area-outline THREADS="$threads"
-step eco-lef     make enable-check-lef THREADS="$threads"
-step eco-lef-same make enable-lef-same THREADS="$threads"
-step eco-views-check make enable-views-check THREADS="$threads"
-step eco-hold    make enable-hold-report THREADS="$threads"
-step eco-units   make enable-unit-cells THREADS="$threads"
-step eco-unit    make enable-unit THREADS="$threads"
-step eco-xcheck  make enable-xcheck THREADS="$threads"
-step eco-mutants make eco-patch-mutants THREADS="$threads"
-step eco-mutants-bad make eco-patch-mutants-bad THREADS="$threads"
+# Power with facets 4 to 7 disabled, and the facet enable logic's mutants
+step half        signoff run signoff/frg_slice.toml -D workload=workload_half --only bench,power,ir -j "$threads" \
+                   --out build/signoff-half
+tail -n 12 build/signoff-steps/half.log
+step enable-mutants     make enable-mutants THREADS="$threads"
+step enable-mutants-bad make enable-mutants-bad THREADS="$threads"
 
 if ((failed > 0)); then
     echo "failed steps: ${failures[*]}"

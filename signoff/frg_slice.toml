@@ -6,6 +6,11 @@
 include = ["signoff/frg_slice.limits.toml", "signoff/bumps.toml"]
 design  = "design.json"
 
+# The power workload: every facet enabled, or facets 4 to 7 disabled
+# (-D workload=workload_half)
+[vars]
+workload = "workload"
+
 [files]
 synth = "build/synth/frg_slice.v"
 def   = "build/flow/eco/frg_slice.def"
@@ -44,7 +49,7 @@ max    = 4.0
 # Power workload
 # ----------------------------------------------------------------------------
 [power]
-workload = "test=workload"
+workload = "test=$workload"
 from_ns  = "window_start_ns"
 to_ns    = "window_end_ns"
 

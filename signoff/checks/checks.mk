@@ -133,3 +133,21 @@ area-outline-bad:
 	  --def $(CASES)/outline_full.def,FAIL  area and outline: starting utilization off target)
 	$(call expect_failure,area-outline-missing,$(AREA_OUTLINE) --floorplan-logs $(CASES)/outline_bad.log \
 	  --def $(CASES)/missing.def,^FAIL  area and outline)
+
+# ----------------------------------------------------------------------------
+# Mutants of the facet enable logic against the bench runs
+# ----------------------------------------------------------------------------
+# The sign-off command draws its mutants over the whole design, so the facet
+# enable logic gets nine of its own. The bad case, an edit that changes
+# nothing, must survive.
+.PHONY: enable-mutants enable-mutants-bad
+ENABLE_MUTANTS = $(PYTHON) $(CHECKS_HOME)/enable_mutants.py --root $(PROJECT_ROOT) \
+  --design $(PROJECT_ROOT)/design.json --threads $(THREADS)
+
+enable-mutants:
+	$(ENABLE_MUTANTS) --work $(CHECKS_DIR)/enable_mutants
+
+enable-mutants-bad:
+	@if $(ENABLE_MUTANTS) --work $(CHECKS_DIR)/enable_mutants_bad --null; then \
+	  echo "enable-mutants-bad: an edit that changes nothing was reported caught"; exit 1; fi
+	@echo "enable-mutants-bad: the edit that changes nothing survived and the check failed, as it must"

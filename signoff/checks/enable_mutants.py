@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 # ============================================================================
-# patch_mutants.py
-# Hand mutants of the facet enable patch against the bench
+# enable_mutants.py
+# Hand mutants of the facet enable logic against the bench
 # ============================================================================
 
 import argparse
@@ -11,7 +11,7 @@ import shutil
 import subprocess
 import sys
 
-# Each mutant is one edit of the patched RTL: file, text, replacement
+# Each mutant is one edit of the RTL: file, text, replacement
 MUTANTS = {
     "mask_removed": ("frg_lane.sv",
                      "assign enabled2 = facet_enable[FACET_BASE | 3'(facet2_q)];",
@@ -52,7 +52,7 @@ def run_mutant(name, arguments, design):
     file, text, replacement = NULL_MUTANT if name == "null" else MUTANTS[name]
     folder = os.path.join(arguments.work, name)
     shutil.rmtree(folder, ignore_errors=True)
-    shutil.copytree(os.path.join(arguments.source, "rtl"), os.path.join(folder, "rtl"))
+    shutil.copytree(os.path.join(arguments.root, "rtl"), os.path.join(folder, "rtl"))
 
     path = os.path.join(folder, "rtl", file)
     with open(path) as handle:
@@ -67,8 +67,9 @@ def run_mutant(name, arguments, design):
         ["verilator", "--binary", "--timing", "-Wno-fatal", "-Wno-lint", "-Wno-style",
          "-j", str(arguments.threads), "--build-jobs", str(arguments.threads),
          "--top-module", "frg_slice_tb", "--Mdir", os.path.join(folder, "obj"),
-         os.path.join(arguments.source, "tb", "frg_slice_tb.sv"),
-         "tb/fakeram_256x64.sv", "tb/cells/ICGx1_ASAP7_75t_L.sv"] + rtl,
+         os.path.join(arguments.root, "tb", "frg_slice_tb.sv"),
+         os.path.join(arguments.root, "tb", "fakeram_256x64.sv"),
+         os.path.join(arguments.root, "tb", "cells", "ICGx1_ASAP7_75t_L.sv")] + rtl,
         capture_output=True, text=True)
     if build.returncode:
         return "build failed"
@@ -77,7 +78,7 @@ def run_mutant(name, arguments, design):
     for test in RUNS:
         run = subprocess.run(
             [os.path.join(folder, "obj", "Vfrg_slice_tb"), f"+test={test}",
-             f"+cases={arguments.source}/tests/cases/", "+period_ns=1.0"],
+             f"+cases={arguments.root}/tests/cases/", "+period_ns=1.0"],
             capture_output=True, text=True, timeout=600)
         # The simulator's own closing lines start with a dash
         lines = [line for line in run.stdout.splitlines() if line.strip() and not line.startswith("- ")]
@@ -88,8 +89,8 @@ def run_mutant(name, arguments, design):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--source", required=True, help="patched copy of the sources")
-    parser.add_argument("--design", required=True, help="the copy's design description")
+    parser.add_argument("--root", required=True, help="project root")
+    parser.add_argument("--design", required=True, help="design description")
     parser.add_argument("--work", required=True, help="scratch folder")
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--null", action="store_true", help="run only the edit that changes nothing")
@@ -105,7 +106,7 @@ def main():
         print(f"{name:<18} {verdict}", flush=True)
         if not verdict.startswith("caught"):
             survivors += 1
-    print(f"{len(names) - survivors} of {len(names)} mutants of the patch caught")
+    print(f"{len(names) - survivors} of {len(names)} mutants of the facet enable logic caught")
     return 1 if survivors else 0
 
 

@@ -1,136 +1,0 @@
-# ----------------------------------------------------------------------------
-# frg_slice_eco.toml
-# Sign-off configuration of the facet enable ECO
-# ----------------------------------------------------------------------------
-
-include = ["signoff/frg_slice.limits.toml", "signoff/bumps.toml"]
-name    = "frg_slice_eco-$workload"
-design  = "eco/design.json"
-
-# The power workload: every facet enabled, or facets 4 to 7 disabled
-# (-D workload=workload_half)
-[vars]
-workload = "workload"
-
-[files]
-synth = "build/eco/synth/frg_slice.v"
-def   = "build/flow/enable/frg_slice.def"
-gds   = "build/flow/enable/frg_slice.gds"
-
-# ----------------------------------------------------------------------------
-# Start of the ECO: release 2.1's routed layout
-# ----------------------------------------------------------------------------
-[frozen]
-start  = "build/flow/eco/frg_slice.def"
-keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["u_facet_table.enable_q*", "u_facet_table.u_enable_gate.u_icg"]
-reason = "the ECO adds the eight ENABLE flops and their clock gate on a leaf of the free clock"
-
-# ----------------------------------------------------------------------------
-# Modes
-# ----------------------------------------------------------------------------
-[[mode]]
-name = "func"
-sdc  = ["constraints/func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc  = ["constraints/shift.sdc"]
-
-# ----------------------------------------------------------------------------
-# Ports the function leaves unread
-# ----------------------------------------------------------------------------
-[[allow]]
-what   = "unread_input"
-names  = ["apb_paddr[0]", "apb_paddr[1]", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]",
-          "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
-reason = "registers are word-aligned and at most 24 bits wide, so these bits are ignored by the specification"
-
-# ----------------------------------------------------------------------------
-# Rate of the two-lane grade
-# ----------------------------------------------------------------------------
-# One visibility every 4 cycles on the workload run, beside the limits'
-# product of cycles and lanes, as in release 2.1
-[[goal]]
-figure = "bench_cycles_per_visibility"
-max    = 4.0
-
-# ----------------------------------------------------------------------------
-# Targets of the ECO
-# ----------------------------------------------------------------------------
-# No start cell moves or goes. Added cells, buffers included, stay within
-# twice the 108 of the ECO's trial on release 2.1's database (run 014a),
-# which is under 1% of its 50,995 placed cells (510).
-[[goal]]
-figure = "cells_moved"
-max    = 0
-
-[[goal]]
-figure = "cells_removed"
-max    = 0
-
-[[goal]]
-figure = "cells_added"
-max    = 216
-
-# ----------------------------------------------------------------------------
-# Power workload
-# ----------------------------------------------------------------------------
-# The command names a run by its plusargs, and leaves out the case folder's
-# path, which holds slashes
-[power]
-workload = "test=$workload,cases="
-from_ns  = "window_start_ns"
-to_ns    = "window_end_ns"
-
-# ----------------------------------------------------------------------------
-# Macros
-# ----------------------------------------------------------------------------
-[[macro]]
-name  = "fakeram_256x64"
-model = ["tb/fakeram_256x64.sv"]
-
-# ----------------------------------------------------------------------------
-# Scan ports in function
-# ----------------------------------------------------------------------------
-# The chains hang off the port registers' scan inputs, so the scan ports keep
-# the shift mode's share of the period in function too. Chain 15 is on pclk.
-[[timing.port]]
-name      = "scan_*[15]"
-modes     = ["func"]
-input_ns  = [0.0, 4.5]
-output_ns = [0.0, 4.5]
-
-[[timing.port]]
-name      = "scan_*"
-modes     = ["func"]
-input_ns  = [0.0, 0.45]
-output_ns = [0.0, 0.45]
-
-# ----------------------------------------------------------------------------
-# Crossings
-# ----------------------------------------------------------------------------
-[[crossing]]
-scheme = "reset"
-from   = ["rst_n", "presetn"]
-modes  = ["func"]
-reason = "asynchronous reset ports, each synchronized in every domain that uses it"
-
-[[crossing]]
-scheme = "synchroniser"
-from   = ["u_apb.req_q*", "u_facet_table.ack_q*"]
-reason = "four-phase request and acknowledge of the register crossing"
-
-[[crossing]]
-scheme = "qualified"
-from   = ["u_apb.addr_q*", "u_apb.wdata_q*", "u_apb.write_q*", "u_facet_table.rdata_q*", "u_facet_table.error_q*"]
-reason = "held while the request or acknowledge is up, sampled only after its synchronizer shows it"
-
-# ----------------------------------------------------------------------------
-# Scan
-# ----------------------------------------------------------------------------
-[[inserted]]
-hold   = { scan_en = 0 }
-ports  = ["scan_in*", "scan_out*"]
-stage  = "layout"
-reason = "scan flops and chains are inserted after placement"
