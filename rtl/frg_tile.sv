@@ -83,6 +83,58 @@ module frg_tile #(
     );
 
     // ------------------------------------------------------------------------
+    // Word clock gates
+    // ------------------------------------------------------------------------
+    // Each pipeline word loads through a gate of its own under the tile's
+    // gate, enabled by the condition that selects its new value. The words
+    // have no reset, so their gates are not forced on by it.
+    logic read_addr_clk;
+    logic update_clk;
+    logic add_clk;
+    logic read_data_clk;
+    logic result_clk;
+
+    frg_clock_gate u_read_addr_gate (
+        .clk         (tile_clk),
+        .enable      (any_read),
+        .test_enable (scan_en),
+        .force_on    (1'b0),
+        .gated_clk   (read_addr_clk)
+    );
+
+    frg_clock_gate u_update_gate (
+        .clk         (tile_clk),
+        .enable      (upd_valid),
+        .test_enable (scan_en),
+        .force_on    (1'b0),
+        .gated_clk   (update_clk)
+    );
+
+    frg_clock_gate u_add_gate (
+        .clk         (tile_clk),
+        .enable      (read_stage_q),
+        .test_enable (scan_en),
+        .force_on    (1'b0),
+        .gated_clk   (add_clk)
+    );
+
+    frg_clock_gate u_read_data_gate (
+        .clk         (tile_clk),
+        .enable      (read_pending_q),
+        .test_enable (scan_en),
+        .force_on    (1'b0),
+        .gated_clk   (read_data_clk)
+    );
+
+    frg_clock_gate u_result_gate (
+        .clk         (tile_clk),
+        .enable      (add_stage_q),
+        .test_enable (scan_en),
+        .force_on    (1'b0),
+        .gated_clk   (result_clk)
+    );
+
+    // ------------------------------------------------------------------------
     // Update pipeline
     // ------------------------------------------------------------------------
     logic [7:0]  read_addr_q;
@@ -103,14 +155,13 @@ module frg_tile #(
 
     // The drain's zero write goes to the word of its read in the cycle
     // before, so the read address is kept for drain reads as well
-    always_ff @(posedge tile_clk) begin
-        if (any_read) begin
-            read_addr_q <= drain_read ? drain_addr : upd_addr;
-        end
-        if (upd_valid) begin
-            read_i_q <= upd_i;
-            read_q_q <= upd_q;
-        end
+    always_ff @(posedge read_addr_clk) begin
+        read_addr_q <= drain_read ? drain_addr : upd_addr;
+    end
+
+    always_ff @(posedge update_clk) begin
+        read_i_q <= upd_i;
+        read_q_q <= upd_q;
     end
 
     // The owning lane updates a tile once every 8/L cycles, and an update
@@ -119,28 +170,22 @@ module frg_tile #(
     localparam int  UPDATE_SPACING = 8 / LANES;
     localparam bit  FORWARD        = UPDATE_SPACING < 4;
 
-    always_ff @(posedge tile_clk) begin
-        if (read_stage_q) begin
-            add_addr_q <= read_addr_q;
-            add_i_q    <= read_i_q;
-            add_q_q    <= read_q_q;
-        end
+    always_ff @(posedge add_clk) begin
+        add_addr_q <= read_addr_q;
+        add_i_q    <= read_i_q;
+        add_q_q    <= read_q_q;
     end
 
     if (FORWARD) begin : g_forward
-        always_ff @(posedge tile_clk) begin
-            if (read_stage_q) begin
-                add_forward_q <= write_stage_q && (write_addr_q == read_addr_q);
-            end
+        always_ff @(posedge add_clk) begin
+            add_forward_q <= write_stage_q && (write_addr_q == read_addr_q);
         end
     end else begin : g_no_forward
         assign add_forward_q = 1'b0;
     end
 
-    always_ff @(posedge tile_clk) begin
-        if (read_pending_q) begin
-            read_data_q <= sram_rdata;
-        end
+    always_ff @(posedge read_data_clk) begin
+        read_data_q <= sram_rdata;
     end
 
     assign read_data = read_data_q;
@@ -150,12 +195,10 @@ module frg_tile #(
     assign sum_i    = add_saturate(add_base[31:0], add_i_q);
     assign sum_q    = add_saturate(add_base[63:32], add_q_q);
 
-    always_ff @(posedge tile_clk) begin
-        if (add_stage_q) begin
-            result_q           <= {sum_q[31:0], sum_i[31:0]};
-            write_addr_q       <= add_addr_q;
-            result_saturated_q <= sum_i[32] | sum_q[32];
-        end
+    always_ff @(posedge result_clk) begin
+        result_q           <= {sum_q[31:0], sum_i[31:0]};
+        write_addr_q       <= add_addr_q;
+        result_saturated_q <= sum_i[32] | sum_q[32];
     end
 
     assign sat_event = write_stage_q & result_saturated_q;

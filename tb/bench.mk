@@ -21,7 +21,7 @@ SRAM_FILES     := tests/unit/frg_sram_scan_tb.sv tb/fakeram_256x64.sv rtl/frg_sr
 
 VERILATE := verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j $(THREADS) --build-jobs $(THREADS)
 
-.PHONY: bench bench-four-state unit unit-core unit-geometry unit-pause unit-sram xcheck
+.PHONY: bench bench-four-state unit unit-core unit-tile unit-geometry unit-pause unit-sram xcheck
 
 # ----------------------------------------------------------------------------
 # Top-level testbench
@@ -53,7 +53,7 @@ $(BENCH_BUILD)/unit_L%/Vfrg_core_tb: $(UNIT_FILES)
 	$(VERILATE) --top-module frg_core_tb -GLANES=$* --Mdir $(@D) $(UNIT_FILES) > $(@D).log 2>&1 \
 	  || { tail -n 20 $(@D).log; exit 1; }
 
-unit: unit-core unit-geometry unit-pause unit-sram
+unit: unit-core unit-tile unit-geometry unit-pause unit-sram
 
 unit-core: $(foreach lanes,$(UNIT_LANES),$(BENCH_BUILD)/unit_L$(lanes)/Vfrg_core_tb)
 	@failed=0; \
@@ -61,6 +61,29 @@ unit-core: $(foreach lanes,$(UNIT_LANES),$(BENCH_BUILD)/unit_L$(lanes)/Vfrg_core
 	  for seed in $(UNIT_SEEDS); do \
 	    log=$(BENCH_BUILD)/unit_L$$lanes.seed$$seed.log; \
 	    $(BENCH_BUILD)/unit_L$$lanes/Vfrg_core_tb +seed=$$seed > $$log 2>&1 || true; \
+	    grep -v '^- ' $$log | grep -E "^(UNIT|L=)" | tail -n 6; \
+	    if grep -q "UNIT FAIL" $$log || ! grep -q "^UNIT PASS" $$log; then failed=1; fi; \
+	  done; \
+	done; \
+	exit $$failed
+
+# ----------------------------------------------------------------------------
+# Unit test of one tile and its word gates, one build per lane count
+# ----------------------------------------------------------------------------
+TILE_RTL   := rtl/frg_clock_gate.sv rtl/frg_sram_256x64.sv rtl/frg_tile.sv
+TILE_FILES := tests/unit/frg_tile_tb.sv $(BENCH_MODELS) $(TILE_RTL)
+
+$(BENCH_BUILD)/tile_L%/Vfrg_tile_tb: $(TILE_FILES)
+	mkdir -p $(@D)
+	$(VERILATE) --top-module frg_tile_tb -GLANES=$* --Mdir $(@D) $(TILE_FILES) > $(@D).log 2>&1 \
+	  || { tail -n 20 $(@D).log; exit 1; }
+
+unit-tile: $(foreach lanes,$(UNIT_LANES),$(BENCH_BUILD)/tile_L$(lanes)/Vfrg_tile_tb)
+	@failed=0; \
+	for lanes in $(UNIT_LANES); do \
+	  for seed in $(UNIT_SEEDS); do \
+	    log=$(BENCH_BUILD)/tile_L$$lanes.seed$$seed.log; \
+	    $(BENCH_BUILD)/tile_L$$lanes/Vfrg_tile_tb +seed=$$seed > $$log 2>&1 || true; \
 	    grep -v '^- ' $$log | grep -E "^(UNIT|L=)" | tail -n 6; \
 	    if grep -q "UNIT FAIL" $$log || ! grep -q "^UNIT PASS" $$log; then failed=1; fi; \
 	  done; \
