@@ -384,19 +384,20 @@ off. The SRAMs are in no chain, and a shift does not change their contents.
 ``views/`` of the build folder, from the layout of the ECO stage, which
 repairs hold on the routed database. The files are listed below.
 
-================================== ====================================================================
-File                               Written from
-================================== ====================================================================
-``frg_slice.gds``                  the ECO stage's GDS, with the kit's cells merged
-``frg_slice.lef``                  an abstract of the ECO stage's database
-``frg_slice.v``                    the ECO stage's netlist, chains stitched
-``frg_slice_slow.spef``, ``_fast`` one extraction, under each corner's name
-``frg_slice_slow.lib``, ``_fast``  each corner's SPEF and the func constraints without driving cells
-``frg_slice_func.sdc``, ``_shift`` each mode's constraints, port delays set against the register whose
-                                   clock arrival is nearest the mean
-``frg_slice_state_file.rpt``       the state file's region and port slack
-``manifest.csv``                   size, SHA-256, commit and run of each file
-================================== ====================================================================
+======================================= ====================================================================
+File                                    Written from
+======================================= ====================================================================
+``frg_slice.gds``                       the ECO stage's GDS, with the kit's cells merged
+``frg_slice.lef``                       an abstract of the ECO stage's database
+``frg_slice.v``                         the ECO stage's netlist, chains stitched
+``frg_slice_slow.spef``, ``_fast``      one extraction, under each corner's name
+``frg_slice_slow.lib``, ``_fast``       each corner's SPEF and the func constraints without driving cells
+``frg_slice_shift_slow.lib``, ``_fast`` each corner's SPEF and the shift constraints without driving cells
+``frg_slice_func.sdc``, ``_shift``      each mode's constraints, port delays set against the register whose
+                                        clock arrival is nearest the mean
+``frg_slice_state_file.rpt``            the state file's region and port slack
+``manifest.csv``                        size, SHA-256, commit and run of each file
+======================================= ====================================================================
 
 The manifest names commit d3bfcc4 and run 012. It marks the commit dirty,
 because the work tree held uncommitted changes during the run, but the RTL,

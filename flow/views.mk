@@ -11,11 +11,18 @@ ECO_FILES    = $(ECO_DIR)/frg_slice.def $(ECO_DIR)/frg_slice.gds $(ECO_DIR)/frg_
 VIEW_CORNERS = slow fast
 VIEW_MODES   = func shift
 
+# Liberty views by mode and corner. The functional ones keep the names of
+# earlier releases (frg_slice_slow.lib), and the shift ones carry the mode
+# (frg_slice_shift_slow.lib).
+LIBERTY_VIEWS = $(foreach mode,$(VIEW_MODES),$(addprefix $(mode)_,$(VIEW_CORNERS)))
+liberty_file  = frg_slice_$(patsubst func_%,%,$(1)).lib
+
 # Run record that the manifest names, as in make views RUN=007
 RUN ?= unrecorded
 
 VIEW_FILES = $(addprefix $(VIEWS_DIR)/,frg_slice.gds frg_slice.lef frg_slice.v \
-  $(foreach corner,$(VIEW_CORNERS),frg_slice_$(corner).spef frg_slice_$(corner).lib) \
+  $(foreach corner,$(VIEW_CORNERS),frg_slice_$(corner).spef) \
+  $(foreach view,$(LIBERTY_VIEWS),$(call liberty_file,$(view))) \
   $(foreach mode,$(VIEW_MODES),frg_slice_$(mode).sdc) frg_slice_state_file.rpt)
 
 # A session on the ECO stage's database, its log under its variant:
@@ -62,16 +69,21 @@ $(VIEWS_DIR)/frg_slice_%.sdc: $(PROJECT_ROOT)/constraints/%.sdc $(VIEWS_DIR)/frg
 # ----------------------------------------------------------------------------
 # Liberty views
 # ----------------------------------------------------------------------------
-# Each view is written in a session that loads its own corner alone, from the
-# functional constraints without the driving cells, which would otherwise be
-# counted into every arc from the clock.
-$(VIEWS_WORK)/frg_slice_liberty.sdc: $(VIEWS_DIR)/frg_slice_func.sdc
+# Each view is written in a session that loads its own corner alone, from its
+# mode's constraints without the driving cells, which would otherwise be
+# counted into every arc from the clock. With both corners loaded, the fast
+# view would take the slow clock-to-output times.
+$(VIEWS_WORK)/frg_slice_%_liberty.sdc: $(VIEWS_DIR)/frg_slice_%.sdc
 	@mkdir -p $(VIEWS_WORK)
 	grep -v "^set_driving_cell" $< > $@
 
-$(VIEWS_DIR)/frg_slice_%.lib: $(VIEWS_WORK)/frg_slice_liberty.sdc $(VIEWS_DIR)/frg_slice_%.spef \
-  $(PROJECT_ROOT)/flow/views_liberty.tcl
-	$(call eco_session,views_liberty.tcl,views_$*,VIEWS_DIR=$(VIEWS_DIR) VIEWS_SDC=$< CORNERS=$*)
+$(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/frg_slice_$(corner).lib): $(VIEWS_DIR)/frg_slice_%.lib: \
+  $(VIEWS_WORK)/frg_slice_func_liberty.sdc $(VIEWS_DIR)/frg_slice_%.spef $(PROJECT_ROOT)/flow/views_liberty.tcl
+	$(call eco_session,views_liberty.tcl,views_$*,VIEWS_DIR=$(VIEWS_DIR) VIEWS_SDC=$< VIEWS_LIBERTY=$@ CORNERS=$*)
+
+$(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/frg_slice_shift_$(corner).lib): $(VIEWS_DIR)/frg_slice_shift_%.lib: \
+  $(VIEWS_WORK)/frg_slice_shift_liberty.sdc $(VIEWS_DIR)/frg_slice_%.spef $(PROJECT_ROOT)/flow/views_liberty.tcl
+	$(call eco_session,views_liberty.tcl,views_shift_$*,VIEWS_DIR=$(VIEWS_DIR) VIEWS_SDC=$< VIEWS_LIBERTY=$@ CORNERS=$*)
 
 # ----------------------------------------------------------------------------
 # State-file region and port report
@@ -130,37 +142,46 @@ check-lef-bad:
 # ----------------------------------------------------------------------------
 # Liberty views against the block's own timing
 # ----------------------------------------------------------------------------
-# The block's port figures are taken once a corner from the ECO stage's
-# database and parasitics, then each view is timed in a one-instance wrapper.
-$(VIEWS_WORK)/block_ports_%.txt: $(ECO_FILES) $(PROJECT_ROOT)/constraints/func.sdc \
+# The block's port figures are taken once a mode and corner from the ECO
+# stage's database and parasitics, as in block_ports_shift_fast.txt, then each
+# view is timed in a one-instance wrapper.
+$(VIEWS_WORK)/block_ports_%.txt: $(ECO_FILES) $(foreach mode,$(VIEW_MODES),$(PROJECT_ROOT)/constraints/$(mode).sdc) \
   $(PROJECT_ROOT)/flow/views_block.tcl $(PROJECT_ROOT)/flow/views_ports.tcl
 	@mkdir -p $(VIEWS_WORK)
-	$(call eco_session,views_block.tcl,views_block_$*,CORNERS=$* VIEWS_PORTS=$@)
+	$(call eco_session,views_block.tcl,views_block_$*,VIEWS_MODE=$(firstword $(subst _, ,$*)) \
+	  CORNERS=$(lastword $(subst _, ,$*)) VIEWS_PORTS=$@)
 
-# $(call view_check,log name,corner,Liberty view,report) times one view at one
-# corner.
-view_check = $(call flow_session,views_check.tcl,$(1),FLOW_VARIANT=eco CORNERS=$(2) \
-  VIEWS_LIBERTY=$(3) VIEWS_DIR=$(VIEWS_DIR) VIEWS_BLOCK_PORTS=$(VIEWS_WORK)/block_ports_$(2).txt \
-  VIEWS_CHECK_REPORT=$(4)) > /dev/null 2>&1
+# $(call view_check,log name,mode,corner,Liberty view,report) times one view
+# in one mode at one corner.
+view_check = $(call flow_session,views_check.tcl,$(1),FLOW_VARIANT=$(VIEWS_VARIANT) VIEWS_MODE=$(2) CORNERS=$(3) \
+  VIEWS_LIBERTY=$(4) VIEWS_DIR=$(VIEWS_DIR) VIEWS_BLOCK_PORTS=$(VIEWS_WORK)/block_ports_$(2)_$(3).txt \
+  VIEWS_CHECK_REPORT=$(5)) > /dev/null 2>&1
 
-views-check: check-lef $(VIEW_FILES) $(foreach corner,$(VIEW_CORNERS),$(VIEWS_WORK)/block_ports_$(corner).txt)
+views-check: check-lef $(VIEW_FILES) $(foreach view,$(LIBERTY_VIEWS),$(VIEWS_WORK)/block_ports_$(view).txt)
 	@failed=0; \
-	for corner in $(VIEW_CORNERS); do \
-	  report=$(VIEWS_WORK)/views_check_$$corner.rpt; \
+	for view in $(LIBERTY_VIEWS); do \
+	  report=$(VIEWS_WORK)/views_check_$$view.rpt; \
 	  rm -f $$report; \
-	  $(call view_check,views_check_$$corner,$$corner,$(VIEWS_DIR)/frg_slice_$$corner.lib,$$report) || failed=1; \
-	  if [ -f $$report ]; then cat $$report; else tail -20 $(ECO_LOGS)/views_check_$$corner.log; failed=1; fi; \
+	  $(call view_check,views_check_$$view,$${view%%_*},$${view#*_},$(VIEWS_DIR)/frg_slice_$${view#func_}.lib,$$report) \
+	    || failed=1; \
+	  if [ -f $$report ]; then cat $$report; else tail -20 $(ECO_LOGS)/views_check_$$view.log; failed=1; fi; \
 	done; \
 	exit $$failed
 
-# The check must fail on differences beyond its tolerance when the slow view
-# is timed as the fast one.
-views-check-bad: $(VIEWS_DIR)/frg_slice_slow.lib $(VIEWS_DIR)/frg_slice.lef $(VIEWS_DIR)/frg_slice.v \
-  $(VIEWS_DIR)/frg_slice_func.sdc $(VIEWS_WORK)/block_ports_fast.txt
-	@rm -f $(VIEWS_WORK)/views_check_bad.rpt
-	@if $(call view_check,views_check_bad,fast,$(VIEWS_DIR)/frg_slice_slow.lib,$(VIEWS_WORK)/views_check_bad.rpt); then \
-	  cat $(VIEWS_WORK)/views_check_bad.rpt; echo "views-check-bad: the slow view passed as the fast one"; exit 1; fi
-	@cat $(VIEWS_WORK)/views_check_bad.rpt 2> /dev/null || tail -20 $(ECO_LOGS)/views_check_bad.log
-	@grep -q "^VIEWS CHECK FAIL: .* beyond the tolerance" $(VIEWS_WORK)/views_check_bad.rpt \
-	  || { echo "views-check-bad: the check failed for another reason"; exit 1; }
-	@echo "views-check-bad: the slow view timed as the fast one was rejected, as it must be"
+# The check must fail on differences beyond its tolerance when a slow view is
+# timed as the fast one, in each mode. $(call reject_view,case,mode,Liberty
+# view,what is rejected)
+reject_view = \
+	rm -f $(VIEWS_WORK)/$(1).rpt; \
+	if $(call view_check,$(1),$(2),fast,$(VIEWS_DIR)/$(3),$(VIEWS_WORK)/$(1).rpt); then \
+	  cat $(VIEWS_WORK)/$(1).rpt; echo "views-check-bad: $(4) passed"; exit 1; fi; \
+	cat $(VIEWS_WORK)/$(1).rpt 2> /dev/null || tail -20 $(ECO_LOGS)/$(1).log; \
+	grep -q "^VIEWS CHECK FAIL: .* beyond the tolerance" $(VIEWS_WORK)/$(1).rpt \
+	  || { echo "views-check-bad: $(4) failed for another reason"; exit 1; }; \
+	echo "views-check-bad: $(4) was rejected, as it must be"
+
+views-check-bad: $(VIEWS_DIR)/frg_slice_slow.lib $(VIEWS_DIR)/frg_slice_shift_slow.lib $(VIEWS_DIR)/frg_slice.lef \
+  $(VIEWS_DIR)/frg_slice.v $(foreach mode,$(VIEW_MODES),$(VIEWS_DIR)/frg_slice_$(mode).sdc \
+  $(VIEWS_WORK)/block_ports_$(mode)_fast.txt)
+	@$(call reject_view,views_check_bad,func,frg_slice_slow.lib,the slow view timed as the fast one)
+	@$(call reject_view,views_check_bad_shift,shift,frg_slice_shift_slow.lib,the shift slow view timed as the fast one)

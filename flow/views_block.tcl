@@ -9,7 +9,7 @@ source $::env(SCRIPTS_DIR)/read_liberty.tcl
 source $::env(PROJECT_ROOT)/flow/views_ports.tcl
 
 # ----------------------------------------------------------------------------
-# Layout, parasitics and functional constraints
+# Layout, parasitics and constraints of the mode
 # ----------------------------------------------------------------------------
 # The final report's extraction is read rather than the hand-off SPEF, so
 # that the views are held to parasitics they were not written from.
@@ -18,7 +18,7 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 read_spef $::env(RESULTS_DIR)/6_final.spef
 
 set ::clock_tree_built 1
-source $::env(PROJECT_ROOT)/constraints/func.sdc
+source $::env(PROJECT_ROOT)/constraints/$::env(VIEWS_MODE).sdc
 
 # ----------------------------------------------------------------------------
 # Port figures

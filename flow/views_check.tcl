@@ -9,6 +9,7 @@ source $::env(SCRIPTS_DIR)/read_liberty.tcl
 source $::env(PROJECT_ROOT)/flow/views_ports.tcl
 
 set views   $::env(VIEWS_DIR)
+set mode    $::env(VIEWS_MODE)
 set corner  $::env(CORNERS)
 set liberty $::env(VIEWS_LIBERTY)
 set report  $::env(VIEWS_CHECK_REPORT)
@@ -93,12 +94,12 @@ foreach pin $lef_pins {
 }
 
 # ----------------------------------------------------------------------------
-# Functional constraints of the view
+# Constraints of the view's mode
 # ----------------------------------------------------------------------------
 # Clocks, derates, case analysis, driving cells, loads and port delays are
-# taken from the view's functional SDC. Its exceptions name the slice's own
+# taken from the hand-off SDC of the mode. Its exceptions name the slice's own
 # cells and are left out.
-set file [open $views/frg_slice_func.sdc]
+set file [open $views/frg_slice_$mode.sdc]
 set text [string map [list "\\\n" " "] [read $file]]
 close $file
 set port_delays {}
@@ -228,8 +229,8 @@ foreach line [split [read $file] \n] {
 close $file
 
 set out [open $report w]
-puts $out "Views check at the $corner corner: [file tail $liberty] in a one-instance wrapper, with the LEF"
-puts $out "abstract, against the ECO stage's layout with its own parasitics and the functional constraints"
+puts $out "Views check in $mode at the $corner corner: [file tail $liberty] in a one-instance wrapper, with"
+puts $out "the LEF abstract, against the ECO stage's layout with its own parasitics and the $mode constraints"
 puts $out ""
 puts $out [format "Pins: %d in the netlist, %d in the LEF, %d faults between them and the Liberty view" \
   [llength $netlist_pins] [llength $lef_pins] [llength $pin_faults]]
@@ -289,5 +290,5 @@ if {$beyond || $faults} {
 close $out
 
 if {$beyond || $faults} {
-  error "views_check: [file tail $liberty] differs from the block at the $corner corner"
+  error "views_check: [file tail $liberty] differs from the block in $mode at the $corner corner"
 }
