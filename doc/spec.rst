@@ -671,8 +671,11 @@ ends with ``apb_pslverr``. There is no other crossing.
 
 Full scan uses ``SDFH`` flops, whose output is inverted, so the stitching
 follows each chain's polarity. There are 16 chains, 15 on ``clk`` and one on
-``pclk``, stitched by placement. No chain ends on a synchronizer's first
-stage. Clock gates are ``ICG`` cells behind ``frg_clock_gate``, with the test
+``pclk``, stitched by placement. After the clock tree the 15 chains on
+``clk`` are stitched again, one clock branch at a time and inside a branch
+from the leaf with the latest clock to the earliest, in 15 runs of equal
+count, so that a shift link between leaves launches on the later clock. No
+chain ends on a synchronizer's first stage. Clock gates are ``ICG`` cells behind ``frg_clock_gate``, with the test
 enable tied to ``scan_en``. The gated groups are listed below. A word that
 loads on a condition known early in the cycle has a gate of its own, so
 that its flops need no hold multiplexer. Inside the gated geometry unit the
@@ -688,19 +691,22 @@ Unit                Gated groups
                     ratio and seed output words
 ``frg_state_file``  each facet's P0, P1, U and V, and its S2, dU and dV
 ``frg_lane``        each lane
-``frg_tile``        each tile, with its macro
+``frg_tile``        each tile, with its macro, and under it each pipeline
+                    word: read address, update data, add stage, read data
+                    and result
 ``frg_drain``       each output queue slot
 ``frg_facet_table`` each table word, the ratio and ENABLE
 =================== ==========================================================
 
-The eight ENABLE flops, added by the ECO of release 2.2, join chain 0 after
-the read data flop of bit 0, which then holds 779 flops. Eight inversions
-leave the chain's polarity as it was.
-
-The tiles keep one gate each. Gates on their pipeline words started the
-slice 0.5 points lower but put the macro inputs' launch flops on other
-branches than the macro's clock pin, which cost about 1,100 more hold
-buffers for the same routed utilization (run 012a). The output register of
+A tile word's gate is enabled in the cycle before the edge that loads it, by
+the condition that selected its new value in the hold multiplexer of
+release 2.2: an update or drain read for the read address, an update for
+the update data, the read stage's valid for the add stage, a pending read
+for the read data, and the add stage's valid for the result. The clear and
+the drain's zero writes take their address and zero data straight to the
+macro, so they load no word. The macro takes the tile's gated clock above
+the word gates, because it reads and writes in different cycles, through a
+buffer of its own beside its clock pin. The output register of
 the drain keeps its multiplexer, because its load depends on
 ``m_axis_tile_tready``, which arrives late. The SRAM chip enable is held off
 while ``scan_en`` is high.
@@ -803,7 +809,17 @@ about 500 ps to the first flop, so every visibility input goes straight to a
 flop, and the tile outputs come straight from flops.
 
 The clock tree runs a trunk from the southwest pin to the core's centre and
-a balanced tree from there, with the SRAM clock pins on the register tree.
+a balanced tree from there, with each SRAM clock pin on its tile's gated
+clock above the word gates. The input FIFO's entry gates take the clock one
+tree level above the leaf that the tree builder gives them, so that the
+entries capture the visibility ports earlier, and no hold delay stands on a
+port's net ahead of its input buffer, where every path from the port would
+pass it. The tree stage repairs hold with a 9 ps margin, the 6 ps that the
+routed stage keeps for a chip that times the slice flat and 3 ps for the
+change from placement wires to routed wires at FF (1% of the ends under
+30 ps, measured on release 2.1's layout). The global route repairs nothing,
+and the routed stage recovers power on paths with more than 25 ps of setup
+slack before its last hold repair.
 Insertion delay at every sink must stay within 350 ps and skew within 80 ps.
 SLVT is limited to 35% of cells, and LVT is the default.
 
@@ -828,7 +844,10 @@ planned L = 2, one visibility every 4 cycles, 250 million a second, in the
 same die, with the geometry unit folded to its work (section 7.3). Release
 2.1 is the same grade with clock gates in place of the hold multiplexers of
 its widest loaded words (sections 11 and 16.1). Release 2.2 is release 2.1
-changed by the functional ECO of section 1.
+changed by the functional ECO of section 1. Release 3.0 is the function of
+release 2.2 in a new synthesis and layout, with the tile words on gates of
+their own and the clock, scan and repair changes of sections 11 and 14, for
+less power in the same place on the chip.
 
 16.1 Area of the two-lane grade
 -------------------------------

@@ -23,8 +23,9 @@ flow_session = $(ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/$(1) RUN_LOG_NAME_STE
 # Each stage stands for the one before it by that stage's stamp, so a change
 # reruns the stage that it touches and those after it.
 CTS_INPUTS   = $(FLOW_WORK)/place.sha256 $(PROJECT_ROOT)/flow/clock_trunk.tcl \
-  $(PROJECT_ROOT)/flow/clock_tree.tcl $(PROJECT_ROOT)/flow/config.mk
-GRT_INPUTS   = $(FLOW_WORK)/cts.sha256 $(PROJECT_ROOT)/flow/check_global_route.tcl
+  $(PROJECT_ROOT)/flow/clock_tree.tcl $(PROJECT_ROOT)/flow/scan_restitch.tcl $(PROJECT_ROOT)/flow/config.mk
+GRT_INPUTS   = $(FLOW_WORK)/cts.sha256 $(PROJECT_ROOT)/flow/check_global_route.tcl \
+  $(PROJECT_ROOT)/flow/global_route_repair.tcl
 ROUTE_INPUTS = $(FLOW_WORK)/grt.sha256 $(PROJECT_ROOT)/flow/check_route.tcl
 FINAL_INPUTS = $(FLOW_WORK)/route.sha256
 
@@ -125,11 +126,48 @@ state-file-report: $(FINAL_FILES)
 # Hold buffers of the ECO stage by class, unit and stage
 # ----------------------------------------------------------------------------
 .PHONY: hold-report
+# The final layout may hold at most this many hold buffers.
+HOLD_BUFFER_LIMIT ?= 1000
+
 hold-report:
 	test -f $(ECO_RESULTS)/6_final.odb
 	@rm -f $(REPORTS)/hold_buffers.rpt
 	@$(call flow_session,hold_buffers.tcl,hold_buffers,HOLD_LAYOUT=$(ECO_RESULTS) HOLD_REPORT=$(REPORTS)/hold_buffers.rpt \
 	  HOLD_TREE_DEF=$(RESULTS)/4_cts.def HOLD_ROUTED_NETLIST=$(RESULTS)/6_final.v) > /dev/null
 	@cat $(REPORTS)/hold_buffers.rpt
+	@total=$$(awk '$$1 == "Total" && NF == 5 {print $$5}' $(REPORTS)/hold_buffers.rpt); \
+	if [ -z "$$total" ]; then echo "FAIL  hold buffers: no total in the report"; exit 1; fi; \
+	if [ "$$total" -gt $(HOLD_BUFFER_LIMIT) ]; then \
+	  echo "FAIL  hold buffers: $$total, over the limit of $(HOLD_BUFFER_LIMIT)"; exit 1; fi; \
+	echo "PASS  hold buffers: $$total, within the limit of $(HOLD_BUFFER_LIMIT)"
 
 include $(PROJECT_ROOT)/flow/views.mk
+
+# ----------------------------------------------------------------------------
+# Hold slack from the tree to the routed wires
+# ----------------------------------------------------------------------------
+# Each endpoint's hold slack as the tree stage's repair saw it, on placement
+# wires, against its slack on the final stage's extracted wires, which sets
+# the tree stage's hold margin.
+hold-change: $(FINAL_FILES)
+	@mkdir -p $(REPORTS)
+	$(call flow_session,hold_change.tcl,hold_change_tree,HOLD_CHANGE_STAGE=4_cts HOLD_CHANGE_FILE=$(REPORTS)/hold_tree.tsv)
+	$(call flow_session,hold_change.tcl,hold_change_final,HOLD_CHANGE_STAGE=6_final HOLD_CHANGE_FILE=$(REPORTS)/hold_final.tsv)
+	$(PYTHON) $(PROJECT_ROOT)/flow/hold_change.py $(REPORTS)/hold_tree.tsv $(REPORTS)/hold_final.tsv
+
+# ----------------------------------------------------------------------------
+# Setup repair buffers by source and load units
+# ----------------------------------------------------------------------------
+repair-report:
+	test -f $(ECO_RESULTS)/6_final.odb
+	$(call flow_session,repair_buffers.tcl,repair_buffers,REPAIR_LAYOUT=$(ECO_RESULTS) \
+	  REPAIR_REPORT=$(REPORTS)/repair_buffers.rpt)
+	@cat $(REPORTS)/repair_buffers.rpt
+
+# The hold-buffer count must fail under a limit below it.
+.PHONY: hold-report-tight
+hold-report-tight:
+	@if $(MAKE) --no-print-directory hold-report HOLD_BUFFER_LIMIT=100 > $(REPORTS)/hold_tight.txt 2>&1; then \
+	  echo "hold-report-tight: 100 hold buffers at most passed"; exit 1; fi
+	@grep "^FAIL  hold buffers" $(REPORTS)/hold_tight.txt
+	@echo "hold-report-tight: rejected at a limit of 100, as it must be"

@@ -162,7 +162,9 @@ def read_def(path):
         if not head:
             continue
         net = unescape(head.group(1))
-        for instance, pin in re.findall(r"\( (\S+) (\S+) \)", block):
+        # A routed layout's wiring follows the connections, after a plus sign
+        connections = block.split("\n  +")[0].split(" + ")[0]
+        for instance, pin in re.findall(r"\( (\S+) (\S+) \)", connections):
             layout["nets"][net].append((unescape(instance), pin))
     return layout
 
@@ -589,6 +591,8 @@ def main():
     parser.add_argument("--lef", help="LEF abstract of the finished slice")
     parser.add_argument("--config", required=True)
     parser.add_argument("--platform", help="platform folder, needed with --def")
+    parser.add_argument("--chains-only", action="store_true",
+                        help="trace only the scan chains, as on a routed layout whose chains were stitched again")
     arguments = parser.parse_args()
     if not arguments.def_file and not arguments.lef:
         parser.error("give --def, --lef or both")
@@ -601,6 +605,9 @@ def main():
         sizes, directions = read_lefs(arguments.platform)
         layout = read_def(arguments.def_file)
         core = core_of(layout)
+    if arguments.def_file and arguments.chains_only:
+        check_scan(report, layout, directions, settings)
+    elif arguments.def_file:
         check_outline(report, layout, sizes, settings, core)
         check_macros(report, layout, sizes, settings, core)
         check_pins(report, layout, core)

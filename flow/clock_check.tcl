@@ -131,6 +131,74 @@ foreach clock [all_clocks] {
 }
 
 # ----------------------------------------------------------------------------
+# SRAM clock offset
+# ----------------------------------------------------------------------------
+# Each macro is clocked ahead of the registers that drive its inputs, which
+# its hold needs and its input setup pays for. The offset is the earliest
+# of those registers' late arrivals less the macro's own, at each corner,
+# beside the skew of the registers alone.
+proc late_arrival {pin scene head} {
+  with_output_to_variable text {report_arrival -scene $scene -digits 3 $pin}
+  set at [string first $head $text]
+  if {$at < 0} {
+    return ""
+  }
+  if {[scan [string range $text [expr {$at + [string length $head]}] end] %f:%f early late] != 2} {
+    return ""
+  }
+  return [list $early $late]
+}
+
+set offset_rows {}
+set register_rows {}
+foreach scene {slow fast} {
+  set mids {}
+  foreach pin $sinks {
+    set arrival [late_arrival $pin $scene "(clk ^) r "]
+    if {$arrival eq ""} continue
+    lappend mids [expr {([lindex $arrival 0] + [lindex $arrival 1]) / 2}]
+  }
+  if {[llength $mids]} {
+    lappend register_rows [format "%-6s %7d %9.1f %9.1f %9.1f" $scene [llength $mids] \
+      [tcl::mathfunc::min {*}$mids] [tcl::mathfunc::max {*}$mids] \
+      [expr {[tcl::mathfunc::max {*}$mids] - [tcl::mathfunc::min {*}$mids]}]]
+  }
+}
+foreach pin $macro_pins {
+  set macro [get_cells -of_objects $pin]
+  set drivers {}
+  foreach input [get_pins -of_objects $macro -filter "direction == input"] {
+    if {[get_property $input is_clock]} continue
+    foreach start [get_fanin -to $input -startpoints_only -flat] {
+      if {[get_property $start is_port]} continue
+      set cell [get_cells -of_objects $start]
+      set inst [[ord::get_db_block] findInst [get_full_name $cell]]
+      if {$inst eq "NULL" || ![[$inst getMaster] isSequential]} continue
+      foreach clock_pin [get_pins -of_objects $cell -filter "is_clock == 1 && direction == input"] {
+        dict set drivers [get_full_name $clock_pin] $clock_pin
+      }
+    }
+  }
+  set row [format "%-34s %7d" [get_full_name $macro] [dict size $drivers]]
+  foreach scene {slow fast} {
+    set own [late_arrival $pin $scene "(clk ^) r "]
+    set earliest inf
+    dict for {name clock_pin} $drivers {
+      set arrival [late_arrival $clock_pin $scene "(clk ^) r "]
+      if {$arrival ne ""} {
+        set earliest [expr {min($earliest, [lindex $arrival 1])}]
+      }
+    }
+    if {$own eq "" || $earliest == inf} {
+      append row [format " %9s %9s" - -]
+    } else {
+      append row [format " %9.1f %9.1f" [lindex $own 1] [expr {$earliest - [lindex $own 1]}]]
+    }
+  }
+  lappend offset_rows $row
+}
+
+# ----------------------------------------------------------------------------
 # Report
 # ----------------------------------------------------------------------------
 set report [open $::env(CLOCK_CHECK_REPORT) w]
@@ -146,6 +214,17 @@ puts $report "Skew, spread of the midpoint between early and late arrival (ps)"
 puts $report ""
 puts $report [format "%-6s %-6s %7s %9s %9s %9s  %s" clock corner sinks earliest latest skew result]
 puts $report [join $skew_rows \n]
+puts $report ""
+puts $report "Skew of the registers alone, SRAM clock pins aside (ps)"
+puts $report ""
+puts $report [format "%-6s %7s %9s %9s %9s" corner sinks earliest latest skew]
+puts $report [join $register_rows \n]
+puts $report ""
+puts $report "SRAM clock offset: the macro's late arrival and the earliest late arrival of the registers"
+puts $report "that drive its inputs, less the macro's (ps)"
+puts $report ""
+puts $report [format "%-34s %7s %9s %9s %9s %9s" macro drivers "SS clock" "SS offset" "FF clock" "FF offset"]
+puts $report [join $offset_rows \n]
 puts $report ""
 puts $report [join $details \n]
 close $report

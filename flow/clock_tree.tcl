@@ -6,67 +6,22 @@
 set block [ord::get_db_block]
 
 # ----------------------------------------------------------------------------
-# SRAM clock pins on the register tree
+# SRAM clock pins on the tile's gated clock
 # ----------------------------------------------------------------------------
-# Each SRAM clock pin gets a leaf buffer of its own beside it, driven by the
-# net that drives the nearest leaf of its own gated tile clock. It is then
-# clocked at the depth of the registers that drive it, without the long
-# wire that a shared leaf would need.
-proc clock_leaves {net} {
-  set leaves {}
-  set is_leaf 0
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} continue
-    set master [[$iterm getInst] getMaster]
-    if {[$master isSequential] && ![string match ICG* [$master getName]]} {
-      set is_leaf 1
-    } elseif {[string match BUF* [$master getName]]} {
-      foreach output [[$iterm getInst] getITerms] {
-        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-          lappend leaves {*}[clock_leaves [$output getNet]]
-        }
-      }
-    }
-  }
-  if {$is_leaf} {
-    lappend leaves $net
-  }
-  return $leaves
-}
-
+# Each SRAM clock pin gets a buffer of its own beside it, driven by the tile's
+# gated clock above the word gates. The macro reads and writes in different
+# cycles, so it must not sit below any one word's gate, and the word gate
+# and its leaf put the registers that drive the macro's data inputs one gate
+# later than the macro.
 set db     [ord::get_db]
-set dbu    [$block getDbUnitsPerMicron]
-# The macro's clock pin is the heaviest leaf load. With the smallest tree
-# buffer the SRAMs were clocked about 35 ps after the registers that drive
-# them, which the 50 ps hold then paid for in buffers on every input, so the
-# largest tree buffer drives it.
-set master [$db findMaster [lindex $::env(CLOCK_TREE_BUFFERS) end]]
+set master [$db findMaster $::env(CLOCK_SRAM_BUFFER)]
 set index  0
 foreach entry $::sram_clock_pins {
   lassign $entry iterm net_name
   set pin_box [$iterm getBBox]
   set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
   set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
-
-  set nearest "NULL"
-  set best_distance inf
-  foreach leaf [clock_leaves [$block findNet $net_name]] {
-    lassign [[[$leaf getFirstOutput] getInst] getLocation] x y
-    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-    if {$distance < $best_distance} {
-      set best_distance $distance
-      set nearest $leaf
-    }
-  }
-  set driver [[$nearest getFirstOutput] getInst]
-  set parent $nearest
-  if {[string match BUF* [[$driver getMaster] getName]]} {
-    foreach input [$driver getITerms] {
-      if {[$input isInputSignal]} {
-        set parent [$input getNet]
-      }
-    }
-  }
+  set parent [$block findNet $net_name]
 
   set buffer [odb::dbInst_create $block $master "clock_sram_buffer_$index"]
   set net [odb::dbNet_create $block "clock_sram_$index"]
@@ -81,6 +36,49 @@ foreach entry $::sram_clock_pins {
     [[$iterm getMTerm] getName] [$buffer getName] [$parent getName]]
   incr index
 }
+
+# ----------------------------------------------------------------------------
+# Input FIFO gates one level up
+# ----------------------------------------------------------------------------
+# The input FIFO's entries capture the visibility ports directly, and their
+# hold against the ports' early arrival needs delay on every bit. Their gates
+# take the clock one tree level higher, unless that level is the trunk, so
+# that the entries capture earlier.
+set raised 0
+foreach gate [$block getInsts] {
+  if {![string match {u_vis_in.g_entry*u_gate.u_icg} [string map {\\ {}} [$gate getName]]]} continue
+  set gate_clock [$gate findITerm CLK]
+  set leaf [$gate_clock getNet]
+  set driver [$leaf getFirstOutput]
+  if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
+  set upper [[[$driver getInst] findITerm A] getNet]
+  if {[$upper isDoNotTouch]} continue
+  $gate_clock disconnect
+  $gate_clock connect $upper
+  if {[$leaf getITermCount] <= 1} {
+    odb::dbInst_destroy [$driver getInst]
+    odb::dbNet_destroy $leaf
+  }
+  incr raised
+}
+puts "Clock tree: $raised input FIFO gates one level up"
+
+# ----------------------------------------------------------------------------
+# Input port stems
+# ----------------------------------------------------------------------------
+# Every path from an input port passes the net between the port and its
+# input buffer, so a hold buffer there delays the port's setup paths as well
+# as the one path that needed it. These nets are kept from the repairs, which
+# then put hold delay on the branches that need it.
+set stems 0
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] ne "INPUT"} continue
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net isDoNotTouch] || [$net getSigType] ne "SIGNAL"} continue
+  $net setDoNotTouch 1
+  incr stems
+}
+puts "Clock tree: $stems input port stems kept from repair"
 global_connect
 
 # ----------------------------------------------------------------------------
@@ -89,6 +87,12 @@ global_connect
 set ::clock_tree_built 1
 source $::env(PROJECT_ROOT)/flow/flow.sdc
 set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
+# Scan chains by branch and leaf
+# ----------------------------------------------------------------------------
+source $::env(PROJECT_ROOT)/flow/scan_restitch.tcl
 estimate_parasitics -placement
 
 report_clock_latency -digits 1
@@ -106,6 +110,16 @@ set_placement_padding -global \
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
+
+# A flop whose output gained a shift link has a new load on its functional
+# paths, which are timed again here.
+set linked [get_cells $::scan_new_links]
+set worst inf
+foreach path [find_timing_paths -from $linked -path_delay max -scenes slow -group_path_count 1] {
+  set worst [expr {min($worst, [get_property $path slack])}]
+}
+puts [format "Scan: %d flops with a new shift link, worst setup slack from them %.1f ps at SS" \
+  [llength $::scan_new_links] $worst]
 
 foreach scene {slow fast} {
   puts [format "Clock tree: %s setup WNS %.1f ps TNS %.1f ps, hold WNS %.1f ps TNS %.1f ps" $scene \

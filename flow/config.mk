@@ -89,16 +89,21 @@ export CLOCK_TRUNK_BUFFER      = BUFx16f_ASAP7_75t_L
 export CLOCK_TRUNK_SPACING     = 90
 export CLOCK_TREE_BUFFERS      = BUFx4f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
 
+# Each SRAM clock pin has a buffer of its own on the tile's gated clock.
+export CLOCK_SRAM_BUFFER       = BUFx12f_ASAP7_75t_L
+
 # The builder's own skew bound (ps) leaves room under the limit for the
 # routed wires and the SRAM leaves.
 export CLOCK_TREE_MAX_SKEW     = 50
 
 # Timing is repaired in the post-tree hook, once the port budgets have been
-# set again from the built tree. The margins (ps) cover the step from
-# estimated to extracted wires.
+# set again from the built tree. The setup margin (ps) covers the step from
+# estimated to extracted wires. The hold margin is the ECO stage's 6 ps and
+# 3 ps more, by which the routed wires lowered hold at FF at 1% of the ends
+# that the tree left under 30 ps (make hold-change on release 2.1's layout).
 export SKIP_CTS_REPAIR_TIMING  = 1
 export SETUP_SLACK_MARGIN      = 10
-export HOLD_SLACK_MARGIN       = 10
+export HOLD_SLACK_MARGIN       = 9
 
 # Limits of the clock check, in ps at every sink, SRAM clock pins included
 export CLOCK_INSERTION_LIMIT   = 350
@@ -114,6 +119,7 @@ export MAX_ROUTING_LAYER       = M7
 # Clock nets above the leaves run on M5 to M7.
 export MIN_CLK_ROUTING_LAYER   = M5
 
+export PRE_GLOBAL_ROUTE_TCL    = $(FLOW_DIR)/global_route_repair.tcl
 export POST_GLOBAL_ROUTE_TCL   = $(FLOW_DIR)/check_global_route.tcl
 export POST_DETAIL_ROUTE_TCL   = $(FLOW_DIR)/check_route.tcl
 
@@ -127,6 +133,14 @@ export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 # slice alone, so the ECO restores 6 ps of hold margin at both corners.
 export ECO_SETUP_MARGIN        = 0
 export ECO_HOLD_MARGIN         = 6
+
+# Power recovery on the extracted wires takes every path (percent) with more
+# than the recovery margin (ps) of setup slack at SS.
+export ECO_RECOVER_POWER       = 100
+export ECO_RECOVER_MARGIN      = 25
+
+# Repair rounds on the routed database at most
+export ECO_ROUNDS              = 3
 
 # ----------------------------------------------------------------------------
 # Finishing

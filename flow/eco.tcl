@@ -77,15 +77,44 @@ proc cell_states {block} {
   return $states
 }
 
-set changed {}
-if {[dict get $before failing]} {
+# The repair's power recovery gives back size and buffers on paths with
+# setup slack beyond the recovery margin, before the last hold repair, so
+# that hold is timed on the recovered netlist. The port buffers and those of
+# the slew and hold repairs keep their size. Hold is then repaired only at the ends
+# that miss its margin, and setup where it misses.
+set recover_margin [expr {[info exists ::env(ECO_RECOVER_MARGIN)] ? $::env(ECO_RECOVER_MARGIN) : 0}]
+set recover_share  [expr {[info exists ::env(ECO_RECOVER_POWER)] ? $::env(ECO_RECOVER_POWER) : 0}]
+set hold_options   [expr {[info exists ::env(ECO_HOLD_REPAIR_ARGS)] ? $::env(ECO_HOLD_REPAIR_ARGS) : ""}]
+
+# A round repairs, legalizes, reroutes every net on a changed cell and
+# fills again, and returns the names of the changed cells. Power is recovered
+# in the first round only.
+proc repair_round {recover_share recover_margin setup_margin hold_margin hold_options} {
+  set block [ord::get_db_block]
   remove_fillers
   set states [cell_states $block]
   global_route -start_incremental
 
+  if {$recover_share > 0} {
+    set kept {}
+    foreach inst [$block getInsts] {
+      if {[$inst isDoNotTouch]} continue
+      if {[regexp {^(input|output|wire|max_cap|max_length|load_slew|hold)\d*} [$inst getName]]} {
+        $inst setDoNotTouch 1
+        lappend kept $inst
+      }
+    }
+    repair_timing -recover_power $recover_share -setup_margin $recover_margin
+    foreach inst $kept {
+      $inst setDoNotTouch 0
+    }
+    puts "ECO: power recovered on paths with more than $recover_margin ps of setup slack,\
+      [llength $kept] port, slew and hold buffers kept"
+  }
+
   repair_design
   repair_timing -setup -setup_margin $setup_margin
-  repair_timing -hold -hold_margin $hold_margin
+  repair_timing -hold -hold_margin $hold_margin {*}$hold_options
 
   set_placement_padding -global \
     -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
@@ -93,6 +122,7 @@ if {[dict get $before failing]} {
   detailed_placement
   check_placement -verbose
 
+  set changed {}
   set nets {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
@@ -132,7 +162,26 @@ if {[dict get $before failing]} {
   check_placement
   global_connect
   puts "ECO: [llength $changed] cells added, resized or moved, [dict size $nets] nets rerouted"
-} else {
+  return $changed
+}
+
+# The repair of a round works on estimates for the nets that it changes, so
+# a second round repairs what the rerouted wires left.
+set changed {}
+set found $before
+set round 0
+while {$round < $::env(ECO_ROUNDS) && ([dict get $found failing] || ($round == 0 && $recover_share > 0))} {
+  incr round
+  foreach name [repair_round [expr {$round == 1 ? $recover_share : 0}] $recover_margin \
+    $setup_margin $hold_margin $hold_options] {
+    dict set changed $name 1
+  }
+  extract_routed $results/eco_round$round.spef
+  set found [violations $setup_margin $hold_margin]
+  puts $report [report_line "round $round" $found]
+}
+set changed [dict keys $changed]
+if {!$round} {
   puts "ECO: nothing violated, the routed database is written unchanged"
 }
 
@@ -142,10 +191,7 @@ if {[dict get $before failing]} {
 write_db  $results/6_1_fill.odb
 write_sdc -no_timestamp $results/6_1_fill.sdc
 
-if {[llength $changed]} {
-  extract_routed $results/eco_after.spef
-}
-set after [violations $setup_margin $hold_margin]
+set after $found
 puts $report [report_line after $after]
 puts $report ""
 puts $report "[llength $changed] cells added, resized or moved"

@@ -124,6 +124,23 @@ check-floorplan-bad:
 	else echo "check-floorplan-bad: the faulty placement was rejected, as it must be"; fi
 
 # ----------------------------------------------------------------------------
+# Scan chains of the final layout
+# ----------------------------------------------------------------------------
+# The chains are stitched again after the clock tree, so they are traced
+# once more on the ECO stage's DEF, and the trace must reject the faulty
+# placement's chains.
+.PHONY: check-chains check-chains-bad
+check-chains:
+	$(PYTHON) $(PROJECT_ROOT)/flow/check_floorplan.py --def $(BUILD_DIR)/flow/eco/frg_slice.def --chains-only \
+	  --config $(PROJECT_ROOT)/flow/config.mk --platform $(FLOW_HOME)/platforms/asap7
+
+check-chains-bad:
+	@if $(PYTHON) $(PROJECT_ROOT)/flow/check_floorplan.py --def $(PROJECT_ROOT)/tests/cases/floorplan_bad.def \
+	  --chains-only --config $(PROJECT_ROOT)/flow/config.mk --platform $(FLOW_HOME)/platforms/asap7; then \
+	  echo "check-chains-bad: the faulty chains passed"; exit 1; \
+	else echo "check-chains-bad: the faulty chains were rejected, as it must be"; fi
+
+# ----------------------------------------------------------------------------
 # Unit sizes, flavours and congestion of the first placement
 # ----------------------------------------------------------------------------
 place-report: $(PLACED_DB)

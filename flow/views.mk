@@ -185,3 +185,24 @@ views-check-bad: $(VIEWS_DIR)/frg_slice_slow.lib $(VIEWS_DIR)/frg_slice_shift_sl
   $(VIEWS_WORK)/block_ports_$(mode)_fast.txt)
 	@$(call reject_view,views_check_bad,func,frg_slice_slow.lib,the slow view timed as the fast one)
 	@$(call reject_view,views_check_bad_shift,shift,frg_slice_shift_slow.lib,the shift slow view timed as the fast one)
+
+# ----------------------------------------------------------------------------
+# LEF abstract against release 2.2's
+# ----------------------------------------------------------------------------
+# The slice is a drop-in for release 2.2, so its abstract must be that
+# release's byte for byte. The checksum was written by scripts/lef_checksum.sh
+# from release 2.2's commit, and the check must reject another abstract.
+LEF_RELEASE = $(PROJECT_ROOT)/flow/lef_release_2.2.sha256
+
+.PHONY: lef-same lef-same-bad
+lef-same: $(VIEWS_DIR)/frg_slice.lef
+	@cd $(VIEWS_DIR) && sha256sum -c $(LEF_RELEASE) > /dev/null 2>&1 \
+	  && echo "PASS  LEF: equal to release 2.2's" \
+	  || { echo "FAIL  LEF: frg_slice.lef differs from release 2.2's"; exit 1; }
+
+lef-same-bad:
+	@mkdir -p $(VIEWS_WORK)/lef_bad
+	@cp $(PROJECT_ROOT)/tests/cases/lef_bad.lef $(VIEWS_WORK)/lef_bad/frg_slice.lef
+	@if cd $(VIEWS_WORK)/lef_bad && sha256sum -c $(LEF_RELEASE) > /dev/null 2>&1; then \
+	  echo "lef-same-bad: another abstract passed"; exit 1; fi
+	@echo "lef-same-bad: another abstract was rejected, as it must be"

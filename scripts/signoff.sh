@@ -49,9 +49,13 @@ step scan       make scan-flush CHECK_STAGE=eco THREADS="$threads"
 step slvt       make slvt-share CHECK_STAGE=eco
 step outline    make area-outline CHECK_STAGE=eco
 step floorplan  make check-floorplan
+step chains     make check-chains
 step lef        make check-lef
+step lef-same   make lef-same
 step views-check make views-check
 step hold       make hold-report
+step repair     make repair-report
+step power      python3 flow/power_by_part.py --instances build/signoff/frg_slice/power/instances.tsv
 step units      make unit-cells
 step xcheck     make xcheck THREADS="$threads"
 
@@ -59,6 +63,7 @@ step xcheck     make xcheck THREADS="$threads"
 step half        signoff run signoff/frg_slice.toml -D workload=workload_half --only bench,power,ir -j "$threads" \
                    --out build/signoff-half
 tail -n 12 build/signoff-steps/half.log
+step half-power python3 flow/power_by_part.py --instances build/signoff-half/power/instances.tsv
 step enable-mutants     make enable-mutants THREADS="$threads"
 step enable-mutants-bad make enable-mutants-bad THREADS="$threads"
 

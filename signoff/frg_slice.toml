@@ -46,6 +46,23 @@ figure = "bench_cycles_per_visibility"
 max    = 4.0
 
 # ----------------------------------------------------------------------------
+# Power of the logic
+# ----------------------------------------------------------------------------
+# The slice's power less the SRAMs' own and their 2.5 mW allowance each, at
+# most 19.0 mW on the workload (20.73 mW at release 2.2), with the whole
+# power recorded beside it
+[[goal]]
+figure = "logic_power_mw"
+value  = "power_mw - macro_power_mw"
+max    = 19.0
+
+[[goal]]
+figure = "power_mw"
+
+[[goal]]
+figure = "macro_power_mw"
+
+# ----------------------------------------------------------------------------
 # Power workload
 # ----------------------------------------------------------------------------
 [power]

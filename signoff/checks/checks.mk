@@ -14,7 +14,6 @@ CHECKS_DIR   = $(BUILD_DIR)/checks
 CASES        = $(PROJECT_ROOT)/tests/cases
 PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
 FLOW_LOGS    = $(FLOW_WORK)/logs/asap7/frg_slice/base
-SCAN_CHAINS  = $(RESULTS)/scan_chains.txt
 
 # The cell models come from the slow Liberty of each flavour in use.
 CELL_GROUPS  = AO INVBUF OA SEQ SIMPLE
@@ -28,20 +27,24 @@ FLOORPLAN_LOGS = $(addprefix $(FLOW_LOGS)/,2_1_floorplan.log 2_2_floorplan_macro
 # Stage under check: place, final or eco
 # ----------------------------------------------------------------------------
 # The checks read what the flow has left and never start it, so a stage that
-# has not been built fails its checks.
+# has not been built fails its checks. The chains are stitched again after the
+# clock tree, so the routed stages have chains of their own.
 CHECK_STAGE ?= place
 
 ifeq ($(CHECK_STAGE),final)
 CHECK_DEF     = $(FINAL_DIR)/frg_slice.def
 CHECK_NETLIST = $(FINAL_DIR)/frg_slice.v
+SCAN_CHAINS   = $(RESULTS)/scan_chains_tree.txt
 write_check_netlist = test -f $(CHECK_NETLIST) || { echo "FAIL  scan flush: $(CHECK_NETLIST) is missing"; exit 1; }
 else ifeq ($(CHECK_STAGE),eco)
 CHECK_DEF     = $(ECO_DIR)/frg_slice.def
 CHECK_NETLIST = $(ECO_DIR)/frg_slice.v
+SCAN_CHAINS   = $(RESULTS)/scan_chains_tree.txt
 write_check_netlist = test -f $(CHECK_NETLIST) || { echo "FAIL  scan flush: $(CHECK_NETLIST) is missing"; exit 1; }
 else ifeq ($(CHECK_STAGE),place)
 CHECK_DEF     = $(PLACED_DEF)
 CHECK_NETLIST = $(CHECKS_DIR)/frg_slice_placed.v
+SCAN_CHAINS   = $(RESULTS)/scan_chains.txt
 write_check_netlist = test -f $(PLACED_DB) || { echo "FAIL  scan flush: $(PLACED_DB) is missing"; exit 1; }; \
   mkdir -p $(CHECKS_DIR); \
   NETLIST_DB=$(PLACED_DB) NETLIST_FILE=$(CHECK_NETLIST) \
