@@ -6,6 +6,8 @@
 set -u
 cd "$(dirname "$0")/.."
 
+# Every make call gets the same thread count, since the stages' stamps
+# include it and another count would lay the slice out again.
 threads=${THREADS:-8}
 passed=0
 failed=0
@@ -43,20 +45,20 @@ step command    signoff run signoff/frg_slice.toml -j "$threads" ${SIGNOFF_ARGS:
 tail -n 60 build/signoff-steps/command.log
 
 # Own scripts
-step clocks     make clock-check
-step ports      make state-file-report
+step clocks     make clock-check THREADS="$threads"
+step ports      make state-file-report THREADS="$threads"
 step scan       make scan-flush CHECK_STAGE=eco THREADS="$threads"
-step slvt       make slvt-share CHECK_STAGE=eco
-step outline    make area-outline CHECK_STAGE=eco
-step floorplan  make check-floorplan
-step chains     make check-chains
-step lef        make check-lef
-step lef-same   make lef-same
-step views-check make views-check
-step hold       make hold-report
-step repair     make repair-report
+step slvt       make slvt-share CHECK_STAGE=eco THREADS="$threads"
+step outline    make area-outline CHECK_STAGE=eco THREADS="$threads"
+step floorplan  make check-floorplan THREADS="$threads"
+step chains     make check-chains THREADS="$threads"
+step lef        make check-lef THREADS="$threads"
+step lef-same   make lef-same THREADS="$threads"
+step views-check make views-check THREADS="$threads"
+step hold       make hold-report THREADS="$threads"
+step repair     make repair-report THREADS="$threads"
 step power      python3 flow/power_by_part.py --instances build/signoff/frg_slice/power/instances.tsv
-step units      make unit-cells
+step units      make unit-cells THREADS="$threads"
 step xcheck     make xcheck THREADS="$threads"
 
 # Power with facets 4 to 7 disabled, and the facet enable logic's mutants
