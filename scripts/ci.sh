@@ -34,7 +34,7 @@ mkdir -p build/ci
 # Sources alone
 step model      make model-test
 step cases      make cases-check
-step unit       make unit THREADS="$threads"
+step unit       make unit THREADS="$threads" ENABLE_LANES=2
 step signoff    signoff run signoff/frg_slice.toml --only lock,design,bench,mutants,coverage -j "$threads"
 
 # Flow through global placement

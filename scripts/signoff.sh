@@ -66,6 +66,7 @@ step half        signoff run signoff/frg_slice.toml -D workload=workload_half --
                    --out build/signoff-half
 tail -n 12 build/signoff-steps/half.log
 step half-power python3 flow/power_by_part.py --instances build/signoff-half/power/instances.tsv
+step unit-lanes        make unit-enable unit-survivors THREADS="$threads"
 step enable-mutants     make enable-mutants THREADS="$threads"
 step enable-mutants-bad make enable-mutants-bad THREADS="$threads"
 

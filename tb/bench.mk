@@ -14,6 +14,11 @@ UNIT_FILES   := tests/unit/frg_core_tb.sv $(BENCH_MODELS) $(BENCH_RTL)
 UNIT_LANES   := 1 2 4
 UNIT_SEEDS   := 1 2
 
+# The top-level unit tests of the facet enable and the mutant survivors take
+# a build of the whole slice for each lane count, so CI runs them at L = 2
+# alone and the whole sign-off at every lane count.
+ENABLE_LANES ?= $(UNIT_LANES)
+
 GEOMETRY_FILES := tests/unit/frg_geometry_tb.sv $(BENCH_MODELS) $(BENCH_RTL)
 GEOMETRY_MODEL := $(BENCH_BUILD)/geometry_model/frg_model.o
 PAUSE_FILES    := tests/unit/frg_pause_tb.sv $(BENCH_MODELS) $(BENCH_RTL)
@@ -21,7 +26,7 @@ SRAM_FILES     := tests/unit/frg_sram_scan_tb.sv tb/fakeram_256x64.sv rtl/frg_sr
 
 VERILATE := verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j $(THREADS) --build-jobs $(THREADS)
 
-.PHONY: bench bench-four-state unit unit-core unit-tile unit-geometry unit-pause unit-sram xcheck
+.PHONY: bench bench-four-state unit unit-core unit-tile unit-geometry unit-pause unit-enable unit-survivors unit-sram xcheck
 
 # ----------------------------------------------------------------------------
 # Top-level testbench
@@ -53,7 +58,7 @@ $(BENCH_BUILD)/unit_L%/Vfrg_core_tb: $(UNIT_FILES)
 	$(VERILATE) --top-module frg_core_tb -GLANES=$* --Mdir $(@D) $(UNIT_FILES) > $(@D).log 2>&1 \
 	  || { tail -n 20 $(@D).log; exit 1; }
 
-unit: unit-core unit-tile unit-geometry unit-pause unit-sram
+unit: unit-core unit-tile unit-geometry unit-pause unit-enable unit-survivors unit-sram
 
 unit-core: $(foreach lanes,$(UNIT_LANES),$(BENCH_BUILD)/unit_L$(lanes)/Vfrg_core_tb)
 	@failed=0; \
@@ -131,6 +136,50 @@ unit-pause: $(BENCH_BUILD)/pause/Vfrg_pause_tb
 	  $(BENCH_BUILD)/pause/Vfrg_pause_tb +seed=$$seed > $$log 2>&1 || true; \
 	  grep -v '^- ' $$log | grep -E "^(UNIT|case|L=)" | tail -n 12; \
 	  if grep -q "UNIT FAIL" $$log || ! grep -q "^UNIT PASS" $$log; then failed=1; fi; \
+	done; \
+	exit $$failed
+
+# ----------------------------------------------------------------------------
+# Facet enable across presetn, saturation and lane counts, at the top level
+# ----------------------------------------------------------------------------
+ENABLE_FILES := tests/unit/frg_enable_tb.sv $(BENCH_MODELS) $(BENCH_RTL)
+
+$(BENCH_BUILD)/enable_L%/Vfrg_enable_tb: $(ENABLE_FILES) $(GEOMETRY_MODEL)
+	mkdir -p $(@D)
+	$(VERILATE) --top-module frg_enable_tb -GLANES=$* --Mdir $(@D) $(ENABLE_FILES) $(abspath $(GEOMETRY_MODEL)) \
+	  > $(@D).log 2>&1 || { tail -n 20 $(@D).log; exit 1; }
+
+unit-enable: $(foreach lanes,$(ENABLE_LANES),$(BENCH_BUILD)/enable_L$(lanes)/Vfrg_enable_tb)
+	@failed=0; \
+	for lanes in $(ENABLE_LANES); do \
+	  for seed in $(UNIT_SEEDS); do \
+	    log=$(BENCH_BUILD)/enable_L$$lanes.seed$$seed.log; \
+	    $(BENCH_BUILD)/enable_L$$lanes/Vfrg_enable_tb +seed=$$seed > $$log 2>&1 || true; \
+	    grep -v '^- ' $$log | grep -E "^(UNIT|item [0-9]+ |L=)"; \
+	    if grep -q "UNIT FAIL" $$log || ! grep -q "^UNIT PASS" $$log; then failed=1; fi; \
+	  done; \
+	done; \
+	exit $$failed
+
+# ----------------------------------------------------------------------------
+# APB read data after an abort and saturation by component, at the top level
+# ----------------------------------------------------------------------------
+SURVIVORS_FILES := tests/unit/frg_survivors_tb.sv $(BENCH_MODELS) $(BENCH_RTL)
+
+$(BENCH_BUILD)/survivors_L%/Vfrg_survivors_tb: $(SURVIVORS_FILES) $(GEOMETRY_MODEL)
+	mkdir -p $(@D)
+	$(VERILATE) --top-module frg_survivors_tb -GLANES=$* --Mdir $(@D) $(SURVIVORS_FILES) $(abspath $(GEOMETRY_MODEL)) \
+	  > $(@D).log 2>&1 || { tail -n 20 $(@D).log; exit 1; }
+
+unit-survivors: $(foreach lanes,$(ENABLE_LANES),$(BENCH_BUILD)/survivors_L$(lanes)/Vfrg_survivors_tb)
+	@failed=0; \
+	for lanes in $(ENABLE_LANES); do \
+	  for seed in $(UNIT_SEEDS); do \
+	    log=$(BENCH_BUILD)/survivors_L$$lanes.seed$$seed.log; \
+	    $(BENCH_BUILD)/survivors_L$$lanes/Vfrg_survivors_tb +seed=$$seed > $$log 2>&1 || true; \
+	    grep -v '^- ' $$log | grep -E "^(UNIT|case [a-z]+ |L=)"; \
+	    if grep -q "UNIT FAIL" $$log || ! grep -q "^UNIT PASS" $$log; then failed=1; fi; \
+	  done; \
 	done; \
 	exit $$failed
 
