@@ -20,7 +20,11 @@ given only the requirement of the change and the changed specification.
 Its cases are R-27 to R-38, those that hold among them. The request for the
 change had itself been reviewed before the work, and its five faults, fixed
 in the request, are R-39 to R-43. The ENABLE runs of the bench belong to the
-ECO's copy of the sources, and run 014 is the ECO's sign-off.
+ECO's copy of the sources, and run 014 is the ECO's sign-off. The power
+recovery of release 3.0 (specification sections 11 and 14) was reviewed
+before its changes were made, and its six faults are R-44 to R-49; runs 017
+and 018 are recorded in ``runs/017-power-recovery.rst``, and ``unit tile``
+is the unit test of one tile with its word gates at L = 1, 2 and 4.
 Each finding below gives the failing case, its severity, the fix now in the
 specification, and the test or run that covers it. Bench runs are named as
 ``+test=NAME`` of the top-level testbench, and ``unit`` is the unit-level
@@ -160,4 +164,25 @@ R-42  ENABLE's clock gate fails the frozen    minor    the gate and the eight fl
       clock tree                                       under the frozen check's exceptions        ``clock_tree`` item
 R-43  CI leaves out coverage of the ECO's     minor    CI runs the ECO configuration's lock,      CI step ``eco-signoff``
       configuration                                    design, bench, coverage and mutants
+R-44  gated tile words never load for the     serious  each word's gate takes the condition that  every bench case on the RTL
+      clear or a drain, so the first                   selected its value: feeding stage's valid, and the netlists (run 018);
+      baseline after ``rst_n`` adds onto               or a drain read; the clear and drain zero  ``unit tile`` (clear from
+      uncleared cells                                  writes take no word                        nonzero words, drain, first
+                                                                                                  cycle after reset)
+R-45  the SRAM clocked below a word gate      serious  the macro takes the tile's gated clock     run 018: SRAM class 412,
+      misses reads; one tree level is too              above the word gates; its offset is        SRAM input setup +118.0 ps
+      little at FF                                     reported at SS and FF                      at SS, offsets -5.5 to
+                                                                                                  +19.6 ps at FF (partly met)
+R-46  growing skew toward 80 ps spends FF     serious  the tree's skew bound stays; the trunk     run 018: hold +6.9 ps at
+      hold margin                                      trial that lowered insertion cost clock    FF, port-register skew
+                                                       power and was dropped                      28.4 ps, own skew 61.0 ps
+R-47  input flops one level up move hold to   minor    the buffers on the entries' loads are      run 018: input class 200,
+      their loads                                      counted in the functional class            functional class 403
+R-48  the scan re-stitch needs hold repair,   minor    links repaired for hold in the tree stage  scan flush and chain trace
+      not setup, and changes the chains                with scan_en free; the chains of the tree  of the final netlist, hold
+      after CI's check                                 have a file of their own; setup from       in shift at FF (run 018)
+                                                       linked flops reported
+R-49  recovery after the last hold repair     minor    recovery in the ECO's first round, before  hold at FF in both modes of
+      speeds short paths                               its hold repair; port, slew and hold       run 018's sign-off
+                                                       buffers kept
 ===== ======================================= ======== ========================================== ============================

@@ -15,16 +15,16 @@ the DMA engine on a second 128-bit AXI4-Stream. It is one flat ASAP7 hard
 macro on the 1.0 GHz compute clock ``clk``, with APB3 registers on the
 asynchronous 100 MHz clock ``pclk`` and 16 scan chains. It is built with two
 lanes (L = 2) and takes one visibility every 4 cycles, 250 million
-visibilities a second. This is release 2.1, a drop-in for release 2.0 in
-the die of release 1.0, with the same pins, clock entry and port budgets.
-Section 9 lists what changed from release 1.0 and section 10 what changed
-from release 2.0.
+visibilities a second. This is release 3.0, a drop-in for release 2.2 in
+the die of release 1.0, with the same pins, clock entry, port budgets,
+register map and LEF abstract, and less power. Sections 9 to 12 list what
+changed from releases 1.0, 2.0, 2.1 and 2.2.
 
-The figures below come from run 012, the whole ``make signoff`` of commit
-d3bfcc4, except where sections 9 and 10 give those of earlier releases for
-comparison. The sign-off command gave SIGNOFF PASS with 28 checks passed,
-and all 15 steps of ``make signoff`` passed, the project's own checks among
-them (section 8). The function is specified in the Moonsnail-FRG slice
+The figures below come from run 018, the whole sign-off of release 3.0's
+layout, except where sections 9 to 12 give those of earlier releases for
+comparison and where a figure names run 012 (release 2.1), which no later
+run measured again. The sign-off command gave SIGNOFF PASS with 28 checks
+passed, and the project's own checks passed on the same layout (section 8). The function is specified in the Moonsnail-FRG slice
 specification, and the ports and registers in the Moonsnail-FRG slice
 interface.
 
@@ -113,32 +113,35 @@ pitch (24 VDD and 25 VSS), which are not pins of the abstract.
 ``clk`` enters at x = 2.172 um on the south edge, at the core's southwest
 corner, and ``pclk`` at x = 2.556 um. Inside the slice a trunk runs from the
 ``clk`` pin along the south edge and up to the core's centre, and a balanced
-tree reaches every register and the eight SRAM clock pins from there. In the
-Liberty views the clock pins load the chip's tree with 2.43 fF (``clk``) and
-5.13 fF (``pclk``) at SS.
+tree reaches every register from there. Each SRAM clock pin takes its tile's
+gated clock through a buffer of its own, above the gates of the tile's
+words, so the macros are clocked ahead of the words that drive them. In the
+Liberty views of run 012 the clock pins loaded the chip's tree with 2.43 fF
+(``clk``) and 5.13 fF (``pclk``) at SS.
 
 The insertion delay is the late arrival of the rising edge at a sink,
 measured from the slice's clock pin with the 5% derate. The skew is the
 spread over all sinks of the midpoint between early and late arrival
 (specification, section 10.1). The limits are 350 ps and 80 ps. The
 project's clock check measured the figures below, in ps, on the routed
-layout before the hold ECO. The ECO of run 012 changed no cell, so the
-figures hold for the delivered layout. ``clk`` has 11,578 sinks
-(11,570 registers and the eight SRAM clock pins), and ``pclk`` has 79
-registers.
+layout before the ECO stage, which changes no clock cell. ``clk`` has
+11,586 sinks (11,578 registers and the eight SRAM clock pins), and ``pclk``
+has 79 registers.
 
 ====== ====== ======== ======= ===== ================= =====
 Clock  Corner Shortest Longest Mean  SRAM clock pins   Skew
 ====== ====== ======== ======= ===== ================= =====
-clk    SS     251.7    284.2   269.2 270.9 to 282.7    30.1
-clk    FF     152.7    177.6   165.6 165.6 to 175.8    22.8
-pclk   SS     72.9     74.8    73.7                    1.6
-pclk   FF     41.2     43.0    42.1                    1.6
+clk    SS     236.3    304.2   278.9 236.3 to 273.0    61.0
+clk    FF     142.1    188.3   170.0 142.1 to 167.2    42.2
+pclk   SS     65.4     66.9    66.3                    1.4
+pclk   FF     35.3     36.7    36.0                    1.3
 ====== ====== ======== ======= ===== ================= =====
 
-The latest ``clk`` sink at both corners is a result register of tile 2
-(``g_tile[2].u_tile.result_q[62]``), and the latest SRAM clock pin comes
-1.5 ps (SS) and 1.8 ps (FF) before it. Every copy has the same tree, so the
+The latest ``clk`` sink at both corners is an add-stage register of tile 4
+(``g_tile[4].u_tile.add_addr_q[3]``), and the earliest are the SRAM clock
+pins and then the input FIFO's entries, whose gates take the clock a tree
+level higher. The registers alone spread over 51.9 ps at SS and 35.3 ps at
+FF. Every copy has the same tree, so the
 chip's tree has only to balance the arrival at the sixteen ``clk`` pins. The
 arrival at a register of a copy is the chip's arrival at that copy's pin
 plus the figures above.
@@ -148,21 +151,22 @@ plus the figures above.
 
 The sign-off command measures the mean clock arrival at the registers, from
 which the port budgets count (section 3), and how far the registers on port
-paths (994 on ``clk``, 73 on ``pclk``) lie from that mean. Its figures are
+paths (992 on ``clk``, 73 on ``pclk``) lie from that mean. Its figures are
 given below in ps.
 
 ================================================ ===== ===== =====
 Figure                                           SS    TT    FF
 ================================================ ===== ===== =====
-``clk`` mean arrival at the registers            250.4 189.4 155.4
-``pclk`` mean arrival at the registers           69.7  50.6  39.9
-``clk`` port registers, farthest from the mean   15.0  10.8  8.7
-``pclk`` port registers, farthest from the mean  0.7   0.7   0.8
+``clk`` mean arrival at the registers            256.6 193.1 157.6
+``pclk`` mean arrival at the registers           60.0  42.7  32.8
+``clk`` port registers, farthest from the mean   28.4  21.9  18.2
+``pclk`` port registers, farthest from the mean  1.4   1.2   1.1
 ================================================ ===== ===== =====
 
 The limit on the port registers is 50 ps for ``clk`` and 500 ps for
-``pclk`` in func. The command's skew figure is 29.7 ps, and the clock slew
-at TT is at most 31.2 ps against a limit of 60 ps.
+``pclk`` in func. The farthest ``clk`` port register is an input FIFO entry
+(``u_vis_in.entry_data_q[21]``), early by the lead of its gate. The clock
+slew at TT is at most 29.5 ps against a limit of 60 ps.
 
 2.3 Clock latency in the Liberty views
 --------------------------------------
@@ -176,10 +180,10 @@ each view. The figures are given below in ps.
 ====== ====== ========== ========= ============================
 Clock  Corner View early View late Block's mean register arrival
 ====== ====== ========== ========= ============================
-clk    SS     224.0      271.2     248.4
-clk    FF     138.4      169.5     153.7
-pclk   SS     63.7       72.2      67.6
-pclk   FF     36.9       41.7      38.9
+clk    SS     210.7      289.9     256.9
+clk    FF     127.9      179.5     157.4
+pclk   SS     55.1       64.6      59.5
+pclk   FF     30.5       35.5      32.6
 ====== ====== ========== ========= ============================
 
 The check (``make views-check``) sets each port budget on a virtual clock
@@ -188,13 +192,17 @@ to output times with the block's, allowing 10 ps, and holds the LEF to the
 floorplan. It rejects the slow view timed as the fast one, and abstracts with
 a faulty outline, pins or obstruction, one of them with its M9 obstruction
 over a supply pin (``make views-check-bad``, ``make check-lef-bad``). The
-largest differences were +4.5 ps in setup at FF and -4.1 ps in hold at SS,
-both on ``scan_in[12]``, where the view lumps a long net into a pin load, and
-no port outside the scan group differed by more than 1.5 ps. A chip that
-times the slice through its Liberty view, with its port constraints on the
-view's latency, therefore works to the signed-off budgets. The sign-off
-command's mean arrivals (section 2.2) are later than the views check's by
-1.0 to 2.1 ps.
+views of the shift mode are checked in the same way. The largest
+differences in run 018 were +6.4 ps in setup and -6.5 ps in hold, in the
+scan group, where the view lumps a long net into a pin load, and no port
+outside the scan group differed by more than 1 ps. The view's arcs therefore
+hold to the block. Counted from the view's early latency, which is now the
+input FIFO's early entries, the hold of the visibility and scan inputs
+under their budgets reads -1.6 and -3.6 ps at SS and -10.3 and -9.1 ps at
+FF, where the block, counting from each port's own register, has +22.5,
++20.4, +6.4 and +7.6 ps. A chip that sets its input hold budgets on the
+view's early latency must therefore give these inputs 11 ps more, or count
+the budgets from the mean register arrival as section 3 does (section 8).
 
 3 Port budgets
 ==============
@@ -246,10 +254,10 @@ straight from flops at the east edge (specification, section 14).
 =================== ===== ======== ======= ======== =======
 Group               Ports Setup SS Hold SS Setup FF Hold FF
 =================== ===== ======== ======= ======== =======
-``s_axis_vis_*``    132   100.7    44.8    317.9    14.8
-``m_axis_tile_*``   131   106.0    47.6    271.2    13.8
-``apb_*``           81    5,029.6  27.2    5,234.6  8.6
-``scan_*``          33    237.8    28.4    373.8    11.1
+``s_axis_vis_*``    132   219.0    22.5    379.8    6.4
+``m_axis_tile_*``   131   76.0     39.8    250.6    17.8
+``apb_*``           81    5,120.9  23.9    5,285.2  8.4
+``scan_*``          33    126.1    20.4    316.9    7.6
 =================== ===== ======== ======= ======== =======
 
 4 Power
@@ -261,32 +269,33 @@ Group               Ports Setup SS Hold SS Setup FF Hold FF
 The sign-off command measures power at the typical corner (0.7 V, 25 C) in
 func, with the activity of the testbench's workload run on the final
 netlist from 6,770.5 to 16,626.5 ns, at one visibility every 4 cycles. The
-slice takes 59.86 mW, made up as below.
+slice takes 57.58 mW, made up as below.
 
 ================================================== =====
 Part                                               mW
 ================================================== =====
-Clock network cells                                3.60
-Sequential cells                                   7.32
-Combinational cells                                9.82
-SRAMs by their typical Liberty (1.82 to 2.77 each) 19.13
+Clock network cells                                3.17
+Sequential cells                                   6.22
+Combinational cells                                9.08
+SRAMs by their typical Liberty (1.82 to 2.77 each) 19.11
 SRAMs, 2.5 mW each added by the limits             20.00
-Total                                              59.86
+Total                                              57.58
 ================================================== =====
 
-The power computed from Liberty, the first four rows (39.86 mW), splits by
+The power computed from Liberty, the first four rows (37.58 mW), splits by
 kind as below. The 20 mW that the limits add is not split.
 
 ================================================== =====
 Kind                                               mW
 ================================================== =====
-Internal                                           29.84
-Switching                                          8.88
-Leakage (SRAMs 1.03, cells 0.11)                   1.14
+Internal                                           28.31
+Switching                                          8.14
+Leakage (SRAMs 1.03, cells 0.10)                   1.13
 ================================================== =====
 
-The slice has one supply, so VDD and VSS carry the same current, 85.5 mA
-(59.86 mW over 0.7 V). The SRAM figures are estimates, and so is every
+With facets 4 to 7 disabled (``+test=workload_half``) the slice takes
+47.86 mW, the four disabled SRAMs 0.129 mW each. The slice has one supply,
+so VDD and VSS carry the same current, 82.3 mA (57.58 mW over 0.7 V). The SRAM figures are estimates, and so is every
 figure below that includes them.
 
 4.2 Bumps and static drop
@@ -295,7 +304,7 @@ figure below that includes them.
 The drop analysis feeds each rail at the M9 straps under the bump pads, with
 the pads in the alignment of section 1.2. The feed points are generated
 from the layout's straps and compared with the sign-off configuration in
-every run, and in run 012 they matched. The static drop at the workload's
+every run, and in run 018 they matched. The static drop at the workload's
 power is given below. 3% of 0.7 V is 21 mV, and the drops of the two levels
 add, so the chip's bumps and grid down to these feed points must stay within
 what is left, 3% less the slice's drop.
@@ -303,16 +312,16 @@ what is left, 3% less the slice's drop.
 ===== ==== =========== ================= ======================================= =================
 Rail  Pads Feed points Drop              Worst at                                Left for the chip
 ===== ==== =========== ================= ======================================= =================
-VDD   12   36          1.62% (11.33 mV)  lane 1 clock buffer, (131.00, 44.55) um 1.38% (9.67 mV)
-VSS   8    22          1.75% (12.22 mV)  lane 0 clock buffer, (130.52, 91.26) um 1.25% (8.78 mV)
+VDD   12   36          1.41% (9.90 mV)   lane 0 clock buffer, (130.52, 91.53) um 1.59% (11.10 mV)
+VSS   8    22          1.52% (10.67 mV)  repair buffer, (131.11, 43.74) um       1.48% (10.33 mV)
 ===== ==== =========== ================= ======================================= =================
 
-The worst point of VDD is a leaf buffer of lane 1's clock tree
-(``clkbuf_leaf_16_g_lane_1__u_lane__00667_``) at the north end of the
-channel between tiles 4 and 5. That of VSS is a leaf buffer of lane 0's
-clock tree (``clkbuf_leaf_20_g_lane_0__u_lane__00667_``) at the south end of
-the channel between tiles 0 and 1. VSS, with fewer pads and feed points over
-the die, drops 0.13 point more than VDD.
+The worst point of VDD is a leaf buffer of lane 0's clock tree
+(``clkbuf_leaf_17_g_lane_0__u_lane__00667_``) at the south end of the
+channel between tiles 0 and 1. That of VSS is a repair buffer
+(``rebuffer3019``) at the north end of the channel between tiles 4 and 5.
+VSS, with fewer pads and feed points over the die, drops 0.11 point more
+than VDD.
 
 5 Resets and registers
 ======================
@@ -340,14 +349,15 @@ set starts while the pause is in effect (interface, section 7).
 6.1 Chains
 ----------
 
-The slice has 16 scan chains of 11,649 SDFH flops, which are all of its
-flops. Chains 0 to 14 are on ``clk`` and chain 15 on ``pclk``, and the
-chains are stitched by placement, walking each clock branch before the next.
-Shift runs at 100 MHz, with both clocks at 10 ns in the shift constraints.
-In run 012 the scan flush simulation shifted through all 16 chains of the
-final netlist in 836 cycles and passed. The layout's ``scan_chains.txt``
-lists each chain's clock and length, then each flop's position, instance and
-polarity in shift order.
+The slice has 16 scan chains of 11,657 SDFH flops, which are all of its
+flops. Chains 0 to 14 are on ``clk`` and chain 15 on ``pclk``. The chains
+are stitched by placement, and those on ``clk`` again after the clock tree,
+one clock branch at a time and inside it from the latest leaf to the
+earliest. Shift runs at 100 MHz, with both clocks at 10 ns in the shift
+constraints. In run 018 the scan flush simulation shifted through all 16
+chains of the final netlist in 836 cycles and passed. The layout's
+``scan_chains_tree.txt`` lists each chain's clock and length, then each
+flop's position, instance and polarity in shift order.
 
 SDFH has only an inverted output, so every flop inverts the shifted data
 once. A bit shifted into a chain of N flops leaves ``scan_out`` N cycles
@@ -359,8 +369,8 @@ even. The chains are listed below.
 Chains                           Clock Flops Inversions ``scan_out`` against the bit
                                                         shifted in
 ================================ ===== ===== ========== ============================
-0, 1, 3, 4, 6, 7, 9, 10, 12, 13  clk   771   771        inverted
-2, 5, 8, 11, 14                  clk   772   772        same polarity
+0, 7                             clk   771   771        inverted
+1 to 6, 8 to 14                  clk   772   772        same polarity
 15                               pclk  79    79         inverted
 ================================ ===== ===== ========== ============================
 
@@ -417,8 +427,13 @@ The views carry the limits below.
 - The SPEF of both corners comes from the platform's one set of nominal
   extraction rules, so the two files are identical.
 - The Liberty arcs are nominal, so the top must apply the 5% derate (early
-  0.95, late 1.05) to the instance. Shift mode has no Liberty view, and the
-  chip times shift with the netlist, the SPEF and the shift constraints.
+  0.95, late 1.05) to the instance. The shift mode's Liberty views differ
+  from the functional ones by under 2 ps, since with ``scan_en`` held the
+  port arcs are the same, so the views check cannot tell a view of the
+  wrong mode.
+- Counted from the view's early latency, the hold of the visibility and
+  scan inputs reads up to 10.3 ps short at FF (section 2.3). The block meets
+  its budgets, which count from the mean register arrival.
 - The view lumps each scan input net into a pin load of 0.8 to 14.2 fF
   (``scan_in[6]``) at SS, which the top's driver sees without the wire's
   resistance.
@@ -432,23 +447,21 @@ The views carry the limits below.
 8 Known limitations
 ===================
 
-8.1 Sign-off of run 012
+8.1 Sign-off of run 018
 -----------------------
 
-The sign-off command passed 28 checks in run 012 and was run without its
-release bars. Six checks had nothing to judge (``frozen``, ``rebuilt``,
-``faults``, ``antenna``, ``levels`` and ``record``, whose 19 figures were
-written to the run table uncompared). The layout step of ``make signoff``
-found the routed layout already built from the same RTL and ran the ECO
-stage alone. The ECO found the hold slack at FF at 8.9 ps, above its 6 ps
-margin, and the setup slack at SS at 51.1 ps, so it changed no cell and
-wrote the routed database unchanged. No hold buffer of this release comes
-from the ECO.
+The sign-off command passed 28 checks in run 018. Six checks had nothing to
+judge (``frozen``, ``rebuilt``, ``faults``, ``antenna``, ``levels`` and
+``record``, whose 20 figures were written to the run table uncompared).
+The ECO stage recovered power on paths with more than 25 ps of setup slack
+and then repaired hold where it missed its 6 ps margin, in two rounds, and
+42 of the 963 hold buffers come from it. The worst hold at FF, +6.9 ps, is
+on a scan link timed in func.
 
 The equivalence of the final netlist with the RTL is not a full proof. The
 command proved all 165 outputs, every register's clock and reset, the 600
-SRAM inputs and 11,489 of the 11,657 registers' next states. The other 168
-of its 35,720 compare points rest on 20,000 random cycles, in 64 runs with
+SRAM inputs and 11,497 of the 11,665 registers' next states. The other 168
+of its 35,744 compare points rest on 20,000 random cycles, in 64 runs with
 no difference. All of them are in the geometry unit, in its product
 registers (90) and in the high and low parts of its ratio registers (38 and
 40). The final netlist was proved equal to the synthesized one at every
@@ -457,7 +470,7 @@ register.
 8.2 What the checks left out
 ----------------------------
 
-The sign-off command noted the points below in run 012.
+The sign-off command noted the points below in run 018.
 
 =============== ==========================================================================
 Check           Note
@@ -468,7 +481,7 @@ Check           Note
 ``corners``     one set of RC rules serves the slow and the fast corner
 ``power``       no glitch power, and SRAM power only as Liberty and the limits state it
 ``ir``          static, with ideal supplies at the feed points
-``drc``         59 of the die's 294 windows, and 61,656 markers in 13 rules that stock
+``drc``         59 of the die's 294 windows, and 60,762 markers in 13 rules that stock
                 blocks break too not judged
 ``lvs``         no LVS deck in the kit, so wiring was traced to cell pins and no device
                 extracted
@@ -481,9 +494,9 @@ Check           Note
                 list
 ``coverage``    2 lines and 7 branches not covered (99.7% and 97.4%), and 15 points that
                 constants switch off not counted
-``mutants``     27 of 30 caught (20 of 20 in control). One mutant, which leaves the SRAM
+``mutants``     28 of 30 caught (20 of 20 in control). One mutant, which leaves the SRAM
                 chip enable on during shift, changes scan mode alone and was set aside and
-                redrawn. The unit test of the SRAM wrapper catches it. The three survivors
+                redrawn. The unit test of the SRAM wrapper catches it. The two survivors
                 are examined in the Moonsnail-FRG verification, section 3.
 =============== ==========================================================================
 
@@ -493,8 +506,8 @@ Check           Note
 The Moonsnail-FRG verification, section 4, lists what the top-level
 testbench does not cover. The tile forwarding path is built only at L = 4,
 so the delivered slice has none, and it is exercised by the unit test alone.
-Throughput is measured at the built L = 2. The SATS counter is not driven to
-its limit, the phasor and visibility saturations rest on the model's
+Throughput is measured at the built L = 2. The SATS counter reaches its
+limit in a unit test only, the phasor and visibility saturations rest on the model's
 self-test, and the coordinate wrap at 4,096 cells is reached by one
 baseline.
 
@@ -656,7 +669,44 @@ Static drop, VDD and VSS    1.62%, 1.75%                          1.62%, 1.75% (
                                                                   facets 4 to 7 disabled)
 =========================== ===================================== =====================================
 
-The views of release 2.2 are built with ``make enable-views`` into
-``build/views_enable``, and ``make views`` still builds those of release
-2.1. The Liberty figures of the two releases agree within the views
+Release 2.2's views are rebuilt from its own commit (``make enable-views``
+there). The Liberty figures of releases 2.1 and 2.2 agree within the views
 check's tolerance at every port group.
+
+12 Changes from release 2.2
+===========================
+
+Release 3.0 (run 018) is release 2.2's function in a new synthesis and
+layout, with the same die, pins, pin order, clock entry, port budgets,
+limits, register map and rate, and a LEF abstract byte for byte that of
+release 2.2 (``make lef-same``). Each tile's pipeline words load through
+clock gates of their own, each SRAM takes its tile's gated clock above
+those gates, the input FIFO's gates take the clock a tree level higher, the
+chains are stitched again after the tree, and the routed stage recovers
+power before its last hold repair. The views gain the shift mode's Liberty
+at SS and FF (section 7.1). The changes that a chip team sees are listed
+below, for release 2.2 at run 014 and release 3.0 at run 018. Power and drop
+are estimates in both.
+
+=========================== ===================================== =====================================
+Item                        Release 2.2                           Release 3.0
+=========================== ===================================== =====================================
+Pins, die, LEF, budgets,    as section 1 and 3                    unchanged; the LEF is identical
+register map, rate
+Views                       func Liberty at SS and FF             also shift Liberty at SS and FF
+``clk`` insertion delay     252.0 to 285.6 ps (SS),               236.3 to 304.2 ps (SS),
+                            152.7 to 177.6 ps (FF)                142.1 to 188.3 ps (FF)
+``clk`` skew, SS and FF     30.9, 22.8 ps                         61.0, 42.2 ps (SRAM pins and FIFO
+                                                                  entries early by design)
+Port-register skew, SS      30.0 ps                               28.4 ps
+Worst setup and hold        +57.4 ps (SS), +8.8 ps (FF)           +30.8 ps (SS), +6.9 ps (FF)
+Visibility input hold       +14.8 ps (block, FF)                  +6.4 ps (block, FF); -10.3 ps from
+                                                                  the view's early latency
+Scan chains                 chain 0 779 flops                     771 or 772 flops, re-stitched
+Placed cells, taps aside    51,053                                48,041
+Hold buffers                2,072                                 963
+Workload power              59.87 mW (logic 20.74)                57.58 mW (logic 18.47)
+Power, facets 4 to 7        49.05 mW                              47.86 mW
+disabled
+Static drop, VDD and VSS    1.62%, 1.75%                          1.41%, 1.52%
+=========================== ===================================== =====================================

@@ -116,41 +116,40 @@ holds ``scan_en`` low throughout and cannot catch that mutant.
 ======================
 
 The figures below come from the sign-off command's coverage and mutant
-checks of run 012 (commit d3bfcc4).
+checks of run 018 (release 3.0's layout).
 
 =========================== ================== ==========
 Check                       Result             Bar
 =========================== ================== ==========
-Line coverage               99.7% (646 of 648) 90%
-Branch coverage             97.4% (265 of 272) 90%
-Mutants over all modules    27 of 30 (90%)     85%
+Line coverage               99.7% (647 of 649) 90%
+Branch coverage             97.4% (259 of 266) 90%
+Mutants over all modules    28 of 30 (93.3%)   85%
 Mutants in control logic    20 of 20 (100%)    70%
 =========================== ================== ==========
 
-Three mutants survive, the first three of the table below. The fourth
-survived at release 1.0 and was not among the mutants drawn in runs 009,
-010 and 012. Each was examined and changes no output at the built L = 2, as
-given below. The first, second and fourth change no output at any L, so no
-test can catch them.
+Two mutants survive, the first two of the table below. The tile's hold
+input of release 2.2, which survived runs 010 to 014, no longer exists,
+since the word registers load through their own gates. The last row
+survived at release 1.0 and was not drawn again. Each was examined and
+changes no output at the built L = 2, as given below. The first and the
+last change no output at any L, so no test can catch them.
 
 =============================================== ===============================================
 Mutant                                          Reason it changes no output
 =============================================== ===============================================
 ``frg_cordic.sv`` bit 2 of the sine before      the rounding adds 8, so bit 2 never reaches the
 rounding inverted                               bits that are kept
-``frg_tile.sv`` hold input of the read          the read register is used only in the cycle
-register of tile 5, bit 1 stuck at 1            after it is loaded
 ``frg_state_file.sv`` facet 7's odd phasor      facet 7's own write-back, or the re-seed that
 written on any odd lane write                   replaces it, overwrites it before the next read
 ``frg_tile.sv`` read-pending flag of tile 7     keeps only the tile's clock gate open
 stuck at 1 (control)
 =============================================== ===============================================
 
-The mutant check runs the top-level testbench alone, so the SRAM test does
+The mutant check runs the top-level testbench alone, so the unit tests do
 not count there. The draw over all modules holds the mutant that leaves the
-SRAM chip enable on during shift (mutant 11). Run 012c listed it among the
-survivors, and run 012 set it aside by rule as a change of scan mode alone,
-without a verdict, and drew another in its place.
+SRAM chip enable on during shift (mutant 11), which the command sets aside
+by rule as a change of scan mode alone and redraws. The SRAM test catches
+it.
 
 4 Known gaps
 ============
@@ -165,8 +164,8 @@ The points below are not covered by the top-level testbench.
   run against it.
 - The top-level testbench never raises ``scan_en``, so the SRAM chip
   enable's hold-off during shift rests on the SRAM test alone.
-- The SATS counter is not driven to its 65,535 limit, and the 16-bit and
-  18-bit saturations of the advanced phasor and rotated visibility cannot be
+- The SATS counter is driven to its 65,535 limit by the enable unit test
+  only, and the 16-bit and 18-bit saturations of the advanced phasor and rotated visibility cannot be
   reached with CORDIC phasors; the model's self-test covers them.
 - Throughput is measured at the built L = 2 (4.0 cycles a visibility). The
   same testbench built at L = 1 and L = 4 outside the sign-off measured 8.0
@@ -209,16 +208,15 @@ its note and in the run record. In run 012 it was 168 of the 35,720 compare
 points, all of them registers of the geometry unit, and 64 random runs found
 no difference.
 
-6 Facet enable ECO
-==================
+6 Facet enable and power recovery
+=================================
 
-Release 2.2 is verified on the patched copy of the sources that the ECO
-signs off (``eco/``). The model gains ENABLE and a self-test of its write
-rule, reset value, masked updates and counters, and its generator writes
-the eight release cases byte for byte as before, which ``make eco-source``
-checks. The copy's testbench differs from the locked one only in taking
-the case folder from ``+cases`` and in three more run names. All eleven
-runs take 6.3 s in the simulator. The three new runs are listed below.
+The facet enable register of release 2.2 is in the sources. The model
+carries ENABLE and a self-test of its write rule, reset value, masked
+updates and counters, and its generator writes all eleven cases, which
+``make cases-check`` compares with the committed ones. The locked bench
+runs the three cases of the register below, beside the eight of release
+2.1.
 
 =================== =================================================================
 Run                 Content
@@ -238,32 +236,43 @@ Run                 Content
                     visibility, and the second power workload
 =================== =================================================================
 
-The three runs fail on release 2.1's RTL, and on a model whose drops are
-not masked. The sign-off command's coverage and mutant checks of the ECO's
-configuration (run 014) are given below.
+The locked bench takes no new runs, so the gaps that it left go into unit
+tests, each seen to fail on a copy of the RTL with the fault put in by hand.
 
-=========================== ================== ==========
-Check                       Result             Bar
-=========================== ================== ==========
-Line coverage               99.7% (651 of 653) 90%
-Branch coverage             97.5% (269 of 276) 90%
-Mutants over all modules    27 of 30 (90%)     85%
-Mutants in control logic    20 of 20 (100%)    70%
-=========================== ================== ==========
+=================== ======================================================== ==========================
+Test                Content                                                  Fails on
+=================== ======================================================== ==========================
+``unit-tile``       one tile against a reference array at L = 1, 2 and 4:    read-data gate a cycle
+                    random updates at 8/L cycles with forwarding at L = 4,   late; result gate held
+                    the clear from nonzero words, a full drain with stalls,  off; seven other faults
+                    saturation at both signs of I and Q, an update or drain  of the word gates
+                    in the first cycle after reset, ``scan_en`` held high
+``unit-enable``     at L = 1, 2 and 4 against the model: ``presetn`` swept   ENABLE reset by
+                    in 1 ns steps over an ENABLE write (old or new value,    ``presetn``; SATS
+                    never another); SATS of a disabled facet at 65,535,      wrapping; update or drop
+                    held and not wrapped after it is enabled again; ENABLE   not masked; the wrong
+                    patterns over both lanes with drains and counters        facet's bit
+``unit-survivors``  a read ended by ``rst_n`` returns zero with PSLVERR;     the two survivors below
+                    every tile saturated in I alone and in Q alone
+=================== ======================================================== ==========================
 
-The survivors are the three of section 3, and no mutant of the draw fell in
-the patch. A draw with ``--seed 2`` placed one in it (a bit of the ENABLE
-read word, caught) and left four survivors outside it: the APB read data's
-reset or abort term stuck at 0, the reset of lane 0's ``valid2_q`` stuck on
-(control), tile 0's Q saturation flag stuck at 0 (control), and a constant
-bit in the CORDIC's entry reset (control). They were not examined further
-and stand as known weak points of the release 2.1 bench. Because the draw
-seldom lands in the patch, ``make eco-patch-mutants`` runs nine mutants of
-the patch itself through the three ENABLE runs, and all nine are caught;
-an edit that changes no logic survives it (``make eco-patch-mutants-bad``).
+``make enable-mutants`` runs nine mutants of the ENABLE logic through the
+three ENABLE cases of the bench, and all nine are caught; an edit that
+changes no logic survives it (``make enable-mutants-bad``). A draw with
+``--seed 2`` on release 3.0's RTL left four survivors, those that release
+2.2 listed. Two were test gaps, now caught by ``unit-survivors``: the APB
+read data's reset or abort term stuck at 0 (a read aborted by ``rst_n``
+returned the previous data) and tile 0's Q saturation flag stuck at 0. The
+reset of lane 0's ``valid2_q`` changes no output, since ``valid1_q`` is
+cleared a cycle earlier in every reset of legal length and the state file
+is re-seeded before it is read. The CORDIC entry's reset constant travels
+only with an empty slot, which is reasoned and not proved (the sign-off
+command's proof and a bounded check both ran out of time). The sign-off
+command's own draw runs the bench alone, so it would still count the first
+two as survivors; the bench after this release needs a read aborted by
+``rst_n`` after a nonzero read, and saturation of Q alone in tile 0.
 
-The gaps of the ENABLE runs are these. They run at L = 2 only. The bench
-sweeps ``presetn`` across an access for RATIO alone, so ``presetn`` during
-an ENABLE write rests on the shared crossing. The SATS counter of a
-disabled facet is shown holding a value, not at its limit. The unit test
-of control, state file, lanes and tiles ties every enable bit high.
+The scan chains are stitched again after the clock tree, so the scan flush
+and the chain trace run on the final netlist and DEF (``make scan-flush
+CHECK_STAGE=eco``, ``make check-chains``), and the trace fails on the
+faulty placement's chains (``make check-chains-bad``).

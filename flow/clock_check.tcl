@@ -156,12 +156,14 @@ foreach scene {slow fast} {
   foreach pin $sinks {
     set arrival [late_arrival $pin $scene "(clk ^) r "]
     if {$arrival eq ""} continue
-    lappend mids [expr {([lindex $arrival 0] + [lindex $arrival 1]) / 2}]
+    lappend mids [list [expr {([lindex $arrival 0] + [lindex $arrival 1]) / 2}] [get_full_name $pin]]
   }
   if {[llength $mids]} {
-    lappend register_rows [format "%-6s %7d %9.1f %9.1f %9.1f" $scene [llength $mids] \
-      [tcl::mathfunc::min {*}$mids] [tcl::mathfunc::max {*}$mids] \
-      [expr {[tcl::mathfunc::max {*}$mids] - [tcl::mathfunc::min {*}$mids]}]]
+    set mids [lsort -real -index 0 $mids]
+    lassign [lindex $mids 0] earliest earliest_pin
+    lassign [lindex $mids end] latest latest_pin
+    lappend register_rows [format "%-6s %7d %9.1f %9.1f %9.1f  %s, %s" $scene [llength $mids] \
+      $earliest $latest [expr {$latest - $earliest}] $earliest_pin $latest_pin]
   }
 }
 foreach pin $macro_pins {
@@ -217,7 +219,7 @@ puts $report [join $skew_rows \n]
 puts $report ""
 puts $report "Skew of the registers alone, SRAM clock pins aside (ps)"
 puts $report ""
-puts $report [format "%-6s %7s %9s %9s %9s" corner sinks earliest latest skew]
+puts $report [format "%-6s %7s %9s %9s %9s  %s" corner sinks earliest latest skew "earliest and latest register"]
 puts $report [join $register_rows \n]
 puts $report ""
 puts $report "SRAM clock offset: the macro's late arrival and the earliest late arrival of the registers"

@@ -50,6 +50,9 @@ the reset synchronizer's output. The eight flops join scan chain 0 after
 ``rdata_q[0]``, which keeps the chain's polarity. Fillers in a window around
 each group give way, every start cell is locked, and the legalizer puts the
 new cells on the freed sites. Fillers that no new cell took are put back.
+The stage's log shows what this record first left out: the legalizer moved
+12 of the 58 new cells by up to 12 rows from the points where the stage put
+them, one of them (the AND ahead of lane 0's ``upd_valid_q``) by 28.4 um.
 The change is routed and extracted before repair, so that the repair judges
 every path on the layout's own wires.
 

@@ -39,10 +39,23 @@ Run   Commit     L        Stage reached    WNS    TNS    Hold   Overflow DRC   A
 014   75ac957    2        ECO sign-off,    +57.4  0      +8.8   0        0     8,883     ``014-facet-enable-eco.rst``
                           PASS
 015   6ea1aa1    2        release, PASS    +57.4  0      +8.8   0        0     8,883     ``015-release.rst``
+016   0373a37    2        GDS (2)          +43.6  0      +8.6   0        0     n/a       ``017-power-recovery.rst``
+017a  (trial)    2        GDS (2)          +47.6  0      +8.0   0        0     n/a       ``017-power-recovery.rst``
+017b  (trial)    2        GDS (2)          +43.7  0      +6.9   0        0     n/a       ``017-power-recovery.rst``
+017c  (trial)    2        GDS (2)          +45.6  0      +8.2   0        0     n/a       ``017-power-recovery.rst``
+017d  (trial)    2        GDS (2)          +53.3  0      +8.3   0        0     n/a       ``017-power-recovery.rst``
+017e  (trial)    2        GDS (2)          +50.7  0      +8.0   0        0     n/a       ``017-power-recovery.rst``
+017f  (trial)    2        global route     n/a    n/a    n/a    1 edge   n/a   n/a       ``017-power-recovery.rst``
+017g  (trial)    2        global route     n/a    n/a    n/a    1 edge   n/a   n/a       ``017-power-recovery.rst``
+017h  (trial)    2        ECO, failed      +24.8  0      +5.2   0        0     n/a       ``017-power-recovery.rst``
+017i  (trial)    2        GDS (2)          +24.8  0      +6.1   0        0     n/a       ``017-power-recovery.rst``
+017j  (trial)    2        GDS (2)          +53.0  0      +6.1   0        0     n/a       ``017-power-recovery.rst``
+018   d93cbfb    2        sign-off, PASS   +30.8  0      +6.9   0        0     8,543     ``017-power-recovery.rst``
 ===== ========== ======== ================ ====== ====== ====== ======== ===== ========= ==========================
 
 (1) from a trial global route made for the congestion picture, not part of
-the flow through placement.
+the flow through placement. (2) timing of the stage's own extraction, not
+the sign-off command's.
 
 Hold is the worst over both modes at SS and FF. From run 003 on, WNS and
 hold are those of extracted parasitics, from run 004 on the sign-off
