@@ -51,6 +51,7 @@ Run   Commit     L        Stage reached    WNS    TNS    Hold   Overflow DRC   A
 017i  (trial)    2        GDS (2)          +24.8  0      +6.1   0        0     n/a       ``017-power-recovery.rst``
 017j  (trial)    2        GDS (2)          +53.0  0      +6.1   0        0     n/a       ``017-power-recovery.rst``
 018   d93cbfb    2        sign-off, PASS   +30.8  0      +6.9   0        0     8,543     ``017-power-recovery.rst``
+019   79ba80d    2        release, PASS    +30.8  0      +6.9   0        0     8,543     ``019-release.rst``
 ===== ========== ======== ================ ====== ====== ====== ======== ===== ========= ==========================
 
 (1) from a trial global route made for the congestion picture, not part of

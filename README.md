@@ -28,7 +28,7 @@ generated names. Grey cells are clock, hold, repair and scan-enable buffers.
 
 | Release | Commit | Lanes | Rate | Record |
 |---|---|---|---|---|
-| 3.0 | the release commit named in `runs/019-release.rst` | 2 | one visibility every 4 cycles, 250 million a second | runs 016 to 019, `runs/017-power-recovery.rst`, `runs/019-release.rst` |
+| 3.0 | 79ba80d | 2 | one visibility every 4 cycles, 250 million a second | runs 016 to 019, `runs/017-power-recovery.rst`, `runs/019-release.rst` |
 | 2.2 | 6ea1aa1 | 2 | one visibility every 4 cycles, 250 million a second | runs 014 and 015, `runs/015-release.rst` |
 | 2.1 | 308198f | 2 | one visibility every 4 cycles, 250 million a second | runs 012 and 013, `runs/013-release.rst` |
 | 2.0 | 38d796c | 2 | one visibility every 4 cycles, 250 million a second | runs 010 and 011, `runs/011-release.rst` |
@@ -47,8 +47,10 @@ the routed stage recovers power before its last hold repair
 (`runs/017-power-recovery.rst`, and `doc/integration.rst` section 12 for the
 chip). The logic power at the workload fell from 20.74 to 18.47 mW and the
 hold buffers from 2,072 to 963. The figures of this README come from run
-018, the whole sign-off of the layout that the release commit rebuilds
-(`runs/019-release.rst` gives the release runs).
+018 (commit d93cbfb), whose layout the release shares. On the release
+commit the sign-off command's release bars gave `SIGNOFF PASS` with nothing
+open, and `make signoff` from a clean clone rebuilt the same layout byte for
+byte and reproduced every figure (run 019, `runs/019-release.rst`).
 
 Release 2.2 added the facet enable register ENABLE (specification section
 9.5, interface section 5.4) as a functional ECO on release 2.1's routed
