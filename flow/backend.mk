@@ -23,6 +23,7 @@ flow_session = $(ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/$(1) RUN_LOG_NAME_STE
 # Each stage stands for the one before it by that stage's stamp, so a change
 # reruns the stage that it touches and those after it.
 CTS_INPUTS   = $(FLOW_WORK)/place.sha256 $(PROJECT_ROOT)/flow/clock_trunk.tcl \
+  $(PROJECT_ROOT)/flow/clock_trunk_path.tcl $(PROJECT_ROOT)/flow/spare_places.tcl \
   $(PROJECT_ROOT)/flow/clock_tree.tcl $(PROJECT_ROOT)/flow/scan_restitch.tcl $(PROJECT_ROOT)/flow/config.mk
 GRT_INPUTS   = $(FLOW_WORK)/cts.sha256 $(PROJECT_ROOT)/flow/check_global_route.tcl \
   $(PROJECT_ROOT)/flow/global_route_repair.tcl
@@ -163,6 +164,76 @@ repair-report:
 	$(call flow_session,repair_buffers.tcl,repair_buffers,REPAIR_LAYOUT=$(ECO_RESULTS) \
 	  REPAIR_REPORT=$(REPORTS)/repair_buffers.rpt)
 	@cat $(REPORTS)/repair_buffers.rpt
+
+# ----------------------------------------------------------------------------
+# Spare groups of the ECO stage: cells, places, ties and distance
+# ----------------------------------------------------------------------------
+# The plan and the places are those that the placement hooks wrote into the
+# base results.
+SPARE_LAYOUT  ?= $(ECO_RESULTS)
+SPARE_REPORTS ?= $(ECO_REPORTS)
+SPARE_BAD_DIR ?= $(FLOW_WORK)/spare_bad
+
+.PHONY: spare-report spare-report-bad
+spare-report:
+	test -f $(SPARE_LAYOUT)/6_final.odb
+	@mkdir -p $(SPARE_REPORTS)
+	@rm -f $(SPARE_REPORTS)/spare_report.rpt
+	@SPARE_LAYOUT=$(SPARE_LAYOUT) SPARE_REPORT=$(SPARE_REPORTS)/spare_report.rpt \
+	  SPARE_PLAN=$(RESULTS)/3_3_spare_groups.txt SPARE_PLACES=$(RESULTS)/3_5_spare_places.txt \
+	  $(call layout_session,$(PROJECT_ROOT)/flow/spare_report.tcl,$(SPARE_REPORTS)/spare_report.log)
+	@cat $(SPARE_REPORTS)/spare_report.rpt
+	@grep -q "^PASS  spare cells" $(SPARE_REPORTS)/spare_report.rpt
+
+# A copy of the final database with faulty spares must fail, and on each
+# fault that the copy's script lists.
+spare-report-bad:
+	test -f $(ECO_RESULTS)/6_final.odb
+	@mkdir -p $(SPARE_BAD_DIR)
+	@rm -f $(SPARE_BAD_DIR)/6_final.odb $(SPARE_BAD_DIR)/faults.txt $(SPARE_BAD_DIR)/spare_report.*
+	@SPARE_BAD_SOURCE=$(ECO_RESULTS)/6_final.odb SPARE_BAD_DIR=$(SPARE_BAD_DIR) \
+	  $(call layout_session,$(PROJECT_ROOT)/tests/cases/spare_bad.tcl,$(SPARE_BAD_DIR)/spare_bad.log)
+	@if $(MAKE) --no-print-directory spare-report SPARE_LAYOUT=$(SPARE_BAD_DIR) SPARE_REPORTS=$(SPARE_BAD_DIR) \
+	  > $(SPARE_BAD_DIR)/spare_report.txt 2>&1; then \
+	  cat $(SPARE_BAD_DIR)/spare_report.txt; echo "spare-report-bad: the faulty spares passed"; exit 1; fi
+	@grep "^FAIL  spare" $(SPARE_BAD_DIR)/spare_report.txt
+	@test -s $(SPARE_BAD_DIR)/faults.txt
+	@while read -r fault; do \
+	  grep -qF "FAIL  $$fault" $(SPARE_BAD_DIR)/spare_report.txt || \
+	    { echo "spare-report-bad: not reported: $$fault"; exit 1; }; \
+	done < $(SPARE_BAD_DIR)/faults.txt
+	@echo "spare-report-bad: $$(wc -l < $(SPARE_BAD_DIR)/faults.txt) faults rejected, as they must be"
+
+# ----------------------------------------------------------------------------
+# Delay of a spare in series, on a scratch copy of the final database
+# ----------------------------------------------------------------------------
+# The session routes its probes but writes no database. The routed stage's
+# power recovery keeps the measured cost as its margin (ECO_RECOVER_MARGIN).
+SPARE_DELAY_DIR = $(FLOW_WORK)/spare_delay
+
+.PHONY: spare-delay
+spare-delay:
+	test -f $(ECO_RESULTS)/6_final.odb
+	@mkdir -p $(SPARE_DELAY_DIR) $(ECO_REPORTS)
+	@rm -f $(ECO_REPORTS)/spare_delay.rpt
+	$(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(PROJECT_ROOT)/flow/spare_delay.tcl RUN_LOG_NAME_STEM=spare_delay \
+	  SPARE_DELAY_REPORT=$(ECO_REPORTS)/spare_delay.rpt SPARE_DELAY_SPEF=$(SPARE_DELAY_DIR)/probes.spef \
+	  SPARE_DELAY_DISTANCE=20 SPARE_DELAY_PROBES=12 > $(SPARE_DELAY_DIR)/session.log 2>&1
+	@test -s $(ECO_REPORTS)/spare_delay.rpt || { tail -20 $(SPARE_DELAY_DIR)/session.log; exit 1; }
+	@cat $(ECO_REPORTS)/spare_delay.rpt
+
+# ----------------------------------------------------------------------------
+# Setup slack histogram of the final layout at SS
+# ----------------------------------------------------------------------------
+.PHONY: slack-histogram
+slack-histogram:
+	test -f $(ECO_RESULTS)/6_final.odb
+	@mkdir -p $(ECO_REPORTS)
+	@rm -f $(ECO_REPORTS)/slack_histogram.rpt
+	$(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(PROJECT_ROOT)/flow/slack_histogram.tcl RUN_LOG_NAME_STEM=slack_histogram \
+	  SLACK_HISTOGRAM_REPORT=$(ECO_REPORTS)/slack_histogram.rpt > /dev/null 2>&1
+	@test -s $(ECO_REPORTS)/slack_histogram.rpt
+	@cat $(ECO_REPORTS)/slack_histogram.rpt
 
 # The hold-buffer count must fail under a limit below it.
 .PHONY: hold-report-tight

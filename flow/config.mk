@@ -74,7 +74,18 @@ export SCAN_CHAINS             = 16
 export PLACE_DENSITY           = 0.60
 
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
-export POST_GLOBAL_PLACE_TCL         = $(FLOW_DIR)/check_place.tcl
+export POST_GLOBAL_PLACE_TCL         = $(FLOW_DIR)/global_place_hook.tcl
+export POST_DETAIL_PLACE_TCL         = $(FLOW_DIR)/spare_places.tcl
+
+# Spare groups for metal-only fixes, shared out by region area with a floor
+# in each fence and tile channel. A group keeps this far (um) from a signal
+# pin, so that the port registers stay beside their pins, and from the
+# trunk's buffers.
+export SPARE_GROUPS            = 64
+export SPARE_FENCE_MINIMUM     = 4
+export SPARE_CHANNEL_MINIMUM   = 1
+export SPARE_PIN_KEEPOUT       = 6
+export SPARE_TRUNK_KEEPOUT     = 3
 
 # ----------------------------------------------------------------------------
 # Clock tree
@@ -135,9 +146,12 @@ export ECO_SETUP_MARGIN        = 0
 export ECO_HOLD_MARGIN         = 6
 
 # Power recovery on the extracted wires takes every path (percent) with more
-# than the recovery margin (ps) of setup slack at SS.
+# than the recovery margin (ps) of setup slack at SS. The margin leaves room
+# for a metal-only fix: a spare NAND2x1 put in series from a group 20 um
+# away cost 32 to 117 ps, 56.8 ps on average over twelve paths (make
+# spare-delay), rounded up to 60 ps.
 export ECO_RECOVER_POWER       = 100
-export ECO_RECOVER_MARGIN      = 25
+export ECO_RECOVER_MARGIN      = 60
 
 # Repair rounds on the routed database at most
 export ECO_ROUNDS              = 3

@@ -104,6 +104,10 @@ proc repair_round {recover_share recover_margin setup_margin hold_margin hold_op
         lappend kept $inst
       }
     }
+    # The recovery is taken back whole when an end stays under its margin,
+    # so the ends under the margin are first repaired to 5 ps above it,
+    # since the repair can stop a fraction of a ps short of its aim.
+    repair_timing -setup -setup_margin [expr {$recover_margin + 5}]
     repair_timing -recover_power $recover_share -setup_margin $recover_margin
     foreach inst $kept {
       $inst setDoNotTouch 0

@@ -65,7 +65,8 @@ FLOORPLAN_INPUTS = $(SYNTH_NETLIST) $(PROJECT_ROOT)/flow/config.mk $(PROJECT_ROO
 # The floorplan is stood for by its own stamp, since its database is not
 # written the same twice.
 PLACE_INPUTS = $(FLOW_WORK)/floorplan.sha256 $(PROJECT_ROOT)/flow/scan_stitch.tcl \
-  $(PROJECT_ROOT)/flow/check_place.tcl
+  $(PROJECT_ROOT)/flow/check_place.tcl $(PROJECT_ROOT)/flow/global_place_hook.tcl \
+  $(PROJECT_ROOT)/flow/spare_cells.tcl $(PROJECT_ROOT)/flow/clock_trunk_path.tcl
 
 .PHONY: synth floorplan place place-report area-by-kind check-floorplan check-floorplan-bad stamps-force
 stamps-force:
@@ -116,12 +117,16 @@ check-floorplan: $(PLACED_DEF)
 	  --config $(PROJECT_ROOT)/flow/config.mk --platform $(FLOW_HOME)/platforms/asap7
 
 # The check must reject a placement with a flipped tile macro, a pin on the
-# wrong edge and a missing scan chain.
+# wrong edge, a missing scan chain and too few spare groups, one of them
+# short of a cell.
 check-floorplan-bad:
-	@if $(PYTHON) $(PROJECT_ROOT)/flow/check_floorplan.py --def $(PROJECT_ROOT)/tests/cases/floorplan_bad.def \
-	  --config $(PROJECT_ROOT)/flow/config.mk --platform $(FLOW_HOME)/platforms/asap7; then \
-	  echo "check-floorplan-bad: the faulty placement passed"; exit 1; \
-	else echo "check-floorplan-bad: the faulty placement was rejected, as it must be"; fi
+	@if output=$$($(PYTHON) $(PROJECT_ROOT)/flow/check_floorplan.py --def $(PROJECT_ROOT)/tests/cases/floorplan_bad.def \
+	  --config $(PROJECT_ROOT)/flow/config.mk --platform $(FLOW_HOME)/platforms/asap7); then \
+	  echo "$$output"; echo "check-floorplan-bad: the faulty placement passed"; exit 1; fi; \
+	echo "$$output"; \
+	echo "$$output" | grep -q "^FAIL  spare groups .*lacks xor2" \
+	  || { echo "check-floorplan-bad: the short spare group was not found"; exit 1; }; \
+	echo "check-floorplan-bad: the faulty placement was rejected, as it must be"
 
 # ----------------------------------------------------------------------------
 # Scan chains of the final layout
@@ -134,11 +139,20 @@ check-chains:
 	$(PYTHON) $(PROJECT_ROOT)/flow/check_floorplan.py --def $(BUILD_DIR)/flow/eco/frg_slice.def --chains-only \
 	  --config $(PROJECT_ROOT)/flow/config.mk --platform $(FLOW_HOME)/platforms/asap7
 
+# A spare flop whose clock a fix has connected is excused no longer, so the
+# one in spare_clocked.def, in no chain, must fail the trace on its own.
 check-chains-bad:
 	@if $(PYTHON) $(PROJECT_ROOT)/flow/check_floorplan.py --def $(PROJECT_ROOT)/tests/cases/floorplan_bad.def \
 	  --chains-only --config $(PROJECT_ROOT)/flow/config.mk --platform $(FLOW_HOME)/platforms/asap7; then \
 	  echo "check-chains-bad: the faulty chains passed"; exit 1; \
 	else echo "check-chains-bad: the faulty chains were rejected, as it must be"; fi
+	@if output=$$($(PYTHON) $(PROJECT_ROOT)/flow/check_floorplan.py --def $(PROJECT_ROOT)/tests/cases/spare_clocked.def \
+	  --chains-only --config $(PROJECT_ROOT)/flow/config.mk --platform $(FLOW_HOME)/platforms/asap7); then \
+	  echo "$$output"; echo "check-chains-bad: the clocked spare flop passed"; exit 1; fi; \
+	echo "$$output"; \
+	echo "$$output" | grep -q "^FAIL  scan chains .*spare flops with a clock (spare_state_0_flop1)" \
+	  || { echo "check-chains-bad: the check failed for another reason"; exit 1; }; \
+	echo "check-chains-bad: the clocked spare flop was rejected, as it must be"
 
 # ----------------------------------------------------------------------------
 # Unit sizes, flavours and congestion of the first placement

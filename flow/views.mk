@@ -23,7 +23,7 @@ RUN ?= unrecorded
 VIEW_FILES = $(addprefix $(VIEWS_DIR)/,frg_slice.gds frg_slice.lef frg_slice.v \
   $(foreach corner,$(VIEW_CORNERS),frg_slice_$(corner).spef) \
   $(foreach view,$(LIBERTY_VIEWS),$(call liberty_file,$(view))) \
-  $(foreach mode,$(VIEW_MODES),frg_slice_$(mode).sdc) frg_slice_state_file.rpt)
+  $(foreach mode,$(VIEW_MODES),frg_slice_$(mode).sdc) frg_slice_state_file.rpt frg_slice_spares.csv)
 
 # A session on the ECO stage's database, its log under its variant:
 # $(call eco_session,script,log name,extra variables)
@@ -94,6 +94,13 @@ $(VIEWS_DIR)/frg_slice_state_file.rpt: $(ECO_FILES) $(PROJECT_ROOT)/flow/views_r
 	$(call eco_session,views_region.tcl,views_region,STATE_FILE_REGION=$(VIEWS_WORK)/state_file_region.rpt)
 	$(call eco_session,state_file_ports.tcl,views_state_file_ports,STATE_FILE_REPORT=$(VIEWS_WORK)/state_file_ports.rpt)
 	cat $(VIEWS_WORK)/state_file_region.rpt $(VIEWS_WORK)/state_file_ports.rpt > $@
+
+# ----------------------------------------------------------------------------
+# Spare cells for metal-only fixes
+# ----------------------------------------------------------------------------
+$(VIEWS_DIR)/frg_slice_spares.csv: $(ECO_FILES) $(PROJECT_ROOT)/flow/views_spares.tcl
+	@mkdir -p $(VIEWS_DIR)
+	$(call eco_session,views_spares.tcl,views_spares,VIEWS_SPARES=$@)
 
 # ----------------------------------------------------------------------------
 # Views and manifest

@@ -57,6 +57,8 @@ step lef-same   make lef-same THREADS="$threads"
 step views-check make views-check THREADS="$threads"
 step hold       make hold-report THREADS="$threads"
 step repair     make repair-report THREADS="$threads"
+step spares     make spare-report THREADS="$threads"
+step spares-bad make spare-report-bad THREADS="$threads"
 step power      python3 flow/power_by_part.py --instances build/signoff/frg_slice/power/instances.tsv
 step units      make unit-cells THREADS="$threads"
 step xcheck     make xcheck THREADS="$threads"
