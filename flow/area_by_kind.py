@@ -480,7 +480,7 @@ def register_groups(cells, unit):
     return groups
 
 
-def report(netlist, synthesis, placed, rtl, registers, worst, start_area, hold_bits):
+def report(netlist, synthesis, placed, rtl, registers, worst, start_area, spares, hold_bits):
     # Area by unit
     synthesis["total"] = sum((synthesis[unit] for unit in UNITS), collections.Counter())
     placed["total"] = sum((placed[unit] for unit in UNITS), collections.Counter())
@@ -491,15 +491,19 @@ def report(netlist, synthesis, placed, rtl, registers, worst, start_area, hold_b
           "flops are scan flops, the taps are in the other row and the synthesis buffers are gone.",
           ["Unit", "Cells", "Synthesis", "Cells", "Floorplan", "Share (%)"], lines)
 
-    table("The floorplan's cells and macros make up the design area of its tap cell step, which sets the starting "
-          "utilization of the core of 198.45 x 131.76 um.", ["Item", "Area (um2)"], [
+    spare_cells, spare_area = spares
+    table("The floorplan's cells and macros make up the design area of its tap cell step, and that area with the "
+          "spare cells made after global placement sets the starting utilization of the core of 198.45 x 131.76 um.",
+          ["Item", "Area (um2)"], [
               ["standard cells, taps aside", number(placed["total"]["area"] - placed["total"]["taps"])],
               ["taps and end caps", number(placed["total"]["taps"])],
               ["SRAM macros", number(placed["macros"]["area"])],
               ["sum", number(placed["total"]["area"] + placed["macros"]["area"])],
               ["design area of the tap cell step", number(start_area)],
+              [f"spare cells ({spare_cells:,})", number(spare_area)],
               ["core", number(CORE_AREA)],
-              ["starting utilization (%)", number(100 * start_area / CORE_AREA)]])
+              ["floorplan utilization (%)", number(100 * start_area / CORE_AREA)],
+              ["starting utilization, spares in (%)", number(100 * (start_area + spare_area) / CORE_AREA)]])
 
     # Area by kind
     header = ["Unit", "Flops", "Clock gates", "Selects", "Hold gates", "Arithmetic", "Other logic", "Total"]
@@ -581,6 +585,11 @@ def main():
         floorplan = read_components(f"{build}/{RESULTS}/2_floorplan.def")
         start_area = design_area(f"{build}/flow/logs/asap7/frg_slice/base/2_3_floorplan_tapcell.log")
         need(f"{build}/{RESULTS}/3_3_place_gp.odb")
+        spare_masters = [master for name, master in read_components(f"{build}/{RESULTS}/3_3_place_gp.def")
+                         if name.startswith("spare_")]
+        if not set(spare_masters) <= areas.keys():
+            raise Failure(f"no size for the spares' {' '.join(sorted(set(spare_masters) - areas.keys()))}")
+        spares = (len(spare_masters), sum(areas[master] for master in spare_masters))
         files = json.load(open(need(f"{PROJECT_ROOT}/design.json")))["files"]
         check_sources(build, files + ["constraints/func.sdc"])
 
@@ -611,7 +620,7 @@ def main():
         print(f"area_by_kind: {error}", file=sys.stderr)
         return 1
 
-    report(netlist, synthesis, placed, rtl, registers, worst, start_area, hold_bits)
+    report(netlist, synthesis, placed, rtl, registers, worst, start_area, spares, hold_bits)
     return 0
 
 

@@ -9,7 +9,7 @@ import glob
 import os
 import re
 import sys
-from collections import defaultdict
+from collections import Counter, defaultdict
 
 SOUTH_PIN_REACH = 45.0
 STATE_FILE_SHARE = 0.15
@@ -23,6 +23,17 @@ SUPPLY_LAYER = "M9"
 # whole die. M9 is closed too, but for the supply pins.
 BLOCKED_LAYERS = [f"M{index}" for index in range(1, 9)]
 EDGE_TOLERANCE = 0.001
+
+# Spare groups, named spare_<region>_<group>_<role>, and the cell of each role
+SPARE = re.compile(r"^spare_([a-z]+\d*)_(\d+)_([a-z0-9]+)$")
+SPARE_CELLS = {"flop0": "SDFHx1", "flop1": "SDFHx1", "gate": "ICGx1", "tielo": "TIELOx1", "tiehi": "TIEHIx1",
+               "inv0": "INVx1", "inv1": "INVx1", "buf2": "BUFx2", "buf4": "BUFx4", "nand2": "NAND2x1",
+               "nand2x2": "NAND2x2", "nor0": "NOR2x1", "nor1": "NOR2x1", "nand3": "NAND3x1",
+               "aoi22": "AOI22x1", "oai22": "OAI22x1", "xor2": "XOR2x1"}
+SPARE_FLAVOUR = "_ASAP7_75t_L"
+SPARE_FENCES = ["state", "lane0", "lane1"]
+SPARE_CHANNELS = [f"channel{index}" for index in range(4)]
+SPARE_OPEN = ["west", "north", "south", "east"]
 
 
 # ----------------------------------------------------------------------------
@@ -305,6 +316,20 @@ def check_layers(report, layout, settings):
     report.result("routing layers", not faults, "; ".join(faults[:6]) or "signals on M2 to M7, supply on M8 and M9")
 
 
+def excused_spares(components, net_of):
+    """Spare flops whose clock pin is still on the net of their own group's TIELO."""
+    excused = set()
+    for name, (master, _) in components.items():
+        match = SPARE.match(name)
+        if not match or not master.startswith("SDFH"):
+            continue
+        tie = f"spare_{match.group(1)}_{match.group(2)}_tielo"
+        clock = net_of.get((name, "CLK"))
+        if clock and tie in components and components[tie][0].startswith("TIELO") and net_of.get((tie, "L")) == clock:
+            excused.add(name)
+    return excused
+
+
 def check_scan(report, layout, directions, settings):
     components = layout["components"]
     loads = defaultdict(list)
@@ -369,7 +394,10 @@ def check_scan(report, layout, directions, settings):
                 return None
         return None
 
-    flops = {name for name, (master, _) in components.items() if master.startswith("SDFH")}
+    # A spare flop is excused only while its clock is tied. One that a fix
+    # has clocked must be in a chain like any other.
+    spares = excused_spares(components, net_of)
+    flops = {name for name, (master, _) in components.items() if master.startswith("SDFH")} - spares
     chains = int(settings["SCAN_CHAINS"])
     seen = set()
     faults = []
@@ -405,9 +433,52 @@ def check_scan(report, layout, directions, settings):
             faults.append(f"chain {index} ends on the synchronizer stage {chain[-1]}")
         summary.append(len(chain))
     if flops - seen:
-        faults.append(f"{len(flops - seen)} scan flops are in no chain")
-    report.result("scan chains", not faults, "; ".join(faults[:6]) or
-                  f"{chains} chains, {chains - 1} on clk and one on pclk, of {min(summary)} to {max(summary)} flops")
+        clocked = sorted(flop for flop in flops - seen if SPARE.match(flop))
+        named = f", {len(clocked)} of them spare flops with a clock ({', '.join(clocked[:4])})" if clocked else ""
+        faults.append(f"{len(flops - seen)} scan flops are in no chain{named}")
+    excused = f"{len(spares)} spare flops excused, their clock on their group's tie net"
+    report.result("scan chains", not faults, "; ".join(faults[:6] + [excused]) if faults else
+                  f"{chains} chains, {chains - 1} on clk and one on pclk, of {min(summary)} to {max(summary)} flops; "
+                  f"{excused}")
+
+
+def check_spares(report, layout, settings):
+    """Spare groups complete, as many as planned, with the floors in each fence and tile channel."""
+    groups = defaultdict(dict)
+    for name, (master, _) in layout["components"].items():
+        match = SPARE.match(name)
+        if match:
+            groups[match.group(1), int(match.group(2))][match.group(3)] = master
+    faults = []
+    regions = Counter()
+    for (region, group), cells in sorted(groups.items()):
+        regions[region] += 1
+        missing = [role for role in SPARE_CELLS if role not in cells]
+        wrong = [f"{role} {cells[role]}" for role in SPARE_CELLS if role in cells
+                 and cells[role] != SPARE_CELLS[role] + SPARE_FLAVOUR]
+        wrong += [f"{role} {cells[role]}" for role in sorted(set(cells) - set(SPARE_CELLS))]
+        if missing or wrong:
+            faults.append(f"spare_{region}_{group} has {len(cells)} of {len(SPARE_CELLS)} cells" +
+                          (f", lacks {' '.join(missing)}" if missing else "") +
+                          (f", has {', '.join(wrong)}" if wrong else ""))
+
+    planned = int(settings.get("SPARE_GROUPS", 0))
+    if len(groups) != planned:
+        faults.append(f"{len(groups)} of {planned} groups placed")
+    if planned:
+        for names, floor, kind in ((SPARE_FENCES, int(settings["SPARE_FENCE_MINIMUM"]), "fence"),
+                                   (SPARE_CHANNELS, int(settings["SPARE_CHANNEL_MINIMUM"]), "channel")):
+            for region in names:
+                if regions[region] < floor:
+                    faults.append(f"the {region} {kind} holds {regions[region]} of at least {floor} groups")
+
+    order = SPARE_OPEN + SPARE_FENCES + SPARE_CHANNELS
+    order += sorted(set(regions) - set(order))
+    counts = "by region " + ", ".join(f"{region} {regions[region]}" for region in order)
+    if len(faults) > 6:
+        faults[6:] = [f"{len(faults) - 6} more"]
+    report.result("spare groups", not faults, "; ".join(faults + [counts]) if faults else
+                  f"{len(groups)} groups of {len(SPARE_CELLS)} cells, {counts}")
 
 
 def check_state_file(report, layout, sizes, core):
@@ -613,6 +684,7 @@ def main():
         check_pins(report, layout, core)
         check_layers(report, layout, settings)
         check_scan(report, layout, directions, settings)
+        check_spares(report, layout, settings)
         check_state_file(report, layout, sizes, core)
         check_lanes(report, layout, sizes)
     if arguments.lef:

@@ -47,15 +47,38 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 
+# A spare flop is no sink while its clock pin is still on its own group's
+# TIELO output. Once a fix has clocked it, it is timed like any other flop.
+proc tied_spare {cell} {
+  set block [ord::get_db_block]
+  set inst [$block findInst [get_full_name $cell]]
+  if {$inst eq "NULL" || ![string match SDFH* [[$inst getMaster] getName]]
+      || ![regexp {^spare_([a-z]+\d*_\d+)_[a-z0-9]+$} [$inst getName] -> group]} {
+    return 0
+  }
+  set tie [$block findInst spare_${group}_tielo]
+  set clock [$inst findITerm CLK]
+  if {$tie eq "NULL" || ![string match TIELO* [[$tie getMaster] getName]] || $clock eq "NULL"} {
+    return 0
+  }
+  set low [$tie findITerm L]
+  return [expr {$low ne "NULL" && [$clock getNet] ne "NULL" && [$clock getNet] eq [$low getNet]}]
+}
+
 # The macros' clock pins are among the registers' clock pins as well, and
 # are counted once, with the macros.
 set sinks {}
+set spares 0
 foreach pin [all_registers -edge_triggered -clock_pins] {
   if {[dict exists $macro_names [get_full_name $pin]]} continue
-  if {![passes_clock [get_cells -of_objects $pin]]} {
+  set cell [get_cells -of_objects $pin]
+  if {[tied_spare $cell]} {
+    incr spares
+  } elseif {![passes_clock $cell]} {
     lappend sinks $pin
   }
 }
+set spare_note "$spares spare flops left out, their clock on their group's tie net"
 
 # ----------------------------------------------------------------------------
 # Arrivals
@@ -206,6 +229,8 @@ foreach pin $macro_pins {
 set report [open $::env(CLOCK_CHECK_REPORT) w]
 puts $report [format "Clock insertion delay and skew, %s, limits %s ps and %s ps" $stage $insertion_limit $skew_limit]
 puts $report ""
+puts $report "Sinks: [llength $sinks] register clock pins and [llength $macro_pins] SRAM clock pins, $spare_note"
+puts $report ""
 puts $report "Insertion delay, late arrival at every sink, SRAM clock pins included (ps)"
 puts $report ""
 puts $report [format "%-6s %-6s %7s %9s %9s %9s %9s %9s  %s" \
@@ -234,4 +259,4 @@ close $report
 if {$failures} {
   error "clock_check: $failures limits exceeded, listed in [file tail $::env(CLOCK_CHECK_REPORT)]"
 }
-puts "Clock check: every sink within $insertion_limit ps of insertion delay and $skew_limit ps of skew"
+puts "Clock check: every sink within $insertion_limit ps of insertion delay and $skew_limit ps of skew; $spare_note"

@@ -20,14 +20,35 @@ set block [ord::get_db_block]
 # ----------------------------------------------------------------------------
 # Storage flops and lanes
 # ----------------------------------------------------------------------------
+# A spare flop is no register of any port while its clock pin is still on
+# its own group's TIELO output. One that a fix has clocked is counted.
+proc tied_spare {block inst} {
+  if {![string match SDFH* [[$inst getMaster] getName]]
+      || ![regexp {^spare_([a-z]+\d*_\d+)_[a-z0-9]+$} [$inst getName] -> group]} {
+    return 0
+  }
+  set tie [$block findInst spare_${group}_tielo]
+  set clock [$inst findITerm CLK]
+  if {$tie eq "NULL" || ![string match TIELO* [[$tie getMaster] getName]] || $clock eq "NULL"} {
+    return 0
+  }
+  set low [$tie findITerm L]
+  return [expr {$low ne "NULL" && [$clock getNet] ne "NULL" && [$clock getNet] eq [$low getNet]}]
+}
+
 # Facet f's entry belongs to lane f / (8 / L), since each lane serves its
 # own run of facets. L is the number of lane instances in the netlist.
 set storage {}
 set lane_registers {}
 set outside_registers {}
+set spares 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {![$master isSequential] || [$master isBlock] || [string match ICG* [$master getName]]} continue
+  if {[tied_spare $block $inst]} {
+    incr spares
+    continue
+  }
   set name [string map {\\ {}} [$inst getName]]
   if {[regexp {^u_state_file\.g_facet\[(\d+)\]\.(p0|p1|s2|u|v|du|dv)_q} $name -> facet field]} {
     dict lappend storage $facet,$field [$inst getName]
@@ -166,6 +187,7 @@ puts $report [join $rows \n]
 puts $report ""
 puts $report "Read ports end at the D pins of their lane's registers and write ports at the"
 puts $report "D pins of their fields. Scan links (QN to SI) and the scan ports are in no row."
+puts $report "$spares spare flops are left out, their clock on their group's tie net."
 foreach check {setup hold} {
   puts $report ""
   puts $report "Worst $check path of each port"

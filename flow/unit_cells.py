@@ -31,6 +31,7 @@ ADDED = [
     ("Clock tree",                 re.compile(r"^(clkbuf_|clkload|clock_)")),
     ("Port and repair buffers",    re.compile(r"^(rebuffer|split|input|output|remap|wire|max_cap|max_length|gate_|load_slew)")),
     ("Scan enable buffers",        re.compile(r"^scan_en_")),
+    ("Spare cells",                re.compile(r"^spare_")),
     ("Taps",                       re.compile(r"^TAP_")),
 ]
 PHYSICAL = ("FILLER", "DECAP")

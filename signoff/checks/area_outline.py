@@ -17,6 +17,7 @@ ASPECT = 1.5
 ASPECT_TOLERANCE = 0.02
 UTILIZATION = 54.0
 FILL = re.compile(r"^(FILLER|DECAP)")
+SPARE = re.compile(r"^spare_")
 
 CORE_BOX = re.compile(r"Core BBox: \(\s*(\S+)\s+(\S+)\s*\) \(\s*(\S+)\s+(\S+)\s*\)")
 DESIGN_AREA = re.compile(r"^Design area (\d+(?:\.\d+)?) um\^2", re.M)
@@ -65,17 +66,21 @@ def die_box(text):
 
 
 def placed_area(text, sizes):
-    """Area of every placed instance but the fill cells."""
+    """Area of every placed instance but the fill cells, and the spare cells' count and area among them."""
     start = text.index("\nCOMPONENTS")
     section = text[start:text.index("END COMPONENTS", start)]
-    area = 0.0
-    for master in re.findall(r"^\s*- \S+ (\S+)", section, re.M):
+    area = spare_area = 0.0
+    spares = 0
+    for name, master in re.findall(r"^\s*- (\S+) (\S+)", section, re.M):
         if FILL.match(master):
             continue
         if master not in sizes:
             raise ValueError(f"{master} has no LEF size")
         area += sizes[master]
-    return area
+        if SPARE.match(name):
+            spare_area += sizes[master]
+            spares += 1
+    return area, spares, spare_area
 
 
 # ----------------------------------------------------------------------------
@@ -93,7 +98,7 @@ def main():
         with open(arguments.def_file) as file:
             text = file.read()
         die = die_box(text)
-        final_area = placed_area(text, cell_sizes(arguments.platform))
+        final_area, spares, spare_area = placed_area(text, cell_sizes(arguments.platform))
     except (OSError, ValueError) as error:
         print(f"FAIL  area and outline: {error}")
         return 1
@@ -102,7 +107,10 @@ def main():
     height = top - bottom
     core_area = width * height
     aspect = width / height
-    start = 100.0 * start_area / core_area
+    # The spare groups are made after global placement, so the floorplan's
+    # design area lacks them, and they are added to it from the layout.
+    floorplan = 100.0 * start_area / core_area
+    start = 100.0 * (start_area + spare_area) / core_area
     final = 100.0 * final_area / core_area
 
     die_width = die[2] - die[0]
@@ -117,7 +125,10 @@ def main():
         ("Core", f"{width:.2f} x {height:.2f} um", "wider east-west", width > height),
         ("Aspect", f"{aspect:.3f}", f"{ASPECT} within {100 * ASPECT_TOLERANCE:.0f}%",
          abs(aspect - ASPECT) <= ASPECT_TOLERANCE * ASPECT),
-        ("Starting utilization", f"{start:.1f}%", f"at most {UTILIZATION:.1f}%", round(start, 1) <= UTILIZATION),
+        ("Floorplan utilization", f"{floorplan:.1f}%", "reported", True),
+        ("Spare cells", f"{spare_area:.1f} um2", f"{spares} cells, counted at start", True),
+        ("Starting utilization", f"{start:.1f}%", f"at most {UTILIZATION:.1f}%, spares in",
+         round(start, 1) <= UTILIZATION),
         ("Final utilization", f"{final:.1f}%", "reported", True),
     ]
     print(f"{'Item':<21}  {'Measured':<20}  {'Target':<28}  Result")
@@ -128,8 +139,9 @@ def main():
     if failed:
         print(f"FAIL  area and outline: {', '.join(failed)} off target")
         return 1
-    print(f"PASS  area and outline: core {width:.2f} x {height:.2f} um at {aspect:.3f}, "
-          f"utilization {start:.1f}% at the floorplan and {final:.1f}% in {os.path.basename(arguments.def_file)}")
+    print(f"PASS  area and outline: core {width:.2f} x {height:.2f} um at {aspect:.3f}, utilization {start:.1f}% "
+          f"at the start ({floorplan:.1f}% at the floorplan and {spares} spare cells) and {final:.1f}% in "
+          f"{os.path.basename(arguments.def_file)}")
     return 0
 
 

@@ -63,11 +63,12 @@ define expect_failure
 	@echo "$(1): rejected, as it must be"
 endef
 
-.PHONY: checks checks-bad scan-flush scan-flush-broken slvt-share slvt-share-bad area-outline area-outline-bad
+.PHONY: checks checks-bad scan-flush scan-flush-broken scan-flush-spare slvt-share slvt-share-bad area-outline \
+  area-outline-bad
 
 checks: scan-flush slvt-share area-outline
 
-checks-bad: scan-flush-broken slvt-share-bad area-outline-bad
+checks-bad: scan-flush-broken scan-flush-spare slvt-share-bad area-outline-bad
 
 # ----------------------------------------------------------------------------
 # Scan flush
@@ -109,6 +110,19 @@ scan-flush-broken:
 	$(call scan_shift,$(SCAN_BROKEN_DIR)/frg_slice.v,$(SCAN_BROKEN_DIR))
 	$(call expect_failure,scan-flush-broken,$(SCAN_BROKEN_CHECK),chains failed ($(SCAN_BROKEN_CHAIN)))
 
+# A spare flop whose clock pin is moved from its group's tie net to clk, in a
+# copy of the netlist, is excused no longer and must fail as in no chain.
+SCAN_SPARE_FLOP  = spare_state_0_flop0
+SCAN_SPARE_DIR   = $(CHECKS_DIR)/scan_flush_spare
+SCAN_SPARE_CHECK = $(SCAN_CHECK) --netlist $(SCAN_SPARE_DIR)/frg_slice.v --response $(SCAN_SPARE_DIR)/response.txt
+
+scan-flush-spare:
+	@$(write_check_netlist)
+	@mkdir -p $(SCAN_SPARE_DIR)
+	sed 's/\($(SCAN_SPARE_FLOP) (\.CLK(\)[^)]*)/\1clk)/' $(CHECK_NETLIST) > $(SCAN_SPARE_DIR)/frg_slice.v
+	$(call scan_shift,$(SCAN_SPARE_DIR)/frg_slice.v,$(SCAN_SPARE_DIR))
+	$(call expect_failure,scan-flush-spare,$(SCAN_SPARE_CHECK),spare flops with a clock: $(SCAN_SPARE_FLOP))
+
 # ----------------------------------------------------------------------------
 # SLVT share
 # ----------------------------------------------------------------------------
@@ -123,6 +137,8 @@ slvt-share-bad:
 # ----------------------------------------------------------------------------
 # Area and outline
 # ----------------------------------------------------------------------------
+# The spares are made after the floorplan, so the start counts them from the
+# layout. A core at 53.6% with the 64 planned groups must fail.
 AREA_OUTLINE = $(PYTHON) $(CHECKS_HOME)/area_outline.py --platform $(PLATFORM_DIR)
 
 area-outline:
@@ -136,6 +152,9 @@ area-outline-bad:
 	  --def $(CASES)/outline_full.def,FAIL  area and outline: starting utilization off target)
 	$(call expect_failure,area-outline-missing,$(AREA_OUTLINE) --floorplan-logs $(CASES)/outline_bad.log \
 	  --def $(CASES)/missing.def,^FAIL  area and outline)
+	$(PYTHON) $(CASES)/outline_spares.py $(CHECKS_DIR)/outline_spares.def
+	$(call expect_failure,area-outline-spares,$(AREA_OUTLINE) --floorplan-logs $(CASES)/outline_spares.log \
+	  --def $(CHECKS_DIR)/outline_spares.def,^Starting utilization   54.2%.*FAIL$$)
 
 # ----------------------------------------------------------------------------
 # Mutants of the facet enable logic against the bench runs

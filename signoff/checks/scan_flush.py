@@ -13,6 +13,11 @@ CHAINS = 16
 MARGIN = 64
 MATCH_LENGTH = 32
 
+# Spare cells are named spare_<region>_<group>_<role>.
+SPARE = re.compile(r"^spare_([a-z]+\d*)_(\d+)_[a-z0-9]+$")
+SPARE_INSTANCE = re.compile(r"^\s*(\w+)\s+(spare_\w+)\s*\((.*?)\);", re.M | re.S)
+PIN = re.compile(r"\.(\w+)\(\s*\\?(.*?)\s*\)\s*(?=,|$)", re.S)
+
 
 # ----------------------------------------------------------------------------
 # Inputs
@@ -35,9 +40,23 @@ def read_chains(path):
 
 
 def scan_flops(netlist):
+    """Scan flops of the netlist, and the spare flops among them whose clock is still tied."""
     with open(netlist) as file:
         text = file.read()
-    return {name.lstrip("\\") for name in re.findall(r"^\s*SDFH\w+\s+(\S+)\s*\(", text, re.M)}
+    flops = {name.lstrip("\\") for name in re.findall(r"^\s*SDFH\w+\s+(\S+)\s*\(", text, re.M)}
+
+    # A spare flop's clock stays on its own group's TIELO until a fix uses it,
+    # and only then must it join a chain.
+    cells = {name: (master, dict(PIN.findall(body))) for master, name, body in SPARE_INSTANCE.findall(text)}
+    tied = set()
+    for name, (master, pins) in cells.items():
+        match = SPARE.match(name)
+        if not match or not master.startswith("SDFH"):
+            continue
+        tie = cells.get(f"spare_{match.group(1)}_{match.group(2)}_tielo")
+        if tie and tie[0].startswith("TIELO") and pins.get("CLK") and tie[1].get("L") == pins["CLK"]:
+            tied.add(name)
+    return flops - tied, tied
 
 
 def pattern(chain, cycles):
@@ -81,11 +100,14 @@ def check(arguments):
     if len(lines) != cycles:
         faults.append(f"the simulation recorded {len(lines)} of {cycles} cycles")
 
-    flops = scan_flops(arguments.netlist)
+    flops, spares = scan_flops(arguments.netlist)
     listed = {flop for chain in chains.values() for flop in chain["flops"]}
     if flops != listed:
-        faults.append(f"{len(flops - listed)} scan flops of the netlist are in no chain, "
+        clocked = sorted(flop for flop in flops - listed if SPARE.match(flop))
+        named = f" ({len(clocked)} of them spare flops with a clock: {', '.join(clocked[:4])})" if clocked else ""
+        faults.append(f"{len(flops - listed)} scan flops of the netlist are in no chain{named}, "
                       f"{len(listed - flops)} listed flops are not in the netlist")
+    excused = f"{len(spares)} spare flops excused, their clock on their group's tie net"
 
     print(f"{'Chain':>5}  {'Clock':<5}  {'Flops':>5}  {'Shift':>5}  {'Inverted':<8}  Result")
     failed = []
@@ -108,9 +130,9 @@ def check(arguments):
     if failed:
         faults.append(f"{len(failed)} of {CHAINS} chains failed ({' '.join(map(str, failed))})")
     if faults:
-        print(f"FAIL  scan flush: {'; '.join(faults)}")
+        print(f"FAIL  scan flush: {'; '.join(faults)}; {excused}")
         return 1
-    print(f"PASS  scan flush: {CHAINS} chains, {total} flops, {cycles} shift cycles")
+    print(f"PASS  scan flush: {CHAINS} chains, {total} flops, {cycles} shift cycles; {excused}")
     return 0
 
 
