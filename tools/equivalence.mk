@@ -90,6 +90,8 @@ equivalence: $(SCAN_FREE_NETLIST) $(REFERENCE)
 	$(PYTHON) $(PROJECT_ROOT)/tools/register_map.py --reference $(REFERENCE) --netlist $(SCAN_FREE_NETLIST)
 
 # The faulty copy must be found different (exit 1), not merely left unproven.
+# The register map must reject a renamed flop, and a spare flop whose clock
+# pin was moved from its tie net to clk, since that flop has no RTL bit.
 equivalence-bad: $(FAULTY_NETLIST) $(REFERENCE)
 	$(call equivalence,faulty,$(notdir $(FAULTY_NETLIST)))
 	@status=$$(cat $(EQ_DIR)/faulty.status); \
@@ -105,3 +107,13 @@ equivalence-bad: $(FAULTY_NETLIST) $(REFERENCE)
 	  echo "equivalence-bad: a netlist with a renamed flop passed the register map"; exit 1; \
 	fi
 	@echo "equivalence-bad: the netlist with a renamed flop failed the register map, as it must"
+	@sed 's/\(spare_state_0_flop0 (\.CLK(\)spare_state_0_low)/\1clk)/' $(SCAN_FREE_NETLIST) > $(EQ_DIR)/clocked_spare.v
+	@if $(PYTHON) $(PROJECT_ROOT)/tools/register_map.py --reference $(REFERENCE) \
+	  --netlist $(EQ_DIR)/clocked_spare.v > $(EQ_DIR)/clocked_spare.txt; then \
+	  cat $(EQ_DIR)/clocked_spare.txt; \
+	  echo "equivalence-bad: a netlist with a spare flop on clk passed the register map"; exit 1; \
+	fi
+	@cat $(EQ_DIR)/clocked_spare.txt
+	@grep -q "^      spare_state_0_flop0: 0 RTL bits, 1 flops" $(EQ_DIR)/clocked_spare.txt \
+	  || { echo "equivalence-bad: the register map failed for another reason"; exit 1; }
+	@echo "equivalence-bad: the netlist with a spare flop on clk failed the register map, as it must"

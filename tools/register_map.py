@@ -12,6 +12,11 @@ import sys
 REFERENCE_REGISTER = re.compile(r"\\\$(?:s?dff\w*|adff\w*)\s+#\((.*?)\)\s+\S+\s+\((.*?)\);", re.S)
 NETLIST_FLOP = re.compile(r"^\s*((?:SDFH|DFFH|DFFL|SDFL)\w+)\s+(\S+)\s*\(", re.M)
 
+# Spare cells are named spare_<region>_<group>_<role>.
+SPARE = re.compile(r"^spare_([a-z]+\d*)_(\d+)_[a-z0-9]+$")
+SPARE_INSTANCE = re.compile(r"^\s*(\w+)\s+(spare_\w+)\s*\((.*?)\);", re.M | re.S)
+PIN = re.compile(r"\.(\w+)\(\s*\\?(.*?)\s*\)\s*(?=,|$)", re.S)
+
 
 def reference_registers(path):
     """Bits of each register of the reference, by the name of its output."""
@@ -32,15 +37,35 @@ def reference_registers(path):
     return bits
 
 
+def tied_spares(text):
+    """Spare flops whose clock pin is still on the net of their own group's TIELO."""
+    cells = {name: (master, dict(PIN.findall(body))) for master, name, body in SPARE_INSTANCE.findall(text)}
+    tied = set()
+    for name, (master, pins) in cells.items():
+        match = SPARE.match(name)
+        if not match or not master.startswith("SDFH"):
+            continue
+        tie = cells.get(f"spare_{match.group(1)}_{match.group(2)}_tielo")
+        if tie and tie[0].startswith("TIELO") and pins.get("CLK") and tie[1].get("L") == pins["CLK"]:
+            tied.add(name)
+    return tied
+
+
 def netlist_flops(path):
-    """Flops of the netlist, by register name without indices and cell suffix."""
+    """Flops of the netlist, by register name without indices and cell suffix, and the spares left out."""
     with open(path) as file:
         text = file.read()
+
+    # A spare flop has no RTL bit while its clock is tied. Once a fix clocks
+    # it, it must match a register like any other flop.
+    spares = tied_spares(text)
     flops = collections.Counter()
     for _, instance in NETLIST_FLOP.findall(text):
+        if instance in spares:
+            continue
         name = re.sub(r"\$_\w+_$", "", instance.lstrip("\\"))
         flops[re.sub(r"(\[\d+\])+$", "", name)] += 1
-    return flops
+    return flops, len(spares)
 
 
 def main():
@@ -51,7 +76,7 @@ def main():
 
     try:
         reference = reference_registers(arguments.reference)
-        netlist = netlist_flops(arguments.netlist)
+        netlist, spares = netlist_flops(arguments.netlist)
     except (OSError, ValueError) as error:
         print(f"FAIL  register map: {error}")
         return 1
@@ -59,15 +84,16 @@ def main():
         print("FAIL  register map: no registers found")
         return 1
 
+    left_out = f"{spares} spare flops left out, their clock on their group's tie net"
     differences = sorted((name, reference.get(name, 0), netlist.get(name, 0))
                          for name in set(reference) | set(netlist) if reference.get(name, 0) != netlist.get(name, 0))
     for name, rtl_bits, flops in differences[:20]:
         print(f"      {name}: {rtl_bits} RTL bits, {flops} flops")
     if differences:
-        print(f"FAIL  register map: {len(differences)} registers differ in bit count")
+        print(f"FAIL  register map: {len(differences)} registers differ in bit count; {left_out}")
         return 1
     print(f"PASS  register map: {sum(reference.values())} RTL register bits in {len(reference)} registers, "
-          f"each with one netlist flop of its name")
+          f"each with one netlist flop of its name; {left_out}")
     return 0
 
 
