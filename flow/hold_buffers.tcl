@@ -333,8 +333,14 @@ foreach inst [$block getInsts] {
     incr placed
   }
 }
+# The database is named from the project's root.
+set database [file join $::env(HOLD_LAYOUT) 6_final.odb]
+set root $::env(PROJECT_ROOT)
+if {[string first $root/ $database] == 0} {
+  set database [string range $database [expr {[string length $root] + 1}] end]
+}
 puts $report [format "Hold buffers: %d of %d placed cells (%.1f%%) in %s" \
-  [llength $holds] $placed [expr {100.0 * [llength $holds] / $placed}] $::env(HOLD_LAYOUT)/6_final.odb]
+  [llength $holds] $placed [expr {100.0 * [llength $holds] / $placed}] $database]
 puts $report ""
 
 set stages {tree route eco}

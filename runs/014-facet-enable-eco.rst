@@ -69,7 +69,9 @@ wires. It added 108 cells. That trial sets the cell goal at twice its count,
 Run 014b routed and extracted first and then found six ends under the 6 ps
 margin, the ENABLE flops' data pins, at +2.4 to +5.9 ps at FF. The repair
 still added 63 buffers, since it pads ends that already meet the margin.
-With ``-hold_missed_only`` (run 014c) it added one buffer, 59 cells in all.
+With the repair told to pad only the ends that miss the margin (run 014c,
+the option is set in the tools' make include and quoted in their log
+excerpts of run 014) it added one buffer, 59 cells in all.
 
 Run 014c signed off (SIGNOFF PASS, 29 checks), but its clock gate hung on the
 clock leaf of ``rdata_q[0]``. Its flops were clocked after every other sink,

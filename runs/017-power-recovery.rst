@@ -130,10 +130,10 @@ Power recovery. The ECO's first round gives back size on paths with more
 than 25 ps of setup slack at SS, keeping the port, slew and hold buffers,
 before its hold repair. In 017i and run 018 it resized 2,680 cells (1,349
 down, 1,037 to LVT), and setup repair buffers went from 1.84 to 1.65 mW. In
-017j the same step found the same slack but the router took the whole
-recovery back (RSZ-9930, "it saved no area, or it cost slack") at every
-share and margin tried, because the recovered netlist fell 1 to 2 ps under
-the margin at one end. The recovery is therefore not certain to take hold
+017j the same step found the same slack, but the repair step took the
+whole recovery back at every share and margin tried, because the recovered
+netlist fell 1 to 2 ps under the margin at one end. Its messages are in the
+tools' log excerpts of run 017. The recovery is therefore not certain to take hold
 on another layout.
 
 Repair buffers. ``make repair-report`` traces each setup repair cell to the

@@ -7,7 +7,7 @@
 # Builds the release in a clone of its own under FOLDER and prints the
 # sha256 line of the LEF (a path in the build folder) that TARGET writes, as
 # flow/lef_release_2.2.sha256 holds it. Release 2.2:
-#   scripts/lef_checksum.sh 6ea1aa1 enable-views views_enable/frg_slice.lef /var/cache/lef22
+#   scripts/lef_checksum.sh 6ea1aa1 enable-views views_enable/frg_slice.lef ../lef22
 set -euo pipefail
 commit=$1
 target=$2
