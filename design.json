@@ -41,9 +41,10 @@
       "+test=drain",
       "+test=pause_table",
       "+test=edges",
-   "+test=enable",
-   "+test=enable_resets",
-   "+test=workload_half"
+      "+test=enable",
+      "+test=enable_resets",
+      "+test=workload_half",
+      "+test=read_abort,saturation_q,enable_presetn"
     ]
   },
   "spec": "doc/spec.rst",

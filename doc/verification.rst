@@ -19,34 +19,68 @@ operations of a case in order and compares every drain beat, read value and
 ``apb_pslverr`` bit. It also checks the AXI4-Stream and APB3 rules and the
 absence of unknown values on the control outputs after reset.
 
+Where the specification leaves an outcome free, as for a write cut by
+``presetn``, the case checks every allowed outcome. When later operations
+depend on it, the case holds one branch for each outcome, built by the model
+from the same random draws, and the testbench reads the register and follows
+the branch of the value that it finds.
+
 2 Runs
 ======
 
-The runs of the top-level testbench are listed below. The testbench is the
-one that signed off release 1.0 and stands unchanged in the lock. It reads L
-from the ID register, and the slice is built with L = 2.
+The runs of the top-level testbench are listed below. The testbench and its
+cases stood locked from release 1.0 to release 3.0, and release 3.1 adds the
+last three cases of the table. It reads L from the ID register, and the
+slice is built with L = 2.
 
-================= =================================================================
-Run               Content
-================= =================================================================
-``workload``      back-to-back 32-channel baselines and longer ones, tvalid held high;
-                  prints the throughput figures and gives the power activity
-``backpressure``  random tvalid gaps and random tile tready, two drains
-``reset_traffic`` ``rst_n`` alone in mid-baseline with the stream continuing without
-                  a header, ``presetn`` alone in mid-traffic, an access in the first
-                  cycle after each reset
-``reset_minimum`` each reset at its 40 ns minimum, alone and together
-``reset_apb``     ``rst_n`` and ``presetn`` swept across every ``pclk`` cycle of an
-                  APB read and write, a long ``rst_n`` with accesses inside it
-``drain``         a drain during the post-reset clear, a drain requested twice,
-                  drain and pause requested in mid-baseline
-``pause_table``   table writes while running and during a drain (refused), pause,
-                  rewrite and resume, traffic before any configuration, full
-                  read-back of the table loaded in descending order
-``edges``         4-channel, 4,096-channel and over-long baselines, out-of-tile
-                  cells, saturation both ways, rounding ties, an empty baseline,
-                  data without a header
-================= =================================================================
+================== =================================================================
+Run                Content
+================== =================================================================
+``workload``       back-to-back 32-channel baselines and longer ones, tvalid held high;
+                   prints the throughput figures and gives the power activity
+``backpressure``   random tvalid gaps and random tile tready, two drains
+``reset_traffic``  ``rst_n`` alone in mid-baseline with the stream continuing without
+                   a header, ``presetn`` alone in mid-traffic, an access in the first
+                   cycle after each reset
+``reset_minimum``  each reset at its 40 ns minimum, alone and together
+``reset_apb``      ``rst_n`` and ``presetn`` swept across every ``pclk`` cycle of an
+                   APB read and write, a long ``rst_n`` with accesses inside it
+``drain``          a drain during the post-reset clear, a drain requested twice,
+                   drain and pause requested in mid-baseline
+``pause_table``    table writes while running and during a drain (refused), pause,
+                   rewrite and resume, traffic before any configuration, full
+                   read-back of the table loaded in descending order
+``edges``          4-channel, 4,096-channel and over-long baselines, out-of-tile
+                   cells, saturation both ways, rounding ties, an empty baseline,
+                   data without a header
+``read_abort``     ``rst_n`` at 40 ns in 1.7 ns steps from 10 ns before psel to 60 ns
+                   after it, and three of 200 ns, each over an ENABLE read that
+                   follows a nonzero ID read. A read that ends with ``apb_pslverr``
+                   must return zero (and must end so when ``rst_n`` falls by 8 ns
+                   after psel), and a served one the value held before the reset.
+                   ``presetn`` over nine more reads must leave ``apb_prdata`` at zero.
+                   Catches the read data register's abort or reset term stuck at 0.
+``saturation_q``   47,104 channels of (32767, 32767) into one cell of each facet at an
+                   odd multiple of 1/8 turn, so that Q alone saturates in tiles 0, 1,
+                   4 and 6 and I alone in the others, with SATS and the drained tiles
+                   compared. With ``edges``, which saturates the other component
+                   alone in tiles 0 to 3, it catches a Q flag stuck at 0 in tiles 0
+                   to 4 and 6 and an I flag stuck at 0 in tiles 0 to 3, 5 and 7.
+``enable_presetn`` ``presetn`` at 40 ns over ENABLE writes of the complement, in 2.1 ns
+                   steps across the whole write and in 0.1 ns steps across the edge
+                   that raises the request. ENABLE must read the old or the new value,
+                   the new one after a completed write, the old one after a write that
+                   never started, and the same 20 ``pclk`` cycles later. A last cut
+                   write is followed by traffic under the value read, drained and
+                   compared. Catches ENABLE reset by ``presetn`` and a write served
+                   during ``presetn`` that lands other data.
+================== =================================================================
+
+The sign-off command takes at most twelve runs, so the last three cases share
+one run (``+test=read_abort,saturation_q,enable_presetn``). Each case after
+the first starts after both resets at their minimum length, as the first
+does after power-up, and each can also be run alone. The run takes about
+290,000 cycles, of which the saturation case takes 200,000.
 
 ``make unit`` runs four unit tests, which are not sign-off benches. The
 core test (``tests/unit/frg_core_tb.sv``, ``make unit-core``) drives the
@@ -116,7 +150,8 @@ holds ``scan_en`` low throughout and cannot catch that mutant.
 ======================
 
 The figures below come from the sign-off command's coverage and mutant
-checks of run 018 (release 3.0's layout).
+checks of run 018 (release 3.0's layout). Release 3.1's bench gives the
+same figures on the same RTL.
 
 =========================== ================== ==========
 Check                       Result             Bar
@@ -176,6 +211,9 @@ The points below are not covered by the top-level testbench.
   table write that the slice accepts (interface, concurrent requests). The
   pause test therefore polls the model again after each such beat.
 - The coordinate wrap at 4,096 cells is reached by one baseline only.
+- In ``edges`` tile 4 drops every channel and tiles 5 to 7 saturate I and
+  Q in the same update, so the Q flags of tiles 5 and 7 and the I flags of
+  tiles 4 and 6 saturate alone only in the survivor unit test.
 
 5 Equivalence
 =============
@@ -236,8 +274,9 @@ Run                 Content
                     visibility, and the second power workload
 =================== =================================================================
 
-The locked bench takes no new runs, so the gaps that it left go into unit
-tests, each seen to fail on a copy of the RTL with the fault put in by hand.
+Release 3.0's bench was locked and took no new runs, so the gaps that it
+left went into unit tests, each seen to fail on a copy of the RTL with the
+fault put in by hand.
 
 =================== ======================================================== ==========================
 Test                Content                                                  Fails on
@@ -260,17 +299,30 @@ Test                Content                                                  Fai
 three ENABLE cases of the bench, and all nine are caught; an edit that
 changes no logic survives it (``make enable-mutants-bad``). A draw with
 ``--seed 2`` on release 3.0's RTL left four survivors, those that release
-2.2 listed. Two were test gaps, now caught by ``unit-survivors``: the APB
-read data's reset or abort term stuck at 0 (a read aborted by ``rst_n``
+2.2 listed. Two were test gaps, caught then by ``unit-survivors`` alone: the
+APB read data's reset or abort term stuck at 0 (a read aborted by ``rst_n``
 returned the previous data) and tile 0's Q saturation flag stuck at 0. The
 reset of lane 0's ``valid2_q`` changes no output, since ``valid1_q`` is
 cleared a cycle earlier in every reset of legal length and the state file
 is re-seeded before it is read. The CORDIC entry's reset constant travels
 only with an empty slot, which is reasoned and not proved (the sign-off
-command's proof and a bounded check both ran out of time). The sign-off
-command's own draw runs the bench alone, so it would still count the first
-two as survivors; the bench after this release needs a read aborted by
-``rst_n`` after a nonzero read, and saturation of Q alone in tile 0.
+command's proof and a bounded check both ran out of time).
+
+The sign-off command's draw runs the bench alone. Since release 3.1 the
+bench catches the two test gaps, the first in ``read_abort`` and the second
+in ``saturation_q``, and the same draw leaves only the last two survivors.
+The figures of both benches on the same RTL are given below. Mutant 6 holds
+``preset || abort`` of the read data register at 0, and mutant 102 holds
+tile 0's ``sum_q[32]`` at 0 in its saturation flag.
+
+========================== ===================== =====================
+Draw with ``--seed 2``     Release 3.0's bench   Release 3.1's bench
+========================== ===================== =====================
+Mutants over all modules   29 of 30              30 of 30
+Mutants in control logic   17 of 20              18 of 20
+Mutant 6                   survived              caught by the new run
+Mutant 102                 survived              caught by the new run
+========================== ===================== =====================
 
 The scan chains are stitched again after the clock tree, so the scan flush
 and the chain trace run on the final netlist and DEF (``make scan-flush

@@ -23,6 +23,9 @@ enum {
     OP_RESET     = 0x07,
     OP_WAIT      = 0x08,
     OP_FLUSH     = 0x09,
+    OP_CUT       = 0x0A,
+    OP_CHOICE    = 0x0B,
+    OP_SWEEP_END = 0x0C,
     OP_END       = 0xFF
 };
 
@@ -30,6 +33,12 @@ enum {
 #define RESET_APB     2u
 #define RESET_BOTH    3u
 #define RESET_MINIMUM 0u
+
+/* Argument bits of an access cut by a reset, above the address */
+#define CUT_WRITE          0x1000u
+#define CUT_RST_N          0x2000u
+#define CUT_PRESETN        0x4000u
+#define CUT_ERROR_REQUIRED 0x8000u
 
 /* Every beat already accepted has been issued to the lanes this many cycles
    after the stream stops, at any lane count (FIFO of 2L + 2 beats, 32/L
@@ -319,6 +328,126 @@ static void pause_at_boundary(case_writer *w)
 static void resume(case_writer *w)
 {
     write_reg(w, FRG_REG_CTRL, 0);
+}
+
+/* An APB access cut by a reset that falls offset_tenths / 10 ns after psel
+   rises and is held for length_ns. The first payload word is the value that
+   a served read returns, or the data of a write. A write also carries the
+   value read back if it lands and if it does not. */
+static void emit_cut(case_writer *w, uint32_t flags, uint32_t address, uint32_t word0, uint32_t word1,
+                     uint32_t word2, int32_t offset_tenths, uint32_t length_ns)
+{
+    uint32_t payload[4];
+
+    payload[0] = word0;
+    payload[1] = word1;
+    payload[2] = word2;
+    payload[3] = ((uint32_t)offset_tenths & 0xFFFFu) | (length_ns << 16);
+    emit(w, OP_CUT, flags | (address & 0xFFFu), payload);
+    w->counts.resets++;
+    w->counts.reset_ns += length_ns;
+}
+
+/* The read ends with pslverr and zero data, or with the value held before
+   the reset once the answer has crossed. */
+static void read_cut_by_rst_n(case_writer *w, uint32_t address, int32_t offset_tenths, uint32_t length_ns,
+                              int error_required)
+{
+    uint32_t data;
+
+    if (frg_apb_read(w->model, address, &data) != 0)
+        fail(w, "a cut read must be of a mapped register");
+    emit_cut(w, CUT_RST_N | (error_required ? CUT_ERROR_REQUIRED : 0u), address, data, FULL_MASK, 0,
+             offset_tenths, length_ns);
+    w->counts.reads++;
+    w->counts.channels += (unsigned long)w->model->channels;
+    frg_reset(w->model);
+}
+
+static void read_cut_by_presetn(case_writer *w, uint32_t address, int32_t offset_tenths, uint32_t length_ns)
+{
+    uint32_t data;
+
+    if (frg_apb_read(w->model, address, &data) != 0)
+        fail(w, "a cut read must be of a mapped register");
+    emit_cut(w, CUT_PRESETN, address, data, FULL_MASK, 0, offset_tenths, length_ns);
+    w->counts.reads++;
+}
+
+/* The write may or may not land. landed_model takes the state in which it
+   did, and the writer's model keeps the old value. */
+static frg_model landed_model;
+
+static void write_cut_by_presetn(case_writer *w, uint32_t address, uint32_t data, int32_t offset_tenths,
+                                 uint32_t length_ns)
+{
+    uint32_t kept;
+    uint32_t landed;
+
+    memcpy(&landed_model, w->model, sizeof landed_model);
+    if (frg_apb_write(&landed_model, address, data) != 0)
+        fail(w, "a cut write must be one that the slice accepts");
+    (void)frg_apb_read(w->model, address, &kept);
+    (void)frg_apb_read(&landed_model, address, &landed);
+    if (kept == landed)
+        fail(w, "a cut write must change its register");
+    emit_cut(w, CUT_WRITE | CUT_PRESETN, address, data, landed, kept, offset_tenths, length_ns);
+    w->counts.writes++;
+}
+
+/* Every outcome named, one letter each, must have been seen since the last
+   sweep end: e pslverr, v the value, a abandoned, o old value kept, n new
+   value landed. */
+static void sweep_end(case_writer *w, const char *outcomes)
+{
+    uint32_t letters = 0;
+    unsigned n;
+
+    for (n = 0; n < 4 && outcomes[n] != '\0'; n++)
+        letters |= (uint32_t)(unsigned char)outcomes[n] << (8u * n);
+    emit_simple(w, OP_SWEEP_END, 0, letters, 0, 0);
+}
+
+/* The register holds the value of the writer's model or that of other, and
+   only the slice knows which. The case then runs to its end in two branches,
+   built by the same steps from the same random draws, and the testbench
+   runs the branch of the value that it reads. */
+static void branch_to_end(case_writer *w, uint32_t address, const frg_model *other,
+                          void (*steps)(case_writer *w))
+{
+    FILE *file = w->file;
+    FILE *first = tmpfile();
+    uint64_t rng = w->rng;
+    unsigned long lines;
+    uint32_t value;
+    uint32_t other_value;
+    int character;
+
+    if (first == NULL)
+        fail(w, "no temporary file for a branch");
+    (void)frg_apb_read(w->model, address, &value);
+    (void)frg_apb_read(other, address, &other_value);
+    if (value == other_value)
+        fail(w, "the branches of a choice must read apart");
+
+    w->file = first;
+    lines = w->counts.lines;
+    steps(w);
+    if (w->model->queue_length > 0)
+        fail(w, "beats still held at the end of a branch");
+    emit_simple(w, OP_END, 0, 0, 0, 0);
+    lines = w->counts.lines - lines;
+    w->file = file;
+
+    emit_simple(w, OP_CHOICE, address & 0xFFFu, value, other_value, (uint32_t)lines);
+    rewind(first);
+    while ((character = fgetc(first)) != EOF)
+        fputc(character, file);
+    fclose(first);
+
+    memcpy(w->model, other, sizeof *w->model);
+    w->rng = rng;
+    steps(w);
 }
 
 /* ----------------------------------------------------------------------------
@@ -1212,6 +1341,183 @@ static void case_workload_half(case_writer *w)
 }
 
 /* ----------------------------------------------------------------------------
+ * Cut accesses and saturation by component
+ * ---------------------------------------------------------------------------- */
+
+/* An ENABLE value that neither reset value nor zero can pass for */
+static uint32_t random_enable(case_writer *w)
+{
+    uint32_t value;
+
+    do {
+        value = random_word(w) & FRG_ENABLE_ALL;
+    } while (value == 0u || value == FRG_ENABLE_ALL);
+    return value;
+}
+
+/* The read of ID just before leaves a nonzero word in the read data
+   register, which the cut read must not return. */
+static void cut_read_point(case_writer *w, int32_t offset_tenths, uint32_t length_ns, int error_required)
+{
+    poll_idle(w);
+    write_reg(w, FRG_REG_ENABLE, random_enable(w));
+    read_id(w);
+    read_cut_by_rst_n(w, FRG_REG_ENABLE, offset_tenths, length_ns, error_required);
+}
+
+static void case_read_abort(case_writer *w)
+{
+    int32_t offset;
+
+    /* rst_n at its minimum from the pclk cycle before psel to past the end
+       of the read. Up to 8 ns after psel the request cannot yet be served. */
+    for (offset = -100; offset <= 600; offset += 17)
+        cut_read_point(w, offset, 40, offset <= 80);
+    sweep_end(w, "ev");
+
+    /* rst_n held past the read, found in reset or cutting the request */
+    cut_read_point(w, -250, 200, 1);
+    cut_read_point(w, 40, 200, 1);
+    cut_read_point(w, 300, 200, 0);
+    sweep_end(w, "e");
+
+    /* presetn abandons or follows the read and clears the read data */
+    poll_idle(w);
+    write_reg(w, FRG_REG_ENABLE, random_enable(w));
+    for (offset = -50; offset <= 750; offset += 100) {
+        read_id(w);
+        read_cut_by_presetn(w, FRG_REG_ENABLE, offset, 40);
+    }
+    sweep_end(w, "av");
+
+    read_enable(w);
+    read_reg(w, FRG_REG_CTRL, FULL_MASK);
+    read_status(w);
+}
+
+/* Every channel goes to one cell of each facet at an odd multiple of 1/8
+   turn, so that (32767, 32767) rotates onto one component of the word, about
+   46,339 a channel. Q saturates alone in tiles 0, 1, 4 and 6 and I alone in
+   the others, which complements the edges case. */
+static const int32_t component_phase[FRG_FACETS] = { 128, -384, -128, 384, -384, -128, 128, 384 };
+
+static void component_table(case_writer *w, facet_setup table[FRG_FACETS])
+{
+    int f;
+
+    clear_table(table);
+    for (f = 0; f < FRG_FACETS; f++) {
+        table[f].coeff[2][0] = component_phase[f];
+        table[f].ou = -random_between(w, 0, 15);
+        table[f].ov = -random_between(w, 0, 15);
+    }
+}
+
+static void check_components(case_writer *w, const facet_setup table[FRG_FACETS])
+{
+    int f;
+
+    for (f = 0; f < FRG_FACETS; f++) {
+        unsigned word = (unsigned)(-table[f].ov * FRG_TILE_SIDE - table[f].ou);
+        int32_t i = w->model->tile_i[f][word];
+        int32_t q = w->model->tile_q[f][word];
+        int at_i = i == INT32_MAX || i == INT32_MIN;
+        int at_q = q == INT32_MAX || q == INT32_MIN;
+        int q_wanted = component_phase[f] == 128 || component_phase[f] == -384;
+
+        if (at_i == at_q || at_q != q_wanted)
+            fail(w, "a facet did not saturate in the one component planned");
+        if (w->model->facet[f].sats == 0)
+            fail(w, "a facet did not count its saturation");
+    }
+}
+
+/* 47,104 channels, about 760 past the limit */
+static void case_saturation_q(case_writer *w)
+{
+    facet_setup table[FRG_FACETS];
+    int32_t saturating[3] = { 8192, 0, 0 };
+    int n;
+
+    component_table(w, table);
+    load_table(w, table, 0);
+    read_counters(w);
+    resume(w);
+
+    for (n = 0; n < 12; n++) {
+        send_header(w, saturating, 0);
+        send_data(w, n < 11 ? 1024u : 512u, 1, 0x7FFF7FFFu, 1);
+    }
+    settle_stream(w);
+    read_counters(w);
+    check_components(w, table);
+    drain(w, 0);
+    read_counters(w);
+    read_status(w);
+}
+
+/* A write of the complement, so that every bit tells the values apart */
+static void cut_write_point(case_writer *w, int32_t offset_tenths)
+{
+    uint32_t old = random_enable(w);
+
+    write_reg(w, FRG_REG_ENABLE, old);
+    write_cut_by_presetn(w, FRG_REG_ENABLE, (random_word(w) & 0xFFFFFF00u) | (~old & FRG_ENABLE_ALL),
+                         offset_tenths, 40);
+}
+
+static void enable_presetn_tail(case_writer *w)
+{
+    int n;
+
+    read_enable(w);
+    resume(w);
+    for (n = 0; n < 4; n++)
+        send_random_baseline(w, 32);
+    send_random_baseline(w, 128);
+    settle_stream(w);
+    drain(w, 0);
+    read_enable(w);
+    read_counters(w);
+    read_status(w);
+}
+
+static void case_enable_presetn(case_writer *w)
+{
+    facet_setup table[FRG_FACETS];
+    int32_t offset;
+    int n;
+
+    realistic_table(w, table, 0x66u);
+    load_table(w, table, 429497u);
+    write_enable(w, 0x3Cu);
+    resume(w);
+    for (n = 0; n < 3; n++)
+        send_random_baseline(w, 32);
+    send_random_baseline(w, 64);
+
+    /* presetn at its minimum from the pclk cycle before psel to past the
+       end of the write, in the pause */
+    pause_at_boundary(w);
+    poll_idle(w);
+    for (offset = -120; offset <= 750; offset += 21)
+        cut_write_point(w, offset);
+    sweep_end(w, "on");
+
+    /* presetn in 0.1 ns steps across the pclk edge that raises the request,
+       19 ns after psel, where the compute side serves the write while it
+       sees presetn fall */
+    for (offset = 175; offset <= 225; offset++)
+        cut_write_point(w, offset);
+    sweep_end(w, "on");
+
+    /* traffic under the value that the cut write left */
+    write_enable(w, 0x5Au);
+    write_cut_by_presetn(w, FRG_REG_ENABLE, 0xA5u, 250, 40);
+    branch_to_end(w, FRG_REG_ENABLE, &landed_model, enable_presetn_tail);
+}
+
+/* ----------------------------------------------------------------------------
  * Main
  * ---------------------------------------------------------------------------- */
 
@@ -1222,17 +1528,20 @@ typedef struct {
 } case_entry;
 
 static const case_entry cases[] = {
-    { "workload",      case_workload,      0x9E3779B97F4A7C15ull },
-    { "backpressure",  case_backpressure,  0xD1B54A32D192ED03ull },
-    { "reset_traffic", case_reset_traffic, 0x8CB92BA72F3D8DD7ull },
-    { "reset_minimum", case_reset_minimum, 0xABC98388FB8FAC03ull },
-    { "reset_apb",     case_reset_apb,     0x2545F4914F6CDD1Dull },
-    { "drain",         case_drain,         0x94D049BB133111EBull },
-    { "pause_table",   case_pause_table,   0xBF58476D1CE4E5B9ull },
-    { "edges",         case_edges,         0x6A09E667F3BCC909ull },
-    { "enable",        case_enable,        0xBB67AE8584CAA73Bull },
-    { "enable_resets", case_enable_resets, 0x3C6EF372FE94F82Bull },
-    { "workload_half", case_workload_half, 0x9E3779B97F4A7C15ull },
+    { "workload",       case_workload,       0x9E3779B97F4A7C15ull },
+    { "backpressure",   case_backpressure,   0xD1B54A32D192ED03ull },
+    { "reset_traffic",  case_reset_traffic,  0x8CB92BA72F3D8DD7ull },
+    { "reset_minimum",  case_reset_minimum,  0xABC98388FB8FAC03ull },
+    { "reset_apb",      case_reset_apb,      0x2545F4914F6CDD1Dull },
+    { "drain",          case_drain,          0x94D049BB133111EBull },
+    { "pause_table",    case_pause_table,    0xBF58476D1CE4E5B9ull },
+    { "edges",          case_edges,          0x6A09E667F3BCC909ull },
+    { "enable",         case_enable,         0xBB67AE8584CAA73Bull },
+    { "enable_resets",  case_enable_resets,  0x3C6EF372FE94F82Bull },
+    { "workload_half",  case_workload_half,  0x9E3779B97F4A7C15ull },
+    { "read_abort",     case_read_abort,     0xA54FF53A5F1D36F1ull },
+    { "saturation_q",   case_saturation_q,   0x510E527FADE682D1ull },
+    { "enable_presetn", case_enable_presetn, 0x9B05688C2B3E6C1Full },
 };
 
 #define CASE_COUNT (sizeof cases / sizeof cases[0])

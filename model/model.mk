@@ -11,7 +11,7 @@ MODEL_CORE       := $(MODEL_DIR)/frg_model.c $(MODEL_DIR)/frg_model.h
 
 MODEL_CASE_DIR   := tests/cases
 MODEL_CASE_NAMES := workload backpressure reset_traffic reset_minimum reset_apb drain pause_table edges \
-                    enable enable_resets workload_half
+                    enable enable_resets workload_half read_abort saturation_q enable_presetn
 
 .PHONY: model cases model-test cases-check
 
