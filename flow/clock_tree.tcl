@@ -102,7 +102,8 @@ puts [format "Clock tree: before repair, setup WNS %.1f ps at SS, hold WNS %.1f 
 # ----------------------------------------------------------------------------
 # Setup and hold repair at both corners
 # ----------------------------------------------------------------------------
-repair_timing_helper
+# Hold is padded only at the ends under the margin, as in the ECO stage.
+repair_timing_helper {*}[expr {[info exists ::env(TREE_HOLD_REPAIR_ARGS)] ? $::env(TREE_HOLD_REPAIR_ARGS) : ""}]
 
 set_placement_padding -global \
   -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
