@@ -26,9 +26,11 @@ synthesize = rm -rf $(dir $(1))stages && \
 # Layout
 # ----------------------------------------------------------------------------
 # The stock flow runs on the layout tool, which reads the flow's scripts,
-# hooks and variables as OpenROAD does. The ECO stage's last hold repair
-# pads only the ends that miss its margin, by the tool's own option.
-LAYOUT_FLOW_ARGS = OPENROAD_EXE=$(LAYOUT_TOOL) ECO_HOLD_REPAIR_ARGS=-hold_missed_only
+# hooks and variables as OpenROAD does. The tree stage's repair and the ECO
+# stage's last hold repair pad only the ends that miss their margins, by
+# the tool's own option.
+LAYOUT_FLOW_ARGS = OPENROAD_EXE=$(LAYOUT_TOOL) ECO_HOLD_REPAIR_ARGS=-hold_missed_only \
+  TREE_HOLD_REPAIR_ARGS=-hold_missed_only
 
 # $(call layout_session,script,log) runs one script in a session of its own.
 layout_session = $(LAYOUT_TOOL) -exit $(1) > $(2) 2>&1 || { tail -20 $(2); exit 1; }
