@@ -30,6 +30,12 @@ UNITS = [
 ]
 FILL_CELLS = ("FILLER", "DECAP")
 
+# Spare groups are drawn as one dark mark each, a little larger than the
+# group, so that a mark shows at the picture's scale.
+SPARE = re.compile(r"^spare_([a-z]+\d*_\d+)_")
+SPARE_COLOUR = "#202020"
+SPARE_MARGIN = 0.8
+
 # The APB unit, the facet table and the top level are flattened by synthesis,
 # so their gates carry only a generated name (_1234_).
 GENERATED = re.compile(r"^_\d+_$")
@@ -269,8 +275,13 @@ def draw_units(layout, path, width):
 
     # Logic cell area per unit in grid squares
     classes = [[] for unit in UNITS]
+    spares = {}
     for name, master, cx0, cy0, cx1, cy1 in layout["cells"]:
-        if not master.startswith(MACROS + FILL_CELLS + TAP_CELLS):
+        group = SPARE.match(name)
+        if group:
+            box = spares.get(group.group(1), (cx0, cy0, cx1, cy1))
+            spares[group.group(1)] = (min(box[0], cx0), min(box[1], cy0), max(box[2], cx1), max(box[3], cy1))
+        elif not master.startswith(MACROS + FILL_CELLS + TAP_CELLS):
             classes[unit_of(name)].append((cx0, cy0, cx1, cy1))
     left, bottom, shape = core_grid(layout, GRID)
     areas = numpy.array([bin_areas(boxes, left, bottom, GRID, shape) for boxes in classes])
@@ -290,9 +301,12 @@ def draw_units(layout, path, width):
             squares.insert(square.to_itype(canvas.layout.dbu))
         canvas.top.shapes(layer).insert(squares.merged())
 
-    # Macros and fence
+    # Macros, fence and spare groups
     label = draw_macros(canvas, layout, text_height)
     fence, fence_legend = draw_fence(canvas, layout)
+    spare_layer = canvas.layer(SPARE_COLOUR)
+    for gx0, gy0, gx1, gy1 in spares.values():
+        canvas.box(spare_layer, gx0 - SPARE_MARGIN, gy0 - SPARE_MARGIN, gx1 + SPARE_MARGIN, gy1 + SPARE_MARGIN)
 
     # Pin groups, a short mark per pin outside the die edge
     marks = canvas.layer(OUTLINE)
@@ -324,6 +338,8 @@ def draw_units(layout, path, width):
     # Legend below the die
     entries = [(UNITS[unit][0], [unit_layers[unit]]) for unit in range(len(UNITS))]
     entries.append((fence_legend, [fence]))
+    if spares:
+        entries.append(("Spare groups", [spare_layer]))
     lowest = draw_legend(canvas, label, entries, x0, y0 - 2 * gap - 0.5 * text_height,
                          (x1 - x0) / 4, 4, text_height)
 
