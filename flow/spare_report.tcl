@@ -158,7 +158,13 @@ foreach side {north south} {
 # Groups
 # ----------------------------------------------------------------------------
 set report [open $::env(SPARE_REPORT) w]
-puts $report "Spare cells of $::env(SPARE_LAYOUT)/6_final.odb"
+# The database is named from the project's root.
+set database [file join $::env(SPARE_LAYOUT) 6_final.odb]
+set root [file normalize [file join $script_dir ..]]
+if {[string first $root/ $database] == 0} {
+  set database [string range $database [expr {[string length $root] + 1}] end]
+}
+puts $report "Spare cells of $database"
 puts $report ""
 
 set makeup [dict create]
