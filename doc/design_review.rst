@@ -24,7 +24,11 @@ ECO's copy of the sources, and run 014 is the ECO's sign-off. The power
 recovery of release 3.0 (specification sections 11 and 14) was reviewed
 before its changes were made, and its six faults are R-44 to R-49; runs 017
 and 018 are recorded in ``runs/017-power-recovery.rst``, and ``unit tile``
-is the unit test of one tile with its word gates at L = 1, 2 and 4.
+is the unit test of one tile with its word gates at L = 1, 2 and 4. The
+spare cells of release 3.1 (specification 12.2) were reviewed the same way,
+with release 3.0's flow and records, and its five faults are R-50 to R-54.
+The trial layouts of release 3.1 are in run 020's record, with run 021,
+which failed the hold-buffer limit, and run 022, its whole sign-off.
 Each finding below gives the failing case, its severity, the fix now in the
 specification, and the test or run that covers it. Bench runs are named as
 ``+test=NAME`` of the top-level testbench, and ``unit`` is the unit-level
@@ -185,4 +189,34 @@ R-48  the scan re-stitch needs hold repair,   minor    links repaired for hold i
 R-49  recovery after the last hold repair     minor    recovery in the ECO's first round, before  hold at FF in both modes of
       speeds short paths                               its hold repair; port, slew and hold       run 018's sign-off
                                                        buffers kept
+R-50  dont_touch keeps no spare in place,     serious  every spare is fixed where it is made      ``spare-report`` on
+      since the detailed placement's                   after global placement and again in the    run 022's final database (no
+      improvement and mirroring, the tree,             hook after the detailed placement, which   spare moved after the hook),
+      its repair and each ECO round move               records its place and orientation          ``spare-report-bad`` (14
+      dont_touch cells too, so groups split            (specification 12.2)                       faults)
+      and the move check fails on every build
+R-51  the routed stage's recovery takes every serious  recovery margin 60 ps, the mean delay of a ``spare-delay``, the goal
+      path above 25 ps of setup slack at SS            spare NAND2x1 from a group 20 um away      ``logic_power_mw``
+      toward 25 ps, and a spare in series              (56.8 ps), and a NAND2x2 and a BUFx4 in    (18.60 mW) and the slack
+      18 um away costs about 60 ps, so a               each group. On this layout the recovery    histogram at SS before and
+      metal-only fix cannot close                      was taken back whole, so the ends under    after, in run 020's record
+                                                       60 ps are first repaired to 65 ps, and no
+                                                       path was recovered (specification 14)
+R-52  a group anywhere in its 18 um window    minor    each group at the free site nearest its    largest distance in
+      leaves cells 26 to 37 um from every              window's centre, windows of equal          ``spare-report`` on
+      group, and the core's 131.76 um is no            half-perimeter in each region, and the     run 022's final database
+      multiple of 18                                   20 um bound checked. The 18 um pitch is
+                                                       not reached in most regions (windows up to
+                                                       23.9 um), and the bound holds at 16.7 um
+R-53  the register map pairs every scan flop  minor    groups made after global placement, and    CI's equivalence step and
+      by name and fails on the 128 spare               the register map leaves out a spare flop   floorplan check on the
+      flops in CI's placed netlist, while              whose clock is on its group's TIELO and    placed design with spares,
+      groups made later leave CI's design              states the count (128)                     ``equivalence-bad`` (a
+      without spares                                                                              clocked spare flop)
+R-54  a spare flop under its group's clock    minor    the recipe forces the gate on during       ``check-chains-bad`` (second
+      gate with the fix's enable never loads           reset, puts its SE on ``scan_en`` and      case), ``scan-flush-spare``,
+      its reset value, and with its scan pins          stitches the flop in metal into a chain on the recipe in the
+      tied it joins no chain while the chain           its own leaf, with the chain file written  integration notes (8.4)
+      check and flush excuse it by name                again, and the checks excuse a spare flop
+                                                       only while its clock is tied
 ===== ======================================= ======== ========================================== ============================

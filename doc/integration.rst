@@ -15,18 +15,19 @@ the DMA engine on a second 128-bit AXI4-Stream. It is one flat ASAP7 hard
 macro on the 1.0 GHz compute clock ``clk``, with APB3 registers on the
 asynchronous 100 MHz clock ``pclk`` and 16 scan chains. It is built with two
 lanes (L = 2) and takes one visibility every 4 cycles, 250 million
-visibilities a second. This is release 3.0, a drop-in for release 2.2 in
+visibilities a second. This is release 3.1, a drop-in for release 3.0 in
 the die of release 1.0, with the same pins, clock entry, port budgets,
-register map and LEF abstract, and less power. Sections 9 to 12 list what
-changed from releases 1.0, 2.0, 2.1 and 2.2.
+register map and LEF abstract, and spare cells for metal-only fixes
+(section 8). Sections 10 to 14 list what changed from
+releases 1.0, 2.0, 2.1, 2.2 and 3.0.
 
-The figures below come from run 018, the whole sign-off of release 3.0's
-layout, except where sections 9 to 12 give those of earlier releases for
-comparison and where a figure names run 012 (release 2.1), which no later
-run measured again. The sign-off command gave SIGNOFF PASS with 28 checks
-passed, and the project's own checks passed on the same layout (section 8). The function is specified in the Moonsnail-FRG slice
-specification, and the ports and registers in the Moonsnail-FRG slice
-interface.
+The figures below come from run 022 (commit 3ba47a1), the whole sign-off
+of release 3.1's layout, except where sections 10 to 14 give those of
+earlier releases for comparison and where a figure names another run. The
+sign-off command gave SIGNOFF PASS with 28 checks passed, and the project's
+own checks passed on the same layout (section 9).
+The function is specified in the Moonsnail-FRG slice specification, and the
+ports and registers in the Moonsnail-FRG slice interface.
 
 1 Outline, orientation and pins
 ===============================
@@ -116,8 +117,8 @@ corner, and ``pclk`` at x = 2.556 um. Inside the slice a trunk runs from the
 tree reaches every register from there. Each SRAM clock pin takes its tile's
 gated clock through a buffer of its own, above the gates of the tile's
 words, so the macros are clocked ahead of the words that drive them. In the
-Liberty views of run 012 the clock pins loaded the chip's tree with 2.43 fF
-(``clk``) and 5.13 fF (``pclk``) at SS.
+Liberty views the clock pins load the chip's tree with 2.43 fF (``clk``)
+and 6.84 fF (``pclk``) at SS.
 
 The insertion delay is the late arrival of the rising edge at a sink,
 measured from the slice's clock pin with the 5% derate. The skew is the
@@ -126,47 +127,49 @@ spread over all sinks of the midpoint between early and late arrival
 project's clock check measured the figures below, in ps, on the routed
 layout before the ECO stage, which changes no clock cell. ``clk`` has
 11,586 sinks (11,578 registers and the eight SRAM clock pins), and ``pclk``
-has 79 registers.
+has 79 registers. The 128 spare flops, whose clock pins are tied
+(section 8.1), are no sinks.
 
 ====== ====== ======== ======= ===== ================= =====
 Clock  Corner Shortest Longest Mean  SRAM clock pins   Skew
 ====== ====== ======== ======= ===== ================= =====
-clk    SS     236.3    304.2   278.9 236.3 to 273.0    61.0
-clk    FF     142.1    188.3   170.0 142.1 to 167.2    42.2
-pclk   SS     65.4     66.9    66.3                    1.4
-pclk   FF     35.3     36.7    36.0                    1.3
+clk    SS     242.7    308.3   280.5 242.7 to 269.3    60.1
+clk    FF     152.9    189.7   172.5 152.9 to 166.6    34.2
+pclk   SS     63.5     65.2    64.6                    1.6
+pclk   FF     34.3     35.7    35.1                    1.2
 ====== ====== ======== ======= ===== ================= =====
 
-The latest ``clk`` sink at both corners is an add-stage register of tile 4
-(``g_tile[4].u_tile.add_addr_q[3]``), and the earliest are the SRAM clock
-pins and then the input FIFO's entries, whose gates take the clock a tree
-level higher. The registers alone spread over 51.9 ps at SS and 35.3 ps at
-FF. Every copy has the same tree, so the
-chip's tree has only to balance the arrival at the sixteen ``clk`` pins. The
-arrival at a register of a copy is the chip's arrival at that copy's pin
-plus the figures above.
+The latest ``clk`` sink at both corners is a read register of tile 5
+(``g_tile[5].u_tile.read_q_q[7]``). The earliest are the SRAM clock pins
+and then the input FIFO's entries, whose gates take the clock a tree level
+higher, and at FF an entry (``u_vis_in.entry_data_q[447]``) has the
+earliest midpoint of all. The registers alone spread over 54.9 ps at SS and
+34.2 ps at FF. Every copy has the same tree, so the chip's tree has only to
+balance the arrival at the sixteen ``clk`` pins. The arrival at a register
+of a copy is the chip's arrival at that copy's pin plus the figures above.
 
 2.2 Sign-off figures
 --------------------
 
 The sign-off command measures the mean clock arrival at the registers, from
 which the port budgets count (section 3), and how far the registers on port
-paths (992 on ``clk``, 73 on ``pclk``) lie from that mean. Its figures are
+paths (994 on ``clk``, 73 on ``pclk``) lie from that mean. Its figures are
 given below in ps.
 
 ================================================ ===== ===== =====
 Figure                                           SS    TT    FF
 ================================================ ===== ===== =====
-``clk`` mean arrival at the registers            256.6 193.1 157.6
-``pclk`` mean arrival at the registers           60.0  42.7  32.8
-``clk`` port registers, farthest from the mean   28.4  21.9  18.2
-``pclk`` port registers, farthest from the mean  1.4   1.2   1.1
+``clk`` mean arrival at the registers            258.7 195.4 160.3
+``pclk`` mean arrival at the registers           59.5  42.4  32.6
+``clk`` port registers, farthest from the mean   28.5  21.8  17.8
+``pclk`` port registers, farthest from the mean  0.9   0.8   0.7
 ================================================ ===== ===== =====
 
 The limit on the port registers is 50 ps for ``clk`` and 500 ps for
 ``pclk`` in func. The farthest ``clk`` port register is an input FIFO entry
-(``u_vis_in.entry_data_q[21]``), early by the lead of its gate. The clock
-slew at TT is at most 29.5 ps against a limit of 60 ps.
+(``u_vis_in.entry_data_q[225]`` at SS and TT, ``[447]`` at FF), early by
+the lead of its gate. The clock slew at TT is at most 29.8 ps against a
+limit of 60 ps.
 
 2.3 Clock latency in the Liberty views
 --------------------------------------
@@ -180,10 +183,10 @@ each view. The figures are given below in ps.
 ====== ====== ========== ========= ============================
 Clock  Corner View early View late Block's mean register arrival
 ====== ====== ========== ========= ============================
-clk    SS     210.7      289.9     256.9
-clk    FF     127.9      179.5     157.4
-pclk   SS     55.1       64.6      59.5
-pclk   FF     30.5       35.5      32.6
+clk    SS     218.3      294.1     258.8
+clk    FF     137.1      181.1     160.0
+pclk   SS     55.2       63.6      59.1
+pclk   FF     30.7       35.2      32.4
 ====== ====== ========== ========= ============================
 
 The check (``make views-check``) sets each port budget on a virtual clock
@@ -193,16 +196,17 @@ floorplan. It rejects the slow view timed as the fast one, and abstracts with
 a faulty outline, pins or obstruction, one of them with its M9 obstruction
 over a supply pin (``make views-check-bad``, ``make check-lef-bad``). The
 views of the shift mode are checked in the same way. The largest
-differences in run 018 were +6.4 ps in setup and -6.5 ps in hold, in the
-scan group, where the view lumps a long net into a pin load, and no port
-outside the scan group differed by more than 1 ps. The view's arcs therefore
-hold to the block. Counted from the view's early latency, which is now the
-input FIFO's early entries, the hold of the visibility and scan inputs
-under their budgets reads -1.6 and -3.6 ps at SS and -10.3 and -9.1 ps at
-FF, where the block, counting from each port's own register, has +22.5,
-+20.4, +6.4 and +7.6 ps. A chip that sets its input hold budgets on the
-view's early latency must therefore give these inputs 11 ps more, or count
-the budgets from the mean register arrival as section 3 does (section 8).
+differences were +5.3 ps in setup and -5.5 ps in hold, both at
+``scan_in[6]``, where the view lumps a long net into a pin load, and no
+port outside the scan group differed by more than 1 ps. The view's arcs
+therefore hold to the block. The view's early latency is that of the input
+FIFO's early entries. Counted from it, the hold of the visibility inputs
+under their budgets reads +4.4 ps at SS and -4.9 ps at FF, and that of the
+scan inputs -3.9 and -2.3 ps, where the block, counting from each port's
+own register, has +23.3, +5.1, +12.5 and +5.0 ps. A chip that sets its
+input hold budgets on the view's early latency must therefore give these
+inputs 5 ps more, or count the budgets from the mean register arrival as
+section 3 does (section 7.2).
 
 3 Port budgets
 ==============
@@ -254,10 +258,10 @@ straight from flops at the east edge (specification, section 14).
 =================== ===== ======== ======= ======== =======
 Group               Ports Setup SS Hold SS Setup FF Hold FF
 =================== ===== ======== ======= ======== =======
-``s_axis_vis_*``    132   219.0    22.5    379.8    6.4
-``m_axis_tile_*``   131   76.0     39.8    250.6    17.8
-``apb_*``           81    5,120.9  23.9    5,285.2  8.4
-``scan_*``          33    126.1    20.4    316.9    7.6
+``s_axis_vis_*``    132   201.0    23.3    373.1    5.1
+``m_axis_tile_*``   131   70.3     46.1    248.4    18.1
+``apb_*``           81    5,113.7  24.4    5,280.7  6.7
+``scan_*``          33    177.0    12.5    336.9    5.0
 =================== ===== ======== ======= ======== =======
 
 4 Power
@@ -269,34 +273,37 @@ Group               Ports Setup SS Hold SS Setup FF Hold FF
 The sign-off command measures power at the typical corner (0.7 V, 25 C) in
 func, with the activity of the testbench's workload run on the final
 netlist from 6,770.5 to 16,626.5 ns, at one visibility every 4 cycles. The
-slice takes 57.58 mW, made up as below.
+slice takes 57.71 mW, made up as below.
 
 ================================================== =====
 Part                                               mW
 ================================================== =====
-Clock network cells                                3.17
-Sequential cells                                   6.22
-Combinational cells                                9.08
+Clock network cells                                3.21
+Sequential cells                                   6.29
+Combinational cells                                9.10
 SRAMs by their typical Liberty (1.82 to 2.77 each) 19.11
 SRAMs, 2.5 mW each added by the limits             20.00
-Total                                              57.58
+Total                                              57.71
 ================================================== =====
 
-The power computed from Liberty, the first four rows (37.58 mW), splits by
+The power computed from Liberty, the first four rows (37.71 mW), splits by
 kind as below. The 20 mW that the limits add is not split.
 
 ================================================== =====
 Kind                                               mW
 ================================================== =====
-Internal                                           28.31
+Internal                                           28.43
 Switching                                          8.14
-Leakage (SRAMs 1.03, cells 0.10)                   1.13
+Leakage (SRAMs 1.03, cells 0.12)                   1.15
 ================================================== =====
 
-With facets 4 to 7 disabled (``+test=workload_half``) the slice takes
-47.86 mW, the four disabled SRAMs 0.129 mW each. The slice has one supply,
-so VDD and VSS carry the same current, 82.3 mA (57.58 mW over 0.7 V). The SRAM figures are estimates, and so is every
-figure below that includes them.
+The logic, the first three rows, takes 18.60 mW against the goal of
+19.0 mW. With facets 4 to 7 disabled (``+test=workload_half``, activity
+from 6,910.5 to 16,766.5 ns) the slice takes 47.98 mW, 17.61 mW of it in
+the logic and 30.37 mW in the SRAMs with their allowance, the four
+disabled SRAMs 0.129 mW each by Liberty. The slice has one supply, so VDD
+and VSS carry the same current, 82.4 mA (57.71 mW over 0.7 V). The SRAM
+figures are estimates, and so is every figure below that includes them.
 
 4.2 Bumps and static drop
 -------------------------
@@ -304,7 +311,7 @@ figure below that includes them.
 The drop analysis feeds each rail at the M9 straps under the bump pads, with
 the pads in the alignment of section 1.2. The feed points are generated
 from the layout's straps and compared with the sign-off configuration in
-every run, and in run 018 they matched. The static drop at the workload's
+every run, and in run 022 they matched. The static drop at the workload's
 power is given below. 3% of 0.7 V is 21 mV, and the drops of the two levels
 add, so the chip's bumps and grid down to these feed points must stay within
 what is left, 3% less the slice's drop.
@@ -312,16 +319,15 @@ what is left, 3% less the slice's drop.
 ===== ==== =========== ================= ======================================= =================
 Rail  Pads Feed points Drop              Worst at                                Left for the chip
 ===== ==== =========== ================= ======================================= =================
-VDD   12   36          1.41% (9.90 mV)   lane 0 clock buffer, (130.52, 91.53) um 1.59% (11.10 mV)
-VSS   8    22          1.52% (10.67 mV)  repair buffer, (131.11, 43.74) um       1.48% (10.33 mV)
+VDD   12   36          1.71% (11.95 mV)  lane 0 clock buffer, (131.00, 91.53) um 1.29% (9.05 mV)
+VSS   8    22          1.80% (12.58 mV)  lane 0 clock buffer, (131.00, 91.26) um 1.20% (8.42 mV)
 ===== ==== =========== ================= ======================================= =================
 
-The worst point of VDD is a leaf buffer of lane 0's clock tree
-(``clkbuf_leaf_17_g_lane_0__u_lane__00667_``) at the south end of the
-channel between tiles 0 and 1. That of VSS is a repair buffer
-(``rebuffer3019``) at the north end of the channel between tiles 4 and 5.
-VSS, with fewer pads and feed points over the die, drops 0.11 point more
-than VDD.
+The worst point of both rails is a leaf buffer of lane 0's clock tree
+(``clkbuf_leaf_20_g_lane_0__u_lane__00667_``) at the south end of the
+channel between tiles 0 and 1. VSS, with fewer pads and feed points over
+the die, drops 0.09 point more than VDD. With facets 4 to 7 disabled the
+drop is 1.69% and 1.77% at the same buffer.
 
 5 Resets and registers
 ======================
@@ -336,7 +342,7 @@ After ``rst_n`` the slice clears its tiles for 256 ``clk`` cycles, with
 ``s_axis_vis_tready`` low, before it accepts a visibility. An APB access
 while the ``clk`` domain is in reset ends with ``apb_pslverr``. The
 testbench applies each reset at 40 ns, alone and together, and that run
-passed in run 012 on the RTL and on both netlists. The register map and the
+passed in run 022 on the RTL and on both netlists. The register map and the
 start-up sequence are in the interface specification, sections 5 and 6.1.
 The ID register's L field reads 2. ``CTRL.PAUSE`` resets to 1, so software
 writes the facet table and then clears it. Table writes made during a pause
@@ -350,11 +356,13 @@ set starts while the pause is in effect (interface, section 7).
 ----------
 
 The slice has 16 scan chains of 11,657 SDFH flops, which are all of its
-flops. Chains 0 to 14 are on ``clk`` and chain 15 on ``pclk``. The chains
-are stitched by placement, and those on ``clk`` again after the clock tree,
-one clock branch at a time and inside it from the latest leaf to the
-earliest. Shift runs at 100 MHz, with both clocks at 10 ns in the shift
-constraints. In run 018 the scan flush simulation shifted through all 16
+flops but the 128 spare flops. These stay out of the chains while their
+clock pins are tied, and a fix that uses one stitches it into a chain
+(section 8.4). Chains 0 to 14 are on ``clk`` and chain 15 on ``pclk``. The
+chains are stitched by placement, and those on ``clk`` again after the
+clock tree, one clock branch at a time and inside it from the latest leaf
+to the earliest. Shift runs at 100 MHz, with both clocks at 10 ns in the shift
+constraints. In run 022 the scan flush simulation shifted through all 16
 chains of the final netlist in 836 cycles and passed. The layout's
 ``scan_chains_tree.txt`` lists each chain's clock and length, then each
 flop's position, instance and polarity in shift order.
@@ -379,7 +387,7 @@ Chains                           Clock Flops Inversions ``scan_out`` against the
 
 ``scan_en`` reaches every flop through a buffer tree of its own, with a root
 at the port, a buffer for each chain and a leaf for each run of 32 flops,
-395 buffers in all. In the Liberty view its pin loads the chip with 3.32 fF
+395 buffers in all. In the Liberty view its pin loads the chip with 4.16 fF
 at SS. While it is high every SDFH flop takes its scan input, the clock
 gates' test enable holds every gate open, and the SRAM chip enable is held
 off. The SRAMs are in no chain, and a shift does not change their contents.
@@ -390,7 +398,7 @@ off. The SRAMs are in no chain, and a shift does not change their contents.
 7.1 Files
 ---------
 
-``make views RUN=012`` writes the hand-off views and their manifest into
+``make views RUN=022`` writes the hand-off views and their manifest into
 ``views/`` of the build folder, from the layout of the ECO stage, which
 repairs hold on the routed database. The files are listed below.
 
@@ -406,13 +414,16 @@ File                                    Written from
 ``frg_slice_func.sdc``, ``_shift``      each mode's constraints, port delays set against the register whose
                                         clock arrival is nearest the mean
 ``frg_slice_state_file.rpt``            the state file's region and port slack
+``frg_slice_spares.csv``                the ECO stage's database, one line for each spare cell (section 8.5)
 ``manifest.csv``                        size, SHA-256, commit and run of each file
 ======================================= ====================================================================
 
-The manifest names commit d3bfcc4 and run 012. It marks the commit dirty,
-because the work tree held uncommitted changes during the run, but the RTL,
-testbench, constraints and design file that the sign-off command read match
-the commit. Its GDS is the one that the sign-off command read.
+The manifest names run 022 and commit eba23d2, not 3ba47a1, and marks the
+commit dirty. The views were written just after eba23d2, which follows
+3ba47a1 and changes only the script of the layout picture, while the work
+tree held uncommitted changes. The RTL, testbench, constraints and design
+file that the sign-off command read match both commits, and the manifest's
+GDS is the one that the sign-off command read.
 
 7.2 Limits of the views
 -----------------------
@@ -432,31 +443,288 @@ The views carry the limits below.
   port arcs are the same, so the views check cannot tell a view of the
   wrong mode.
 - Counted from the view's early latency, the hold of the visibility and
-  scan inputs reads up to 10.3 ps short at FF (section 2.3). The block meets
-  its budgets, which count from the mean register arrival.
-- The view lumps each scan input net into a pin load of 0.8 to 14.2 fF
-  (``scan_in[6]``) at SS, which the top's driver sees without the wire's
+  scan inputs reads up to 4.9 ps short (section 2.3). The block meets its
+  budgets, which count from the mean register arrival.
+- The view lumps each scan input net into a pin load of 0.7 to 14.6 fF
+  (``scan_in[5]``) at SS, which the top's driver sees without the wire's
   resistance.
 - The port delays of the two SDC files name an internal register as their
   reference, so they serve flat timing only.
 - A chip that times the slice flat reads its hold a few ps worse than the
-  slice alone, so the ECO leaves 6 ps of hold margin at both corners. The
-  sign-off command measured a worst hold slack of 8.8 ps at FF, on the scan
-  input of a state-file flop (``u_state_file.g_facet[7].du_q[0]``).
+  slice alone, so the ECO aims at 6 ps of hold margin at both corners. The
+  sign-off command measured a worst hold slack of 4.4 ps at FF, on a write
+  data input of tile 0's SRAM (section 9.1), while the flow's own timing
+  put the worst at 6.1 ps.
 
-8 Known limitations
+8 Spare cells and metal-only fixes
+==================================
+
+The layout holds 64 groups of 17 spare cells, so that a later functional
+fix can be made in the metal and via layers alone, with every cell, fill
+cell and placement of the base layers unchanged. The spares are 1,088 cells
+and 152.1 um2, 0.58% of the core. They drive nothing and draw leakage
+alone. The starting utilization counts them and is 53.3% against the limit
+of 54.0% (52.7% at the floorplan, before they are made).
+
+8.1 Group
+---------
+
+Each group holds the cells below, all LVT (``_ASAP7_75t_L``), in two
+abutting rows. Most are at the smallest drive that the flow allows, and the
+NAND2x2 and the BUFx4 are there for a fix whose spare must drive the wire
+back from its group. A group covers 2.376 um2.
+
+========= ===== ======================= ============
+Cell      Count Roles                   Row
+========= ===== ======================= ============
+SDFHx1    2     ``flop0``, ``flop1``    lower
+ICGx1     1     ``gate``                lower
+TIELOx1   1     ``tielo``               lower
+INVx1     2     ``inv0``, ``inv1``      lower, upper
+BUFx2     1     ``buf2``                lower
+BUFx4     1     ``buf4``                upper
+TIEHIx1   1     ``tiehi``               upper
+NAND2x1   1     ``nand2``               upper
+NAND2x2   1     ``nand2x2``             upper
+NOR2x1    2     ``nor0``, ``nor1``      upper
+NAND3x1   1     ``nand3``               upper
+AOI22x1   1     ``aoi22``               upper
+OAI22x1   1     ``oai22``               upper
+XOR2x1    1     ``xor2``                upper
+========= ===== ======================= ============
+
+Each spare is named ``spare_<region>_<group>_<role>``, with its region from
+section 8.2 and its group numbered from 0 inside the region (for example
+``spare_lane1_0_nand2``). Every input of a group, the flops' clock, data,
+scan-in and scan-enable pins and the clock gate's pins included, is on the
+net of the group's own TIELO (``spare_<region>_<group>_low``), and every
+output is left open, the TIEHI's too. No spare output toggles, and the
+spare flops are no clock sinks, timing endpoints or chain members. The
+gates, the tie cells and the tie nets are dont_touch, so that no repair
+sizes or removes them. The flops and the clock gate are not, because the
+tree builder stops at a dont_touch register. Every spare is fixed.
+
+8.2 Where the groups stand
+--------------------------
+
+The groups are shared out over eleven regions by area, less the fences and
+macros inside each region. Each fence holds at least four groups and each
+tile channel at least one, and the groups left over go to the largest
+remainders. The regions are the three fences, the four tile channels
+(numbered from west to east, the north row first) and four parts of the
+open core: west of the state file over the core's whole height, north and
+south of it up to the tiles, and east of the lanes between the tile rows.
+
+Inside a region the groups stand in lines across or along it, whichever
+gives the smaller windows, and every window of a region has the same
+half-perimeter. Each group stands at the free site nearest its window's
+centre, which was at most 1.9 um from it in trial 020a, the first layout
+with the groups. It keeps clear of the taps and of the fences of other
+regions, stays 6 um from every signal pin, so that the port registers keep
+their places beside the pins, and 3 um from the planned place of each
+buffer of the clock trunk. The macros' halos hold no rows, so no group
+stands in one. The regions are listed below, with the largest
+window of each in um, x by y.
+
+============ ======================================= ========== ====== ==============
+Region       Place                                   Area (um2) Groups Largest window
+============ ======================================= ========== ====== ==============
+``west``     west of the state file                  6,111.8    19     17.6 x 22.0
+``north``    north of the state file                 2,228.0    7      21.5 x 22.8
+``south``    south of the state file                 2,216.5    7      21.4 x 22.7
+``east``     east of the lanes, between the rows     1,658.3    5      21.3 x 23.9
+``state``    state-file fence                        1,651.2    5      23.6 x 20.4
+``lane0``    lane 0 fence                            1,697.4    5      15.0 x 22.7
+``lane1``    lane 1 fence                            1,692.5    5      14.9 x 22.7
+``channel0`` north row, west channel                 756.0      2      18.0 x 21.0
+``channel1`` north row, east channel                 756.0      3      18.0 x 14.0
+``channel2`` south row, west channel                 756.0      3      18.0 x 14.0
+``channel3`` south row, east channel                 756.0      3      18.0 x 14.0
+Total                                                20,279.7   64
+============ ======================================= ========== ====== ==============
+
+With 320.8 um2 of the core's standard-cell area to each group, whole lines
+of windows cannot tile every region at 18 um, so most windows are longer
+than that on one side. The bound that matters to a fix is the distance from
+a cell to its nearest group, Manhattan from the cell's centre to the group's
+box, which must not exceed 20 um. In run 022 the largest is 16.7 um, at a
+repair buffer (``rebuffer486``, an INVx5) at (90.045, 68.175) um, just
+east of the state-file fence, whose nearest group is ``spare_state_4``.
+
+The groups are made in the hook after global placement, fixed on the free
+sites where they are made, and the placed cells are legalized around them,
+so that each group abuts and stays at its site. They are fixed again in the
+hook after the detailed placement, which records the place and orientation
+of every spare. The spare report (``make spare-report``) holds the final
+database to that record.
+
+8.3 Slack that a fix needs
+--------------------------
+
+A fix that puts a spare in series on a path adds the wire to the group and
+back. ``make spare-delay`` measures that cost on a scratch copy of the
+final database, which it never writes. It puts a spare NAND2x1 in series on
+12 paths, with its B input on the group's TIEHI, on nets whose driver and
+load both stand about 20 um from the group, routes and extracts the copy
+again and times it at SS. It was run on trial 020a, the first layout with
+the groups, and again on run 022. The figures are given below in ps.
+
+============================== ========== ===== ====== ===== =====
+Figure                         Layout     Least Median Mean  Most
+============================== ========== ===== ====== ===== =====
+Delay at the load's pin        trial 020a 32.4  52.7   56.8  117.1
+Delay at the load's pin        run 022    18.7  53.1   52.0  106.2
+Setup slack lost               trial 020a 20.0  47.7         121.0
+Setup slack lost               run 022    22.1  48.9         109.1
+============================== ========== ===== ====== ===== =====
+
+The largest delays are behind weak drivers, a full adder's sum output in
+lane 0 (117.1 ps in trial 020a) and the APB read path into the facet
+table's read data (99.8 ps in trial 020a, 106.2 ps in run 022). The routed
+stage's power recovery keeps 60 ps of setup slack at SS on every path
+(``ECO_RECOVER_MARGIN``), the mean delay of trial 020a rounded up, and run
+022's mean of 52.0 ps stays under it. On these layouts the repair step took
+the recovery at 60 ps back whole, because ends stayed under the margin
+(trials 020b and 020c). The ECO stage therefore first repairs the ends
+under 60 ps to 65 ps and then tries the recovery. In run 022 that repair
+resized 85 cells (36 up, 9 down and 40 to SLVT), and the recovery found
+nothing to give back, so no path was recovered. The worst setup slack at SS
+is +62.3 ps in the flow's own timing and +70.1 ps in the sign-off
+command's, and the logic power at the workload is 18.60 mW, against
+18.47 mW in release 3.0.
+
+The setup slack of the 38,550 endpoints at SS, in the ECO stage's own
+extraction, is given below by bin, for run 022 and for trial 020a, whose
+recovery margin was 25 ps.
+
+============ ================ ================
+Slack (ps)   Margin 25 ps     Margin 60 ps
+             (trial 020a)     (run 022)
+============ ================ ================
+Under 20     0                0
+20 to 30     20               0
+30 to 40     53               0
+40 to 50     61               0
+50 to 60     57               0
+60 to 80     161              106
+80 to 100    249              146
+100 to 150   4,469            5,300
+150 to 200   8,369            7,393
+200 to 300   3,460            3,437
+300 and more 21,651           22,168
+============ ================ ================
+
+A fix with a spare NAND2x1 from a group 20 um away needs about 60 ps of
+setup slack at SS on its path. Behind a weak driver, such as a full adder's
+sum output or an x1 gate, it needs up to about 120 ps. There the fix should
+drive the wire with the group's NAND2x2 or BUFx4, or take the net from a
+stronger driver.
+
+8.4 Spare flops
+---------------
+
+A fix that adds a state bit uses a spare flop in the steps below, so that
+the flop is reset like every other flop and stays in full scan.
+
+1. The flop is clocked from its group's clock gate
+   (``spare_<region>_<group>_gate``). The gate's CLK is connected in metal
+   to the nearest leaf of the ``clk`` tree, and its SE to the nearest leaf
+   of the ``scan_en`` tree.
+2. The gate's ENA takes the OR of the fix's enable and the ``clk`` domain's
+   synchronized reset, as ``frg_clock_gate`` does, because the design's
+   resets are synchronous and a flop under a closed gate never loads its
+   reset value. The flop's D takes the fix's next state with its reset
+   term.
+3. The flop's SE is connected to ``scan_en``, and the flop is stitched in
+   metal into a chain on its own clock leaf. Its SI takes the QN of the
+   flop before it, and its QN drives the SI of the flop after it.
+4. ``scan_chains_tree.txt`` is written again with the flop in its place.
+   The chain is one flop longer, so its ``scan_out`` changes polarity
+   against the bit shifted in (section 6.1).
+
+The chain check, the scan flush, the clock check, the state-file report and
+the register map of the equivalence proof leave out a spare flop only while
+its CLK is on its group's TIELO. Once clocked, it must be in a chain and in
+the register map, or these checks fail. The spare report fails on every
+spare that drives a load or has an input off its tie net, so the fix's own
+sign-off must list the spares that it uses.
+
+8.5 How a fix reaches the spares
+--------------------------------
+
+The hand-off views list every spare in ``frg_slice_spares.csv``
+(section 7.1), which the manifest lists with the other files. The file has
+a header line and one line for each spare, sorted by name, with the columns
+below.
+
+================== ==============================================================
+Column             Content
+================== ==============================================================
+``name``           instance name, ``spare_<region>_<group>_<role>``
+``cell``           cell, for example ``NAND2x1_ASAP7_75t_L``
+``x_um``, ``y_um`` lower left corner in um from the die's southwest corner, in
+                   the slice's unmirrored frame
+``orientation``    orientation of the cell, that of its row (R0 or MX)
+``group``          ``spare_<region>_<group>``
+``region``         region of section 8.2
+================== ==============================================================
+
+A fix is made on the release's final database and changes no cell, fill
+cell or placement. The steps below are those of the flow, by its own
+commands.
+
+1. The incremental global route is started
+   (``global_route -start_incremental``). The fillers stay in place.
+2. The dont_touch of the spares and tie nets that the fix changes is
+   released, and the spares' pins are taken off their tie nets and
+   connected to the fix's nets.
+3. The wires of every touched net, the tie nets included, are removed
+   (``odb::dbWire_destroy``).
+4. The incremental route is ended (``global_route -end_incremental``), and
+   ``detailed_route`` routes the changed nets.
+5. The database is written as ``6_1_fill.odb`` with its constraints, in a
+   flow variant of its own, and the flow's final report and GDS steps
+   (``make do-6_report do-gds``) run on it.
+
+The fix's own sign-off configuration keeps the limits and adds a [frozen]
+table, as below. ``start`` names the release's final DEF, which the
+release's own sign-off read. ``base_layers`` keeps the same cells in the
+same places, fill included, ``pins`` keeps the pin shapes and ``outline``
+the die and core. ``layers`` names the metal and via layers that the fix
+may change, here for a fix routed up to M3. It includes M1 and V1, where the
+router reaches the cells' pins.
+
+::
+
+    [frozen]
+    start  = "build/flow/eco/frg_slice.def"
+    keep   = ["base_layers", "pins", "outline"]
+    layers = ["M1", "V1", "M2", "V2", "M3"]
+
+
+9 Known limitations
 ===================
 
-8.1 Sign-off of run 018
+9.1 Sign-off of run 022
 -----------------------
 
-The sign-off command passed 28 checks in run 018. Six checks had nothing to
+The sign-off command passed 28 checks in run 022. Six checks had nothing to
 judge (``frozen``, ``rebuilt``, ``faults``, ``antenna``, ``levels`` and
 ``record``, whose 20 figures were written to the run table uncompared).
-The ECO stage recovered power on paths with more than 25 ps of setup slack
-and then repaired hold where it missed its 6 ps margin, in two rounds, and
-42 of the 963 hold buffers come from it. The worst hold at FF, +6.9 ps, is
-on a scan link timed in func.
+The ECO stage repaired the ends under 60 ps of setup slack to 65 ps, tried
+the power recovery at 60 ps, which recovered nothing, and then repaired
+hold where it missed its 6 ps margin, in one round. Of the 836 hold
+buffers, 8 come from the ECO stage and 828 from the tree stage.
+
+In release 3.1 the tree stage's hold repair pads only the ends under its
+9 ps margin. Before that change it also padded ends that already met the
+margin, and in run 021, the first whole sign-off of release 3.1, it put in
+1,053 hold buffers, 1,060 in all against the limit of 1,000. With the
+change the count fell to 836. The worst hold at FF, +4.4 ps, is on a write data input of
+tile 0's SRAM (``g_tile[0].u_tile.result_q[63]`` to ``wd_in[63]`` of its
+macro), where the tree stage now pads only to its margin on placement
+wires. The worst hold at SS, +11.8 ps, is on the path from ``scan_in[2]``
+to its first flop.
 
 The equivalence of the final netlist with the RTL is not a full proof. The
 command proved all 165 outputs, every register's clock and reset, the 600
@@ -467,10 +735,10 @@ registers (90) and in the high and low parts of its ratio registers (38 and
 40). The final netlist was proved equal to the synthesized one at every
 register.
 
-8.2 What the checks left out
+9.2 What the checks left out
 ----------------------------
 
-The sign-off command noted the points below in run 018.
+The sign-off command noted the points below in run 022.
 
 =============== ==========================================================================
 Check           Note
@@ -481,7 +749,7 @@ Check           Note
 ``corners``     one set of RC rules serves the slow and the fast corner
 ``power``       no glitch power, and SRAM power only as Liberty and the limits state it
 ``ir``          static, with ideal supplies at the feed points
-``drc``         59 of the die's 294 windows, and 60,762 markers in 13 rules that stock
+``drc``         59 of the die's 294 windows, and 61,764 markers in 13 rules that stock
                 blocks break too not judged
 ``lvs``         no LVS deck in the kit, so wiring was traced to cell pins and no device
                 extracted
@@ -500,7 +768,7 @@ Check           Note
                 are examined in the Moonsnail-FRG verification, section 3.
 =============== ==========================================================================
 
-8.3 Verification gaps
+9.3 Verification gaps
 ---------------------
 
 The Moonsnail-FRG verification, section 4, lists what the top-level
@@ -511,8 +779,8 @@ limit in a unit test only, the phasor and visibility saturations rest on the mod
 self-test, and the coordinate wrap at 4,096 cells is reached by one
 baseline.
 
-9 Changes from release 1.0
-==========================
+10 Changes from release 1.0
+===========================
 
 Release 2.0, the two-lane grade (commit 38d796c), replaced release 1.0
 (commit 976337b, run 007) in the same die, with the same pins, clock entry,
@@ -559,7 +827,7 @@ Scan flush length           832 cycles                            836 cycles
 ``scan_en`` buffers, load   380, 3.72 fF                          395, 2.55 fF
 =========================== ===================================== =====================================
 
-10 Changes from release 2.0
+11 Changes from release 2.0
 ===========================
 
 Release 2.1 (commit d3bfcc4, run 012) replaces release 2.0 (commit 38d796c,
@@ -628,7 +896,7 @@ re-seed write's 16.7 ps.
 The starting utilization fell from 14,635 to 13,994 um2, and the outline
 check now holds it to at most 54.0%.
 
-11 Changes from release 2.1
+12 Changes from release 2.1
 ===========================
 
 Release 2.2 (run 014, commit 75ac957) is release 2.1's routed layout changed
@@ -673,7 +941,7 @@ Release 2.2's views are rebuilt from its own commit (``make enable-views``
 there). The Liberty figures of releases 2.1 and 2.2 agree within the views
 check's tolerance at every port group.
 
-12 Changes from release 2.2
+13 Changes from release 2.2
 ===========================
 
 Release 3.0 (run 018) is release 2.2's function in a new synthesis and
@@ -710,3 +978,58 @@ Power, facets 4 to 7        49.05 mW                              47.86 mW
 disabled
 Static drop, VDD and VSS    1.62%, 1.75%                          1.41%, 1.52%
 =========================== ===================================== =====================================
+
+14 Changes from release 3.0
+===========================
+
+Release 3.1 (run 022) is release 3.0 laid out again with 64 groups of 17
+spare cells for metal-only fixes (section 8). The function, register map,
+rate, die, pins, pin order, clock entry, port budgets, limits and the views'
+format are those of release 3.0, and the LEF abstract is byte for byte that
+of release 3.0 (``make lef-same``), which is release 2.2's. The routed
+stage's power recovery keeps 60 ps of setup slack at SS, the delay of a
+spare in series, in place of 25 ps, and the ECO stage first repairs the ends
+under 60 ps to 65 ps before it tries the recovery (section 8.3). The tree
+stage's hold repair pads only the ends under its margin (section 9.1). The
+bench gains three cases in its twelfth run, an APB read aborted by
+``rst_n``, tile 0's Q saturation and ``presetn`` during an ENABLE write. The
+views gain the list of spares (section 7.1). The changes that a chip team
+sees are listed below, for release 3.0 at run 018 and release 3.1 at run
+022. Power and drop are estimates in both.
+
+=========================== ===================================== =====================================
+Item                        Release 3.0                           Release 3.1
+=========================== ===================================== =====================================
+Pins, die, LEF, budgets,    as sections 1 and 3                   unchanged, with an identical LEF
+register map, rate
+Views and their format      the files of section 7.1              unchanged, and the spare list
+                                                                  ``frg_slice_spares.csv`` added
+Spare cells                 none                                  64 groups, 1,088 cells, 152.1 um2
+Starting utilization        52.7%                                 53.3% with the spares
+Recovery margin             25 ps                                 60 ps, ends under it first
+                                                                  repaired to 65 ps
+Tree-stage hold repair      also pads ends that meet its 9 ps     pads only the ends under its 9 ps
+                            margin                                margin
+Hold buffers                963                                   836
+SLVT share                  6.6%                                  10.1%
+``clk`` insertion delay     236.3 to 304.2 ps (SS),               242.7 to 308.3 ps (SS),
+                            142.1 to 188.3 ps (FF)                152.9 to 189.7 ps (FF)
+``clk`` skew, SS and FF     61.0, 42.2 ps                         60.1, 34.2 ps
+Worst setup at SS           +30.8 ps                              +70.1 ps
+Worst hold at FF            +6.9 ps                               +4.4 ps (tile 0's SRAM write data)
+Placed cells, taps aside    48,041                                48,728 with the spares
+Workload power              57.58 mW (logic 18.47)                57.71 mW (logic 18.60)
+Power, facets 4 to 7        47.86 mW                              47.98 mW (logic 17.61)
+disabled
+Static drop, VDD and VSS    1.41%, 1.52%                          1.71%, 1.80%
+Bench runs                  11                                    12, with ``read_abort``,
+                                                                  ``saturation_q`` and
+                                                                  ``enable_presetn`` in the last
+Mutants, ``--seed 2`` draw  29 of 30, 17 of 20 in control         30 of 30, 18 of 20 in control
+=========================== ===================================== =====================================
+
+The worst setup and hold are the sign-off command's in both releases. The
+SLVT share rose because release 3.0's recovery swapped 1,037 cells back to
+LVT, which at the 60 ps margin no longer happens, and the repair to 65 ps
+swapped 40 more to SLVT. The drop rose by 0.3 point on each rail, and
+both rails are now worst at the same clock leaf of lane 0 (section 4.2).

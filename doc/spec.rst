@@ -711,8 +711,17 @@ the drain keeps its multiplexer, because its load depends on
 ``m_axis_tile_tready``, which arrives late. The SRAM chip enable is held off
 while ``scan_en`` is high.
 
+The 128 spare flops (section 12.2) are in no chain while their clock pins
+are on their groups' TIELO, and a fix that uses one clocks it from its
+group's clock gate, connects its scan enable to ``scan_en`` and stitches it
+in metal into a chain on its own clock leaf, with the chain file written
+again (integration notes, section 8.4).
+
 12 Floorplan
 ============
+
+12.1 Regions
+------------
 
 Data flows from west to east. The outline was set from the synthesis at the
 lane count's choice (section 16) and is frozen since the RTL freeze. The die
@@ -766,6 +775,48 @@ so the fence was left where it was.
 The state file's instances stay in one contiguous region beside the lanes,
 with a bounding box under 15% of the core.
 
+12.2 Spare groups
+-----------------
+
+The placement holds 64 groups of 17 spare LVT cells (``SPARE_GROUPS``), so
+that a later fix can be made in the metal and via layers alone. The cells
+of a group abut in two rows, every input is on the group's own TIELO and
+every output is open. The integration notes, section 8, list the cells and
+the recipe for a fix. The groups are shared out over the regions by area,
+less the fences and macros inside each region, with at least four in each
+fence (``SPARE_FENCE_MINIMUM``) and one in each tile channel
+(``SPARE_CHANNEL_MINIMUM``), and the rest go to the largest remainders. The
+open core counts as four regions, west of the state file, north and south
+of it up to the tiles, and east of the lanes between the tile rows.
+
+A region's groups stand in lines across or along it, whichever gives the
+smaller windows, and lines with more windows are made deeper, so that every
+window of a region has the same half-perimeter. Each group stands at the
+free site nearest its window's centre, clear of the taps and of the fences
+of other regions. It keeps 6 um from every signal pin
+(``SPARE_PIN_KEEPOUT``), so that the port registers keep their places
+beside the pins, and 3 um from the planned place of each buffer of the
+clock trunk (``SPARE_TRUNK_KEEPOUT``). The macros' halos hold no rows. A
+group inside a fence is a member of that fence's group. No standard cell
+may stand more than 20 um (Manhattan, from its centre to the group's box)
+from its nearest group. At 320.8 um2 of standard-cell area a group, whole
+lines of windows cannot tile every region at a pitch of 18 um, so the
+windows are up to 23.9 um long. The largest distance in the layout of
+run 022, the sign-off of release 3.1, is 16.7 um.
+
+The groups are made in the hook after global placement, so that the placed
+design that CI checks holds them. Each is fixed on free sites where it is
+made and the placed cells are legalized around it, so that its cells abut
+and stay at their site. The gates, tie cells and tie nets are dont_touch.
+The flops and the clock gate are not, because the tree builder stops at a
+dont_touch register. The detailed placement's improvement and mirroring
+move dont_touch cells too, so every spare is fixed again in the hook after
+it, and its place and orientation are recorded there for the spare report.
+A spare is named ``spare_<region>_<group>_<role>`` and its group's tie net
+``spare_<region>_<group>_low``, with the regions ``west``, ``north``,
+``south``, ``east``, ``state``, ``lane0``, ``lane1`` and ``channel0`` to
+``channel3`` and the groups numbered from 0 in each region.
+
 13 Power
 ========
 
@@ -817,9 +868,12 @@ port's net ahead of its input buffer, where every path from the port would
 pass it. The tree stage repairs hold with a 9 ps margin, the 6 ps that the
 routed stage keeps for a chip that times the slice flat and 3 ps for the
 change from placement wires to routed wires at FF (1% of the ends under
-30 ps, measured on release 2.1's layout). The global route repairs nothing,
-and the routed stage recovers power on paths with more than 25 ps of setup
-slack before its last hold repair.
+30 ps, measured on release 2.1's layout), and pads only the ends under that
+margin. The global route repairs nothing, and the routed stage recovers
+power on paths with more than 60 ps of setup slack before its last hold
+repair. That margin is the delay of a spare gate
+put in series from a group 20 um away (integration notes, section 8.3), and
+the ends under it are first repaired to 65 ps.
 Insertion delay at every sink must stay within 350 ps and skew within 80 ps.
 SLVT is limited to 35% of cells, and LVT is the default.
 
@@ -847,7 +901,8 @@ its widest loaded words (sections 11 and 16.1). Release 2.2 is release 2.1
 changed by the functional ECO of section 1. Release 3.0 is the function of
 release 2.2 in a new synthesis and layout, with the tile words on gates of
 their own and the clock, scan and repair changes of sections 11 and 14, for
-less power in the same place on the chip.
+less power in the same place on the chip. Release 3.1 is release 3.0 laid
+out again with the spare groups of section 12.2.
 
 16.1 Area of the two-lane grade
 -------------------------------

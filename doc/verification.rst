@@ -150,8 +150,8 @@ holds ``scan_en`` low throughout and cannot catch that mutant.
 ======================
 
 The figures below come from the sign-off command's coverage and mutant
-checks of run 018 (release 3.0's layout). Release 3.1's bench gives the
-same figures on the same RTL.
+checks of run 022 (release 3.1's layout), and are those of run 018
+(release 3.0) on the same RTL.
 
 =========================== ================== ==========
 Check                       Result             Bar
@@ -328,3 +328,54 @@ The scan chains are stitched again after the clock tree, so the scan flush
 and the chain trace run on the final netlist and DEF (``make scan-flush
 CHECK_STAGE=eco``, ``make check-chains``), and the trace fails on the
 faulty placement's chains (``make check-chains-bad``).
+
+7 Spare cells
+=============
+
+The 64 spare groups of release 3.1 are held by the checks below, each of
+which is seen to fail on its bad case. The spare report runs by query on
+the final database. The floorplan and scan check and the register map run
+in CI on the placed design, which holds the groups, since they are made
+after global placement.
+
+======================== ============================================ ===============================================
+Check                    Holds                                        Bad case
+======================== ============================================ ===============================================
+``make spare-report``    each group's 17 cells as planned, fixed at   ``make spare-report-bad`` plants 14 faults in a
+                         the place and orientation                    copy of the final database, and the report must
+                         recorded after the detailed placement, out   name each: a spare moved, one driving a
+                         of the macros' halos, at least 1 um from     functional load, a flop clock on a clock net,
+                         each trunk buffer, inside its own fence and  one resized, one deleted, one not fixed, one in
+                         fence group or outside every fence, every    a halo, one 0.5 um from a trunk buffer, one
+                         input on its group's tie net, no output      outside its fence, one out of its fence group,
+                         driving a load, the groups by region against a tie net on a functional input, and a whole
+                         the plan, and every standard cell within     group deleted, which also breaks the count and
+                         20 um of a group                             the distance
+``make check-floorplan`` the groups by region, 64 of 17 cells, at     ``make check-floorplan-bad``, whose faulty
+                         least four in each fence and one in each     placement has too few groups and one group
+                         tile channel                                 without its XOR2
+``make check-chains``    every flop in a chain but the spare flops    ``make check-chains-bad``, second case, a spare
+                         whose clock pin is on their group's TIELO    flop clocked from ``clk`` in no chain
+                         (128), which it counts
+``make scan-flush``      the same, on the final netlist               ``make scan-flush-spare``, the same fault in a
+                                                                      copy of the netlist
+``make equivalence``     the register map leaves out the 128 tied     ``make equivalence-bad``, a spare flop clocked
+                         spare flops and states the count             from ``clk``, which fails on its bit count
+``make area-outline``    the starting utilization with the spares     the case ``area-outline-spares`` of
+                         counted (53.3%)                              ``make area-outline-bad``, a start of 53.6%
+                                                                      that the spares take to 54.2%
+======================== ============================================ ===============================================
+
+The clock check and the state-file report leave out the tied spare flops
+too and state how many. Once a fix clocks a spare flop, each of these
+checks takes it as any other flop.
+
+``make spare-delay`` is a measurement, not a check. It puts a spare NAND2x1
+in series on 12 paths of a scratch copy of the final database, with the
+driver and load of each net about 20 um from the group, routes and extracts
+the copy and reports the delay and the setup slack lost at SS. It set the
+recovery margin of the routed stage (integration notes, section 8.3). The
+sign-off command takes the spares without an entry of its own. Every one
+of its layout, logic and timing checks passed with them on trial layout
+020a, and the whole command passed with them in run 022, the sign-off of
+release 3.1.

@@ -52,6 +52,13 @@ Run   Commit     L        Stage reached    WNS    TNS    Hold   Overflow DRC   A
 017j  (trial)    2        GDS (2)          +53.0  0      +6.1   0        0     n/a       ``017-power-recovery.rst``
 018   d93cbfb    2        sign-off, PASS   +30.8  0      +6.9   0        0     8,543     ``017-power-recovery.rst``
 019   79ba80d    2        release, PASS    +30.8  0      +6.9   0        0     8,543     ``019-release.rst``
+020a  (trial)    2        GDS (2)          +23.3  0      +6.5   0        0     n/a       ``020-spare-cells.rst``
+020b  (trial)    2        GDS (2)          +47.7  0      +6.1   0        0     n/a       ``020-spare-cells.rst``
+020c  (trial)    2        GDS (2)          +59.6  0      +6.1   0        0     n/a       ``020-spare-cells.rst``
+020d  (trial)    2        GDS (2)          +65.2  0      +6.1   0        0     n/a       ``020-spare-cells.rst``
+021   8eda611    2        sign-off, FAIL   +70.4  0      +5.0   0        0     8,702     ``020-spare-cells.rst``
+022a  (trial)    2        GDS (2)          +62.3  0      +6.1   0        0     n/a       ``020-spare-cells.rst``
+022   3ba47a1    2        sign-off, PASS   +70.1  0      +4.4   0        0     8,686     ``020-spare-cells.rst``
 ===== ========== ======== ================ ====== ====== ====== ======== ===== ========= ==========================
 
 (1) from a trial global route made for the congestion picture, not part of
@@ -71,4 +78,7 @@ read. Run 012c failed the register-transfer check, whose figures it did not
 keep (run 012's record). Runs 014a to 014c are trials of the facet enable ECO on
 release 2.1's routed database, and run 014 is its layout. Their area is that
 of the routed cells; the trials' timing was read from the stage's own
-extraction only (run 014's record).
+extraction only (run 014's record). Trials 020a to 020d and 022a were read
+from the ECO stage's own extraction, and run 021 passed the sign-off
+command but failed the hold-buffer limit of the own scripts (run 020's
+record).

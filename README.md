@@ -5,7 +5,8 @@ ASIC. It takes baseline visibilities on a 128-bit AXI4-Stream, rotates each one
 into eight facet frames with exact CORDIC phasors re-seeded every 32 channels,
 and adds it into the nearest cell of each facet's 16 x 16 tile, held in eight
 256 x 64 SRAMs and read out on a second AXI4-Stream. It is one flat ASAP7
-block at 1.0 GHz with about 48,000 placed cells and eight SRAM macros.
+block at 1.0 GHz with about 49,000 placed cells and eight SRAM macros, and
+64 groups of spare cells for fixes made in the metal layers alone.
 
 It is built with two lanes (L = 2), so it takes one visibility every 4
 cycles, 250 million visibilities a second. The lane count sets the rate (one
@@ -15,42 +16,53 @@ and register view `doc/interface.rst`, and the notes for chip integration
 
 ![Cells of frg_slice by unit](doc/layout.png)
 
-The picture shows the cells of the routed layout of run 018, release 3.0,
+The picture shows the cells of the routed layout of run 022, release 3.1,
 by unit, drawn by `make picture`: the input and geometry unit on the west,
 the fenced state file in the middle band, lane 0 and lane 1 fenced east of
 it between the state file and their tile rows, the tile macros as mirrored
 pairs on the north and south edges, the drain between the rows, and the
 registers in the south-west corner next to their pins. The APB unit, facet
 table and top level are flattened by synthesis and are found by their
-generated names. Grey cells are clock, hold, repair and scan-enable buffers.
+generated names. Grey cells are clock, hold, repair and scan-enable buffers,
+and the dark marks are the 64 spare groups.
 
 ## Releases
 
 | Release | Commit | Lanes | Rate | Record |
 |---|---|---|---|---|
+| 3.1 | the release commit, recorded in run 023 | 2 | one visibility every 4 cycles, 250 million a second | runs 020 to 023, `runs/020-spare-cells.rst` |
 | 3.0 | 79ba80d | 2 | one visibility every 4 cycles, 250 million a second | runs 016 to 019, `runs/017-power-recovery.rst`, `runs/019-release.rst` |
 | 2.2 | 6ea1aa1 | 2 | one visibility every 4 cycles, 250 million a second | runs 014 and 015, `runs/015-release.rst` |
 | 2.1 | 308198f | 2 | one visibility every 4 cycles, 250 million a second | runs 012 and 013, `runs/013-release.rst` |
 | 2.0 | 38d796c | 2 | one visibility every 4 cycles, 250 million a second | runs 010 and 011, `runs/011-release.rst` |
 | 1.0 | 976337b | 1 | one visibility every 8 cycles, 125 million a second | runs 007 and 008, `runs/008-release.rst` |
 
+Release 3.1 is release 3.0 laid out again with 64 groups of 17 spare cells
+in its placement, so that a later fix can be made in the metal and via
+layers alone (`doc/integration.rst` section 8). It is a drop-in for release
+3.0: the same function, register map, rate, die, pins, pin order, clock
+entry, port budgets, limits and views' format, and a LEF abstract byte for
+byte release 3.0's, which is release 2.2's (`make lef-same`). The groups are
+made after global placement, shared out by region with at least four in
+each fence and one in each tile channel, and held fixed from there on. No
+standard cell is more than 16.7 um from a group. The routed stage keeps
+60 ps of setup slack at SS on every path, the measured cost of a spare
+NAND2x1 put in series from a group 20 um away, and the tree stage pads hold
+only at the ends under its margin. The bench gains cases for an aborted
+APB read, tile 0's Q saturation flag and `presetn` during an ENABLE write.
+The figures of this README come from run 022 (commit 3ba47a1), whose layout
+the release shares (`runs/020-spare-cells.rst`). On the release commit the
+sign-off command's release bars and a `make signoff` from a clean clone are
+recorded in `runs/023-release.rst`.
+
 Release 3.0 is release 2.2's function in a new synthesis and layout with
-less power, a drop-in for it: the same die, pins, pin order, clock entry,
-port budgets, limits, register map, rate and views' format, and a LEF
-abstract byte for byte release 2.2's (`make lef-same` against a checksum
-written from release 2.2's commit by `scripts/lef_checksum.sh`). The facet
-enable register of release 2.2 now stands in the sources. Each tile's
-pipeline words load through clock gates of their own, each SRAM takes its
-tile's gated clock above them, the input FIFO's gates take the clock a tree
-level higher, the scan chains are stitched again after the clock tree, and
-the routed stage recovers power before its last hold repair
-(`runs/017-power-recovery.rst`, and `doc/integration.rst` section 12 for the
-chip). The logic power at the workload fell from 20.74 to 18.47 mW and the
-hold buffers from 2,072 to 963. The figures of this README come from run
-018 (commit d93cbfb), whose layout the release shares. On the release
-commit the sign-off command's release bars gave `SIGNOFF PASS` with nothing
-open, and `make signoff` from a clean clone rebuilt the same layout byte for
-byte and reproduced every figure (run 019, `runs/019-release.rst`).
+less power (`runs/017-power-recovery.rst`, run 019): each tile's pipeline
+words load through clock gates of their own, each SRAM takes its tile's
+gated clock above them, the input FIFO's gates take the clock a tree level
+higher, the scan chains are stitched again after the clock tree, and the
+routed stage recovers power before its last hold repair. The logic power
+at the workload fell from 20.74 to 18.47 mW and the hold buffers from 2,072
+to 963.
 
 Release 2.2 added the facet enable register ENABLE (specification section
 9.5, interface section 5.4) as a functional ECO on release 2.1's routed
@@ -60,6 +72,9 @@ two-lane grade as first released (run 010) and release 1.0 the one-lane
 grade (run 007). Each is rebuilt from its own commit, whose files include
 the testbench that stood in the lock at its time. Release 2.2's
 `make signoff` rebuilds release 2.1's layout and the ECO on it:
+
+    git clone <this repository> frg-3.0 && cd frg-3.0 && git checkout 79ba80d
+    make signoff
 
     git clone <this repository> frg-2.2 && cd frg-2.2 && git checkout 6ea1aa1
     make signoff
@@ -73,83 +88,91 @@ the testbench that stood in the lock at its time. Release 2.2's
     git clone <this repository> frg-1.0 && cd frg-1.0 && git checkout 976337b
     make signoff
 
-Runs 015, 013, 011 and 008 did so for releases 2.2, 2.1, 2.0 and 1.0, and
-each reproduced its layout byte for byte. Release 2.2's layout was rebuilt
-again this release to measure its power by part and to write its LEF's
-checksum.
+Runs 019, 015, 013, 011 and 008 did so for releases 3.0, 2.2, 2.1, 2.0 and
+1.0, and each reproduced its layout byte for byte. None of the earlier
+releases was rebuilt in full for release 3.1.
 
 ## Status
 
-Release 3.0 is **signed off**: the whole sign-off command gave `SIGNOFF PASS`
-(28 passed) on the layout of run 018, with the die-area, rate and logic
+Release 3.1 is **signed off**: the whole sign-off command gave `SIGNOFF PASS`
+(28 passed) on the layout of run 022, with the die-area, rate and logic
 power goals passing, and every own script passed on the same layout. The
 SRAM macro has a typical-only Liberty view, so every figure that rests on it
 (SRAM path slack, power, IR drop) is an estimate.
 
 The targets of the specification are compared with the measured results of
-run 018 below.
+run 022 below.
 
-| Target | Specification | Measured, run 018 |
+| Target | Specification | Measured, run 022 |
 |---|---|---|
-| Compute clock at SS, setup | 1.0 GHz | +30.8 ps, func SS |
-| Hold | no violation at SS and FF, both modes | +6.9 ps at FF, +20.3 ps at SS |
+| Compute clock at SS, setup | 1.0 GHz | +70.1 ps, func SS |
+| Hold | no violation at SS and FF, both modes | +4.4 ps at FF (an SRAM data input of tile 0), +11.8 ps at SS |
 | APB clock | 100 MHz, asynchronous | timed, crossing bounded by max delay |
 | Uncertainty | 30 ps setup, 8 ps hold | in both modes' constraints, checked |
-| Modes | func, scan shift at 100 MHz | both pass; shift setup +5.08 ns |
-| Port budgets | 400 ps visibility, 500 ps tile, 4.5 ns APB | from the mean clock arrival, checked; port registers within 28.4 ps of it |
-| Insertion delay | at most 350 ps, SRAM clock pins included | 236.3 to 304.2 ps at SS, 142.1 to 188.3 ps at FF |
-| Skew | at most 80 ps | 61.0 ps at SS, 42.2 ps at FF (SRAM pins and FIFO entries early by design; registers alone 51.9 and 35.3 ps) |
-| SLVT share | at most 35% of cells | 6.6% of 48,041 |
-| Outline | 3:2, wider east-west, at most 54.0% at start; die at most 27,593 um2 | die 202.77 x 136.08 um (27,593 um2), core 198.45 x 131.76 um, 52.7% at the floorplan, 53.8% placed, 54.5% routed |
-| Pins | visibility west, tile east, APB and clocks south-west | as release 2.2; LEF check passes and the LEF is identical to release 2.2's |
+| Modes | func, scan shift at 100 MHz | both pass; shift setup +5.07 ns |
+| Port budgets | 400 ps visibility, 500 ps tile, 4.5 ns APB | from the mean clock arrival, checked; port registers within 28.5 ps of it |
+| Insertion delay | at most 350 ps, SRAM clock pins included | 242.7 to 308.3 ps at SS, 152.9 to 189.7 ps at FF |
+| Skew | at most 80 ps | 60.1 ps at SS, 34.2 ps at FF (SRAM pins and FIFO entries early by design; registers alone 54.9 and 34.2 ps) |
+| SLVT share | at most 35% of cells | 10.1% of 48,728 |
+| Outline | 3:2, wider east-west, at most 54.0% at start; die at most 27,593 um2 | die 202.77 x 136.08 um (27,593 um2), core 198.45 x 131.76 um, 52.7% at the floorplan, 53.3% at the start with the spares, 54.4% placed, 55.1% routed |
+| Pins | visibility west, tile east, APB and clocks south-west | as release 3.0; LEF check passes and the LEF is identical to release 3.0's and 2.2's |
 | Routing layers | signals M1 to M7, power M8 and M9 | no signal wire on M8 or M9 |
-| Static IR drop | 3% per rail, 2.5 mW per SRAM | VDD 1.41%, VSS 1.52% (estimate) |
+| Static IR drop | 3% per rail, 2.5 mW per SRAM | VDD 1.71%, VSS 1.80% (estimate) |
 | State-file region | one region, under 15% of the core | 40.5 x 40.8 um, 6.3% |
-| State-file port slack | report of all nine ports at SS and FF | worst setup +103.7 ps (SS), hold +15.6 ps (FF), each row's paths named |
+| State-file port slack | report of all nine ports at SS and FF | worst setup +98.1 ps (SS), hold +9.7 ps (FF), each row's paths named |
 | Throughput | cycles x lanes per visibility at most 8; the grade at most 4.0 cycles | 4.0 cycles a visibility at L = 2, product 8.0, also with facets 4 to 7 disabled |
-| Logic power | at most 19.0 mW at the workload (`power_mw` less `macro_power_mw`) | 18.47 mW (20.74 at release 2.2) |
-| Power at the workload | | 57.58 mW, 39.11 mW of it the SRAMs with their allowance; 47.86 mW with facets 4 to 7 disabled, where the macros' own power falls from 19.11 to 10.37 mW, each macro's beside its 2.5 mW in `runs/017-power-recovery.rst` (estimates) |
-| Hold buffers | at most 1,000 | 963: 412 SRAM, 117 scan, 31 crossing, 403 functional (200 on input paths) |
-| Size | about 50,000 placed cells | 48,041 placed (51,375 with taps) |
+| Logic power | at most 19.0 mW at the workload (`power_mw` less `macro_power_mw`) | 18.60 mW (18.47 at release 3.0) |
+| Power at the workload | | 57.71 mW, 39.11 mW of it the SRAMs with their allowance; 47.98 mW with facets 4 to 7 disabled (the macros' own power 10.37 mW) (estimates) |
+| Hold buffers | at most 1,000 | 836: 320 SRAM, 91 scan, 25 crossing, 400 functional (231 on input paths) |
+| Spare cells | 64 groups of 17, no cell more than 20 um from a group | 64 groups, 1,088 cells, 152.1 um2; largest distance 16.7 um; every path keeps 60 ps of setup slack at SS for a spare in series |
+| Size | about 50,000 placed cells | 48,728 placed with the spares (52,062 with taps) |
 
-Nothing stands in `signoff/pending` or `tb/pending`. The verification gaps
-that no check fails on are listed in `doc/verification.rst`, and the
-limitations that an integrator needs in `doc/integration.rst`. Open and
-known weak points:
+Nothing stands in `signoff/pending`. The verification gaps that no check
+fails on are listed in `doc/verification.rst`, and the limitations that an
+integrator needs in `doc/integration.rst`. Open and known weak points:
 
+- The plan's window pitch of at most 18 um is not reached: 64 groups give
+  320.8 um2 each, and whole lines of windows leave the longer side of most
+  windows at 20 to 24 um. The distance bound that the pitch serves holds
+  (16.7 um against 20 um).
+- Each group is fixed where it is made, after global placement, and the
+  placed cells are legalized around it, rather than legalized with them.
+  Groups keep 6 um from the signal pins, but the west column's groups stand
+  inside the input FIFO's band of port registers (16 um deep), since from
+  outside it the 20 um bound could not be met at the west edge.
+- At the 60 ps recovery margin the routed stage's power recovery was taken
+  back whole by the repair step, so nothing was recovered; the ends under
+  60 ps are repaired to 65 ps first, which costs 0.01 mW. The logic power
+  is 0.13 mW above release 3.0's.
+- A spare in series costs 32 to 117 ps on the paths measured; behind a weak
+  driver (a full adder's sum output) the 60 ps margin is not enough, and a
+  fix there needs the group's NAND2x2 or BUFx4 (`doc/integration.rst`
+  section 8.3).
+- Hold at FF has 4.4 ps of margin on the sign-off command's timing, less
+  than release 3.0's 6.9 ps and the ECO's 6 ps aim on the flow's timing.
 - The SRAM clock offset that the plan asked for (about 15 ps at FF ahead of
-  the registers that drive each macro) is reached at two macros of eight;
-  the others lead by -5.5 to +10.7 ps, and 412 SRAM hold buffers stay. Three
-  ways to move the macros earlier made hold worse and were dropped
-  (`runs/017-power-recovery.rst` section 2).
-- The registers' own skew is 51.9 ps at SS, not near 30 ps, because the
-  input FIFO's entries now lead the rest by 14 ps. The sign-off command's
-  port-register skew is 28.4 ps.
+  the registers that drive each macro) is reached at none of the eight
+  macros (-0.7 to +13.0 ps), and 320 SRAM hold buffers stay.
+- The registers' own skew is 54.9 ps at SS, because the input FIFO's
+  entries lead the rest. The sign-off command's port-register skew is
+  28.5 ps.
 - Counted from the Liberty view's early latency, the visibility and scan
-  inputs' hold under their budgets reads up to 10.3 ps short at FF; the
-  block meets its budgets from the mean register arrival
-  (`doc/integration.rst` section 2.3).
-- Setup at SS fell to +30.8 ps (from +57.4) because the routed stage's power
-  recovery gives away slack above 25 ps. The same recovery was taken back
-  by the router on another trial's layout (017j), so it is not certain to
-  hold on a different layout.
-- The setup repair buffers (2,592) were traced to their units but none was
-  cut at its cause: most are fan-out trees inside the geometry unit and the
-  lanes.
+  inputs' hold under their budgets reads short at FF; the block meets its
+  budgets from the mean register arrival (`doc/integration.rst` section 2.3).
+- The setup repair buffers (2,122) were traced to their units but none was
+  cut at its cause.
 - The shift-mode Liberty views differ from the functional ones by under
   2 ps, so the views check cannot tell a view of the wrong mode.
-- Two mutants of a `--seed 2` draw (APB read data after an abort, tile 0's
-  Q saturation flag) are caught by unit tests only; the locked bench needs
-  two more cases to catch them. Two mutants of the regular draw survive,
-  each reasoned to change no output at L = 2 (`doc/verification.rst`
-  section 3).
+- Two mutants of the regular draw and two of a `--seed 2` draw survive, each
+  reasoned to change no output at L = 2 (`doc/verification.rst` section 3).
+  The three new bench cases share one run, since the sign-off command takes
+  at most 12.
 - The geometry unit stays far above the requirement's estimate of 5,000
-  cells (11,912 placed).
+  cells (12,018 placed).
 - L = 4 is correct but loses about 16 cycles at every 32-channel baseline
   to the geometry unit's first-set latency (2.47 cycles a visibility).
 - The sign-off command's register-transfer check rests on 20,000 random
   cycles for 168 of 35,744 compare points.
-- Hold at FF has 6.9 ps of margin.
 
 ## Hand-off views
 
@@ -159,12 +182,13 @@ LEF abstract, the sign-off netlist with its scan chains, the SPEF of the
 slow and fast corners, the Liberty views of the func and shift modes at
 both corners, the SDC of the func and shift modes, and the state-file
 region and port report, with `manifest.csv` giving each file's size,
-checksum, commit and run (`make views RUN=018`). None of them is committed.
+checksum, commit and run (`make views RUN=022`), and `frg_slice_spares.csv`
+listing every spare cell with its place and group. None of them is committed.
 The LEF closes M1 to M8 over the whole die and M9 but for the VDD and VSS
 straps, which the chip's router reaches there. `make views-check` compares
 each Liberty view with the block's own extracted timing at every port group
 in its mode and corner, `make check-lef` holds the LEF to the floorplan, and
-`make lef-same` holds it to release 2.2's. Their use and limits are in
+`make lef-same` holds it to release 2.2's, which release 3.0 and 3.1 share. Their use and limits are in
 `doc/integration.rst`.
 
 ## Tests
@@ -173,7 +197,7 @@ The test command, which CI runs, is
 
     make ci
 
-It runs the model's self-test, regenerates the eleven bench cases and
+It runs the model's self-test, regenerates the fourteen bench cases and
 compares them, the unit tests (control, state file, lanes and tiles at
 L = 1, 2 and 4, one tile with its word gates at L = 1, 2 and 4, the
 geometry unit against the model at L = 1, 2 and 4 with its set latency, a
@@ -181,7 +205,8 @@ table rewrite during a pause with traffic arriving, the facet enable and
 the mutant survivors at the top level at L = 2, and the SRAM wrapper during
 scan shift), the sign-off command's lock, design, bench, coverage and
 mutant checks, synthesis and the flow through global placement with its own
-checks, the floorplan and scan check and the LEF check's faulty case, the
+checks, the floorplan and scan check with the spare groups by region and the
+LEF check's faulty case, the
 equivalence proof of the placed netlist against the RTL, and the sign-off
 command's early check on the placed DEF. `make test` runs the parts that
 need only the sources, every unit test at L = 1, 2 and 4. `make signoff`
@@ -190,7 +215,8 @@ views, runs the whole sign-off command and then the own scripts: clock
 check, state-file report, scan flush and chain trace of the final netlist,
 SLVT share, outline, floorplan, LEF, LEF against release 2.2 and views
 checks, hold-buffer report with its limit, repair-buffer report, power by
-part, unit count, the four-state reset check, the second power workload
+part, spare report with its faulty copy, unit count, the four-state reset
+check, the second power workload
 (`-D workload=workload_half`), the top-level unit tests at L = 1, 2 and 4
 and the nine mutants of the facet enable logic. `make area-by-kind` gives
 the area by unit and kind of a build.
