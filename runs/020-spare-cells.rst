@@ -39,7 +39,9 @@ place. The first layout with the groups placed them as below.
 
 At 64 groups each covers 320.8 um2 on average, and whole lines of windows
 do not tile the regions at an 18 um pitch, so the longer side of most
-windows is 20 to 24 um. The bound that the pitch serves held: no standard
+windows is 20 to 24 um. The scan stitch runs before the groups exist, and the re-stitch after the
+tree takes the members of the placement's chain file, so neither stitches a
+spare flop. The bound that the pitch serves held: no standard
 cell is more than 16.7 um from a group (``make spare-report``), the worst
 being a trunk buffer in the 2 um gap between the state-file and lane
 fences. Every group stood within 1.9 um of its window's centre. The sign-off
@@ -211,7 +213,30 @@ back to LVT, which no longer happens, and on this layout the repair to
 its margin on placement wires. The drop rose by 0.3 point at a clock leaf
 of lane 0 beside tile 1.
 
-6 Unchecked and open
+6 Bench
+=======
+
+The bench gained three cases from the model's case generator, written from
+the specification apart from the RTL: ``read_abort`` (``rst_n`` swept over
+reads that follow a nonzero read), ``saturation_q`` (Q alone saturated in
+tiles 0, 1, 4 and 6) and ``enable_presetn`` (``presetn`` swept over ENABLE
+writes, then traffic). They run together as design.json's twelfth run, the
+most that the sign-off command takes, and each alone by its ``+test``. The
+mutant draw with ``--seed 2`` gave the result below, against release 3.0's
+bench on the same RTL.
+
+.. code-block:: text
+
+   --seed 2, release 3.0's bench   29 of 30 over all, 17 of 20 in control
+                                   survivors: APB read data's abort term, tile 0's
+                                   Q saturation flag, lane 0 valid2_q reset,
+                                   CORDIC entry constant
+   --seed 2, release 3.1's bench   30 of 30 over all, 18 of 20 in control
+                                   survivors: lane 0 valid2_q reset,
+                                   CORDIC entry constant
+   default draw (run 022)          28 of 30 and 20 of 20, coverage 99.7% and 97.4%
+
+7 Unchecked and open
 ====================
 
 - The plan's window pitch of at most 18 um is not reached in most regions

@@ -59,6 +59,7 @@ Run   Commit     L        Stage reached    WNS    TNS    Hold   Overflow DRC   A
 021   8eda611    2        sign-off, FAIL   +70.4  0      +5.0   0        0     8,702     ``020-spare-cells.rst``
 022a  (trial)    2        GDS (2)          +62.3  0      +6.1   0        0     n/a       ``020-spare-cells.rst``
 022   3ba47a1    2        sign-off, PASS   +70.1  0      +4.4   0        0     8,686     ``020-spare-cells.rst``
+023   6509cbf    2        release, PASS    +70.1  0      +4.4   0        0     8,686     ``023-release.rst``
 ===== ========== ======== ================ ====== ====== ====== ======== ===== ========= ==========================
 
 (1) from a trial global route made for the congestion picture, not part of

@@ -30,7 +30,7 @@ and the dark marks are the 64 spare groups.
 
 | Release | Commit | Lanes | Rate | Record |
 |---|---|---|---|---|
-| 3.1 | the release commit, recorded in run 023 | 2 | one visibility every 4 cycles, 250 million a second | runs 020 to 023, `runs/020-spare-cells.rst` |
+| 3.1 | 6509cbf | 2 | one visibility every 4 cycles, 250 million a second | runs 020 to 023, `runs/020-spare-cells.rst`, `runs/023-release.rst` |
 | 3.0 | 79ba80d | 2 | one visibility every 4 cycles, 250 million a second | runs 016 to 019, `runs/017-power-recovery.rst`, `runs/019-release.rst` |
 | 2.2 | 6ea1aa1 | 2 | one visibility every 4 cycles, 250 million a second | runs 014 and 015, `runs/015-release.rst` |
 | 2.1 | 308198f | 2 | one visibility every 4 cycles, 250 million a second | runs 012 and 013, `runs/013-release.rst` |
@@ -51,9 +51,10 @@ NAND2x1 put in series from a group 20 um away, and the tree stage pads hold
 only at the ends under its margin. The bench gains cases for an aborted
 APB read, tile 0's Q saturation flag and `presetn` during an ENABLE write.
 The figures of this README come from run 022 (commit 3ba47a1), whose layout
-the release shares (`runs/020-spare-cells.rst`). On the release commit the
-sign-off command's release bars and a `make signoff` from a clean clone are
-recorded in `runs/023-release.rst`.
+the release shares (`runs/020-spare-cells.rst`). On the release commit
+`make signoff` from a clean clone rebuilt the same layout byte for byte and
+reproduced every figure, and the sign-off command's release bars then gave
+`SIGNOFF PASS` with nothing open (run 023, `runs/023-release.rst`).
 
 Release 3.0 is release 2.2's function in a new synthesis and layout with
 less power (`runs/017-power-recovery.rst`, run 019): each tile's pipeline
