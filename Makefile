@@ -18,6 +18,7 @@ include tb/bench.mk
 include flow/flow.mk
 include tools/equivalence.mk
 include signoff/checks/checks.mk
+include eco/clear.mk
 
 # ----------------------------------------------------------------------------
 # Tests that need only the sources
