@@ -13,6 +13,43 @@ read_def $::env(CLEAR_SPLICED_DEF)
 set block   [ord::get_db_block]
 set results $::env(RESULTS_DIR)
 
+# The release's database made the supply pins after the signal pins, and the
+# abstract lists pins in the database's order, so the supply pins that the
+# DEF reader makes first are made again at the end
+foreach name {VDD VSS} {
+  set bterm [$block findBTerm $name]
+  if {$bterm eq "NULL"} {
+    error "clear database: no supply pin $name"
+  }
+  set net     [$bterm getNet]
+  set sigtype [$bterm getSigType]
+  set iotype  [$bterm getIoType]
+  set special [$bterm isSpecial]
+  set pins {}
+  foreach bpin [$bterm getBPins] {
+    set boxes {}
+    foreach box [$bpin getBoxes] {
+      lappend boxes [list [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    lappend pins [list [$bpin getPlacementStatus] $boxes]
+  }
+  odb::dbBTerm_destroy $bterm
+  set bterm [odb::dbBTerm_create $net $name]
+  $bterm setSigType $sigtype
+  $bterm setIoType $iotype
+  if {$special} {
+    $bterm setSpecial
+  }
+  foreach pin $pins {
+    lassign $pin status boxes
+    set bpin [odb::dbBPin_create $bterm]
+    $bpin setPlacementStatus $status
+    foreach box $boxes {
+      odb::dbBox_create $bpin {*}$box
+    }
+  }
+}
+
 # A DEF carries no dont_touch, so the spare gates, ties and tie nets take it
 # again as they had it from their creation
 set held 0

@@ -67,6 +67,40 @@ foreach {label delay scene args} [list \
   say [format "  %-26s %10s" $label [slack_of $delay $scene {*}$args]]
 }
 
+# Each used gate in series on its worst path at SS: the wire into it, its own
+# delay and the wire out to its load, the cost of a spare under the fix's
+# routing limits
+say ""
+say "Spares in series at SS, delay in ps"
+say [format "  %-26s %8s %8s %8s %8s" "spare" "wire in" "cell" "wire out" "in all"]
+set spares [open $::env(CLEAR_SPARES)]
+foreach line [split [read $spares] \n] {
+  lassign $line name cell
+  if {$name eq "" || [string match #* $name] || [string match SDF* $cell]} continue
+  with_output_to_variable text {report_checks -through [[$block findInst $name] findITerm Y] -path_delay max \
+    -scenes slow -format full -fields {input_pins} -digits 1}
+  set rows [regexp -all -inline -line {^\s*(-?[0-9.]+)\s+-?[0-9.]+\s+[\^v]\s+(\S+)\s} $text]
+  set wire_in ""
+  set cell_delay ""
+  set wire_out ""
+  foreach {- delay pin} $rows {
+    if {$cell_delay ne "" && $wire_out eq ""} {
+      set wire_out $delay
+    }
+    if {$pin eq "$name/Y"} {
+      set cell_delay $delay
+    } elseif {[string match "$name/*" $pin]} {
+      set wire_in $delay
+    }
+  }
+  if {$wire_in eq "" || $cell_delay eq "" || $wire_out eq ""} {
+    error "clear timing: no path through $name"
+  }
+  say [format "  %-26s %8.1f %8.1f %8.1f %8.1f" $name $wire_in $cell_delay $wire_out \
+    [expr {$wire_in + $cell_delay + $wire_out}]]
+}
+close $spares
+
 say ""
 say "Whole design"
 foreach scene {slow fast} {

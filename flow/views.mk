@@ -100,7 +100,7 @@ $(VIEWS_DIR)/frg_slice_state_file.rpt: $(ECO_FILES) $(PROJECT_ROOT)/flow/views_r
 # ----------------------------------------------------------------------------
 $(VIEWS_DIR)/frg_slice_spares.csv: $(ECO_FILES) $(PROJECT_ROOT)/flow/views_spares.tcl
 	@mkdir -p $(VIEWS_DIR)
-	$(call eco_session,views_spares.tcl,views_spares,VIEWS_SPARES=$@)
+	$(call eco_session,views_spares.tcl,views_spares,VIEWS_SPARES=$@ $(VIEWS_SPARES_ARGS))
 
 # ----------------------------------------------------------------------------
 # Views and manifest
