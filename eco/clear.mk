@@ -28,7 +28,7 @@ CLEAR_SOURCE_INPUTS = $(CLEAR_PATCHES) $(addprefix $(PROJECT_ROOT)/,$(shell cd $
 CLEAR_SYNTH_INPUTS  = $(CLEAR_BUILD)/source.sha256 $(PROJECT_ROOT)/tools/synth.tcl $(PROJECT_ROOT)/constraints/func.sdc \
   /opt/signoff/sdc.tcl
 
-.PHONY: clear-source clear-synth clear-test clear-unit clear-bench
+.PHONY: clear-source clear-synth clear-test clear-unit
 
 $(CLEAR_BUILD)/source.sha256: stamps-force
 	$(call stamp,$@,$(CLEAR_SOURCE_INPUTS),)
@@ -56,12 +56,20 @@ $(CLEAR_SYNTH): $(CLEAR_BUILD)/synth.sha256 $(CLEAR_SRC)/.patched
 	@mv $@.new $@
 	@grep -h "Chip area\|cells$$" $(CLEAR_BUILD)/synth/reports/cells.txt | tail -2
 
-# Model self-test, unit tests and bench of the copy; every release case runs
-# unchanged beside the new ones
+# Unit tests of the changed units (control, facet table and pause) on the
+# copy at L = 2, as CI runs them
+clear-unit: $(CLEAR_SRC)/.patched
+	$(CLEAR_SRC_MAKE) -f model/model.mk model-test MODEL_BUILD=$(CLEAR_BUILD)/model
+	$(CLEAR_SRC_MAKE) -f model/model.mk -f tb/bench.mk unit-core unit-pause unit-enable UNIT_LANES=2 ENABLE_LANES=2 \
+	  MODEL_BUILD=$(CLEAR_BUILD)/model
+
+# Model self-test, every unit test at every lane count and the bench of the
+# copy; every release case runs unchanged beside the new ones
 clear-test: $(CLEAR_SRC)/.patched
 	$(CLEAR_SRC_MAKE) -f model/model.mk model-test MODEL_BUILD=$(CLEAR_BUILD)/model
-	$(CLEAR_SRC_MAKE) -f tb/bench.mk unit ENABLE_LANES=$(or $(ENABLE_LANES),1 2 4)
-	$(CLEAR_SRC_MAKE) -f tb/bench.mk bench
+	$(CLEAR_SRC_MAKE) -f model/model.mk -f tb/bench.mk unit ENABLE_LANES=$(or $(ENABLE_LANES),1 2 4) \
+	  MODEL_BUILD=$(CLEAR_BUILD)/model
+	$(CLEAR_SRC_MAKE) -f model/model.mk -f tb/bench.mk bench MODEL_BUILD=$(CLEAR_BUILD)/model
 
 # Tap pins that the scratch router reported walled in (DRT-9911), where a
 # branch shorted to a neighbour; the next nearest pin of the net is taken
@@ -186,4 +194,4 @@ clear-picture: $(CLEAR_FILES)
 
 # Four-state run of the patched design: no control output unknown after reset
 clear-xcheck: $(CLEAR_SRC)/.patched
-	$(CLEAR_SRC_MAKE) -f tb/bench.mk xcheck
+	$(CLEAR_SRC_MAKE) -f model/model.mk -f tb/bench.mk xcheck MODEL_BUILD=$(CLEAR_BUILD)/model
