@@ -45,13 +45,18 @@ $(PLACED_NETLIST) $(SCAN_FREE_NETLIST) &: $(PLACED_DB) $(PROJECT_ROOT)/flow/plac
 # ----------------------------------------------------------------------------
 # The SRAMs and clock gates are library cells, so the reference keeps them
 # as instances and the check compares them at their pins.
-$(REFERENCE): $(RTL_FILES) $(PROJECT_ROOT)/design.json
-	@mkdir -p $(EQ_INPUTS)
+# $(call write_reference,reference,RTL files,folder of its log and findings)
+define write_reference
+	@mkdir -p $(dir $(1))
 	$(SYNTHESIS_TOOL) ref --top frg_slice --threads $(NUM_CORES) $(addprefix --lib ,$(EQ_LIBERTY)) \
-	  --remove-port scan_out --findings $(EQ_DIR)/ref.findings -o $@ $(RTL_FILES) \
-	  > $(EQ_DIR)/ref.log 2>&1 || { tail -20 $(EQ_DIR)/ref.log; exit 1; }
-	@grep -E '^(x|z|undriven|latch|full_case|parallel_case) ' $(EQ_DIR)/ref.findings \
+	  --remove-port scan_out --findings $(3)/ref.findings -o $(1) $(2) \
+	  > $(3)/ref.log 2>&1 || { tail -20 $(3)/ref.log; exit 1; }
+	@grep -E '^(x|z|undriven|latch|full_case|parallel_case) ' $(3)/ref.findings \
 	  | sed 's/^/reference finding: /' || true
+endef
+
+$(REFERENCE): $(RTL_FILES) $(PROJECT_ROOT)/design.json
+	$(call write_reference,$@,$(RTL_FILES),$(EQ_DIR))
 
 # ----------------------------------------------------------------------------
 # Faulty copy for the negative test

@@ -51,32 +51,55 @@ def tied_spares(text):
     return tied
 
 
-def netlist_flops(path):
+def netlist_flops(path, used):
     """Flops of the netlist, by register name without indices and cell suffix, and the spares left out."""
     with open(path) as file:
         text = file.read()
 
     # A spare flop has no RTL bit while its clock is tied. Once a fix clocks
-    # it, it must match a register like any other flop.
+    # it, it must match a register like any other flop, and a spare flop that
+    # the fix lists is counted as the register that it names.
     spares = tied_spares(text)
     flops = collections.Counter()
     for _, instance in NETLIST_FLOP.findall(text):
         if instance in spares:
             continue
         name = re.sub(r"\$_\w+_$", "", instance.lstrip("\\"))
+        name = used.get(name, name)
         flops[re.sub(r"(\[\d+\])+$", "", name)] += 1
+
+    flop_names = {instance.lstrip("\\") for _, instance in NETLIST_FLOP.findall(text)}
+    for spare in used:
+        if spare in spares:
+            raise ValueError(f"{spare} is listed as used, but its clock is on its group's tie net")
+        if spare not in flop_names:
+            raise ValueError(f"{spare} is listed as used, but is no flop of {path}")
     return flops, len(spares)
+
+
+def used_spares(pairs):
+    """Spare flops that a fix has used, each with the RTL register that it holds."""
+    used = {}
+    for pair in pairs:
+        spare, _, register = pair.partition("=")
+        if not SPARE.match(spare) or not register:
+            raise ValueError(f"--used takes a spare flop and its register, as SPARE=REGISTER, not {pair}")
+        used[spare] = register
+    return used
 
 
 def main():
     parser = argparse.ArgumentParser(description="RTL register bits against netlist flops")
     parser.add_argument("--reference", required=True, help="word-level reference written from the RTL")
     parser.add_argument("--netlist", required=True, help="placed or final netlist")
+    parser.add_argument("--used", action="append", default=[], metavar="SPARE=REGISTER",
+                        help="spare flop that a fix has clocked, matched as the RTL register that it holds")
     arguments = parser.parse_args()
 
     try:
+        used = used_spares(arguments.used)
         reference = reference_registers(arguments.reference)
-        netlist, spares = netlist_flops(arguments.netlist)
+        netlist, spares = netlist_flops(arguments.netlist, used)
     except (OSError, ValueError) as error:
         print(f"FAIL  register map: {error}")
         return 1
@@ -85,6 +108,9 @@ def main():
         return 1
 
     left_out = f"{spares} spare flops left out, their clock on their group's tie net"
+    if used:
+        left_out += f"; {len(used)} used spare flops matched as listed (" + \
+            ", ".join(f"{spare} as {register}" for spare, register in sorted(used.items())) + ")"
     differences = sorted((name, reference.get(name, 0), netlist.get(name, 0))
                          for name in set(reference) | set(netlist) if reference.get(name, 0) != netlist.get(name, 0))
     for name, rtl_bits, flops in differences[:20]:
