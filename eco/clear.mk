@@ -195,3 +195,9 @@ clear-picture: $(CLEAR_FILES)
 # Four-state run of the patched design: no control output unknown after reset
 clear-xcheck: $(CLEAR_SRC)/.patched
 	$(CLEAR_SRC_MAKE) -f model/model.mk -f tb/bench.mk xcheck MODEL_BUILD=$(CLEAR_BUILD)/model
+
+# ----------------------------------------------------------------------------
+# Own checks of the fixed layout and the equivalence proof
+# ----------------------------------------------------------------------------
+include $(PROJECT_ROOT)/eco/clear_checks.mk
+include $(PROJECT_ROOT)/tools/clear_equivalence.mk

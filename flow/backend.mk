@@ -174,12 +174,18 @@ SPARE_LAYOUT  ?= $(ECO_RESULTS)
 SPARE_REPORTS ?= $(ECO_REPORTS)
 SPARE_BAD_DIR ?= $(FLOW_WORK)/spare_bad
 
+# A fix names the spares it used, and the tie cells that drive their inputs,
+# in SPARE_USED. Those may leave their ties and drive loads, and each of them
+# must be in use.
+SPARE_USED    ?=
+
 .PHONY: spare-report spare-report-bad
 spare-report:
 	test -f $(SPARE_LAYOUT)/6_final.odb
+	$(if $(SPARE_USED),test -f $(SPARE_USED))
 	@mkdir -p $(SPARE_REPORTS)
 	@rm -f $(SPARE_REPORTS)/spare_report.rpt
-	@SPARE_LAYOUT=$(SPARE_LAYOUT) SPARE_REPORT=$(SPARE_REPORTS)/spare_report.rpt \
+	@SPARE_LAYOUT=$(SPARE_LAYOUT) SPARE_REPORT=$(SPARE_REPORTS)/spare_report.rpt SPARE_USED=$(SPARE_USED) \
 	  SPARE_PLAN=$(RESULTS)/3_3_spare_groups.txt SPARE_PLACES=$(RESULTS)/3_5_spare_places.txt \
 	  $(call layout_session,$(PROJECT_ROOT)/flow/spare_report.tcl,$(SPARE_REPORTS)/spare_report.log)
 	@cat $(SPARE_REPORTS)/spare_report.rpt

@@ -330,7 +330,44 @@ def excused_spares(components, net_of):
     return excused
 
 
-def check_scan(report, layout, directions, settings):
+def read_chain_file(path):
+    """Flops of each chain, in order, as the stitching lists them."""
+    chains = {}
+    with open(path) as file:
+        for line in file:
+            if line.startswith("#") or not line.strip():
+                continue
+            words = line.split()
+            if not line.startswith(" "):
+                index = int(words[0])
+                chains[index] = []
+            else:
+                chains[index].append(words[1])
+    return chains
+
+
+def check_chain_file(report, traced, path):
+    """The traced chains against the chain file, flop by flop."""
+    listed = read_chain_file(path)
+    faults = []
+    for index in sorted(set(traced) | set(listed)):
+        ours, theirs = traced.get(index), listed.get(index)
+        if ours is None or theirs is None:
+            faults.append(f"chain {index} is {'not traced' if ours is None else 'not in the file'}")
+            continue
+        for position, (flop, entry) in enumerate(zip(ours, theirs)):
+            if flop != entry:
+                faults.append(f"chain {index} at {position}: {flop} traced, {entry} listed")
+                break
+        else:
+            if len(ours) != len(theirs):
+                faults.append(f"chain {index}: {len(ours)} flops traced, {len(theirs)} listed")
+    total = sum(len(chain) for chain in traced.values())
+    report.result("chain file", not faults, "; ".join(faults[:6]) if faults else
+                  f"{len(traced)} chains of {total} flops in the order of {path}")
+
+
+def check_scan(report, layout, directions, settings, chain_file=None):
     components = layout["components"]
     loads = defaultdict(list)
     drivers = {}
@@ -402,6 +439,7 @@ def check_scan(report, layout, directions, settings):
     seen = set()
     faults = []
     summary = []
+    traced = {}
     for index in range(chains):
         port_net = net_of.get(("PIN", f"scan_in[{index}]"))
         if port_net is None:
@@ -432,14 +470,20 @@ def check_scan(report, layout, directions, settings):
         if chain and re.search(r"\.stage1_q", chain[-1]):
             faults.append(f"chain {index} ends on the synchronizer stage {chain[-1]}")
         summary.append(len(chain))
+        traced[index] = chain
     if flops - seen:
         clocked = sorted(flop for flop in flops - seen if SPARE.match(flop))
         named = f", {len(clocked)} of them spare flops with a clock ({', '.join(clocked[:4])})" if clocked else ""
         faults.append(f"{len(flops - seen)} scan flops are in no chain{named}")
     excused = f"{len(spares)} spare flops excused, their clock on their group's tie net"
+    members = sorted(flop for flop in seen if SPARE.match(flop))
+    if members:
+        excused += f"; {len(members)} spare flops in a chain ({', '.join(members[:4])})"
     report.result("scan chains", not faults, "; ".join(faults[:6] + [excused]) if faults else
                   f"{chains} chains, {chains - 1} on clk and one on pclk, of {min(summary)} to {max(summary)} flops; "
                   f"{excused}")
+    if chain_file:
+        check_chain_file(report, traced, chain_file)
 
 
 def check_spares(report, layout, settings):
@@ -664,11 +708,14 @@ def main():
     parser.add_argument("--platform", help="platform folder, needed with --def")
     parser.add_argument("--chains-only", action="store_true",
                         help="trace only the scan chains, as on a routed layout whose chains were stitched again")
+    parser.add_argument("--chain-file", help="chain file that the traced chains must follow, flop by flop")
     arguments = parser.parse_args()
     if not arguments.def_file and not arguments.lef:
         parser.error("give --def, --lef or both")
     if arguments.def_file and not arguments.platform:
         parser.error("--def needs --platform")
+    if arguments.chain_file and not arguments.def_file:
+        parser.error("--chain-file needs --def")
 
     settings = read_settings(arguments.config)
     report = Report()
@@ -677,13 +724,13 @@ def main():
         layout = read_def(arguments.def_file)
         core = core_of(layout)
     if arguments.def_file and arguments.chains_only:
-        check_scan(report, layout, directions, settings)
+        check_scan(report, layout, directions, settings, arguments.chain_file)
     elif arguments.def_file:
         check_outline(report, layout, sizes, settings, core)
         check_macros(report, layout, sizes, settings, core)
         check_pins(report, layout, core)
         check_layers(report, layout, settings)
-        check_scan(report, layout, directions, settings)
+        check_scan(report, layout, directions, settings, arguments.chain_file)
         check_spares(report, layout, settings)
         check_state_file(report, layout, sizes, core)
         check_lanes(report, layout, sizes)

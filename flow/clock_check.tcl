@@ -80,6 +80,14 @@ foreach pin [all_registers -edge_triggered -clock_pins] {
 }
 set spare_note "$spares spare flops left out, their clock on their group's tie net"
 
+# Spare flops that a fix has clocked are timed as sinks and named apart
+set used_sinks {}
+foreach pin $sinks {
+  if {[string match spare_* [get_full_name [get_cells -of_objects $pin]]]} {
+    lappend used_sinks $pin
+  }
+}
+
 # ----------------------------------------------------------------------------
 # Arrivals
 # ----------------------------------------------------------------------------
@@ -89,6 +97,7 @@ set spare_note "$spares spare flops left out, their clock on their group's tie n
 set insertion_rows {}
 set skew_rows      {}
 set details        {}
+set ranges         [dict create]
 set failures       0
 
 foreach clock [all_clocks] {
@@ -124,6 +133,7 @@ foreach clock [all_clocks] {
     set early_mid [lindex $mid_arrivals 0]
     set late_mid  [lindex $mid_arrivals end]
     set skew [expr {[lindex $late_mid 0] - [lindex $early_mid 0]}]
+    dict set ranges $name $scene [list [lindex $first 0] [lindex $last 0] [lindex $early_mid 0] [lindex $late_mid 0]]
 
     set insertion_result pass
     if {[lindex $last 0] > $insertion_limit} {
@@ -224,6 +234,24 @@ foreach pin $macro_pins {
 }
 
 # ----------------------------------------------------------------------------
+# Spare flops clocked by a fix
+# ----------------------------------------------------------------------------
+set used_rows {}
+foreach pin $used_sinks {
+  foreach clock [all_clocks] {
+    set name [get_name $clock]
+    foreach scene {slow fast} {
+      set arrival [late_arrival $pin $scene "($name ^) r "]
+      if {$arrival eq "" || ![dict exists $ranges $name $scene]} continue
+      lassign $arrival early late
+      lassign [dict get $ranges $name $scene] shortest longest earliest latest
+      lappend used_rows [format "%-28s %-6s %-6s %9.1f %9.1f %9.1f %9.1f %9.1f %9.1f" [get_full_name $pin] $name \
+        $scene $late $shortest $longest [expr {($early + $late) / 2}] $earliest $latest]
+    }
+  }
+}
+
+# ----------------------------------------------------------------------------
 # Report
 # ----------------------------------------------------------------------------
 set report [open $::env(CLOCK_CHECK_REPORT) w]
@@ -254,6 +282,14 @@ puts $report [format "%-34s %7s %9s %9s %9s %9s" macro drivers "SS clock" "SS of
 puts $report [join $offset_rows \n]
 puts $report ""
 puts $report [join $details \n]
+if {[llength $used_sinks]} {
+  puts $report ""
+  puts $report "Spare flops clocked by a fix: late arrival and midpoint against the clock's range (ps)"
+  puts $report ""
+  puts $report [format "%-28s %-6s %-6s %9s %9s %9s %9s %9s %9s" sink clock corner late shortest longest \
+    midpoint earliest latest]
+  puts $report [join $used_rows \n]
+}
 close $report
 
 if {$failures} {

@@ -85,6 +85,21 @@ while {[gets $file line] >= 0} {
 }
 close $file
 
+# Spares that a fix has used, with the tie cells that drive a used input,
+# one name and cell a line
+set used [dict create]
+set used_list ""
+if {[info exists ::env(SPARE_USED)] && $::env(SPARE_USED) ne ""} {
+  set used_list $::env(SPARE_USED)
+  set file [open $used_list]
+  while {[gets $file line] >= 0} {
+    if {[string match "#*" [string trim $line]] || [llength $line] == 0} continue
+    lassign $line name master
+    dict set used $name $master
+  }
+  close $file
+}
+
 # Places recorded after the detailed placement
 set recorded [dict create]
 set file [open $::env(SPARE_PLACES)]
@@ -158,13 +173,16 @@ foreach side {north south} {
 # Groups
 # ----------------------------------------------------------------------------
 set report [open $::env(SPARE_REPORT) w]
-# The database is named from the project's root.
-set database [file join $::env(SPARE_LAYOUT) 6_final.odb]
-set root [file normalize [file join $script_dir ..]]
-if {[string first $root/ $database] == 0} {
-  set database [string range $database [expr {[string length $root] + 1}] end]
+
+# Files are named from the project's root
+proc from_root {path} {
+  set root [file normalize [file join $::script_dir ..]]
+  if {[string first $root/ $path] == 0} {
+    return [string range $path [expr {[string length $root] + 1}] end]
+  }
+  return $path
 }
-puts $report "Spare cells of $database"
+puts $report "Spare cells of [from_root [file join $::env(SPARE_LAYOUT) 6_final.odb]]"
 puts $report ""
 
 set makeup [dict create]
@@ -182,6 +200,7 @@ puts $report [format "%-9s %5s %5s %-16s %-31s %-15s %6s  %s" \
 
 set spare_area 0
 set spare_count 0
+set used_rows {}
 set group_boxes {}
 set found_counts [dict create]
 set planned_names [dict create]
@@ -210,6 +229,9 @@ foreach item $plan_groups {
     if {$master ne "$cell$flavour"} {
       lappend changed "$role [string map [list $flavour {}] $master]"
       fault resized "$name is $master, planned $cell$flavour"
+    }
+    if {[dict exists $used $name] && [dict get $used $name] ne $master} {
+      fault used "$name is $master, listed as [dict get $used $name]"
     }
     lassign [$inst getLocation] x y
     set orient [$inst getOrient]
@@ -316,32 +338,56 @@ foreach item $plan_groups {
       }
     }
   }
+  # A listed spare may leave its tie net and drive a load, but must no longer
+  # have every input on the tie net. A listed tie cell must drive an input of
+  # a listed spare, and a listed TIEHI nothing else.
   dict for {role inst} $cells {
+    set listed [dict exists $used [$inst getName]]
+    set inputs 0
+    set tied 0
+    set used_loads 0
     foreach iterm [$inst getITerms] {
       if {[$iterm getSigType] in {POWER GROUND}} continue
       set pin "[$inst getName] [[$iterm getMTerm] getName]"
       set net [$iterm getNet]
       if {[$iterm isInputSignal]} {
+        incr inputs
         if {$net eq "NULL"} {
           fault input "$pin is open"
-        } elseif {$net ne $tie_net} {
+        } elseif {$net eq $tie_net} {
+          incr tied
+        } elseif {!$listed} {
           fault input "$pin is on net [$net getName], not its group's tie net"
         }
-      } elseif {$role ne "tielo" && $net ne "NULL"} {
-        set loads {}
-        foreach other [$net getITerms] {
-          if {$other ne $iterm} {
-            lappend loads "[[$other getInst] getName] [[$other getMTerm] getName]"
-          }
-        }
-        foreach bterm [$net getBTerms] {
-          lappend loads "port [$bterm getName]"
-        }
-        if {[llength $loads]} {
-          fault load "$pin drives net [$net getName] to [join [lrange $loads 0 2] {, }][expr {[llength $loads] > 3 ? " and more" : ""}]"
+        continue
+      }
+      if {$net eq "NULL"} continue
+      set loads {}
+      foreach other [$net getITerms] {
+        if {$other eq $iterm} continue
+        if {$listed && [$other isInputSignal] && [dict exists $used [[$other getInst] getName]]} {
+          incr used_loads
+        } elseif {$role ne "tielo"} {
+          lappend loads "[[$other getInst] getName] [[$other getMTerm] getName]"
         }
       }
+      foreach bterm [$net getBTerms] {
+        lappend loads "port [$bterm getName]"
+      }
+      if {$role ni {tielo tiehi} && $listed} continue
+      if {$role ne "tielo" && [llength $loads]} {
+        fault load "$pin drives net [$net getName] to [join [lrange $loads 0 2] {, }][expr {[llength $loads] > 3 ? " and more" : ""}]"
+      }
     }
+    if {!$listed} continue
+    if {$role in {tielo tiehi}} {
+      if {!$used_loads} {
+        fault used "[$inst getName] is listed, but drives no input of a listed spare"
+      }
+    } elseif {$inputs && $tied == $inputs} {
+      fault used "[$inst getName] is listed, but all its inputs are on its group's tie net"
+    }
+    lappend used_rows [list [$inst getName] [$inst getMaster] [expr {$inputs - $tied}] $inputs]
   }
 
   set centre_x [expr {([lindex $box 0] + [lindex $box 2]) / 2.0}]
@@ -359,6 +405,11 @@ foreach inst [$block getInsts] {
     fault unplanned "$name ([[$inst getMaster] getName]) is not in the plan"
     incr spare_count
     set spare_area [expr {$spare_area + [[$inst getMaster] getWidth] * [[$inst getMaster] getHeight]}]
+  }
+}
+dict for {name master} $used {
+  if {![dict exists $planned_names $name]} {
+    fault used "$name is listed, but is no spare of the plan"
   }
 }
 puts $report "The plan column is the Manhattan distance (um) from the planned group centre."
@@ -479,6 +530,20 @@ puts $report [format "Spare cells: %d, %.1f um2, %.2f%% of the core (%.1f um2)" 
   [expr {$spare_area / $dbu / $dbu}] [expr {100.0 * $spare_area / $core_area}] [expr {$core_area / $dbu / $dbu}]]
 
 # ----------------------------------------------------------------------------
+# Used spares
+# ----------------------------------------------------------------------------
+if {$used_list ne ""} {
+  puts $report ""
+  puts $report "Used spares: [dict size $used] listed in [from_root $used_list]"
+  puts $report ""
+  puts $report [format "%-24s %-20s %s" spare cell "inputs off the tie net"]
+  foreach row $used_rows {
+    lassign $row name master off inputs
+    puts $report [format "%-24s %-20s %d of %d" $name [$master getName] $off $inputs]
+  }
+}
+
+# ----------------------------------------------------------------------------
 # Result
 # ----------------------------------------------------------------------------
 puts $report ""
@@ -487,6 +552,9 @@ foreach line $faults {
 }
 if {[llength $faults]} {
   puts $report "FAIL  spare cells: [llength $faults] faults"
+} elseif {$used_list ne ""} {
+  puts $report [format "PASS  spare cells: %d groups of %d cells in place, %d used as listed, the others tied and open,\
+    within %.1f um" [llength $plan_groups] [expr {[llength $roles] / 2}] [dict size $used] [expr {$distance_limit / $dbu}]]
 } else {
   puts $report [format "PASS  spare cells: %d groups of %d cells in place, tied and open, within %.1f um" \
     [llength $plan_groups] [expr {[llength $roles] / 2}] [expr {$distance_limit / $dbu}]]

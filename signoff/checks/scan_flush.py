@@ -109,6 +109,11 @@ def check(arguments):
                       f"{len(listed - flops)} listed flops are not in the netlist")
     excused = f"{len(spares)} spare flops excused, their clock on their group's tie net"
 
+    # A spare flop that a fix has clocked and listed is a member like any other
+    members = sorted(flop for flop in flops & listed if SPARE.match(flop))
+    if members:
+        excused += f"; {len(members)} spare flops in a chain ({', '.join(members[:4])})"
+
     print(f"{'Chain':>5}  {'Clock':<5}  {'Flops':>5}  {'Shift':>5}  {'Inverted':<8}  Result")
     failed = []
     for index in range(CHAINS):
