@@ -181,10 +181,10 @@ clear-hold-report: $(CLEAR_FILES)
 	$(CLEAR_MAKE) $(CLEAR_KEEP) hold-report ECO_RESULTS=$(CLEAR_RESULTS) REPORTS=$(CLEAR_REPORTS)
 
 clear-slvt-share: $(CLEAR_FILES)
-	$(CLEAR_MAKE) slvt-share CHECK_STAGE=eco ECO_DIR=$(CLEAR_DIR)
+	$(CLEAR_MAKE) $(CLEAR_KEEP) slvt-share CHECK_STAGE=eco ECO_DIR=$(CLEAR_DIR)
 
 clear-area-outline: $(CLEAR_FILES)
-	$(CLEAR_MAKE) area-outline CHECK_STAGE=eco ECO_DIR=$(CLEAR_DIR)
+	$(CLEAR_MAKE) $(CLEAR_KEEP) area-outline CHECK_STAGE=eco ECO_DIR=$(CLEAR_DIR)
 
 clear-unit-cells: $(CLEAR_FILES)
 	$(CLEAR_MAKE) unit-cells PICTURE_DEF=$(CLEAR_DIR)/frg_slice.def
@@ -195,6 +195,24 @@ clear-picture: $(CLEAR_FILES)
 # Four-state run of the patched design: no control output unknown after reset
 clear-xcheck: $(CLEAR_SRC)/.patched
 	$(CLEAR_SRC_MAKE) -f model/model.mk -f tb/bench.mk xcheck MODEL_BUILD=$(CLEAR_BUILD)/model
+
+# Hand mutants of the patch against the copy's clear runs of the bench: each
+# must fail a run. The bad case is an edit of a comment alone, which no run
+# can catch, so the check must report it as a survivor and fail.
+CLEAR_MUTANTS = $(PYTHON) $(PROJECT_ROOT)/eco/clear_mutants.py --source $(CLEAR_SRC) --design $(CLEAR_SRC)/design.json \
+  --threads $(NUM_CORES)
+
+.PHONY: clear-mutants clear-mutants-bad
+clear-mutants: $(CLEAR_SRC)/.patched
+	$(CLEAR_MUTANTS) --work $(CLEAR_BUILD)/mutants --report $(CLEAR_BUILD)/mutants.txt
+
+clear-mutants-bad: $(CLEAR_SRC)/.patched
+	@if $(CLEAR_MUTANTS) --null --work $(CLEAR_BUILD)/mutants_bad > $(CLEAR_BUILD)/mutants_bad.txt 2>&1; then \
+	  cat $(CLEAR_BUILD)/mutants_bad.txt; echo "FAIL  the check passed an edit that changes nothing"; exit 1; fi
+	@grep -q "^null  *SURVIVED" $(CLEAR_BUILD)/mutants_bad.txt || \
+	  { cat $(CLEAR_BUILD)/mutants_bad.txt; echo "FAIL  no survivor reported for the empty edit"; exit 1; }
+	@tail -n 2 $(CLEAR_BUILD)/mutants_bad.txt
+	@echo "PASS  the mutant check fails on an edit that changes nothing"
 
 # ----------------------------------------------------------------------------
 # Own checks of the fixed layout and the equivalence proof

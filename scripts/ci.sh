@@ -37,6 +37,12 @@ step cases      make cases-check
 step unit       make unit THREADS="$threads" ENABLE_LANES=2
 step signoff    signoff run signoff/frg_slice.toml --only lock,design,bench,mutants,coverage -j "$threads"
 
+# Tile clear fix: the patched copy's unit tests and the sign-off functions
+# of its own configuration
+step clear-source make clear-source THREADS="$threads"
+step clear-unit   make clear-unit THREADS="$threads"
+step clear-signoff signoff run signoff/frg_slice_clear.toml --only lock,design,bench,mutants,coverage -j "$threads"
+
 # Flow through global placement
 step place      make place THREADS="$threads"
 step floorplan  make check-floorplan

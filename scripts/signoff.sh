@@ -72,6 +72,37 @@ step unit-lanes        make unit-enable unit-survivors THREADS="$threads"
 step enable-mutants     make enable-mutants THREADS="$threads"
 step enable-mutants-bad make enable-mutants-bad THREADS="$threads"
 
+# Tile clear fix in the metal layers of release 3.1's layout (release 3.2),
+# its own sign-off configuration, and the own checks on the fixed layout
+step clear-source   make clear-source THREADS="$threads"
+step clear-synth    make clear-synth THREADS="$threads"
+step clear          make clear THREADS="$threads"
+step clear-views    make clear-views THREADS="$threads" RUN="${RUN:-unrecorded}"
+step clear-command  signoff run signoff/frg_slice_clear.toml -j "$threads" ${SIGNOFF_ARGS:-}
+tail -n 60 build/signoff-steps/clear-command.log
+step clear-clocks   make clear-clock-check THREADS="$threads"
+step clear-ports    make clear-state-file-report THREADS="$threads"
+step clear-scan     make clear-scan-flush THREADS="$threads"
+step clear-chains   make clear-check-chains THREADS="$threads"
+step clear-slvt     make clear-slvt-share THREADS="$threads"
+step clear-outline  make clear-area-outline THREADS="$threads"
+step clear-lef-same make clear-lef-same THREADS="$threads"
+step clear-views-check make clear-views-check THREADS="$threads"
+step clear-hold     make clear-hold-report THREADS="$threads"
+step clear-spares   make clear-spare-report THREADS="$threads"
+step clear-spares-bad make clear-spare-report-bad THREADS="$threads"
+step clear-equivalence make clear-equivalence THREADS="$threads"
+step clear-equivalence-bad make clear-equivalence-bad THREADS="$threads"
+step clear-power    python3 flow/power_by_part.py --instances build/signoff/frg_slice_clear-workload/power/instances.tsv
+step clear-half     signoff run signoff/frg_slice_clear.toml -D workload=workload_half --only bench,power,ir -j "$threads" \
+                      --out build/signoff-clear-half
+tail -n 12 build/signoff-steps/clear-half.log
+step clear-half-power python3 flow/power_by_part.py --instances build/signoff-clear-half/power/instances.tsv
+step clear-test     make clear-test THREADS="$threads"
+step clear-xcheck   make clear-xcheck THREADS="$threads"
+step clear-mutants  make clear-mutants THREADS="$threads"
+step clear-mutants-bad make clear-mutants-bad THREADS="$threads"
+
 if ((failed > 0)); then
     echo "failed steps: ${failures[*]}"
 fi
