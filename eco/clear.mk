@@ -196,9 +196,10 @@ clear-picture: $(CLEAR_FILES)
 clear-xcheck: $(CLEAR_SRC)/.patched
 	$(CLEAR_SRC_MAKE) -f model/model.mk -f tb/bench.mk xcheck MODEL_BUILD=$(CLEAR_BUILD)/model
 
-# Hand mutants of the patch against the copy's clear runs of the bench: each
-# must fail a run. The bad case is an edit of a comment alone, which no run
-# can catch, so the check must report it as a survivor and fail.
+# Hand mutants of the patch against the copy's clear runs of the bench, and
+# a mutant that the bench misses against the unit tests of the control and
+# pause: each must fail a run. The bad case is an edit of a comment alone,
+# which no run can catch, so the check must report it as a survivor and fail.
 CLEAR_MUTANTS = $(PYTHON) $(PROJECT_ROOT)/eco/clear_mutants.py --source $(CLEAR_SRC) --design $(CLEAR_SRC)/design.json \
   --threads $(NUM_CORES)
 

@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 # ============================================================================
 # clear_mutants.py
-# Hand mutants of the tile clear patch against the bench
+# Hand mutants of the tile clear patch against the bench and unit tests
 # ============================================================================
 
 import argparse
@@ -177,10 +177,9 @@ def main():
     parser.add_argument("--work", required=True, help="scratch folder")
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--null", action="store_true", help="run only the edit that changes nothing")
+    parser.add_argument("--mutant", choices=sorted(MUTANTS), help="run this mutant alone")
     parser.add_argument("--all-runs", action="store_true",
                         help="every bench run, not only the clear runs")
-    parser.add_argument("--unit", action="store_true",
-                        help="against the unit tests of the changed units, not the bench")
     parser.add_argument("--report", help="text file for the result")
     arguments = parser.parse_args()
 
@@ -194,32 +193,31 @@ def main():
         print(line, flush=True)
         lines.append(line)
 
-    if arguments.unit:
-        model_object = os.path.join(arguments.work, "frg_model.o")
-        compiled = subprocess.run(["gcc", "-O2", "-std=c99", "-c", "-o", model_object,
-                                   os.path.join(arguments.source, "model", "frg_model.c")])
-        if compiled.returncode:
-            say("model did not compile")
-            return 1
-        say("Checks: unit tests " + ", ".join(f"{top}" + (f" at L = {lanes}" if lanes else "")
-                                             for _, top, lanes in UNITS) + ", seed 1")
-    else:
-        runs = bench_runs(design, arguments.source, arguments.all_runs)
-        if not runs:
-            say("no clear run in the design's bench: a mutant check without runs cannot pass")
-            return 1
-        say("Checks: bench runs " + "; ".join(" ".join(run) for run in runs))
+    runs = bench_runs(design, arguments.source, arguments.all_runs)
+    if not runs:
+        say("no clear run in the design's bench: a mutant check without runs cannot pass")
+        return 1
+    say("Checks: bench runs " + "; ".join(" ".join(run) for run in runs))
+    say("then, for a mutant that the bench misses, the unit tests " +
+        ", ".join(f"{top}" + (f" at L = {lanes}" if lanes else "") for _, top, lanes in UNITS) + ", seed 1")
 
-    names = ["null"] if arguments.null else list(MUTANTS)
+    model_object = os.path.join(arguments.work, "frg_model.o")
+    compiled = subprocess.run(["gcc", "-O2", "-std=c99", "-c", "-o", model_object,
+                               os.path.join(arguments.source, "model", "frg_model.c")])
+    if compiled.returncode:
+        say("model did not compile")
+        return 1
+
+    names = ["null"] if arguments.null else [arguments.mutant] if arguments.mutant else list(MUTANTS)
     survivors = 0
     for name in names:
         folder, rtl = make_mutant(name, arguments, design)
         if rtl is None:
             verdict = "not applied"
-        elif arguments.unit:
-            verdict = check_units(arguments, folder, rtl, model_object)
         else:
             verdict = check_bench(arguments, folder, rtl, runs)
+            if verdict == "SURVIVED":
+                verdict = check_units(arguments, folder, rtl, model_object)
         say(f"{name:<26} {verdict}")
         if not verdict.startswith("caught"):
             survivors += 1

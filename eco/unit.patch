@@ -1,6 +1,6 @@
 diff -ruN a/tests/unit/frg_core_tb.sv b/tests/unit/frg_core_tb.sv
---- a/tests/unit/frg_core_tb.sv	2026-12-24 08:43:38.616068694 +0000
-+++ b/tests/unit/frg_core_tb.sv	2026-12-24 08:43:38.620304780 +0000
+--- a/tests/unit/frg_core_tb.sv	2026-12-24 15:16:49.825447650 +0000
++++ b/tests/unit/frg_core_tb.sv	2026-12-24 15:16:49.833472165 +0000
 @@ -68,6 +68,8 @@
  
      logic                   clear_en;
@@ -197,8 +197,8 @@ diff -ruN a/tests/unit/frg_core_tb.sv b/tests/unit/frg_core_tb.sv
          // Only forwarding can serve a read that meets a write in flight
          total_meetings = meetings.sum();
 diff -ruN a/tests/unit/frg_pause_tb.sv b/tests/unit/frg_pause_tb.sv
---- a/tests/unit/frg_pause_tb.sv	2026-12-24 08:43:38.629631290 +0000
-+++ b/tests/unit/frg_pause_tb.sv	2026-12-24 08:43:38.632448554 +0000
+--- a/tests/unit/frg_pause_tb.sv	2026-12-24 15:16:49.826300921 +0000
++++ b/tests/unit/frg_pause_tb.sv	2026-12-24 15:16:49.840400550 +0000
 @@ -18,6 +18,7 @@
  
      localparam logic [31:0] CTRL_PAUSE     = 32'h1;
@@ -207,16 +207,17 @@ diff -ruN a/tests/unit/frg_pause_tb.sv b/tests/unit/frg_pause_tb.sv
      localparam logic [31:0] STATUS_BUSY    = 32'h1;
      localparam logic [31:0] STATUS_IDLE    = 32'h2;
      localparam logic [31:0] STATUS_PAUSED  = 32'h4;
-@@ -43,6 +44,8 @@
+@@ -43,6 +44,9 @@
      localparam longint  RUN_LIMIT       = 200000;
      localparam int      MAX_REPORTS     = 12;
      localparam int      STREAM_AT_WRITE = 4;
 +    localparam int      CLEAR_WORDS     = 256;
 +    localparam int      CLEAR_RESET_AT  = 100;
++    localparam int      REQUEST_RESET_EARLY = 4;
  
      // ------------------------------------------------------------------------
      // Reference model
-@@ -381,6 +384,128 @@
+@@ -381,6 +385,138 @@
      end
  
      // ------------------------------------------------------------------------
@@ -299,6 +300,16 @@ diff -ruN a/tests/unit/frg_pause_tb.sv b/tests/unit/frg_pause_tb.sv
 +        end
 +    end
 +
++    // Cycles in which the clk domain is in reset while the request register
++    // holds a request
++    int     requests_in_reset = 0;
++
++    always @(posedge clk) begin
++        if (dut.reset === 1'b1 && dut.clear_request === 1'b1) begin
++            requests_in_reset++;
++        end
++    end
++
 +    // Tile words through the SRAM models, changed only while nothing runs
 +    logic        fill_request = 1'b0;
 +    logic        copy_request = 1'b0;
@@ -345,7 +356,7 @@ diff -ruN a/tests/unit/frg_pause_tb.sv b/tests/unit/frg_pause_tb.sv
      // Facet table
      // ------------------------------------------------------------------------
      // Rows 0 and 1 put the tile within about 10 cells of the phase centre and
-@@ -620,6 +745,165 @@
+@@ -620,6 +756,213 @@
      endtask
  
      // ------------------------------------------------------------------------
@@ -362,6 +373,8 @@ diff -ruN a/tests/unit/frg_pause_tb.sv b/tests/unit/frg_pause_tb.sv
 +        logic [31:0] rdata;
 +        logic        error;
 +        logic [31:0] status;
++        longint      access_start;
++        longint      served_after;
 +        case_name = "C";
 +
 +        // Ignored while a baseline runs, and while the pause is not yet in effect
@@ -505,13 +518,59 @@ diff -ruN a/tests/unit/frg_pause_tb.sv b/tests/unit/frg_pause_tb.sv
 +            fail($sformatf("%0d tile words not cleared after rst_n in a clear", mismatches));
 +        end
 +        $display("case C: rst_n after %0d words of a clear, %0d words then not cleared", CLEAR_RESET_AT, mismatches);
++
++        // rst_n reaching the clk domain in the cycle in which the request
++        // register holds the request. The register returns to 0 with the
++        // reset, so no request is left over when the reset ends; the check
++        // of the request in every cycle out of reset sees a leftover one.
++        // A CLEAR without a reset first gives the cycle in which the write
++        // is served, counted from a pclk edge; the resets then fall a few
++        // cycles before it, so that one of them lands on the request cycle.
++        poll_status(STATUS_SETTLED, STATUS_BUSY | STATUS_SETTLED, "PAUSED and IDLE after the clear");
++        @(posedge pclk);
++        access_start = cycle;
++        apb_access(1'b1, ADDR_CTRL, CTRL_PAUSE | CTRL_CLEAR, rdata, error);
++        served_after = clear_write_cycle - access_start;
++        if (error !== 1'b0 || clears_requested != clears_before + 4) begin
++            fail_stop($sformatf("CLEAR not taken %0d cycles after the access started", served_after));
++        end
++        for (int early = REQUEST_RESET_EARLY; early >= 0; early--) begin
++            poll_status(STATUS_SETTLED, STATUS_BUSY | STATUS_SETTLED, "PAUSED and IDLE before the reset");
++            @(posedge pclk);
++            access_start = cycle;
++            fork
++                apb_access(1'b1, ADDR_CTRL, CTRL_PAUSE | CTRL_CLEAR, rdata, error);
++                begin
++                    while (cycle < access_start + served_after - early) begin
++                        @(posedge clk);
++                    end
++                    #(CLK_SKEW_NS);
++                    rst_n = 1'b0;
++                    #(RESET_NS);
++                    rst_n = 1'b1;
++                end
++            join
++            model_reset(model_state);
++            #(RESET_NS);
++        end
++        poll_status(STATUS_SETTLED, STATUS_BUSY | STATUS_SETTLED, "PAUSED and IDLE after the clear");
++        if (model_settle(model_state) != 0) begin
++            fail("model not PAUSED and IDLE after reset");
++        end
++        compare_status("after rst_n on the request");
++        if (requests_in_reset == 0) begin
++            fail($sformatf("no rst_n reached the request cycle, write served %0d cycles after the access started",
++                           served_after));
++        end
++        $display("case C: rst_n up to %0d cycles before a CLEAR write is served, %0d request cycles in reset",
++                 REQUEST_RESET_EARLY, requests_in_reset);
 +    endtask
 +
 +    // ------------------------------------------------------------------------
      // Run
      // ------------------------------------------------------------------------
      initial begin
-@@ -670,6 +954,7 @@
+@@ -670,6 +1013,7 @@
  
          case_rewrite_during_arrival();
          case_rewrite_after_lookahead();
