@@ -456,6 +456,7 @@ def splice(arguments):
 # Held layers: every shape on them, net by net, in both DEFs
 # ----------------------------------------------------------------------------
 def held_shapes(path):
+    """Shapes of every net by layer, a via by its cut, and the fixed sections."""
     lines = read_def(path)
     shapes = Counter()
     start, end = section(lines, "NETS")
@@ -463,9 +464,8 @@ def held_shapes(path):
     for name, (first, last) in blocks.items():
         _, _, elements = split_net(lines, first, last)
         for element in elements:
-            if held_element(element):
-                layer = via_cut(element[1]) if element[0] == "via" else element[1]
-                shapes[(layer, name, element)] += 1
+            layer = via_cut(element[1]) if element[0] == "via" else element[1]
+            shapes[(layer, name, element)] += 1
     fixed = {}
     for title in ("SPECIALNETS", "COMPONENTS", "PINS", "DIEAREA"):
         if title == "DIEAREA":
@@ -483,15 +483,21 @@ def compare(arguments):
     report = []
     by_layer_start = Counter(layer for layer, _, _ in start_shapes.elements())
     by_layer_fixed = Counter(layer for layer, _, _ in fixed_shapes.elements())
+    removed_shapes = start_shapes - fixed_shapes
+    added_shapes = fixed_shapes - start_shapes
     report.append(f"{'layer':8s} {'start':>10s} {'fixed':>10s} {'removed':>8s} {'added':>8s}")
     for layer in ORDER:
-        if layer in CHANGED:
-            continue
-        removed = sum(count for (name, _, _), count in (start_shapes - fixed_shapes).items() if name == layer)
-        added = sum(count for (name, _, _), count in (fixed_shapes - start_shapes).items() if name == layer)
-        report.append(f"{layer:8s} {by_layer_start[layer]:10d} {by_layer_fixed[layer]:10d} {removed:8d} {added:8d}")
-        if removed or added:
+        removed = sum(count for (name, _, _), count in removed_shapes.items() if name == layer)
+        added = sum(count for (name, _, _), count in added_shapes.items() if name == layer)
+        # The layers that the fix may change are reported, and only the held ones judged
+        note = "  may change" if layer in CHANGED else ""
+        report.append(f"{layer:8s} {by_layer_start[layer]:10d} {by_layer_fixed[layer]:10d} {removed:8d} {added:8d}"
+                      f"{note}")
+        if layer not in CHANGED and (removed or added):
             failing = True
+    changed = [layer for layer in ORDER
+               if any(name == layer for name, _, _ in removed_shapes) or any(name == layer for name, _, _ in added_shapes)]
+    report.append(f"Layers changed: {', '.join(changed) if changed else 'none'}")
     for title in start_fixed:
         same = start_fixed[title] == fixed_fixed[title]
         report.append(f"{title:12s} {'unchanged' if same else 'CHANGED'}")
