@@ -56,11 +56,12 @@ $(CLEAR_SYNTH): $(CLEAR_BUILD)/synth.sha256 $(CLEAR_SRC)/.patched
 	@mv $@.new $@
 	@grep -h "Chip area\|cells$$" $(CLEAR_BUILD)/synth/reports/cells.txt | tail -2
 
-# Unit tests of the changed units (control, facet table and pause) on the
-# copy at L = 2, as CI runs them
+# Unit tests of the changed units (control with the state file, and the
+# pause at the top level) on the copy at L = 2, as CI runs them; make
+# clear-test runs every unit test of the copy
 clear-unit: $(CLEAR_SRC)/.patched
 	$(CLEAR_SRC_MAKE) -f model/model.mk model-test MODEL_BUILD=$(CLEAR_BUILD)/model
-	$(CLEAR_SRC_MAKE) -f model/model.mk -f tb/bench.mk unit-core unit-pause unit-enable UNIT_LANES=2 ENABLE_LANES=2 \
+	$(CLEAR_SRC_MAKE) -f model/model.mk -f tb/bench.mk unit-core unit-pause UNIT_LANES=2 \
 	  MODEL_BUILD=$(CLEAR_BUILD)/model
 
 # Model self-test, every unit test at every lane count and the bench of the

@@ -6,7 +6,9 @@
 set -u
 cd "$(dirname "$0")/.."
 
-threads=${THREADS:-4}
+# CI runs alone on the machine at a stop, so its builds take 8 of the 15
+# cores; the layout's stamps include the count, as in make signoff
+threads=${THREADS:-8}
 passed=0
 failed=0
 failures=()
