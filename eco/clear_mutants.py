@@ -83,20 +83,26 @@ def passed(stdout, mark):
     return any(line.startswith(f"{mark} PASS") for line in lines)
 
 
-def failed_cases(stdout, mark):
+def failed_cases(stdout, mark, names):
     # A run prints "case NAME: N cycles" as each case ends, after its own
-    # failures, so a failure belongs to the next case line
+    # failures, so a failure belongs to the next case line. A run that stops
+    # on its failures prints no line for the case that it stopped in, which
+    # is the one after the last case ended.
     cases = []
     pending = False
+    last = -1
     for line in stdout.splitlines():
         if line.startswith(f"{mark} FAIL") and not line.rstrip().endswith("checks failed"):
             pending = True
         elif line.startswith("case ") and ":" in line:
+            name = line[len("case "):line.index(":")]
             if pending:
-                cases.append(line[len("case "):line.index(":")])
+                cases.append(name)
             pending = False
+            if name in names:
+                last = names.index(name)
     if pending:
-        cases.append("end of run")
+        cases.append(names[last + 1] if last + 1 < len(names) else "end of run")
     return cases
 
 
@@ -130,7 +136,7 @@ def check_bench(arguments, folder, rtl, runs):
         if stdout is None:
             failed.append(name + " (time-out)")
         elif not passed(stdout, "BENCH"):
-            failed.extend(failed_cases(stdout, "BENCH") or [name])
+            failed.extend(failed_cases(stdout, "BENCH", name.split(",")) or [name])
     return "caught by " + ", ".join(failed) if failed else "SURVIVED"
 
 
