@@ -28,7 +28,12 @@ is the unit test of one tile with its word gates at L = 1, 2 and 4. The
 spare cells of release 3.1 (specification 12.2) were reviewed the same way,
 with release 3.0's flow and records, and its five faults are R-50 to R-54.
 The trial layouts of release 3.1 are in run 020's record, with run 021,
-which failed the hold-buffer limit, and run 022, its whole sign-off.
+which failed the hold-buffer limit, and run 022, its whole sign-off. The
+tile clear of release 3.2, a fix in the metal layers on release 3.1's
+layout (specification 9.6 in the patched copy, integration notes 8.4 to
+8.6), was reviewed the same way before it was made, and its six faults are
+R-55 to R-60. Its runs are in run 024's record, and the twelfth run is the
+copy's, with the clear cases.
 Each finding below gives the failing case, its severity, the fix now in the
 specification, and the test or run that covers it. Bench runs are named as
 ``+test=NAME`` of the top-level testbench, and ``unit`` is the unit-level
@@ -219,4 +224,38 @@ R-54  a spare flop under its group's clock    minor    the recipe forces the gat
       tied it joins no chain while the chain           its own leaf, with the chain file written  integration notes (8.4)
       check and flush excuse it by name                again, and the checks excuse a spare flop
                                                        only while its clock is tied
+R-55  a fix gives routed nets new loads       serious  every existing shape held as a special     ``frozen`` of the fix's
+      (clearing_q, write_allowed, the reset,           wire in a scratch session, the changed     configuration (17 of 17, V3
+      a clock leaf); holding only the other            nets' included; only branches to tap pins  to Pad unchanged),
+      nets, the incremental route removes the          routed on M2 and M3; leaving loads cut on  ``nets_rerouted`` 18, the
+      changed nets' wires, so their segments           M1 to M3; held layers compared on the      stage's layer comparison,
+      on M4 to M7 move and V3 and up fail              spliced DEF before timing; spare delay     the spare delays in run
+                                                       measured again under these limits          024's record
+                                                       (integration notes 8.5)
+R-56  ORing the request into clear_addr_q's   serious  clearing_q set through its next state      ``clear_word0`` in the
+      shared load condition steps it to 1 a            alone, the shared load condition unchanged twelfth run on the patched
+      cycle early, so word 0 of every tile             (specification 9.6 as patched)             RTL and in ``gatesim`` on
+      keeps its old value                                                                         the fixed netlist, the
+                                                                                                  ``shared_load`` mutant of
+                                                                                                  the patch
+R-57  the nearest clk leaf to a group near    minor    request flop on drain_request_q's own free the stage's report (arrival
+      the facet table can be gated (a table            leaf, clocked directly since it loads      equal to drain_request_q's),
+      word's), so CLEAR never acts, or late,           every cycle; arrival read before routing   ``clear-clock-check`` on the
+      so a clock gate's delay makes the new            (integration notes 8.4 and 8.6)            fixed database
+      sink the latest
+R-58  the spare flop gives only QN and most   minor    gates counted from release 3.1's final     the stage's estimates before
+      spare gates invert, so a merge may take          netlist, every joined path timed at SS and routing, the fixed
+      two spares in series, and the gate               FF before routing, a group or merge point  database's slack of each
+      count rests on which nets survived               changed where 60 ps does not cover it      joined path, ``slack`` of
+      synthesis                                        (integration notes 8.5 and 8.6)            the fix's sign-off
+R-59  a used gate with an input held high     minor    the list of used spares names tie cells    ``clear-spare-report`` and
+      makes its group's TIEHI drive a load,            that drive a used gate; the report fails   ``clear-spare-report-bad``
+      which the spare report fails, and "a             on any unlisted spare off its ties or
+      listed spare still tied" is ambiguous            driving a load and on a listed spare whose
+                                                       inputs are all still tied (integration
+                                                       notes 8.4)
+R-60  the integration notes' [frozen] example minor    section rewritten to the scratch-session   the fix's configuration,
+      listed M1 to M3 as the layers that may           method and to the fix's real [frozen]      which is the notes' example,
+      change, the reverse of what the command          table, whose layers are the held ones      passing ``frozen``
+      checks, and routed on the live database          (integration notes 8.5)
 ===== ======================================= ======== ========================================== ============================

@@ -15,17 +15,22 @@ the DMA engine on a second 128-bit AXI4-Stream. It is one flat ASAP7 hard
 macro on the 1.0 GHz compute clock ``clk``, with APB3 registers on the
 asynchronous 100 MHz clock ``pclk`` and 16 scan chains. It is built with two
 lanes (L = 2) and takes one visibility every 4 cycles, 250 million
-visibilities a second. This is release 3.1, a drop-in for release 3.0 in
-the die of release 1.0, with the same pins, clock entry, port budgets,
-register map and LEF abstract, and spare cells for metal-only fixes
-(section 8). Sections 10 to 14 list what changed from
-releases 1.0, 2.0, 2.1, 2.2 and 3.0.
+visibilities a second. This is release 3.2, release 3.1's layout with
+the tile clear on request (CTRL.CLEAR) added in the metal and via layers
+alone with its spare cells (sections 8.6 and 15). It is a drop-in for
+releases 3.1 and 3.0 in the die of release 1.0, with the same pins, clock
+entry, port budgets and LEF abstract, and its register map adds CTRL bit 2.
+Sections 10 to 15 list what changed from releases 1.0, 2.0, 2.1, 2.2, 3.0
+and 3.1.
 
 The figures below come from run 022 (commit 3ba47a1), the whole sign-off
-of release 3.1's layout, except where sections 10 to 14 give those of
-earlier releases for comparison and where a figure names another run. The
+of release 3.1's layout, except where sections 10 to 15 give those of
+other releases for comparison and where a figure names another run. The
 sign-off command gave SIGNOFF PASS with 28 checks passed, and the project's
-own checks passed on the same layout (section 9).
+own checks passed on the same layout (section 9). The fix changes no cell
+and only the wiring of 18 nets; sections 8.6, 9.4 and 15 give the figures
+of the fixed layout from run 024, the whole sign-off of release 3.2, where
+they differ.
 The function is specified in the Moonsnail-FRG slice specification, and the
 ports and registers in the Moonsnail-FRG slice interface.
 
@@ -382,6 +387,12 @@ Chains                           Clock Flops Inversions ``scan_out`` against the
 15                               pclk  79    79         inverted
 ================================ ===== ===== ========== ============================
 
+In release 3.2 the tile clear's request register, a spare flop, stands at
+position 557 of chain 2, between ``drain_request_q`` and ``pause_q``
+(section 8.6). Chain 2 then has 773 flops, so its ``scan_out`` is inverted
+against the bit shifted in, and the layout's chain file of the fixed
+layout lists it. The other chains are unchanged.
+
 6.2 Scan enable
 ---------------
 
@@ -626,19 +637,25 @@ stronger driver.
 A fix that adds a state bit uses a spare flop in the steps below, so that
 the flop is reset like every other flop and stays in full scan.
 
-1. The flop is clocked from its group's clock gate
-   (``spare_<region>_<group>_gate``). The gate's CLK is connected in metal
-   to the nearest leaf of the ``clk`` tree, and its SE to the nearest leaf
-   of the ``scan_en`` tree.
-2. The gate's ENA takes the OR of the fix's enable and the ``clk`` domain's
-   synchronized reset, as ``frg_clock_gate`` does, because the design's
-   resets are synchronous and a flop under a closed gate never loads its
-   reset value. The flop's D takes the fix's next state with its reset
-   term.
-3. The flop's SE is connected to ``scan_en``, and the flop is stitched in
-   metal into a chain on its own clock leaf. Its SI takes the QN of the
-   flop before it, and its QN drives the SI of the flop after it.
-4. ``scan_chains_tree.txt`` is written again with the flop in its place.
+1. A flop that loads in every cycle, as the tile clear's request register
+   does, is clocked directly from a free leaf of the ``clk`` tree, the leaf
+   of the register that it stands beside. A flop that must hold its value
+   is clocked from its group's clock gate (``spare_<region>_<group>_gate``),
+   whose CLK is connected in metal to the nearest free leaf and whose SE to
+   the nearest ``scan_en`` net. A gated leaf, such as a table word's, never
+   serves, because its flop would load only when that word is written.
+2. Behind the gate, its ENA takes the OR of the fix's enable and the
+   ``clk`` domain's synchronized reset, as ``frg_clock_gate`` does, because
+   the design's resets are synchronous and a flop under a closed gate never
+   loads its reset value. The flop's D takes the fix's next state with its
+   reset term.
+3. The leaf is chosen by its arrival at SS, so that the new sink stays
+   inside the present insertion range and the skew does not grow, and this
+   is checked before routing.
+4. The flop's SE is connected to ``scan_en``, and the flop is stitched in
+   metal into the chain of its own leaf. Its SI takes the QN of the flop
+   before it, and its QN drives the SI of the flop after it.
+5. ``scan_chains_tree.txt`` is written again with the flop in its place.
    The chain is one flop longer, so its ``scan_out`` changes polarity
    against the bit shifted in (section 6.1).
 
@@ -646,8 +663,10 @@ The chain check, the scan flush, the clock check, the state-file report and
 the register map of the equivalence proof leave out a spare flop only while
 its CLK is on its group's TIELO. Once clocked, it must be in a chain and in
 the register map, or these checks fail. The spare report fails on every
-spare that drives a load or has an input off its tie net, so the fix's own
-sign-off must list the spares that it uses.
+spare that drives a load or has an input off its tie net unless the fix's
+list of used spares names it, and on a listed spare whose inputs are all
+still on its tie net. The list also names a tie cell that a fix leaves
+driving a used gate's input.
 
 8.5 How a fix reaches the spares
 --------------------------------
@@ -655,7 +674,8 @@ sign-off must list the spares that it uses.
 The hand-off views list every spare in ``frg_slice_spares.csv``
 (section 7.1), which the manifest lists with the other files. The file has
 a header line and one line for each spare, sorted by name, with the columns
-below.
+below. The views of a fixed layout add a last column, ``fix``, with the name
+of the fix that uses the spare, empty for the others.
 
 ================== ==============================================================
 Column             Content
@@ -667,40 +687,88 @@ Column             Content
 ``orientation``    orientation of the cell, that of its row (R0 or MX)
 ``group``          ``spare_<region>_<group>``
 ``region``         region of section 8.2
+``fix``            fixed layouts only: the fix that uses the spare
 ================== ==============================================================
 
 A fix is made on the release's final database and changes no cell, fill
-cell or placement. The steps below are those of the flow, by its own
-commands.
+cell or placement. The router reroutes neighbouring nets on any layer, with
+fixed wires and dont_touch nets alike, and an incremental route removes
+every wire of a changed net before it routes the net again, so the changed
+nets' old segments on M4 to M7 would move or vanish. A fix is therefore
+routed as below, which is how the tile clear of release 3.2 was made
+(``make clear``, ``eco/clear.mk``).
 
-1. The incremental global route is started
-   (``global_route -start_incremental``). The fillers stay in place.
-2. The dont_touch of the spares and tie nets that the fix changes is
-   released, and the spares' pins are taken off their tie nets and
-   connected to the fix's nets.
-3. The wires of every touched net, the tie nets included, are removed
-   (``odb::dbWire_destroy``).
-4. The incremental route is ended (``global_route -end_incremental``), and
-   ``detailed_route`` routes the changed nets.
-5. The database is written as ``6_1_fill.odb`` with its constraints, in a
-   flow variant of its own, and the flow's final report and GDS steps
-   (``make do-6_report do-gds``) run on it.
+1. The spares are connected by query in a session on the final database.
+   Each used input leaves its tie net, and each existing load that moves to
+   a new net is listed as a cut. Each new load of an existing net is listed
+   as a branch to a tap, the wired pin of that net nearest to the spare.
+   Each path that the fix joins is timed at SS and FF from placement before
+   and after the change, and the new sink's clock arrival is read, before
+   anything is routed.
+2. The cuts are made in the DEF, on M1 to M3 alone. The via or wire on the
+   leaving pin is removed, with what is left hanging back to the next
+   junction, and a wire under a via of V3 or above stays, so that the via
+   keeps its pad. A cut that would reach V3 fails the stage.
+3. In a scratch session read from that DEF, every existing shape is held as
+   a special wire of exactly its own size, those of the changed nets
+   included. Only the branches, each a net from its new pin to its tap, and
+   the fix's new nets are routed, on M2 and M3 above the pins.
+4. The branches' wiring is spliced into the DEF as wiring of the nets that
+   they join, and every pin of each changed net is checked to be joined.
+   The layers from V3 up are compared with the release's DEF, shape by
+   shape and net by net, before any timing.
+5. The database is read from the spliced DEF, the spares' dont_touch is set
+   again, and the router's rule check runs over every pin of the fix and
+   5 um around them. It is written as ``6_1_fill.odb`` with its constraints,
+   in a flow variant of its own, and the flow's final report and GDS steps
+   (``make do-6_report do-gds``) run on it. The timing of the joined paths
+   and of the whole design is then read from its extraction.
 
 The fix's own sign-off configuration keeps the limits and adds a [frozen]
 table, as below. ``start`` names the release's final DEF, which the
 release's own sign-off read. ``base_layers`` keeps the same cells in the
 same places, fill included, ``pins`` keeps the pin shapes and ``outline``
-the die and core. ``layers`` names the metal and via layers that the fix
-may change, here for a fix routed up to M3. It includes M1 and V1, where the
-router reaches the cells' pins.
+the die and core. ``layers`` lists the layers that must stay unchanged,
+every layer from V3 up, so that the fix changes at most five masks (M1, V1,
+M2, V2 and M3). The sign-off command compares each layer listed and
+requires it unchanged. The fix's goals hold the added, removed, moved and
+resized cells at 0. This is ``signoff/frg_slice_clear.toml``.
 
 ::
 
     [frozen]
     start  = "build/flow/eco/frg_slice.def"
     keep   = ["base_layers", "pins", "outline"]
-    layers = ["M1", "V1", "M2", "V2", "M3"]
+    layers = ["V3", "M4", "V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9", "V9", "Pad"]
 
+8.6 The tile clear as a fix
+---------------------------
+
+Release 3.2 adds CTRL.CLEAR (specification section 9.6) to release 3.1 in
+this way. The request register and five gates come from one group,
+``spare_west_15``, 11.1 um from ``drain_request_q``, and no other spare is
+used. The table below gives each used spare, its function and its delay in
+series at SS in run 024, with the wire into it and out to its load.
+
+========================= ======= ================================================ =======
+Spare                     Cell    Function                                         SS (ps)
+========================= ======= ================================================ =======
+``spare_west_15_nand3``   NAND3x1 CTRL write, data bit 2 and ``write_allowed``     15.3
+``spare_west_15_nor0``    NOR2x1  that term and the reset, into the request's D    17.7
+``spare_west_15_flop0``   SDFHx1  request register, on ``drain_request_q``'s leaf,
+                                  scan enable and chain
+``spare_west_15_nand2x2`` NAND2x2 reset or request, into the reset input of the    119.4
+                                  gate before ``clearing_q``, 104 um away
+``spare_west_15_nand2``   NAND2x1 ``pause`` or ``clearing_q``                      27.0
+``spare_west_15_inv0``    INVx1   its complement, into the start block             22.8
+========================= ======= ================================================ =======
+
+The gates beside their loads cost 15 to 27 ps. The NAND2x2 drives a branch
+of 103.6 um on M2 and M3 alone, which costs 119.4 ps, so a fix whose
+spare must drive a long wire under these limits needs about twice the
+60 ps that section 8.3 gives. The path through it keeps 430.4 ps of slack.
+Of the 1,088 spares, 1,082 are left: 11 in ``spare_west_15``, 17 in each of
+the other 63 groups, and every region keeps all its groups.
 
 9 Known limitations
 ===================
@@ -778,6 +846,51 @@ Throughput is measured at the built L = 2. The SATS counter reaches its
 limit in a unit test only, the phasor and visibility saturations rest on the model's
 self-test, and the coordinate wrap at 4,096 cells is reached by one
 baseline.
+
+9.4 Sign-off of the fix (run 024)
+---------------------------------
+
+The sign-off command ran on the fixed layout with the fix's configuration,
+``signoff/frg_slice_clear.toml``, which includes the same limits and bumps,
+takes the patched copy's design and bench, and adds the [frozen] table of
+section 8.5 and the goals that hold the cells at 0. It passed 29 checks in
+run 024. ``frozen`` passed 17 of 17 items: the cells, fill and places, the
+pins, the outline and each layer from V3 to Pad are unchanged. 18 nets were
+rerouted: the 10 existing nets that gained a branch, the 6 new nets, and
+the two that only lost a load, ``net2050`` at the AO221 before
+``clearing_q`` and the group's tie net; a comparison of the two DEFs net by
+net finds the same 18. Four checks
+had nothing to judge (``rebuilt``, ``faults``, ``antenna`` and ``levels``).
+
+The notes of section 9.2 stand for the fix, with these changes.
+
+=============== ==========================================================================
+Check           Note
+=============== ==========================================================================
+``rtl``         213 of the 35,747 compare points rest on 20,000 random cycles, against 168
+                of 35,744 in run 022: 212 in the geometry unit (96 product, 80 ratio and
+                36 row-sum bits) and one bit of the facet table's read data register
+                (``u_facet_table.rdata_q[6]``). Release 3.1's netlist, checked again in
+                run 024, left the same 213 open, so the count varies between runs and
+                is not the fix's doing
+``mutants``     28 of 30 caught (20 of 20 in control) on the patched RTL with the copy's
+                bench, the same two survivors as run 022
+``coverage``    99.7% of lines and 97.4% of branches of the patched RTL
+=============== ==========================================================================
+
+The fix's own checks of sections 6 and 8 passed on the fixed layout:
+the spare report with the fix's list, the scan flush and chain trace, the
+clock check with the new sink, the state-file report, the LEF against
+release 3.1's, the views check and the equivalence proof of the fixed
+netlist with the patched RTL (Moonsnail-FRG verification, section 8).
+
+The fix's measures left two weak points. The flag's set is driven by a
+NAND2x2 across 103.6 um of M2 and M3, which costs 119.4 ps, about twice the
+60 ps reserve of section 8.3; it keeps 430.4 ps of slack only because that
+path had 490.2 ps. And the router's first branch to ``clearing_q``'s
+inverted net ended on a pin that it found walled in by other wiring and
+shorted a neighbour; the stage now takes a list of such pins and taps the
+next nearest (run 024's record, trial 024a).
 
 10 Changes from release 1.0
 ===========================
@@ -1033,3 +1146,50 @@ SLVT share rose because release 3.0's recovery swapped 1,037 cells back to
 LVT, which at the 60 ps margin no longer happens, and the repair to 65 ps
 swapped 40 more to SLVT. The drop rose by 0.3 point on each rail, and
 both rails are now worst at the same clock leaf of lane 0 (section 4.2).
+
+15 Changes from release 3.1
+===========================
+
+Release 3.2 (run 024) is release 3.1's routed layout with CTRL.CLEAR, the
+clear of the tiles on request (specification section 9.6, interface
+sections 5.3 and 6.4), made in the metal and via layers alone with six of
+its spare cells (section 8.6). Release 3.1's RTL, scripts and layout are
+unchanged, and the fix is patches of a copy of the sources and a scripted
+stage on release 3.1's final database. The changes that a chip team sees
+are listed below, for release 3.1 at run 022 and release 3.2 at run 024.
+Power and drop are estimates in both.
+
+=========================== ===================================== =====================================
+Item                        Release 3.1                           Release 3.2
+=========================== ===================================== =====================================
+Register map                CTRL bit 2 ignored                    CTRL.CLEAR, taken while PAUSED and
+                                                                  IDLE, reads 0
+Pins, die, LEF, budgets,    as sections 1 and 3                   unchanged, with an identical LEF
+rate
+Cells, fill and places      48,728 placed, 1,088 spares           unchanged; 6 spares in use, 1,082
+                                                                  left
+Masks                                                             V1, M2, V2 and M3 changed; M1 and
+                                                                  every layer from V3 up unchanged
+Nets                                                              18 rerouted, 6 of them new
+Scan chains                 chain 2: 772 flops, ``scan_out`` of   chain 2: 773 flops with the request
+                            the same polarity                     register, ``scan_out`` inverted
+Views                       the files of section 7.1              unchanged in kind; the spare list's
+                                                                  ``fix`` column marks the six used
+``clk`` insertion delay     242.7 to 308.3 ps (SS),               unchanged; the new sink at 284.4 ps
+                            152.9 to 189.7 ps (FF)                (SS) and 173.0 ps (FF)
+``clk`` skew, SS and FF     60.1, 34.2 ps                         60.1, 34.3 ps
+Worst setup at SS           +70.1 ps                              +70.1 ps, the same path
+Worst hold, FF and SS       +4.4, +11.8 ps                        +4.4, +11.6 ps, the same paths
+Hold buffers                836                                   836
+Workload power              57.71 mW (logic 18.60)                57.71 mW (logic 18.60)
+Power, facets 4 to 7        47.98 mW (logic 17.61)                47.99 mW (logic 17.62)
+disabled
+Static drop, VDD and VSS    1.71%, 1.80%                          1.71%, 1.80%
+Bench runs                  12                                    12 in the copy, with eight clear
+                                                                  cases in the last
+=========================== ===================================== =====================================
+
+The worst setup and hold are the sign-off command's in both releases. The worst hold at SS, from
+``scan_in[2]`` to its first flop, moved by 0.2 ps, and the logic power by
+0.002 mW. The fix's own paths keep 222.5 ps or more of setup slack at SS
+and 21.7 ps or more of hold at FF (section 8.6).

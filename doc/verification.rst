@@ -379,3 +379,132 @@ sign-off command takes the spares without an entry of its own. Every one
 of its layout, logic and timing checks passed with them on trial layout
 020a, and the whole command passed with them in run 022, the sign-off of
 release 3.1.
+
+8 Tile clear (release 3.2)
+==========================
+
+Release 3.2 adds CTRL.CLEAR to release 3.1 as a fix in the metal layers.
+Release 3.1's sources stay as they are: patches make a copy of the
+specification, interface, model, RTL, bench, cases and unit tests in which
+the copy's own makefiles run every test (``make clear-source``,
+``make clear-test``). The patched model writes all 22 cases of the copy,
+the 14 of release 3.1 byte for byte as they are committed, and its
+self-test passes.
+
+8.1 Bench
+---------
+
+The bench's cases were written from the patched specification and interface
+by an engineer who did not write the RTL patch, and the copy's twelfth run
+takes them beside the three cases of release 3.1. Every earlier run and case
+runs unchanged on the patched RTL.
+
+=================== =================================================================
+Case                Content
+=================== =================================================================
+``clear_word0``     traffic leaves data in every tile, word 0 included; a clear with
+                    the pause kept, then a drain that must send only zero words;
+                    word 0 filled again and cleared with the unused bits set
+``clear_ignored``   CLEAR written while not paused, while paused but not idle and
+                    during a clear: ignored without ``apb_pslverr``, PAUSE and
+                    DRAIN of the same write acting; CTRL read back as 0 in bit 2
+``clear_drain``     CLEAR and DRAIN in one write: the clear runs first and the
+                    drain sends 1,024 zero words; CTRL and STATUS while the clear
+                    runs and the drain waits
+``clear_waiting``   CLEAR with PAUSE = 0 and baselines waiting in the FIFO: none
+                    starts until the clear has ended, and they grid correctly
+``clear_edge``      guarded writes (RATIO, ENABLE, the table) in every cycle around
+                    the end of a clear: ``apb_pslverr`` inside it, written from the
+                    first cycle after it
+``clear_reset``     ``rst_n`` at points through a clear, once with a drain waiting:
+                    the clear after reset starts again from word 0
+``clear_presetn``   ``presetn`` swept over a CTRL write with CLEAR, PAUSE = 0 and
+                    DRAIN: the whole write or none of it acts
+``clear_enable``    a clear with facets disabled by ENABLE reaches every tile and
+                    leaves ENABLE; disabled tiles stay clear under traffic
+=================== =================================================================
+
+The unit tests of the control and pause gain a clear case each. The pause
+test checks, cycle by cycle against the interface's timing, the request one
+cycle after the write is served, the clear from word 0 two cycles after it,
+``s_axis_vis_tready`` and baseline issue during it, guarded writes and
+STATUS inside it, CLEAR with DRAIN, CLEAR lifting the pause with baselines
+waiting, ``rst_n`` in mid-clear, and ``rst_n`` reaching the ``clk`` domain
+in the cycle in which the request register holds the request.
+
+8.2 Mutants of the patch
+------------------------
+
+``make clear-mutants`` runs ten hand mutants of the RTL patch against the
+copy's twelfth run, and a mutant that the run misses against the control
+and pause unit tests. ``make clear-mutants-bad`` shows that an edit of a
+comment alone survives and fails the check. All ten were caught in run
+024. The bench stops at its tenth failure, so the table names the case in
+which each mutant first failed.
+
+============================ ==================================================== =========================
+Mutant                       Edit                                                 First failing case
+============================ ==================================================== =========================
+``request_unguarded``        request taken without ``write_allowed``              ``clear_ignored``
+``request_any_ctrl``         request on any CTRL write                            ``enable_presetn``
+``request_drain_bit``        request on DRAIN (bit 1) in place of bit 2           ``clear_word0``,
+                                                                                  ``clear_ignored``
+``request_no_reset``         request register not reset                           the pause unit test alone
+``request_early``            request taken from the write itself, a cycle early   ``clear_edge``
+``request_unwired``          request tied off at the control unit                 ``clear_word0``
+``flag_not_set``             the request does not set ``clearing_q``              ``clear_word0``
+``shared_load``              the request ORed into the shared load condition of   ``clear_word0``
+                             ``clearing_q`` and ``clear_addr_q``
+``start_unblocked``          baseline start not blocked by the clear              ``clear_waiting``
+``start_blocked_by_request`` start blocked by the request in place of the clear   ``clear_waiting``
+                             flag
+============================ ==================================================== =========================
+
+``request_no_reset`` first survived both the bench and the unit tests. The
+reset also sets the clear flag, so a request held through a reset only sets
+a flag that is already set, and no port shows it unless the reset reaches
+the ``clk`` domain in the one cycle in which the request register holds a
+request. The pause unit test now times ``rst_n`` to fall up to four cycles
+before a CLEAR write is served, so that one reset lands on that cycle, fails
+if none does, and checks the request in every cycle out of reset. The
+mutant is caught there and by no bench case.
+
+The sign-off command's own draw on the fix's configuration, on the patched
+RTL and the copy's bench, caught 28 of 30 mutants (20 of 20 in control
+logic); its two survivors are those of section 3.
+
+8.3 The fixed netlist
+---------------------
+
+The fixed netlist is the netlist of the fixed database: release 3.1's cells,
+six of its spares now in the logic, and the changed nets. It is checked by
+the sign-off command's ``equiv`` against the synthesis of the patched RTL,
+its ``rtl`` against the patched RTL and its ``gatesim``, which runs the
+bench on it, and by the checks below, each seen to fail on its bad case.
+
+============================== ============================================ ==============================================
+Check                          Holds                                        Bad case
+============================== ============================================ ==============================================
+``make clear-equivalence``     the fixed netlist equal to the patched RTL   ``make clear-equivalence-bad``: a copy with one
+                               with the scan enable held low; the register  gate changed is found different; the map fails
+                               map takes the used spare flop as             without the fix's listing (the request flop has
+                               ``clear_request_q`` and leaves out the       no RTL bit) and with a tied spare flop listed
+                               127 tied spare flops                         in its place
+``make clear-spare-report``    the six used spares as the fix lists them,   ``make clear-spare-report-bad``: a list that
+                               every other spare still on its ties with no  leaves out a used gate and names an unused gate
+                               load, every group in place                   and tie cell, and a copy whose TIEHI drives a
+                                                                            listed gate without the tie cell listed
+``make clear-scan-flush``      every chain of the fixed netlist shifts a    ``make clear-scan-flush-bad``: the fixed
+                               pattern through, the request flop in chain 2 netlist with release 3.1's chain file
+``make clear-check-chains``    the chain file against the fixed DEF, the    ``make clear-check-chains-bad``: release 3.1's
+                               request flop in chain 2 and 127 tied spare   chain file on the fixed layout
+                               flops out of every chain
+``make clear-clock-check``     insertion and skew at SS and FF with the new fails if the request flop is not timed as a
+                               sink, whose arrival it prints beside its     sink; ``make clock-check-tight`` shows on the
+                               twin's                                       release that the check fails past its limits
+============================== ============================================ ==============================================
+
+The proof's copy of the fixed netlist names the request flop as synthesis
+names the patched register, since the proof pairs registers by name and
+finds no partner for a spare's name; the fixed netlist itself keeps the
+spare's name.
