@@ -60,11 +60,15 @@ Run   Commit     L        Stage reached    WNS    TNS    Hold   Overflow DRC   A
 022a  (trial)    2        GDS (2)          +62.3  0      +6.1   0        0     n/a       ``020-spare-cells.rst``
 022   3ba47a1    2        sign-off, PASS   +70.1  0      +4.4   0        0     8,686     ``020-spare-cells.rst``
 023   6509cbf    2        release, PASS    +70.1  0      +4.4   0        0     8,686     ``023-release.rst``
+024a  (trial)    2        fix, failed (3)  n/a    n/a    n/a    n/a      short 8,686     ``024-clear-fix.rst``
+024   61654e8    2        fix sign-off,    +70.1  0      +4.4   n/a      0     8,686     ``024-clear-fix.rst``
+                          PASS
 ===== ========== ======== ================ ====== ====== ====== ======== ===== ========= ==========================
 
 (1) from a trial global route made for the congestion picture, not part of
 the flow through placement. (2) timing of the stage's own extraction, not
-the sign-off command's.
+the sign-off command's. (3) a short found by the fix stage's rule check
+over its pins; the count was not kept.
 
 Hold is the worst over both modes at SS and FF. From run 003 on, WNS and
 hold are those of extracted parasitics, from run 004 on the sign-off
@@ -82,4 +86,8 @@ of the routed cells; the trials' timing was read from the stage's own
 extraction only (run 014's record). Trials 020a to 020d and 022a were read
 from the ECO stage's own extraction, and run 021 passed the sign-off
 command but failed the hold-buffer limit of the own scripts (run 020's
-record).
+record). Trial 024a and
+run 024 are the tile clear of release 3.2, a fix in the metal layers on
+run 022's routed database: the area is that of release 3.1's cells, which
+the fix does not change, and the fix routes only its branches, so the
+global router's overflow does not apply (run 024's record).
