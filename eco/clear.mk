@@ -68,7 +68,7 @@ clear-unit: $(CLEAR_SRC)/.patched
 # copy; every release case runs unchanged beside the new ones
 clear-test: $(CLEAR_SRC)/.patched
 	$(CLEAR_SRC_MAKE) -f model/model.mk model-test MODEL_BUILD=$(CLEAR_BUILD)/model
-	$(CLEAR_SRC_MAKE) -f model/model.mk -f tb/bench.mk unit ENABLE_LANES=$(or $(ENABLE_LANES),1 2 4) \
+	$(CLEAR_SRC_MAKE) -f model/model.mk -f tb/bench.mk unit ENABLE_LANES="$(or $(ENABLE_LANES),1 2 4)" \
 	  MODEL_BUILD=$(CLEAR_BUILD)/model
 	$(CLEAR_SRC_MAKE) -f model/model.mk -f tb/bench.mk bench MODEL_BUILD=$(CLEAR_BUILD)/model
 
