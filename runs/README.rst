@@ -63,12 +63,15 @@ Run   Commit     L        Stage reached    WNS    TNS    Hold   Overflow DRC   A
 024a  (trial)    2        fix, failed (3)  n/a    n/a    n/a    n/a      short 8,686     ``024-clear-fix.rst``
 024   61654e8    2        fix sign-off,    +70.1  0      +4.4   n/a      0     8,686     ``024-clear-fix.rst``
                           PASS
+025   1ebb2b1    2        release, PASS    +70.1  0      +4.4   n/a      0     8,686     ``025-release.rst``
+                          (4)
 ===== ========== ======== ================ ====== ====== ====== ======== ===== ========= ==========================
 
 (1) from a trial global route made for the congestion picture, not part of
 the flow through placement. (2) timing of the stage's own extraction, not
 the sign-off command's. (3) a short found by the fix stage's rule check
-over its pins; the count was not kept.
+over its pins; the count was not kept. (4) both configurations; one own
+step, ``clear-test``, failed on its recipe and passed on commit 319524d.
 
 Hold is the worst over both modes at SS and FF. From run 003 on, WNS and
 hold are those of extracted parasitics, from run 004 on the sign-off

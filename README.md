@@ -34,7 +34,7 @@ cell and place, so the picture stands for its layout too.
 
 | Release | Commit | Lanes | Rate | Record |
 |---|---|---|---|---|
-| 3.2 | the commit that adds this row | 2 | one visibility every 4 cycles, 250 million a second | run 024 and 025, `runs/024-clear-fix.rst`, `runs/025-release.rst` |
+| 3.2 | 319524d | 2 | one visibility every 4 cycles, 250 million a second | run 024 and 025, `runs/024-clear-fix.rst`, `runs/025-release.rst` |
 | 3.1 | 6509cbf | 2 | one visibility every 4 cycles, 250 million a second | runs 020 to 023, `runs/020-spare-cells.rst`, `runs/023-release.rst` |
 | 3.0 | 79ba80d | 2 | one visibility every 4 cycles, 250 million a second | runs 016 to 019, `runs/017-power-recovery.rst`, `runs/019-release.rst` |
 | 2.2 | 6ea1aa1 | 2 | one visibility every 4 cycles, 250 million a second | runs 014 and 015, `runs/015-release.rst` |
@@ -135,7 +135,15 @@ Release 3.2 is **signed off**: in run 024 the whole sign-off command gave
 the fixed layout with `signoff/frg_slice_clear.toml` (29 passed, `frozen`
 17 of 17, cells added, removed, moved and resized 0, 18 nets rerouted),
 with the die-area, rate and logic power goals passing, and every own
-script passed on the fixed layout. Release 3.1 stays signed off on run 022.
+script passed on the fixed layout. On the release commit `make signoff`
+from a clean clone rebuilt both layouts byte for byte and reproduced every
+figure, and the sign-off command's release bars gave `SIGNOFF PASS` on
+both configurations with nothing open (run 025, `runs/025-release.rst`).
+That run was made on commit 1ebb2b1 and failed one step, `clear-test`, on a
+fault of its make recipe after all the copy's unit tests had passed; the
+release commit 319524d mends that line alone, and the step then passed on
+it, but the whole `make signoff` was not run again on 319524d. Release 3.1
+stays signed off on run 022.
 The SRAM macro has a typical-only Liberty view, so every figure that rests
 on it (SRAM path slack, power, IR drop) is an estimate.
 
@@ -185,6 +193,10 @@ integrator needs in `doc/integration.rst`. Open and known weak points:
   which it reads as special wires; the fixed database's rule check over the
   fix's pins and 5 um around them, and the sign-off command's DRC on its
   windows, find none, but the scratch count itself is not judged.
+- CI, with the fix's lock, design, bench, mutant and coverage checks
+  beside release 3.1's, took 38.2 minutes in its dry run on 6 threads
+  beside a whole sign-off (run 025); its time alone on the 8 threads it
+  now takes was not measured, so the aim of 30 minutes is not shown met.
 - The request register's reset is seen by no bench case, only by the pause
   unit test, which times `rst_n` to land on the one cycle in which the
   register holds a request.
