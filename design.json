@@ -44,7 +44,7 @@
       "+test=enable",
       "+test=enable_resets",
       "+test=workload_half",
-      "+test=read_abort,saturation_q,enable_presetn"
+      "+test=read_abort,saturation_q,enable_presetn,clear_word0,clear_ignored,clear_drain,clear_waiting,clear_edge,clear_reset,clear_presetn,clear_enable,clear_request_reset"
     ]
   },
   "spec": "doc/spec.rst",

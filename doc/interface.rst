@@ -104,12 +104,12 @@ a header directly after a header              the first baseline is empty and gr
 ----------------------
 
 ``s_axis_vis_tready`` is low while ``rst_n`` is asserted, during the clear
-that follows it, and during a drain. Otherwise it is high while the input
-FIFO of 2L + 2 beats has room. The slice takes one visibility (channel)
-every 8/L cycles in steady state, so one data beat every 32/L cycles. A
-baseline boundary costs no time when the baseline is a multiple of 32
-channels long. Other lengths are gridded correctly and may lose cycles at a
-boundary.
+that follows it or one requested in CTRL, and during a drain. Otherwise it
+is high while the input FIFO of 2L + 2 beats has room. The slice takes one
+visibility (channel) every 8/L cycles in steady state, so one data beat every
+32/L cycles. A baseline boundary costs no time when the baseline is a
+multiple of 32 channels long. Other lengths are gridded correctly and may
+lose cycles at a boundary.
 
 4 Tile stream
 =============
@@ -131,7 +131,7 @@ bits 127:64          tile a + 1, word k
 
 A word holds the accumulated I in bits 31:0 and Q in bits 63:32, both 32-bit
 signed. Word k of a tile is cell (cu, cv) with k = 16 cv + cu. Tile f holds
-facet f. After a drain every word of every tile is zero.
+facet f. After a drain or a clear every word of every tile is zero.
 
 ``m_axis_tile_tvalid`` is high only during a drain. The slice holds
 ``tdata`` and ``tlast`` stable while ``tvalid`` is high and ``tready`` low.
@@ -169,7 +169,7 @@ are ignored on writes.
 Address         Name   Access Fields
 =============== ====== ====== ========================================================
 0x000           ID     RO     [7:0] L, [15:8] facets (8), [31:16] 0x4652
-0x004           CTRL   RW     [0] PAUSE (reset 1), [1] DRAIN
+0x004           CTRL   RW     [0] PAUSE (reset 1), [1] DRAIN, [2] CLEAR
 0x008           STATUS RO     [0] BUSY, [1] IDLE, [2] PAUSED, [31:8] BASELINES
 0x00C           RATIO  RW     [23:0] channel step ratio, 2^-32 per channel (reset 0)
 0x014           ENABLE RW     [7:0] bit f enables facet f (reset 0xFF, ``rst_n`` only)
@@ -182,7 +182,8 @@ Address         Name   Access Fields
 
 f runs from 0 to 7. RATIO, M, ORIGIN, DROPS and SATS are the facet table.
 They and ENABLE follow the write rule of section 5.1. ENABLE is new in
-release 2.2, and in release 2.1 the word at 0x014 is not mapped.
+release 2.2, and in release 2.1 the word at 0x014 is not mapped. CTRL.CLEAR
+is new in release 3.2, and in release 3.1 bit 2 of CTRL is ignored.
 
 5.3 Control and status
 ----------------------
@@ -196,6 +197,9 @@ CTRL.PAUSE       1 stops new baselines from starting in the lanes. Resets to 1, 
                  software must write the table and then clear it.
 CTRL.DRAIN       Write 1 to request a drain. Reads 1 while a drain is pending or
                  running. Writing 0 has no effect.
+CTRL.CLEAR       Write 1 to clear every tile (section 6.4). Taken only while
+                 STATUS.PAUSED and STATUS.IDLE are both 1, and otherwise ignored
+                 without an error. Always reads 0. Writing 0 has no effect.
 STATUS.BUSY      a clear or a drain is pending or running
 STATUS.IDLE      no baseline is open in the lanes, nothing is in flight in the
                  lanes, tiles or geometry unit, and no clear or drain is pending or
@@ -205,6 +209,11 @@ STATUS.BASELINES baselines started in the lanes since ``rst_n``, modulo 2^24
 ================ ==================================================================
 
 The counters saturate at 65,535. A write of any value clears a counter.
+
+CTRL is not under the write rule of section 5.1, so a CTRL write ends with
+``apb_pslverr`` only while the ``clk`` domain is in reset, whatever CLEAR
+holds. A write whose CLEAR is not taken still sets PAUSE and requests a
+drain as its other fields say.
 
 5.4 Facet enable
 ----------------
@@ -217,9 +226,9 @@ are re-seeded, and the rate of section 3.3 is unchanged. In functional
 operation tile f takes no clock while its bit is 0, except in reset, during
 the clear and during a drain.
 
-The clear after ``rst_n`` and every drain act on all eight tiles whatever
-ENABLE holds, because the SRAM has no reset and a drain always sends 1,024
-beats.
+The clear after ``rst_n``, a clear requested in CTRL and every drain act on
+all eight tiles whatever ENABLE holds, because the SRAM has no reset and a
+drain always sends 1,024 beats.
 
 6 Operation
 ===========
@@ -252,7 +261,28 @@ baseline boundary, once the lanes and tiles are empty, and sends 1,024 beats.
 The visibility input is not ready during the drain. A new baseline then
 starts unless the pause is set.
 
-6.4 Resets
+6.4 Clearing the tiles
+----------------------
+
+To zero the tiles without a drain or a reset, software sets CTRL.PAUSE,
+waits for STATUS.PAUSED and STATUS.IDLE, and writes CTRL with CLEAR set. The
+slice then runs the 256-cycle clear of section 6.1 on all eight tiles. It
+starts two ``clk`` cycles after the cycle in which the ``clk`` domain takes
+the write. The facet table, RATIO, ENABLE, DROPS, SATS and STATUS.BASELINES
+keep their values.
+
+While the clear runs, STATUS.BUSY is 1 and STATUS.IDLE is 0, so a write
+under the rule of section 5.1 ends with ``apb_pslverr``.
+``s_axis_vis_tready`` is low from one cycle after the clear starts until one
+cycle after it ends, and no baseline starts, even where the write that
+requested the clear also cleared PAUSE. A write with CLEAR and DRAIN both set
+clears first and then drains, so the drain sends 1,024 beats of zero words.
+
+The ``clk`` domain checks STATUS.PAUSED and STATUS.IDLE in the cycle in which
+it takes the write. A CLEAR written at any other time is ignored, and the
+PAUSE and DRAIN fields of the same write act as usual.
+
+6.5 Resets
 ----------
 
 ``rst_n`` returns the facet table and STATUS.BASELINES to 0, CTRL.PAUSE to 1
@@ -271,6 +301,7 @@ Requests                                 Outcome
 drain request during a drain             no effect, one drain is sent
 drain request during the post-reset      the drain waits for the clear to end
 clear
+drain request during a requested clear   the drain waits for the clear to end
 drain request with a baseline open       the drain starts after that baseline ends
 table write while running, or while a     ``apb_pslverr``, nothing changes
 drain is requested or running
@@ -309,4 +340,20 @@ last update of a facet in flight at a    the update lands in the tile, because t
 pause, then that facet disabled          accepted only once the slice is idle
 counter that saturated before its facet  stays at 65,535, can be read, and a write clears it
 was disabled                             under the rule of section 5.1
+CLEAR written while STATUS.PAUSED or     ignored without ``apb_pslverr``; PAUSE and DRAIN of
+STATUS.IDLE is 0                         the same write act
+CLEAR written during a clear or a drain  ignored, because the slice is not idle
+CLEAR and DRAIN in one write, paused and the clear runs first, then the drain sends 1,024
+idle                                     beats of zero words
+CLEAR and PAUSE = 0 in one write, paused no baseline starts until the clear ends
+and idle
+table, RATIO, ENABLE or counter write    ``apb_pslverr``, nothing changes
+during a requested clear
+visibility beat during a requested clear not accepted from the second cycle of the clear to
+                                         the cycle after its end, as section 6.4 gives
+``rst_n`` during a requested clear       the clear after ``rst_n`` starts again from word 0,
+                                         with the other effects of section 6.5
+``presetn`` during a CTRL write with     the access is abandoned; the ``clk`` domain takes
+CLEAR set                                the whole write or none of it, so the clear, PAUSE
+                                         and DRAIN act together or not at all
 ======================================== ======================================================

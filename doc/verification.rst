@@ -193,10 +193,10 @@ The points below are not covered by the top-level testbench.
 
 - The tile forwarding path is built only at L = 4, which the top-level
   testbench cannot build. It is exercised by the unit test at L = 4 alone.
-- At L = 4 the state-file mutant above would change results, because the
-  even and odd halves of a re-seed are written apart there. The unit test
-  builds L = 4 but is not one of the sign-off benches, so the mutant is not
-  run against it.
+- The state-file mutant above was expected to change results at L = 4,
+  where the even and odd halves of a re-seed are written apart. The unit
+  test of the control unit and state file passed on it at L = 4 with seeds
+  1 and 2, so no test is known to catch it at any lane count.
 - The top-level testbench never raises ``scan_en``, so the SRAM chip
   enable's hold-off during shift rests on the SRAM test alone.
 - The SATS counter is driven to its 65,535 limit by the enable unit test
@@ -399,30 +399,54 @@ by an engineer who did not write the RTL patch, and the copy's twelfth run
 takes them beside the three cases of release 3.1. Every earlier run and case
 runs unchanged on the patched RTL.
 
-=================== =================================================================
-Case                Content
-=================== =================================================================
-``clear_word0``     traffic leaves data in every tile, word 0 included; a clear with
-                    the pause kept, then a drain that must send only zero words;
-                    word 0 filled again and cleared with the unused bits set
-``clear_ignored``   CLEAR written while not paused, while paused but not idle and
-                    during a clear: ignored without ``apb_pslverr``, PAUSE and
-                    DRAIN of the same write acting; CTRL read back as 0 in bit 2
-``clear_drain``     CLEAR and DRAIN in one write: the clear runs first and the
-                    drain sends 1,024 zero words; CTRL and STATUS while the clear
-                    runs and the drain waits
-``clear_waiting``   CLEAR with PAUSE = 0 and baselines waiting in the FIFO: none
-                    starts until the clear has ended, and they grid correctly
-``clear_edge``      guarded writes (RATIO, ENABLE, the table) in every cycle around
-                    the end of a clear: ``apb_pslverr`` inside it, written from the
-                    first cycle after it
-``clear_reset``     ``rst_n`` at points through a clear, once with a drain waiting:
-                    the clear after reset starts again from word 0
-``clear_presetn``   ``presetn`` swept over a CTRL write with CLEAR, PAUSE = 0 and
-                    DRAIN: the whole write or none of it acts
-``clear_enable``    a clear with facets disabled by ENABLE reaches every tile and
-                    leaves ENABLE; disabled tiles stay clear under traffic
-=================== =================================================================
+======================= =================================================================
+Case                    Content
+======================= =================================================================
+``clear_word0``         traffic leaves data in every tile, word 0 included; a clear with
+                        the pause kept, then a drain that must send only zero words;
+                        word 0 filled again and cleared with the unused bits set
+``clear_ignored``       CLEAR written while not paused, while paused but not idle and
+                        during a clear: ignored without ``apb_pslverr``, PAUSE and
+                        DRAIN of the same write acting; CTRL read back as 0 in bit 2
+``clear_drain``         CLEAR and DRAIN in one write: the clear runs first and the
+                        drain sends 1,024 zero words; CTRL and STATUS while the clear
+                        runs and the drain waits
+``clear_waiting``       CLEAR with PAUSE = 0 and baselines waiting in the FIFO: none
+                        starts until the clear has ended, and they grid correctly
+``clear_edge``          guarded writes (RATIO, ENABLE, the table) in every cycle around
+                        the end of a clear: ``apb_pslverr`` inside it, written from the
+                        first cycle after it
+``clear_reset``         ``rst_n`` at points through a clear, once with a drain waiting:
+                        the clear after reset starts again from word 0
+``clear_presetn``       ``presetn`` swept over a CTRL write with CLEAR, PAUSE = 0 and
+                        DRAIN: the whole write or none of it acts
+``clear_enable``        a clear with facets disabled by ENABLE reaches every tile and
+                        leaves ENABLE; disabled tiles stay clear under traffic
+``clear_request_reset`` word 0 of every tile filled from the reset table, then ``rst_n``
+                        falling in each cycle from four before to three after the take T
+                        of a CTRL write with CLEAR, so that the reset reaches the ``clk``
+                        domain from T - 2 to T + 5, the request cycle T + 1 included.
+                        Each time ``s_axis_vis_tready`` must stay low after the reset
+                        exactly as long as after a reset alone, the registers read their
+                        reset values and a drain sends only zero words
+======================= =================================================================
+
+No port shows T, so ``clear_request_reset`` first runs a whole clear and
+places T three cycles before ``s_axis_vis_tready`` fell, as the cycle table
+of the clear gives (specification, section 9.6). ``pclk`` runs ten ``clk``
+cycles a period, so every access starts in the same ``clk`` phase and T lies
+as far from psel in each later write. Through the two-flop synchronizer the
+reset acts two cycles after the cycle in which ``rst_n`` falls, which a
+probe in a copy of the testbench confirmed: ``rst_n`` falling in T - 1 put
+the reset in the request cycle, and falling in T - 2 put it in T itself, so
+that the write had no effect. All eight writes ended with ``apb_pslverr``,
+because the ``pclk`` side sees the reset before the acknowledge returns. The
+case adds 28,182 cycles to the twelfth run, which then takes 562,066. It
+failed on two copies of the RTL with a fault put in by hand. With the clear
+address not reset, ``s_axis_vis_tready`` stayed low for 258, 257 and 256
+cycles after ``rst_n`` in T + 1 to T + 3, against 259 after a reset alone.
+With the request register not reset and a request that also restarts the
+clear address, it stayed low for 260 cycles in T - 1.
 
 The unit tests of the control and pause gain a clear case each. The pause
 test checks, cycle by cycle against the interface's timing, the request one
@@ -461,13 +485,21 @@ Mutant                       Edit                                               
 ============================ ==================================================== =========================
 
 ``request_no_reset`` first survived both the bench and the unit tests. The
-reset also sets the clear flag, so a request held through a reset only sets
-a flag that is already set, and no port shows it unless the reset reaches
-the ``clk`` domain in the one cycle in which the request register holds a
-request. The pause unit test now times ``rst_n`` to fall up to four cycles
-before a CLEAR write is served, so that one reset lands on that cycle, fails
-if none does, and checks the request in every cycle out of reset. The
-mutant is caught there and by no bench case.
+mutant keeps a request through a reset that reaches the ``clk`` domain in
+the one cycle in which the request register holds it, and the request then
+stands in the first cycle after the reset. The reset has set the clear flag
+and zeroed the clear address for that cycle, so the request sets a flag
+that is already set, and the address counts under the flag alone. From the
+next cycle the register follows the CTRL writes again, and none is served
+until the handshake has restarted. The mutant therefore changes no output.
+``clear_request_reset`` places the reset on that cycle (T - 1 above). Runs
+of it and of ``clear_reset`` on the mutant gave every output the same value
+in every cycle as on the RTL, while a probe in a copy of the testbench saw
+the request held through the reset. The pause unit test times ``rst_n`` to
+fall up to four cycles before a CLEAR write is served, fails if no reset
+lands on the request, and checks the request register in every cycle out of
+reset, so the mutant is caught there. No bench case can catch it, because
+the bench reaches no signal inside the slice.
 
 The sign-off command's own draw on the fix's configuration, on the patched
 RTL and the copy's bench, caught 28 of 30 mutants (20 of 20 in control

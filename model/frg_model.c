@@ -293,11 +293,11 @@ static void apply_beat(frg_model *m, const frg_beat *beat)
         m->open = 0;
 }
 
-/* A beat waits while the pause or a drain request holds the lanes, unless it
-   continues a baseline that has already started. */
+/* A beat waits while the pause, a drain request or a clear holds the lanes,
+   unless it continues a baseline that has already started. */
 static int must_hold(const frg_model *m, const frg_beat *beat)
 {
-    if (!m->pause && !m->drain_pending)
+    if (!m->pause && !m->drain_pending && !m->clearing)
         return 0;
     return beat->header || !m->open || !m->started;
 }
@@ -328,8 +328,12 @@ void frg_reset(frg_model *m)
     m->enable = FRG_ENABLE_ALL;
 }
 
+/* The input is not ready during a clear, so a beat that arrives finds it
+   over. */
 int frg_stream(frg_model *m, const frg_beat *beat)
 {
+    if (m->clearing)
+        frg_clear_end(m);
     m->settled = 0;
 
     if (m->queue_length > 0 || must_hold(m, beat)) {
@@ -347,9 +351,9 @@ uint32_t frg_status(const frg_model *m)
     int running = m->open && m->started;
     uint32_t status = m->baselines << 8;
 
-    if (m->drain_pending)
+    if (m->drain_pending || m->clearing)
         status |= FRG_STATUS_BUSY;
-    if (!running && !m->drain_pending)
+    if (!running && !m->drain_pending && !m->clearing)
         status |= FRG_STATUS_IDLE;
     if (m->pause && !running)
         status |= FRG_STATUS_PAUSED;
@@ -360,10 +364,47 @@ int frg_settle(frg_model *m)
 {
     uint32_t wanted = FRG_STATUS_PAUSED | FRG_STATUS_IDLE;
 
+    if (m->clearing)
+        frg_clear_end(m);
     if ((frg_status(m) & wanted) != wanted)
         return -1;
     m->settled = 1;
     return 0;
+}
+
+/* ----------------------------------------------------------------------------
+ * Clear on request
+ * ---------------------------------------------------------------------------- */
+
+/* Paused and idle as STATUS shows them when the write is taken. With the
+   pause in effect and no baseline open, the lanes, tiles and geometry unit
+   may still be busy until a poll has seen IDLE. */
+int frg_clear_starts(const frg_model *m)
+{
+    uint32_t wanted = FRG_STATUS_PAUSED | FRG_STATUS_IDLE;
+
+    if ((frg_status(m) & wanted) != wanted)
+        return 0;
+    return m->settled ? 1 : -1;
+}
+
+static void start_clear(frg_model *m)
+{
+    memset(m->tile_i, 0, sizeof m->tile_i);
+    memset(m->tile_q, 0, sizeof m->tile_q);
+    m->clearing = 1;
+    m->settled = 0;
+}
+
+/* Nothing starts during a clear, so the slice is idle again at its end and
+   still paused unless a CTRL write cleared the pause meanwhile. */
+void frg_clear_end(frg_model *m)
+{
+    if (!m->clearing)
+        return;
+    m->clearing = 0;
+    m->settled = m->pause && !m->drain_pending;
+    release_queue(m);
 }
 
 static int facet_field(uint32_t address, int *facet, uint32_t *offset)
@@ -379,13 +420,23 @@ int frg_apb_write(frg_model *m, uint32_t address, uint32_t data)
 {
     int facet;
     uint32_t offset;
-    int table_open = m->pause && m->settled && !m->drain_pending;
+    int table_open = m->pause && m->settled && !m->drain_pending && !m->clearing;
 
     address &= 0xFFCu;
 
     /* control */
     if (address == FRG_REG_CTRL) {
         int was_paused = m->pause;
+
+        /* CLEAR is judged on the state before the write's other fields act */
+        if (data & FRG_CTRL_CLEAR) {
+            int starts = frg_clear_starts(m);
+
+            if (starts < 0)
+                return -1;
+            if (starts)
+                start_clear(m);
+        }
 
         m->pause = (data & FRG_CTRL_PAUSE) != 0;
         if (data & FRG_CTRL_DRAIN) {
@@ -480,7 +531,11 @@ int frg_drain(frg_model *m, uint32_t beats[FRG_DRAIN_BEATS][4])
 {
     unsigned n;
 
-    if (!m->drain_pending || (m->open && m->started) || m->queue_length > 0)
+    if (m->clearing)
+        frg_clear_end(m);
+
+    /* beats held by the request start after the drain */
+    if (!m->drain_pending || (m->open && m->started))
         return -1;
 
     for (n = 0; n < FRG_DRAIN_BEATS; n++) {

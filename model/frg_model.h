@@ -37,6 +37,7 @@
 
 #define FRG_CTRL_PAUSE        0x1u
 #define FRG_CTRL_DRAIN        0x2u
+#define FRG_CTRL_CLEAR        0x4u
 #define FRG_STATUS_BUSY       0x1u
 #define FRG_STATUS_IDLE       0x2u
 #define FRG_STATUS_PAUSED     0x4u
@@ -105,6 +106,9 @@ typedef struct {
        after which the slice may be busy again */
     int settled;
 
+    /* a clear on request has started and nothing has yet waited for its end */
+    int clearing;
+
     /* tiles */
     int32_t tile_i[FRG_FACETS][FRG_TILE_WORDS];
     int32_t tile_q[FRG_FACETS][FRG_TILE_WORDS];
@@ -145,7 +149,11 @@ void        frg_geometry(const frg_facet_regs *facet, uint32_t ratio,
  *
  * Functions that return int give 0 on success. frg_apb_write and
  * frg_apb_read return the expected apb_pslverr. The others return -1 when
- * the requested operation has no outcome that the model can predict.
+ * the requested operation has no outcome that the model can predict, and so
+ * does frg_apb_write for a CTRL write with CLEAR that finds the slice paused
+ * before a poll has shown it idle. frg_clear_starts gives 1 when such a
+ * write now starts a clear, 0 when it is ignored and -1 when that is not
+ * known.
  * ---------------------------------------------------------------------------- */
 
 void     frg_reset(frg_model *m);
@@ -155,5 +163,7 @@ int      frg_apb_read(const frg_model *m, uint32_t address, uint32_t *data);
 uint32_t frg_status(const frg_model *m);
 int      frg_settle(frg_model *m);
 int      frg_drain(frg_model *m, uint32_t beats[FRG_DRAIN_BEATS][4]);
+int      frg_clear_starts(const frg_model *m);
+void     frg_clear_end(frg_model *m);
 
 #endif

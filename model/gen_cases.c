@@ -26,6 +26,8 @@ enum {
     OP_CUT       = 0x0A,
     OP_CHOICE    = 0x0B,
     OP_SWEEP_END = 0x0C,
+    OP_CLEAR_END = 0x0D,
+    OP_CLEAR_RST = 0x0E,
     OP_END       = 0xFF
 };
 
@@ -50,6 +52,26 @@ enum {
 #define HELD_BEATS_MAX 4u
 
 #define FULL_MASK 0xFFFFFFFFu
+
+/* Third payload word of a CTRL write that starts a clear: the testbench
+   must see the clear at s_axis_vis_tready, and for exactly its length when
+   no drain follows it at once */
+#define CLEAR_SEEN  0x1u
+#define CLEAR_EXACT 0x2u
+
+/* The clear runs 256 cycles from two cycles after the write is taken, so it
+   is over this long after the write completes. */
+#define CLEAR_START_CYCLES 2u
+#define CLEAR_CYCLES       256u
+#define CLEAR_WAIT_CYCLES  300u
+
+/* An access takes about 70 cycles, so three after the write that started a
+   clear are still inside it. */
+#define CLEAR_ACCESSES_MAX 3u
+
+/* Argument bit of a timed reset without the CTRL write, which measures the
+   post-reset clear alone */
+#define CLEAR_RST_ALONE 0x100u
 
 /* ----------------------------------------------------------------------------
  * Writer
@@ -81,6 +103,8 @@ typedef struct {
     frg_model *model;
     uint64_t rng;
     case_counts counts;
+    unsigned clear_accesses;
+    int clear_exact;
 } case_writer;
 
 static frg_model case_model;
@@ -210,13 +234,51 @@ static void send_random_baseline(case_writer *w, unsigned channels)
     send_baseline(w, uvw, channels);
 }
 
+/* Accesses that the scenario places inside a clear must fit in it */
+static void count_clear_access(case_writer *w)
+{
+    if (!w->model->clearing) {
+        w->clear_accesses = 0;
+        w->clear_exact = 0;
+        return;
+    }
+    if (++w->clear_accesses > CLEAR_ACCESSES_MAX)
+        fail(w, "more accesses inside a clear than fit in it");
+}
+
+/* The FIFO must have room when the clear starts, or s_axis_vis_tready would
+   not show it. */
+static uint32_t clear_watch(case_writer *w, uint32_t address, uint32_t data)
+{
+    int control = (address & 0xFFCu) == FRG_REG_CTRL;
+
+    if (control && (data & FRG_CTRL_DRAIN) && w->model->clearing && w->clear_exact)
+        fail(w, "a drain requested inside a clear whose length is checked");
+    if (!control || !(data & FRG_CTRL_CLEAR))
+        return 0;
+    if (frg_clear_starts(w->model) < 0)
+        fail(w, "CLEAR written before a poll has shown the slice idle");
+    if (frg_clear_starts(w->model) == 0)
+        return 0;
+    if (w->model->queue_length >= HELD_BEATS_MAX)
+        fail(w, "a full FIFO would hide the clear");
+    if (data & FRG_CTRL_DRAIN)
+        return CLEAR_SEEN;
+    w->clear_exact = 1;
+    return CLEAR_SEEN | CLEAR_EXACT;
+}
+
 static void write_checked(case_writer *w, uint32_t address, uint32_t data, int expected_error)
 {
-    int error = frg_apb_write(w->model, address, data);
+    uint32_t watch;
+    int error;
 
+    count_clear_access(w);
+    watch = clear_watch(w, address, data);
+    error = frg_apb_write(w->model, address, data);
     if (error != expected_error)
         fail(w, "register write outcome differs from the scenario");
-    emit_simple(w, OP_APB_WRITE, address & 0xFFFu, data, (uint32_t)error, 0);
+    emit_simple(w, OP_APB_WRITE, address & 0xFFFu, data, (uint32_t)error, watch);
     w->counts.writes++;
 }
 
@@ -233,7 +295,10 @@ static void write_rejected(case_writer *w, uint32_t address, uint32_t data)
 static void read_reg(case_writer *w, uint32_t address, uint32_t mask)
 {
     uint32_t data;
-    int error = frg_apb_read(w->model, address, &data);
+    int error;
+
+    count_clear_access(w);
+    error = frg_apb_read(w->model, address, &data);
 
     emit_simple(w, OP_APB_READ, address & 0xFFFu, data & mask, error ? 0u : mask, (uint32_t)error);
     w->counts.reads++;
@@ -294,15 +359,18 @@ static void request_drain(case_writer *w, uint32_t ctrl)
 
 static void drain(case_writer *w, uint32_t ctrl)
 {
+    uint32_t watch;
     unsigned n;
 
     ctrl |= FRG_CTRL_DRAIN;
+    count_clear_access(w);
+    watch = clear_watch(w, FRG_REG_CTRL, ctrl);
     if (frg_apb_write(w->model, FRG_REG_CTRL, ctrl) != 0)
         fail(w, "drain request refused");
     if (frg_drain(w->model, drain_beats) != 0)
-        fail(w, "drain with a baseline open or beats waiting");
+        fail(w, "drain with a baseline open");
 
-    emit_simple(w, OP_DRAIN, 0, ctrl, 0, 0);
+    emit_simple(w, OP_DRAIN, 0, ctrl, watch, 0);
     for (n = 0; n < FRG_DRAIN_BEATS; n++)
         emit(w, OP_EXPECT, 0, drain_beats[n]);
     w->counts.drains++;
@@ -1518,6 +1586,725 @@ static void case_enable_presetn(case_writer *w)
 }
 
 /* ----------------------------------------------------------------------------
+ * Clear on request
+ * ---------------------------------------------------------------------------- */
+
+static void read_ctrl(case_writer *w)
+{
+    read_reg(w, FRG_REG_CTRL, FULL_MASK);
+}
+
+static void clear_tiles(case_writer *w, uint32_t ctrl)
+{
+    if (frg_clear_starts(w->model) != 1)
+        fail(w, "the clear would not start");
+    write_reg(w, FRG_REG_CTRL, ctrl | FRG_CTRL_CLEAR);
+    if (!w->model->clearing)
+        fail(w, "the clear did not start");
+}
+
+static void clear_ignored(case_writer *w, uint32_t ctrl)
+{
+    if (frg_clear_starts(w->model) != 0)
+        fail(w, "the clear would not be ignored");
+    write_reg(w, FRG_REG_CTRL, ctrl | FRG_CTRL_CLEAR);
+}
+
+static void wait_clear(case_writer *w)
+{
+    if (!w->model->clearing)
+        fail(w, "no clear to wait for");
+    wait_cycles(w, CLEAR_WAIT_CYCLES);
+    frg_clear_end(w->model);
+}
+
+/* Rows 0 and 1 of zero put every channel of a facet into one cell, and a
+   slow phase row turns its phasor from channel to channel. */
+static void cell_table(case_writer *w, facet_setup table[FRG_FACETS], const int32_t cell[FRG_FACETS][2])
+{
+    int f;
+
+    clear_table(table);
+    for (f = 0; f < FRG_FACETS; f++) {
+        table[f].coeff[2][0] = random_between(w, -167772, 167772);
+        table[f].coeff[2][1] = random_between(w, -167772, 167772);
+        table[f].ou = -cell[f][0];
+        table[f].ov = -cell[f][1];
+    }
+}
+
+static const int32_t word0_cells[FRG_FACETS][2] = {
+    { 0, 0 }, { 0, 0 }, { 0, 0 }, { 0, 0 }, { 0, 0 }, { 0, 0 }, { 0, 0 }, { 0, 0 }
+};
+
+/* Words 0, 255, 243, 15, 136, 240, 254 and 1 */
+static const int32_t far_cells[FRG_FACETS][2] = {
+    { 0, 0 }, { 15, 15 }, { 3, 15 }, { 15, 0 }, { 8, 8 }, { 0, 15 }, { 14, 15 }, { 1, 0 }
+};
+
+static int word_filled(const frg_model *m, int f, unsigned word)
+{
+    return m->tile_i[f][word] != 0 || m->tile_q[f][word] != 0;
+}
+
+/* A clear is seen only where the tiles hold data before it */
+static void expect_word(case_writer *w, unsigned word)
+{
+    int f;
+
+    for (f = 0; f < FRG_FACETS; f++)
+        if (!word_filled(w->model, f, word))
+            fail(w, "a tile holds no data in a word that the clear must reach");
+}
+
+static void expect_cells(case_writer *w, const int32_t cell[FRG_FACETS][2])
+{
+    int f;
+
+    for (f = 0; f < FRG_FACETS; f++)
+        if (!word_filled(w->model, f, (unsigned)(cell[f][1] * FRG_TILE_SIDE + cell[f][0])))
+            fail(w, "a facet's cell holds no data before the clear");
+}
+
+static void expect_spread(case_writer *w, unsigned words)
+{
+    unsigned word, filled;
+    int f;
+
+    for (f = 0; f < FRG_FACETS; f++) {
+        filled = 0;
+        for (word = 0; word < FRG_TILE_WORDS; word++)
+            filled += (unsigned)word_filled(w->model, f, word);
+        if (filled < words)
+            fail(w, "a tile holds data in too few words before the clear");
+    }
+}
+
+static void expect_drained(case_writer *w, int zero)
+{
+    unsigned n, k, set = 0;
+
+    for (n = 0; n < FRG_DRAIN_BEATS; n++)
+        for (k = 0; k < 4; k++)
+            set |= drain_beats[n][k];
+    if ((set == 0) != zero)
+        fail(w, zero ? "a drain after a clear sends data" : "a drain without a clear sends only zeros");
+}
+
+/* Short baselines at random uvw land in many cells of every tile */
+static void send_spread(case_writer *w, unsigned baselines)
+{
+    unsigned n;
+
+    for (n = 0; n < baselines; n++)
+        send_random_baseline(w, 4);
+}
+
+/* Every tile holds data across its words and in word 0, which the clear
+   writes in its first cycle. */
+static void fill_tiles(case_writer *w, facet_setup table[FRG_FACETS], unsigned fast_facets)
+{
+    int n;
+
+    realistic_table(w, table, fast_facets);
+    load_table(w, table, 429497u);
+    resume(w);
+    for (n = 0; n < 4; n++)
+        send_random_baseline(w, 32);
+    send_spread(w, 48);
+    send_random_baseline(w, 256);
+
+    pause_at_boundary(w);
+    cell_table(w, table, word0_cells);
+    load_table(w, table, 300000u);
+    resume(w);
+    send_random_baseline(w, 32);
+    send_random_baseline(w, 64);
+    pause_at_boundary(w);
+    poll_idle(w);
+    expect_word(w, 0);
+    expect_spread(w, 16);
+}
+
+static void case_clear_word0(case_writer *w)
+{
+    facet_setup table[FRG_FACETS];
+
+    fill_tiles(w, table, 0x41u);
+    read_status(w);
+    read_counters(w);
+
+    /* the pause kept, and the state during and after the clear */
+    clear_tiles(w, FRG_CTRL_PAUSE);
+    read_status(w);
+    read_ctrl(w);
+    write_rejected(w, FRG_REG_RATIO, 0x0ABCDEu);
+    poll_idle(w);
+    read_status(w);
+    read_ctrl(w);
+    read_counters(w);
+    read_table_sample(w);
+    read_enable(w);
+    drain(w, FRG_CTRL_PAUSE);
+    expect_drained(w, 1);
+
+    /* word 0 filled again, cleared with the unused bits set, then added to
+       from zero */
+    resume(w);
+    send_random_baseline(w, 32);
+    send_random_baseline(w, 4);
+    pause_at_boundary(w);
+    poll_idle(w);
+    expect_word(w, 0);
+    clear_tiles(w, 0xFFFFFFF9u);
+    read_ctrl(w);
+    wait_clear(w);
+    resume(w);
+    send_random_baseline(w, 64);
+    send_random_baseline(w, 32);
+    settle_stream(w);
+    drain(w, 0);
+    expect_drained(w, 0);
+    read_counters(w);
+    read_status(w);
+}
+
+static void case_clear_ignored(case_writer *w)
+{
+    facet_setup table[FRG_FACETS];
+    int32_t uvw[3];
+    int n;
+
+    realistic_table(w, table, 0x18u);
+    load_table(w, table, 429497u);
+    resume(w);
+    send_random_baseline(w, 64);
+
+    /* not paused, so PAUSED is 0 */
+    clear_ignored(w, 0);
+    read_ctrl(w);
+    send_random_baseline(w, 32);
+    send_random_baseline(w, 128);
+
+    /* the pause set by the same write while a baseline runs */
+    random_uvw(w, uvw);
+    send_header(w, uvw, 0);
+    send_data(w, 16, 0, 0, 0);
+    clear_ignored(w, FRG_CTRL_PAUSE);
+    read_ctrl(w);
+    send_data(w, 16, 1, 0, 0);
+    poll_idle(w);
+    read_status(w);
+    drain(w, FRG_CTRL_PAUSE);
+    expect_drained(w, 0);
+
+    /* paused with a baseline open, so PAUSED is 0 */
+    resume(w);
+    send_random_baseline(w, 32);
+    random_uvw(w, uvw);
+    send_header(w, uvw, 0);
+    send_data(w, 5, 0, 0, 0);
+    settle_stream(w);
+    write_reg(w, FRG_REG_CTRL, FRG_CTRL_PAUSE);
+    clear_ignored(w, FRG_CTRL_PAUSE);
+    read_status(w);
+    read_ctrl(w);
+    send_data(w, 3, 1, 0, 0);
+    poll_idle(w);
+    drain(w, FRG_CTRL_PAUSE);
+    expect_drained(w, 0);
+
+    /* a drain running, so IDLE is 0 */
+    resume(w);
+    for (n = 0; n < 3; n++)
+        send_random_baseline(w, 32);
+    pause_at_boundary(w);
+    poll_idle(w);
+    request_drain(w, FRG_CTRL_PAUSE);
+    clear_ignored(w, FRG_CTRL_PAUSE);
+    read_ctrl(w);
+    drain(w, FRG_CTRL_PAUSE);
+    expect_drained(w, 0);
+    read_ctrl(w);
+
+    /* a clear running, so IDLE is 0 and the clear keeps its length */
+    resume(w);
+    for (n = 0; n < 3; n++)
+        send_random_baseline(w, 32);
+    pause_at_boundary(w);
+    poll_idle(w);
+    clear_tiles(w, FRG_CTRL_PAUSE);
+    clear_ignored(w, FRG_CTRL_PAUSE);
+    read_ctrl(w);
+    read_status(w);
+    poll_idle(w);
+    resume(w);
+    send_random_baseline(w, 32);
+    send_random_baseline(w, 64);
+    settle_stream(w);
+    drain(w, 0);
+    read_counters(w);
+    read_status(w);
+}
+
+static void case_clear_drain(case_writer *w)
+{
+    facet_setup table[FRG_FACETS];
+    int32_t uvw[3];
+    int n;
+
+    /* CLEAR and DRAIN in one write */
+    fill_tiles(w, table, 0x12u);
+    drain(w, FRG_CTRL_PAUSE | FRG_CTRL_CLEAR);
+    expect_drained(w, 1);
+    read_ctrl(w);
+    read_status(w);
+    read_counters(w);
+
+    /* CTRL and STATUS while the clear runs and the drain waits */
+    resume(w);
+    send_random_baseline(w, 32);
+    send_random_baseline(w, 64);
+    pause_at_boundary(w);
+    poll_idle(w);
+    expect_word(w, 0);
+    request_drain(w, FRG_CTRL_PAUSE | FRG_CTRL_CLEAR);
+    read_ctrl(w);
+    read_status(w);
+    drain(w, FRG_CTRL_PAUSE);
+    expect_drained(w, 1);
+
+    /* the pause cleared by the same write, a baseline waiting for the drain */
+    resume(w);
+    send_random_baseline(w, 32);
+    pause_at_boundary(w);
+    random_uvw(w, uvw);
+    send_header(w, uvw, 0);
+    send_data(w, 1, 1, 0, 0);
+    poll_idle(w);
+    drain(w, FRG_CTRL_CLEAR);
+    expect_drained(w, 1);
+    send_random_baseline(w, 32);
+    settle_stream(w);
+    drain(w, 0);
+    expect_drained(w, 0);
+
+    /* not paused, so the drain alone acts */
+    for (n = 0; n < 3; n++)
+        send_random_baseline(w, 32);
+    settle_stream(w);
+    drain(w, FRG_CTRL_CLEAR);
+    expect_drained(w, 0);
+    read_ctrl(w);
+    read_counters(w);
+    read_status(w);
+}
+
+static void case_clear_waiting(case_writer *w)
+{
+    facet_setup table[FRG_FACETS];
+    int32_t uvw[3];
+    int n;
+
+    /* one cell a facet, in the first and last rows of the tiles */
+    cell_table(w, table, far_cells);
+    load_table(w, table, 429497u);
+    resume(w);
+    send_random_baseline(w, 64);
+    send_random_baseline(w, 32);
+    pause_at_boundary(w);
+
+    /* two baselines waiting in the FIFO */
+    random_uvw(w, uvw);
+    send_header(w, uvw, 0);
+    send_data(w, 1, 1, 0, 0);
+    random_uvw(w, uvw);
+    send_header(w, uvw, 0);
+    poll_idle(w);
+    expect_cells(w, far_cells);
+    read_status(w);
+
+    /* the same write clears the pause, and nothing starts until the end */
+    clear_tiles(w, 0);
+    read_status(w);
+    read_ctrl(w);
+    write_rejected(w, FRG_REG_M(1, 2, 0), 0x001234u);
+    send_data(w, 2, 1, 0, 0);
+    send_random_baseline(w, 32);
+    settle_stream(w);
+    read_status(w);
+    read_reg(w, FRG_REG_M(1, 2, 0), FULL_MASK);
+    drain(w, 0);
+    expect_drained(w, 0);
+
+    /* spread facets, one baseline waiting with part of its data */
+    pause_at_boundary(w);
+    realistic_table(w, table, 0x81u);
+    load_table(w, table, 429497u);
+    resume(w);
+    for (n = 0; n < 3; n++)
+        send_random_baseline(w, 32);
+    send_spread(w, 48);
+    pause_at_boundary(w);
+    random_uvw(w, uvw);
+    send_header(w, uvw, 0);
+    send_data(w, 2, 0, 0, 0);
+    poll_idle(w);
+    expect_spread(w, 16);
+    clear_tiles(w, 0);
+    send_data(w, 6, 1, 0, 0);
+    send_random_baseline(w, 32);
+    send_random_baseline(w, 64);
+    settle_stream(w);
+    drain(w, 0);
+    expect_drained(w, 0);
+    read_counters(w);
+    read_status(w);
+}
+
+/* Each clear of the sweep is followed by a write of new_value whose take
+   lands from first to last cycles after that of the CTRL write. The slice
+   is left paused and idle with old_value in the register. */
+static void clear_edge(case_writer *w, uint32_t address, uint32_t old_value, uint32_t new_value, uint32_t first,
+                       uint32_t last)
+{
+    uint32_t points = last - first + 1u;
+
+    poll_idle(w);
+    write_reg(w, address, old_value);
+    if (frg_apb_write(w->model, FRG_REG_CTRL, FRG_CTRL_PAUSE | FRG_CTRL_CLEAR) != 0 || !w->model->clearing)
+        fail(w, "the sweep's clears would not start");
+    frg_clear_end(w->model);
+
+    emit_simple(w, OP_CLEAR_END, address & 0xFFFu, old_value, new_value, first | (last << 16));
+    w->counts.writes += 5u * points;
+    w->counts.reads += 3u * points;
+    w->counts.polls += points;
+    w->counts.wait_cycles += CLEAR_WAIT_CYCLES * points;
+
+    poll_idle(w);
+    read_reg(w, address, FULL_MASK);
+}
+
+static void case_clear_edge(case_writer *w)
+{
+    facet_setup table[FRG_FACETS];
+    uint32_t end = CLEAR_START_CYCLES + CLEAR_CYCLES;
+    uint32_t most = 0;
+    int f, dropping = -1;
+    int n;
+
+    realistic_table(w, table, 0x0Au);
+    load_table(w, table, 429497u);
+    resume(w);
+    for (n = 0; n < 4; n++)
+        send_random_baseline(w, 32);
+    send_random_baseline(w, 256);
+    pause_at_boundary(w);
+    poll_idle(w);
+    read_counters(w);
+    for (f = 0; f < FRG_FACETS; f++) {
+        if (w->model->facet[f].drops > most) {
+            most = w->model->facet[f].drops;
+            dropping = f;
+        }
+    }
+    if (dropping < 0)
+        fail(w, "no facet dropped, so a DROPS write cannot show");
+
+    /* guarded writes inside the clear */
+    clear_tiles(w, FRG_CTRL_PAUSE);
+    write_rejected(w, FRG_REG_RATIO, 0x000777u);
+    write_rejected(w, FRG_REG_DROPS(dropping), 0);
+    write_rejected(w, FRG_REG_ENABLE, 0x0Fu);
+    poll_idle(w);
+    read_reg(w, FRG_REG_RATIO, FULL_MASK);
+    read_reg(w, FRG_REG_DROPS(dropping), FULL_MASK);
+    read_enable(w);
+
+    /* one write in each cycle around the end of the clear */
+    clear_edge(w, FRG_REG_RATIO, w->model->ratio, 0x05A5A5u, end - 8u, end + 7u);
+    clear_edge(w, FRG_REG_ENABLE, FRG_ENABLE_ALL, 0x5Au, end - 2u, end + 1u);
+    read_status(w);
+
+    /* the table opens again once the clear has ended */
+    write_reg(w, FRG_REG_RATIO, 380000u);
+    read_reg(w, FRG_REG_RATIO, FULL_MASK);
+    drain(w, FRG_CTRL_PAUSE);
+    expect_drained(w, 1);
+    resume(w);
+    for (n = 0; n < 3; n++)
+        send_random_baseline(w, 32);
+    settle_stream(w);
+    drain(w, 0);
+    expect_drained(w, 0);
+    read_counters(w);
+    read_status(w);
+}
+
+/* rst_n falls this many cycles after the CTRL write completes, from the
+   clear's first words to its last */
+static const uint32_t clear_reset_delay[4] = { 0, 70, 150, 210 };
+
+static void case_clear_reset(case_writer *w)
+{
+    facet_setup table[FRG_FACETS];
+    unsigned point;
+    int n;
+
+    /* rst_n alone at points through the clear, once with a drain waiting */
+    for (point = 0; point < 4; point++) {
+        realistic_table(w, table, 0x42u);
+        load_table(w, table, 429497u);
+        write_enable(w, 0x7Eu);
+        resume(w);
+        send_random_baseline(w, 32);
+        send_random_baseline(w, 64);
+        pause_at_boundary(w);
+        poll_idle(w);
+        if (point == 2)
+            request_drain(w, FRG_CTRL_PAUSE | FRG_CTRL_CLEAR);
+        else
+            clear_tiles(w, FRG_CTRL_PAUSE);
+        wait_cycles(w, clear_reset_delay[point]);
+        reset(w, RESET_CLK, RESET_MINIMUM);
+        check_reset_values(w);
+        read_enable(w);
+        poll_idle(w);
+        read_status(w);
+        drain(w, FRG_CTRL_PAUSE);
+        expect_drained(w, 1);
+    }
+
+    realistic_table(w, table, 0x42u);
+    load_table(w, table, 429497u);
+    resume(w);
+    for (n = 0; n < 3; n++)
+        send_random_baseline(w, 32);
+    send_random_baseline(w, 64);
+    pause_at_boundary(w);
+    poll_idle(w);
+
+    /* presetn alone leaves the clear to run to its end */
+    clear_tiles(w, FRG_CTRL_PAUSE);
+    wait_cycles(w, 50);
+    reset(w, RESET_APB, RESET_MINIMUM);
+    read_ctrl(w);
+    poll_idle(w);
+    read_status(w);
+    read_table_sample(w);
+    drain(w, FRG_CTRL_PAUSE);
+    expect_drained(w, 1);
+    resume(w);
+    send_random_baseline(w, 32);
+    send_random_baseline(w, 96);
+    settle_stream(w);
+    drain(w, 0);
+    expect_drained(w, 0);
+    read_counters(w);
+    read_status(w);
+}
+
+/* rst_n falls offset clk cycles from the take of a CTRL write with CLEAR,
+   or alone. The write may or may not have landed, and the reset leaves the
+   same state either way. */
+static void timed_reset(case_writer *w, int with_write, int offset)
+{
+    if (with_write && frg_clear_starts(w->model) != 1)
+        fail(w, "the clear under the reset would not start");
+    if (with_write)
+        emit_simple(w, OP_CLEAR_RST, (uint32_t)offset & 0xFFu, FRG_CTRL_PAUSE | FRG_CTRL_CLEAR, 0, 0);
+    else
+        emit_simple(w, OP_CLEAR_RST, CLEAR_RST_ALONE, 0, 0, 0);
+    w->counts.writes += (unsigned long)with_write;
+    w->counts.resets++;
+    w->counts.reset_ns += 40u;
+    w->counts.wait_cycles += CLEAR_WAIT_CYCLES;
+    w->counts.channels += (unsigned long)w->model->channels;
+    frg_reset(w->model);
+}
+
+/* The table at its reset value sends every channel to word 0 of every tile */
+static void fill_word0(case_writer *w)
+{
+    resume(w);
+    send_random_baseline(w, 32);
+    pause_at_boundary(w);
+    poll_idle(w);
+    expect_word(w, 0);
+}
+
+/* rst_n falls from four cycles before the take to three after it. Through
+   the two-flop synchronizer the reset then reaches the clk domain from two
+   cycles before the take to five after, which holds the cycle in which the
+   request register holds the request and the clear's first words. */
+#define REQUEST_RESET_FIRST (-4)
+#define REQUEST_RESET_LAST  3
+
+static void case_clear_request_reset(case_writer *w)
+{
+    int offset;
+
+    /* word 0 filled from the reset table and drained as gridded */
+    fill_word0(w);
+    drain(w, FRG_CTRL_PAUSE);
+    expect_drained(w, 0);
+
+    /* a clear that runs whole gives the take, and a reset alone the length
+       of the post-reset clear */
+    poll_idle(w);
+    clear_tiles(w, FRG_CTRL_PAUSE);
+    wait_clear(w);
+    poll_idle(w);
+    timed_reset(w, 0, 0);
+    poll_idle(w);
+
+    for (offset = REQUEST_RESET_FIRST; offset <= REQUEST_RESET_LAST; offset++) {
+        fill_word0(w);
+        timed_reset(w, 1, offset);
+        check_reset_values(w);
+        read_enable(w);
+        poll_idle(w);
+        read_status(w);
+        drain(w, FRG_CTRL_PAUSE);
+        expect_drained(w, 1);
+    }
+
+    /* gridding after the last reset */
+    fill_word0(w);
+    read_status(w);
+    read_counters(w);
+    drain(w, FRG_CTRL_PAUSE);
+    expect_drained(w, 0);
+}
+
+/* The write also clears PAUSE, so CTRL shows whether it landed, and it
+   must land whole or not at all. */
+static void cut_clear_point(case_writer *w, int32_t offset_tenths)
+{
+    write_reg(w, FRG_REG_CTRL, FRG_CTRL_PAUSE);
+    poll_idle(w);
+    write_cut_by_presetn(w, FRG_REG_CTRL, FRG_CTRL_CLEAR, offset_tenths, 40);
+}
+
+static void clear_presetn_tail(case_writer *w)
+{
+    int n;
+
+    write_reg(w, FRG_REG_CTRL, FRG_CTRL_PAUSE);
+    poll_idle(w);
+    read_status(w);
+    drain(w, FRG_CTRL_PAUSE);
+    resume(w);
+    for (n = 0; n < 3; n++)
+        send_random_baseline(w, 32);
+    send_random_baseline(w, 96);
+    settle_stream(w);
+    drain(w, 0);
+    read_counters(w);
+    read_status(w);
+}
+
+static void case_clear_presetn(case_writer *w)
+{
+    facet_setup table[FRG_FACETS];
+    int32_t offset;
+    int n;
+
+    realistic_table(w, table, 0x24u);
+    load_table(w, table, 429497u);
+    resume(w);
+    for (n = 0; n < 3; n++)
+        send_random_baseline(w, 32);
+    send_random_baseline(w, 64);
+    pause_at_boundary(w);
+
+    /* presetn at its minimum from the pclk cycle before psel to past the
+       end of the write */
+    for (offset = -120; offset <= 750; offset += 29)
+        cut_clear_point(w, offset);
+    sweep_end(w, "on");
+
+    /* presetn in 0.2 ns steps across the pclk edge that raises the request */
+    for (offset = 175; offset <= 225; offset += 2)
+        cut_clear_point(w, offset);
+    sweep_end(w, "on");
+
+    /* tiles refilled from a known clear, then drained after one cut write */
+    write_reg(w, FRG_REG_CTRL, FRG_CTRL_PAUSE);
+    poll_idle(w);
+    clear_tiles(w, FRG_CTRL_PAUSE);
+    wait_clear(w);
+    resume(w);
+    for (n = 0; n < 3; n++)
+        send_random_baseline(w, 32);
+    send_spread(w, 48);
+    pause_at_boundary(w);
+    poll_idle(w);
+    expect_spread(w, 16);
+    write_cut_by_presetn(w, FRG_REG_CTRL, FRG_CTRL_CLEAR, 250, 40);
+    branch_to_end(w, FRG_REG_CTRL, &landed_model, clear_presetn_tail);
+}
+
+static void case_clear_enable(case_writer *w)
+{
+    facet_setup table[FRG_FACETS];
+    int n;
+
+    /* every tile filled, then facets 0, 1, 6 and 7 disabled */
+    realistic_table(w, table, 0x99u);
+    load_table(w, table, 429497u);
+    resume(w);
+    for (n = 0; n < 3; n++)
+        send_random_baseline(w, 32);
+    send_spread(w, 48);
+    pause_at_boundary(w);
+    poll_idle(w);
+    write_enable(w, 0x3Cu);
+    resume(w);
+    send_random_baseline(w, 64);
+    pause_at_boundary(w);
+    poll_idle(w);
+    expect_spread(w, 16);
+
+    /* the clear reaches the disabled tiles and leaves ENABLE */
+    clear_tiles(w, FRG_CTRL_PAUSE);
+    read_enable(w);
+    write_rejected(w, FRG_REG_ENABLE, FRG_ENABLE_ALL);
+    read_status(w);
+    poll_idle(w);
+    read_enable(w);
+    read_counters(w);
+    drain(w, FRG_CTRL_PAUSE);
+    expect_drained(w, 1);
+
+    /* the complement enabled, cleared and drained by one write */
+    resume(w);
+    send_random_baseline(w, 32);
+    pause_at_boundary(w);
+    poll_idle(w);
+    write_enable(w, 0xC3u);
+    resume(w);
+    send_random_baseline(w, 96);
+    pause_at_boundary(w);
+    poll_idle(w);
+    drain(w, FRG_CTRL_PAUSE | FRG_CTRL_CLEAR);
+    expect_drained(w, 1);
+
+    /* disabled tiles stay clear under traffic */
+    resume(w);
+    for (n = 0; n < 3; n++)
+        send_random_baseline(w, 32);
+    send_random_baseline(w, 64);
+    settle_stream(w);
+    drain(w, 0);
+    expect_drained(w, 0);
+    read_enable(w);
+    read_counters(w);
+    read_status(w);
+}
+
+/* ----------------------------------------------------------------------------
  * Main
  * ---------------------------------------------------------------------------- */
 
@@ -1528,20 +2315,29 @@ typedef struct {
 } case_entry;
 
 static const case_entry cases[] = {
-    { "workload",       case_workload,       0x9E3779B97F4A7C15ull },
-    { "backpressure",   case_backpressure,   0xD1B54A32D192ED03ull },
-    { "reset_traffic",  case_reset_traffic,  0x8CB92BA72F3D8DD7ull },
-    { "reset_minimum",  case_reset_minimum,  0xABC98388FB8FAC03ull },
-    { "reset_apb",      case_reset_apb,      0x2545F4914F6CDD1Dull },
-    { "drain",          case_drain,          0x94D049BB133111EBull },
-    { "pause_table",    case_pause_table,    0xBF58476D1CE4E5B9ull },
-    { "edges",          case_edges,          0x6A09E667F3BCC909ull },
-    { "enable",         case_enable,         0xBB67AE8584CAA73Bull },
-    { "enable_resets",  case_enable_resets,  0x3C6EF372FE94F82Bull },
-    { "workload_half",  case_workload_half,  0x9E3779B97F4A7C15ull },
-    { "read_abort",     case_read_abort,     0xA54FF53A5F1D36F1ull },
-    { "saturation_q",   case_saturation_q,   0x510E527FADE682D1ull },
-    { "enable_presetn", case_enable_presetn, 0x9B05688C2B3E6C1Full },
+    { "workload",            case_workload,            0x9E3779B97F4A7C15ull },
+    { "backpressure",        case_backpressure,        0xD1B54A32D192ED03ull },
+    { "reset_traffic",       case_reset_traffic,       0x8CB92BA72F3D8DD7ull },
+    { "reset_minimum",       case_reset_minimum,       0xABC98388FB8FAC03ull },
+    { "reset_apb",           case_reset_apb,           0x2545F4914F6CDD1Dull },
+    { "drain",               case_drain,               0x94D049BB133111EBull },
+    { "pause_table",         case_pause_table,         0xBF58476D1CE4E5B9ull },
+    { "edges",               case_edges,               0x6A09E667F3BCC909ull },
+    { "enable",              case_enable,              0xBB67AE8584CAA73Bull },
+    { "enable_resets",       case_enable_resets,       0x3C6EF372FE94F82Bull },
+    { "workload_half",       case_workload_half,       0x9E3779B97F4A7C15ull },
+    { "read_abort",          case_read_abort,          0xA54FF53A5F1D36F1ull },
+    { "saturation_q",        case_saturation_q,        0x510E527FADE682D1ull },
+    { "enable_presetn",      case_enable_presetn,      0x9B05688C2B3E6C1Full },
+    { "clear_word0",         case_clear_word0,         0x1F83D9ABFB41BD6Bull },
+    { "clear_ignored",       case_clear_ignored,       0x5BE0CD19137E2179ull },
+    { "clear_drain",         case_clear_drain,         0xCBBB9D5DC1059ED8ull },
+    { "clear_waiting",       case_clear_waiting,       0x629A292A367CD507ull },
+    { "clear_edge",          case_clear_edge,          0x9159015A3070DD17ull },
+    { "clear_reset",         case_clear_reset,         0x152FECD8F70E5939ull },
+    { "clear_presetn",       case_clear_presetn,       0x67332667FFC00B31ull },
+    { "clear_enable",        case_clear_enable,        0x8EB44A8768581511ull },
+    { "clear_request_reset", case_clear_request_reset, 0xDB0C2E0D64F98FA7ull },
 };
 
 #define CASE_COUNT (sizeof cases / sizeof cases[0])
@@ -1586,7 +2382,7 @@ static int build_case(const char *directory, const case_entry *entry)
         return 1;
     }
 
-    printf("%-14s %6lu %5lu %6lu %6lu %5lu %5lu %4lu %3lu %3lu %8lu %8lu\n", entry->name, c->lines,
+    printf("%-19s %6lu %5lu %6lu %6lu %5lu %5lu %4lu %3lu %3lu %8lu %8lu\n", entry->name, c->lines,
            c->headers, c->data_beats, c->channels, c->writes, c->reads, c->polls, c->drains, c->resets,
            estimate_cycles(c, 1), estimate_cycles(c, 2));
     return 0;
@@ -1602,7 +2398,7 @@ int main(int argc, char **argv)
         return 2;
     }
 
-    printf("%-14s %6s %5s %6s %6s %5s %5s %4s %3s %3s %8s %8s\n", "case", "lines", "hdrs", "data",
+    printf("%-19s %6s %5s %6s %6s %5s %5s %4s %3s %3s %8s %8s\n", "case", "lines", "hdrs", "data",
            "chans", "wr", "rd", "poll", "dr", "rst", "cyc_L1", "cyc_L2");
     for (i = 0; i < CASE_COUNT; i++) {
         int wanted = argc == 2;

@@ -11,7 +11,9 @@ MODEL_CORE       := $(MODEL_DIR)/frg_model.c $(MODEL_DIR)/frg_model.h
 
 MODEL_CASE_DIR   := tests/cases
 MODEL_CASE_NAMES := workload backpressure reset_traffic reset_minimum reset_apb drain pause_table edges \
-                    enable enable_resets workload_half read_abort saturation_q enable_presetn
+                    enable enable_resets workload_half read_abort saturation_q enable_presetn \
+                    clear_word0 clear_ignored clear_drain clear_waiting clear_edge clear_reset clear_presetn \
+                    clear_enable clear_request_reset
 
 .PHONY: model cases model-test cases-check
 

@@ -415,6 +415,157 @@ static void test_enable(void)
     check_equal("ENABLE after rst_n", data, FRG_ENABLE_ALL);
 }
 
+/* ----------------------------------------------------------------------------
+ * Clear on request
+ * ---------------------------------------------------------------------------- */
+
+static void fill_words(frg_model *m)
+{
+    int f;
+    unsigned n;
+
+    for (f = 0; f < FRG_FACETS; f++) {
+        for (n = 0; n < FRG_TILE_WORDS; n += 5) {
+            m->tile_i[f][n] = (int32_t)(n + 1u);
+            m->tile_q[f][n] = -(int32_t)(n + 1u);
+        }
+    }
+}
+
+static int tiles_zero(const frg_model *m)
+{
+    int f;
+    unsigned n;
+
+    for (f = 0; f < FRG_FACETS; f++)
+        for (n = 0; n < FRG_TILE_WORDS; n++)
+            if (m->tile_i[f][n] != 0 || m->tile_q[f][n] != 0)
+                return 0;
+    return 1;
+}
+
+static void test_clear(void)
+{
+    frg_model *m = &model;
+    frg_model *r = &reference;
+    uint32_t data;
+    int f;
+
+    /* paused and idle: the clear starts and leaves the registers */
+    frg_reset(m);
+    check_equal("CLEAR before a poll", frg_apb_write(m, FRG_REG_CTRL, FRG_CTRL_PAUSE | FRG_CTRL_CLEAR), -1);
+    check_equal("no clear before a poll", m->clearing, 0);
+    frg_settle(m);
+    frg_apb_write(m, FRG_REG_RATIO, 0x123456u);
+    frg_apb_write(m, FRG_REG_ENABLE, 0x3Cu);
+    frg_apb_write(m, FRG_REG_M(2, 1, 0), 0x00ABCDu);
+    fill_words(m);
+    m->facet[4].drops = 9;
+    m->facet[5].sats = 7;
+    m->baselines = 33;
+    check_equal("clear starts", frg_clear_starts(m), 1);
+    check_equal("CLEAR write", frg_apb_write(m, FRG_REG_CTRL, FRG_CTRL_PAUSE | FRG_CTRL_CLEAR), 0);
+    check_equal("tiles cleared", tiles_zero(m), 1);
+    check_equal("word 0 cleared", m->tile_i[0][0] | m->tile_q[7][0], 0);
+    frg_apb_read(m, FRG_REG_STATUS, &data);
+    check_equal("STATUS during the clear", data, (33u << 8) | FRG_STATUS_BUSY | FRG_STATUS_PAUSED);
+    frg_apb_read(m, FRG_REG_CTRL, &data);
+    check_equal("CTRL during the clear", data, FRG_CTRL_PAUSE);
+    check_equal("RATIO during the clear", frg_apb_write(m, FRG_REG_RATIO, 1), 1);
+    check_equal("ENABLE during the clear", frg_apb_write(m, FRG_REG_ENABLE, 0xFF), 1);
+    check_equal("DROPS during the clear", frg_apb_write(m, FRG_REG_DROPS(4), 0), 1);
+    check_equal("CLEAR during the clear", frg_clear_starts(m), 0);
+    frg_clear_end(m);
+    frg_apb_read(m, FRG_REG_STATUS, &data);
+    check_equal("STATUS after the clear", data, (33u << 8) | FRG_STATUS_IDLE | FRG_STATUS_PAUSED);
+    frg_apb_read(m, FRG_REG_RATIO, &data);
+    check_equal("RATIO kept", data, 0x123456);
+    frg_apb_read(m, FRG_REG_ENABLE, &data);
+    check_equal("ENABLE kept", data, 0x3C);
+    frg_apb_read(m, FRG_REG_M(2, 1, 0), &data);
+    check_equal("M kept", data, 0xABCD);
+    frg_apb_read(m, FRG_REG_DROPS(4), &data);
+    check_equal("DROPS kept", data, 9);
+    frg_apb_read(m, FRG_REG_SATS(5), &data);
+    check_equal("SATS kept", data, 7);
+    check_equal("RATIO right after the clear", frg_apb_write(m, FRG_REG_RATIO, 0x654321u), 0);
+
+    /* not paused, or a baseline open: ignored, PAUSE and DRAIN act */
+    frg_apb_write(m, FRG_REG_CTRL, 0);
+    fill_words(m);
+    check_equal("clear while running", frg_clear_starts(m), 0);
+    check_equal("CLEAR and PAUSE running", frg_apb_write(m, FRG_REG_CTRL, FRG_CTRL_PAUSE | FRG_CTRL_CLEAR), 0);
+    check_equal("tiles kept", m->tile_i[0][5], 6);
+    frg_apb_read(m, FRG_REG_CTRL, &data);
+    check_equal("PAUSE acted", data, FRG_CTRL_PAUSE);
+    frg_apb_write(m, FRG_REG_CTRL, 0);
+    send(m, 1, 0, 0, 0, 0, 0);
+    send(m, 0, 0, 0, 0, 0, 0);
+    frg_apb_write(m, FRG_REG_CTRL, FRG_CTRL_PAUSE);
+    check_equal("clear with a baseline open", frg_clear_starts(m), 0);
+    send(m, 0, 1, 0, 0, 0, 0);
+    frg_settle(m);
+    frg_apb_write(m, FRG_REG_CTRL, FRG_CTRL_PAUSE | FRG_CTRL_DRAIN);
+    check_equal("clear with a drain pending", frg_clear_starts(m), 0);
+    check_equal("CLEAR with a drain pending", frg_apb_write(m, FRG_REG_CTRL, FRG_CTRL_PAUSE | FRG_CTRL_CLEAR), 0);
+    check_equal("drain without a clear", frg_drain(m, drained), 0);
+    check_equal("drained data kept", drained[10][0], 6);
+
+    /* CLEAR with DRAIN sends zeros */
+    frg_settle(m);
+    fill_words(m);
+    frg_apb_write(m, FRG_REG_CTRL, FRG_CTRL_PAUSE | FRG_CTRL_DRAIN | FRG_CTRL_CLEAR);
+    frg_apb_read(m, FRG_REG_CTRL, &data);
+    check_equal("CTRL with the clear and drain pending", data, FRG_CTRL_PAUSE | FRG_CTRL_DRAIN);
+    check_equal("drain after the clear", frg_drain(m, drained), 0);
+    check_equal("drain beat 0 zero", drained[0][0] | drained[0][1] | drained[1][2] | drained[513][3], 0);
+    check_equal("clear over after the drain", m->clearing, 0);
+
+    /* the pause cleared by the same write: held beats wait for the end */
+    frg_reset(m);
+    frg_reset(r);
+    frg_settle(m);
+    frg_settle(r);
+    for (f = 0; f < FRG_FACETS; f++) {
+        frg_apb_write(m, FRG_REG_ORIGIN(f), (uint32_t)frg_wrap(-f, 12));
+        frg_apb_write(r, FRG_REG_ORIGIN(f), (uint32_t)frg_wrap(-f, 12));
+    }
+    fill_words(m);
+    send(m, 1, 0, 0, 0, 0, 0);
+    send(m, 0, 1, 0x00020001u, 0x00040003u, 0x00060005u, 0x00080007u);
+    frg_settle(m);
+    check_equal("held beats", m->queue_length, 2);
+    check_equal("CLEAR clearing PAUSE", frg_apb_write(m, FRG_REG_CTRL, FRG_CTRL_CLEAR), 0);
+    check_equal("beats held by the clear", m->queue_length, 2);
+    frg_apb_read(m, FRG_REG_STATUS, &data);
+    check_equal("no baseline during the clear", data, FRG_STATUS_BUSY);
+    frg_clear_end(m);
+    check_equal("beats released", m->queue_length, 0);
+    frg_apb_read(m, FRG_REG_STATUS, &data);
+    check_equal("baseline after the clear", data, (1u << 8) | FRG_STATUS_IDLE);
+    frg_apb_write(r, FRG_REG_CTRL, 0);
+    send(r, 1, 0, 0, 0, 0, 0);
+    send(r, 0, 1, 0x00020001u, 0x00040003u, 0x00060005u, 0x00080007u);
+    check_equal("gridded onto zero", m->tile_i[4][4], r->tile_i[4][4]);
+    check_equal("gridded onto zero", m->tile_q[7][7], r->tile_q[7][7]);
+    check_equal("only the new baseline", m->tile_i[0][5], 0);
+
+    /* a beat ends the clear, since the input is not ready during it */
+    frg_apb_write(m, FRG_REG_CTRL, FRG_CTRL_PAUSE);
+    frg_settle(m);
+    frg_apb_write(m, FRG_REG_CTRL, FRG_CTRL_PAUSE | FRG_CTRL_CLEAR);
+    send(m, 1, 0, 0, 0, 0, 0);
+    check_equal("clear over at a beat", m->clearing, 0);
+
+    /* rst_n ends the clear */
+    frg_settle(m);
+    frg_apb_write(m, FRG_REG_CTRL, FRG_CTRL_PAUSE | FRG_CTRL_CLEAR);
+    frg_reset(m);
+    check_equal("clear over at rst_n", m->clearing, 0);
+    frg_apb_read(m, FRG_REG_CTRL, &data);
+    check_equal("CTRL after rst_n", data, FRG_CTRL_PAUSE);
+}
+
 int main(void)
 {
     test_rounding();
@@ -424,6 +575,7 @@ int main(void)
     test_gridding();
     test_saturation();
     test_enable();
+    test_clear();
 
     printf("model: %u passed, %u failed\n", passed, failed);
     return failed == 0 ? 0 : 1;

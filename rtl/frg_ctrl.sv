@@ -1,6 +1,6 @@
 // ============================================================================
 // frg_ctrl.sv
-// Slot schedule, channel issue, re-seeds, pause and drain
+// Slot schedule, channel issue, re-seeds, pause, drain and clear
 // ============================================================================
 
 module frg_ctrl #(
@@ -48,6 +48,7 @@ module frg_ctrl #(
 
     input  logic                   pause,
     input  logic                   drain_request,
+    input  logic                   clear_request,
     output logic                   drain_pending,
     output logic [31:0]            status,
     output logic                   write_allowed
@@ -120,7 +121,7 @@ module frg_ctrl #(
 
     // A first set computed before a resume may rest on the old table, so a
     // new baseline waits until the refresh has reached the geometry unit.
-    assign start_blocked = pause | paused_q | (|refresh_q) | drain_pending_q | drain_start_q | drain_active;
+    assign start_blocked = pause | paused_q | (|refresh_q) | drain_pending_q | drain_start_q | drain_active | clearing_q;
 
     assign issue     = decide & head_data & (~seed_point | seed_match) & (~channel_zero | ~start_blocked);
     assign start_run = issue & seed_point;
@@ -334,18 +335,27 @@ module frg_ctrl #(
     assign set_hold = paused;
 
     // ------------------------------------------------------------------------
-    // Post-reset clear
+    // Clear after reset or on request
     // ------------------------------------------------------------------------
+    // The request sets the flag through its next state alone. The address
+    // must keep loading on reset or the flag only, or it would step to 1
+    // before word 0 is written.
     logic [7:0] clear_addr_q;
 
     always_ff @(posedge clk) begin
         if (reset) begin
             clearing_q   <= 1'b1;
             clear_addr_q <= '0;
-        end else if (clearing_q) begin
-            clear_addr_q <= clear_addr_q + 1'b1;
-            if (clear_addr_q == 8'hff) begin
-                clearing_q <= 1'b0;
+        end else begin
+            if (clearing_q) begin
+                clear_addr_q <= clear_addr_q + 1'b1;
+                if (clear_addr_q == 8'hff) begin
+                    clearing_q <= 1'b0;
+                end
+            end
+
+            if (clear_request) begin
+                clearing_q <= 1'b1;
             end
         end
     end

@@ -23,6 +23,7 @@ module frg_facet_table #(
 
     output logic                  pause,
     output logic                  drain_request,
+    output logic                  clear_request,
     input  logic                  drain_pending,
     input  logic [31:0]           status,
     input  logic                  write_allowed,
@@ -121,6 +122,7 @@ module frg_facet_table #(
     logic ctrl_write;
     logic pause_q;
     logic drain_request_q;
+    logic clear_request_q;
 
     assign ctrl_write = serve & req_write & is_ctrl;
 
@@ -128,8 +130,10 @@ module frg_facet_table #(
         if (reset) begin
             pause_q         <= 1'b1;
             drain_request_q <= 1'b0;
+            clear_request_q <= 1'b0;
         end else begin
             drain_request_q <= ctrl_write & req_wdata[1];
+            clear_request_q <= ctrl_write & req_wdata[2] & write_allowed;
             if (ctrl_write) begin
                 pause_q <= req_wdata[0];
             end
@@ -138,6 +142,7 @@ module frg_facet_table #(
 
     assign pause         = pause_q;
     assign drain_request = drain_request_q;
+    assign clear_request = clear_request_q;
 
     // ------------------------------------------------------------------------
     // Facet table

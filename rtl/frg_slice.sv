@@ -141,6 +141,7 @@ module frg_slice #(
 
     logic         pause;
     logic         drain_request;
+    logic         clear_request;
     logic         drain_pending;
     logic [31:0]  status;
     logic         write_allowed;
@@ -255,6 +256,7 @@ module frg_slice #(
         .drain_active       (drain_active),
         .pause              (pause),
         .drain_request      (drain_request),
+        .clear_request      (clear_request),
         .drain_pending      (drain_pending),
         .status             (status),
         .write_allowed      (write_allowed)
@@ -436,6 +438,7 @@ module frg_slice #(
         .ack_error     (ack_error),
         .pause         (pause),
         .drain_request (drain_request),
+        .clear_request (clear_request),
         .drain_pending (drain_pending),
         .status        (status),
         .write_allowed (write_allowed),

@@ -79,14 +79,14 @@ define scan_shift
 	@mkdir -p $(2)
 	@test -f $(SCAN_CHAINS) || { echo "FAIL  scan flush: $(SCAN_CHAINS) is missing"; exit 1; }
 	@$(PYTHON) $(CHECKS_HOME)/cell_models.py --netlist $(1) --liberty $(CELL_LIBERTY) \
-	  --skip fakeram_256x64 --output $(2)/cells.v
+	  --skip $(SRAM_MACRO) --output $(2)/cells.v
 	$(PYTHON) $(CHECKS_HOME)/scan_flush.py stimulus --chains $(SCAN_CHAINS) --output $(2)/stimulus.txt \
 	  > $(2)/cycles.txt
 	@rm -f $(2)/response.txt
 	$(call simulate_scan_shift,$(SCAN_BENCH) $(2)/cells.v $(1),$(call scan_plusargs,$(2)),$(2)/simulation.log)
 endef
 
-SCAN_BENCH    = $(CHECKS_HOME)/scan_flush_tb.sv $(CHECKS_HOME)/fakeram_256x64.v
+SCAN_BENCH    = $(CHECKS_HOME)/scan_flush_tb.sv $(CHECKS_HOME)/$(SRAM_MACRO).v
 scan_plusargs = +stimulus=$(1)/stimulus.txt +response=$(1)/response.txt +cycles=$$(cat $(1)/cycles.txt)
 
 SCAN_CHECK = $(PYTHON) $(CHECKS_HOME)/scan_flush.py check --chains $(SCAN_CHAINS)
@@ -173,3 +173,24 @@ enable-mutants-bad:
 	@if $(ENABLE_MUTANTS) --work $(CHECKS_DIR)/enable_mutants_bad --null; then \
 	  echo "enable-mutants-bad: an edit that changes nothing was reported caught"; exit 1; fi
 	@echo "enable-mutants-bad: the edit that changes nothing survived and the check failed, as it must"
+
+# ----------------------------------------------------------------------------
+# Mutants of the tile clear against the bench's clear runs
+# ----------------------------------------------------------------------------
+# A mutant that the bench misses is run against the unit tests of the
+# control and pause. The bad case, an edit of a comment alone, must survive
+# and fail the check.
+.PHONY: clear-mutants clear-mutants-bad
+CLEAR_MUTANTS = $(PYTHON) $(CHECKS_HOME)/clear_mutants.py --source $(PROJECT_ROOT) \
+  --design $(PROJECT_ROOT)/design.json --threads $(THREADS)
+
+clear-mutants:
+	$(CLEAR_MUTANTS) --work $(CHECKS_DIR)/clear_mutants --report $(CHECKS_DIR)/clear_mutants.txt
+
+clear-mutants-bad:
+	@mkdir -p $(CHECKS_DIR)
+	@if $(CLEAR_MUTANTS) --null --work $(CHECKS_DIR)/clear_mutants_bad > $(CHECKS_DIR)/clear_mutants_bad.txt 2>&1; then \
+	  cat $(CHECKS_DIR)/clear_mutants_bad.txt; echo "clear-mutants-bad: an edit that changes nothing was reported caught"; exit 1; fi
+	@grep -q "^null  *SURVIVED" $(CHECKS_DIR)/clear_mutants_bad.txt || \
+	  { cat $(CHECKS_DIR)/clear_mutants_bad.txt; echo "clear-mutants-bad: no survivor reported for the empty edit"; exit 1; }
+	@echo "clear-mutants-bad: the edit that changes nothing survived and the check failed, as it must"

@@ -68,6 +68,8 @@ module frg_core_tb #(
 
     logic                   clear_en;
     logic [7:0]             clear_addr;
+    logic                   pause = 1'b0;
+    logic                   clear_request = 1'b0;
     logic                   drain_start;
     logic                   drain_pending;
     logic [31:0]            status;
@@ -133,8 +135,9 @@ module frg_core_tb #(
         .tile_busy          (tile_busy),
         .drain_start        (drain_start),
         .drain_active       (1'b0),
-        .pause              (1'b0),
+        .pause              (pause),
         .drain_request      (1'b0),
+        .clear_request      (clear_request),
         .drain_pending      (drain_pending),
         .status             (status),
         .write_allowed      (write_allowed)
@@ -1267,6 +1270,164 @@ module frg_core_tb #(
     end
 
     // ------------------------------------------------------------------------
+    // Clear on request
+    // ------------------------------------------------------------------------
+    // Every word of every tile, word 0 included, holds data before a clear
+    task automatic fill_tiles();
+        for (int tile = 0; tile < 8; tile++) begin
+            for (int word = 0; word < 256; word++) begin
+                backdoor_words[tile][word] = {$urandom, $urandom} | 64'h1;
+            end
+        end
+        backdoor(1'b1);
+    endtask
+
+    task automatic expect_cleared(input string when);
+        int uncleared;
+        backdoor(1'b0);
+        uncleared = 0;
+        for (int tile = 0; tile < 8; tile++) begin
+            for (int word = 0; word < 256; word++) begin
+                if (backdoor_words[tile][word] !== '0) begin
+                    if (uncleared < 4) begin
+                        fail($sformatf("tile %0d word %02h holds %016h %s", tile, word,
+                                       backdoor_words[tile][word], when));
+                    end
+                    uncleared++;
+                end
+            end
+        end
+        if (uncleared > 0) begin
+            fail($sformatf("%0d tile words not cleared %s", uncleared, when));
+        end
+    endtask
+
+    // Called a skew after a clock edge. The request stands for one cycle, as
+    // the register unit's does in the cycle after it serves the write. The
+    // clear must write word k of every tile k + 1 cycles later, and nothing
+    // may be issued while it runs.
+    task automatic request_clear(input int stop_at, output int words);
+        int issued;
+        issued = issue.size();
+        words = 0;
+        clear_request = 1'b1;
+        if (clear_en) begin
+            fail("clear running in the cycle of its request");
+        end
+        @(posedge clk);
+        #0.2;
+        clear_request = 1'b0;
+        clear_cycles = 0;
+        clear_seen = '0;
+        for (int k = 0; k < CLEAR_CYCLES && k != stop_at; k++) begin
+            if (!clear_en || clear_addr !== 8'(k)) begin
+                fail($sformatf("clear %0d cycles after the request has clear_en %b, word %02h, expected word %02h",
+                               k + 1, clear_en, clear_addr, k));
+                break;
+            end
+            for (int tile = 0; tile < 8; tile++) begin
+                if (!macro_ce[tile] || !macro_we[tile] || macro_addr[tile] !== 8'(k) || macro_wdata[tile] !== '0) begin
+                    fail($sformatf("tile %0d macro ce %b we %b word %02h data %016h in clear cycle %0d", tile,
+                                   macro_ce[tile], macro_we[tile], macro_addr[tile], macro_wdata[tile], k));
+                end
+            end
+            if (accept) begin
+                fail($sformatf("accept high in clear cycle %0d", k));
+            end
+            if (issue.size() != issued || visit_valid != '0) begin
+                fail($sformatf("channel issued in clear cycle %0d", k));
+                issued = issue.size();
+            end
+            words++;
+            @(posedge clk);
+            #0.2;
+        end
+        if (stop_at < 0 && clear_en) begin
+            fail($sformatf("clear still running %0d cycles after the request", CLEAR_CYCLES + 1));
+        end
+    endtask
+
+    // After all other checks: a clear with the pause lifted at the request,
+    // a baseline waiting in the FIFO, then rst_n in the middle of a clear
+    task automatic check_clear_request(output int mismatches);
+        int words;
+        int channels_before;
+        int sets_before;
+
+        // A baseline waits behind the pause
+        @(posedge clk);
+        #0.2;
+        pause = 1'b1;
+        repeat (4) @(posedge clk);
+        fill_tiles();
+        channels_before = channels.size();
+        sets_before = sets.size();
+        add_baseline(36, 1'b0, 1'b0);
+        for (int set = sets_before; set < sets.size(); set++) begin
+            set_writes.push_back(0);
+            set_last_write.push_back(0);
+            set_release.push_back(-1);
+        end
+        repeat (120) @(posedge clk);
+        #0.2;
+        if (issue.size() != channels_before) begin
+            fail("a channel was issued during the pause");
+        end
+        if (write_pointer == read_pointer) begin
+            fail("no beat waits in the FIFO at the clear request");
+        end
+
+        // The write that requests the clear also lifts the pause
+        pause = 1'b0;
+        for (int tile = 0; tile < 8; tile++) begin
+            for (int word = 0; word < 256; word++) begin
+                model_tile[tile][word] = '0;
+            end
+        end
+        request_clear(-1, words);
+        if (clear_cycles != CLEAR_CYCLES || clear_seen != '1) begin
+            fail($sformatf("clear on request took %0d cycles", clear_cycles));
+        end
+        $display("L=%0d: clear on request wrote %0d words of each tile, with a baseline waiting", LANES, words);
+
+        // The waiting baseline then runs on the cleared tiles
+        for (int waited = 0; waited < LIMIT_CYCLES && (issue.size() < channels.size() || set_head < sets.size());
+             waited++) begin
+            @(posedge clk);
+        end
+        repeat (DRAIN_CYCLES) @(posedge clk);
+        if (issue.size() != channels.size()) begin
+            fail($sformatf("%0d of %0d channels issued after the clear", issue.size() - channels_before,
+                           channels.size() - channels_before));
+        end
+        check_schedule();
+        compare_tiles(mismatches);
+
+        // rst_n in the middle of a clear starts the clear again from word 0
+        @(posedge clk);
+        #0.2;
+        pause = 1'b1;
+        repeat (4) @(posedge clk);
+        fill_tiles();
+        request_clear(100, words);
+        reset = 1'b1;
+        clear_cycles = 0;
+        clear_seen = '0;
+        repeat (3) @(posedge clk);
+        #0.2;
+        reset = 1'b0;
+        if (!clear_en || clear_addr !== 8'd0) begin
+            fail($sformatf("first cycle after rst_n in a clear has clear_en %b and word %02h", clear_en, clear_addr));
+        end
+        repeat (CLEAR_CYCLES + 4) @(posedge clk);
+        if (clear_cycles != CLEAR_CYCLES || clear_seen != '1) begin
+            fail($sformatf("clear after rst_n in a clear took %0d cycles", clear_cycles));
+        end
+        expect_cleared("after rst_n in a clear");
+        $display("L=%0d: rst_n after %0d words of a clear, then the whole clear from word 0", LANES, words);
+    endtask
+
+    // ------------------------------------------------------------------------
     // Sequence
     // ------------------------------------------------------------------------
     initial begin
@@ -1344,6 +1505,9 @@ module frg_core_tb #(
                            update_expected.size(), tile_expected.size()));
         end
         compare_tiles(mismatches);
+        if (mismatches == 0) begin
+            check_clear_request(mismatches);
+        end
 
         // Only forwarding can serve a read that meets a write in flight
         total_meetings = meetings.sum();

@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 # ============================================================================
 # clear_mutants.py
-# Hand mutants of the tile clear patch against the bench and unit tests
+# Hand mutants of the tile clear against the bench and unit tests
 # ============================================================================
 
 import argparse
@@ -11,7 +11,7 @@ import shutil
 import subprocess
 import sys
 
-# Each mutant is one edit of the patched RTL: file, text, replacement
+# Each mutant is one edit of the RTL: file, text, replacement
 MUTANTS = {
     "request_unguarded": ("frg_facet_table.sv",
                           "clear_request_q <= ctrl_write & req_wdata[2] & write_allowed;",
@@ -178,8 +178,8 @@ def make_mutant(name, arguments, design):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--source", required=True, help="patched copy of the sources")
-    parser.add_argument("--design", required=True, help="the copy's design description")
+    parser.add_argument("--source", required=True, help="root of the sources")
+    parser.add_argument("--design", required=True, help="design description")
     parser.add_argument("--work", required=True, help="scratch folder")
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--null", action="store_true", help="run only the edit that changes nothing")
@@ -227,7 +227,7 @@ def main():
         say(f"{name:<26} {verdict}")
         if not verdict.startswith("caught"):
             survivors += 1
-    say(f"{len(names) - survivors} of {len(names)} mutants of the patch caught")
+    say(f"{len(names) - survivors} of {len(names)} mutants of the tile clear caught")
 
     if arguments.report:
         with open(arguments.report, "w") as handle:
