@@ -5,8 +5,10 @@
 
 SHELL       := /bin/bash
 .SHELLFLAGS := -eu -o pipefail -c
-BUILD       := $(or $(BUILD_DIR),build)
 THREADS     ?= 4
+
+include flow/memory.mk
+BUILD       := $(BUILD_DIR)
 
 .PHONY: all ci test signoff-ci early signoff clean
 
@@ -18,7 +20,6 @@ include tb/bench.mk
 include flow/flow.mk
 include tools/equivalence.mk
 include signoff/checks/checks.mk
-include eco/clear.mk
 
 # ----------------------------------------------------------------------------
 # Tests that need only the sources
@@ -29,10 +30,10 @@ test: model-test cases-check unit bench
 # Sign-off command, the parts CI runs
 # ----------------------------------------------------------------------------
 signoff-ci:
-	signoff run signoff/frg_slice.toml --only lock,design,bench,mutants
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants
 
 early: place
-	signoff run signoff/frg_slice.toml --early $(PLACED_DEF)
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out $(BUILD_DIR)/signoff-early
 
 # ----------------------------------------------------------------------------
 # Whole sign-off from a clean checkout, outside CI
@@ -53,14 +54,15 @@ clean:
 # Layout pictures: units for doc/layout.png, cell density for a run record
 # ----------------------------------------------------------------------------
 PICTURE_DEF  ?= $(ECO_DIR)/frg_slice.def
+PICTURE_PNG  ?= doc/layout$(if $(filter ram32,$(MEMORY)),_ram32).png
 PICTURE_LEFS  = $(wildcard $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_*.lef \
-  $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_*.lef) $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef
+  $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_*.lef) $(FLOW_HOME)/platforms/asap7/lef/$(SRAM_MACRO).lef
 
 .PHONY: picture density-picture unit-cells
 picture:
 	test -f $(PICTURE_DEF)
-	$(PYTHON) flow/picture.py --def $(PICTURE_DEF) --lef $(PICTURE_LEFS) --png doc/layout.png
-	test -s doc/layout.png
+	$(PYTHON) flow/picture.py --def $(PICTURE_DEF) --lef $(PICTURE_LEFS) --png $(PICTURE_PNG)
+	test -s $(PICTURE_PNG)
 
 density-picture:
 	$(if $(DENSITY_PNG),,$(error DENSITY_PNG must name the image, for example runs/007-density.png))

@@ -24,8 +24,8 @@ set_timing_derate -late  1.05 -net_delay
 
 # The SRAM has a typical view only, so its arcs carry 10% either way in
 # place of a slow and a fast view.
-set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x64]
-set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeram_256x64]
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram*]
+set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeram*]
 
 # ----------------------------------------------------------------------------
 # Mode

@@ -33,7 +33,11 @@ tile clear of release 3.2, a fix in the metal layers on release 3.1's
 layout (specification 9.6 in the patched copy, integration notes 8.4 to
 8.6), was reviewed the same way before it was made, and its six faults are
 R-55 to R-60. Its runs are in run 024's record, and the twelfth run is the
-copy's, with the clear cases.
+copy's, with the clear cases. The ram32 build of release 4.0
+(specification 17) was reviewed the same way before its layout, with
+release 3.1's reports for figures, and its seven faults are R-61 to R-67,
+covered by run 026's drop estimate, run 027's floorplan and run 028, the
+sign-off of both builds.
 Each finding below gives the failing case, its severity, the fix now in the
 specification, and the test or run that covers it. Bench runs are named as
 ``+test=NAME`` of the top-level testbench, and ``unit`` is the unit-level
@@ -258,4 +262,47 @@ R-60  the integration notes' [frozen] example minor    section rewritten to the 
       listed M1 to M3 as the layers that may           method and to the fix's real [frozen]      which is the notes' example,
       change, the reverse of what the command          table, whose layers are the held ones      passing ``frozen``
       checks, and routed on the live database          (integration notes 8.5)
+R-61  the drop was scaled by the total power, serious  the wrapper clocks its two macros through  run 026's record (82.5 mW,
+      but run 022's half workload cut it by            a gate on the chip enable (own power about VDD 1.85%, VSS 2.16%),
+      17% and the VSS drop only from 1.80% to          24 mW against 36.6), the drop is estimated ``ir`` of
+      1.77%. With both macros of every tile            on release 3.1's routed database with      ``frg_slice_ram32`` at
+      clocked each cycle the tile rows go              raised allowances before any layout, and   sign-off (run 028)
+      from 39.1 to about 76.6 mW, and a row            the M5 to M7 straps over the tiles are
+      point at 1.80% nears 3.5%. Runs 005 and          twice as dense (specification 17.2, 17.4)
+      009 mended the drop in the top mesh,
+      which the LEF now holds
+R-62  the notes left the chip 1.29% (VDD) and serious  the claim that one bump array serves       the notes' drop table, from
+      1.20% (VSS) at 82.4 mA a rail. At about          either build is withdrawn. A chip sizes    each build's sign-off
+      119 mA a chip grid sized for that drops          its grid and bumps for the build that it   (run 028)
+      1.20 x 119 / 82.4 = 1.73%, over 3% with          carries, and the notes give each build's
+      a slice drop of 2.5%                             current per rail, drop and share left to
+                                                       the chip (integration notes 4.3)
+R-63  shared by area, a 9 x 42 um channel     serious  at least two groups in each of the ram32   ``spare-report`` of the
+      gets one group at its centre, 20.6 um            build's eight channels, 78 groups in all,  ram32 build, largest
+      from the cells at the macros' clock and          and a region whose share is below its      distance (14.7 um in a
+      enable pins (20.7 um at ``rd_out[0]``            floor takes the floor (specification 12.2, trial)
+      in the south row) against 20 um, and             17.6)
+      the next channel's groups are two
+      macros away
+R-64  run 025's steps one after another:      serious  independent steps run side by side, the    CI's time measured alone, in
+      971 s of unit tests, 266 s of sign-off           unit tests at L = 1 and 4 move to the      run 028's record
+      functions, 428 s of flow through                 whole sign-off, and CI is timed alone
+      placement and checks for each build and
+      about 100 s for the second
+      configuration, about 2,200 s or
+      37 minutes
+R-65  the plan gave each channel edge the     minor    first cut of 9 to 10 um, set from the      run 027's record (usage at 9
+      same 75 pins as before, but an 18 um             global route's usage over the channels,    and 10 um, no overflow at
+      channel's edge faces 139, and each tile          and 9 um chosen (specification 17.3)       either)
+      pays two row halos, 7 um of rows a tile
+      against 8
+R-66  the macros' own power was put at 30 mW, minor    36.6 mW ungated and about 24 mW behind the power by part of the ram32
+      but the Liberty charges 1.345 pJ a               wrapper's gate, about 83 mW in all         build (run 028)
+      clock edge as for the 64-bit macro, so           (specification 17.4)
+      sixteen macros clocked each cycle take
+      about 36.6 mW
+R-67  halving the M7 strap pitch over the     minor    grid fixed before the channel width was    run 027's record (grid fixed
+      rows takes about 24% of the tracks               chosen (specification 17.3, 17.4)          first)
+      there against 12%, while the channel
+      width is set from congestion
 ===== ======================================= ======== ========================================== ============================

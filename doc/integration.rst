@@ -10,18 +10,24 @@ Moonsnail-FRG slice integration notes
 ``frg_slice`` is the facet phase rotator and regridder slice of the survey
 imager, which carries 16 identical copies of it. Each copy takes baseline
 visibilities from the correlator on a 128-bit AXI4-Stream, grids them into
-eight 16 x 16 facet tiles held in eight SRAM macros, and sends the tiles to
-the DMA engine on a second 128-bit AXI4-Stream. It is one flat ASAP7 hard
-macro on the 1.0 GHz compute clock ``clk``, with APB3 registers on the
+eight 16 x 16 facet tiles held in SRAM macros, and sends the tiles to the
+DMA engine on a second 128-bit AXI4-Stream. It is one flat ASAP7 hard macro
+on the 1.0 GHz compute clock ``clk``, with APB3 registers on the
 asynchronous 100 MHz clock ``pclk`` and 16 scan chains. It is built with two
 lanes (L = 2) and takes one visibility every 4 cycles, 250 million
-visibilities a second. This is release 3.2, release 3.1's layout with
-the tile clear on request (CTRL.CLEAR) added in the metal and via layers
-alone with its spare cells (sections 8.6 and 15). It is a drop-in for
-releases 3.1 and 3.0 in the die of release 1.0, with the same pins, clock
-entry, port budgets and LEF abstract, and its register map adds CTRL bit 2.
-Sections 10 to 15 list what changed from releases 1.0, 2.0, 2.1, 2.2, 3.0
-and 3.1.
+visibilities a second.
+
+This is release 4.0. Release 3.2 added the tile clear on request
+(CTRL.CLEAR) to release 3.1's layout in the metal and via layers alone
+(sections 8.6 and 15). Release 4.0 has the clear in its sources and is laid
+out again from them in two builds. The ram64 build holds eight
+``fakeram_256x64``, one a tile, as every earlier release did, and the ram32
+build sixteen ``fakeram7_256x32``, two a tile (section 16). Both builds
+have the die of release 1.0, the pins, clock entry, port budgets and LEF
+abstract of releases 3.0 to 3.2, and the register map of release 3.2. The
+ram32 build draws more supply current, so a chip sizes its grid and bumps
+for the build that it carries (section 4.3). Sections 10 to 15 and 17 list
+what changed from releases 1.0, 2.0, 2.1, 2.2, 3.0, 3.1 and 3.2.
 
 The figures below come from run 022 (commit 3ba47a1), the whole sign-off
 of release 3.1's layout, except where sections 10 to 15 give those of
@@ -30,7 +36,9 @@ sign-off command gave SIGNOFF PASS with 28 checks passed, and the project's
 own checks passed on the same layout (section 9). The fix changes no cell
 and only the wiring of 18 nets; sections 8.6, 9.4 and 15 give the figures
 of the fixed layout from run 024, the whole sign-off of release 3.2, where
-they differ.
+they differ. Release 4.0's two builds are signed off in run 028, and section
+4.3 gives each build's supply current and drop from it. The other figures of
+sections 1 to 9 are still those of release 3.1's layout.
 The function is specified in the Moonsnail-FRG slice specification, and the
 ports and registers in the Moonsnail-FRG slice interface.
 
@@ -121,9 +129,12 @@ corner, and ``pclk`` at x = 2.556 um. Inside the slice a trunk runs from the
 ``clk`` pin along the south edge and up to the core's centre, and a balanced
 tree reaches every register from there. Each SRAM clock pin takes its tile's
 gated clock through a buffer of its own, above the gates of the tile's
-words, so the macros are clocked ahead of the words that drive them. In the
-Liberty views the clock pins load the chip's tree with 2.43 fF (``clk``)
-and 6.84 fF (``pclk``) at SS.
+words, so the macros are clocked ahead of the words that drive them. In
+release 4.0 every other load of a tile's gate stands behind a buffer of its
+own too, so that the macros stay one buffer ahead of those words in every
+layout, and in the ram32 build a tile's two SRAM clock buffers stand behind
+the wrapper's clock gate (section 16.2). In the Liberty views the clock pins
+load the chip's tree with 2.43 fF (``clk``) and 6.84 fF (``pclk``) at SS.
 
 The insertion delay is the late arrival of the rising edge at a sink,
 measured from the slice's clock pin with the 5% derate. The skew is the
@@ -334,6 +345,40 @@ channel between tiles 0 and 1. VSS, with fewer pads and feed points over
 the die, drops 0.09 point more than VDD. With facets 4 to 7 disabled the
 drop is 1.69% and 1.77% at the same buffer.
 
+These are the figures of releases 3.1 and 3.2. Section 4.3 gives those of
+each build of release 4.0.
+
+4.3 Drop of each build
+----------------------
+
+A chip carries one build of release 4.0, and its bumps and grid down to
+the feed points of section 4.2 must stay within 3% less that build's drop,
+at that build's current. The current per rail is the workload power over
+0.7 V, the same on VDD and VSS, since the slice has one supply. Each build's
+figures are given below, with those of release 3.2 and the estimate of the
+ram32 build that was made on release 3.1's layout before its own layout
+(specification, section 17.4).
+
+=============================== ======= ======= ======= ======= ======= =======
+Build and layout                Power   Current VDD     VSS     Left    Left
+                                (mW)    per     drop    drop    for the for the
+                                        rail                    chip,   chip,
+                                        (mA)                    VDD     VSS
+=============================== ======= ======= ======= ======= ======= =======
+Releases 3.1, 3.2 (run 022)     57.71   82.4    1.71%   1.80%   1.29%   1.20%
+ram32 estimate (run 026)        82.51   117.9   1.85%   2.16%   1.15%   0.84%
+Release 4.0, ram64 (run 028)    @@FIG@@ @@FIG@@ @@FIG@@ @@FIG@@ @@FIG@@ @@FIG@@
+Release 4.0, ram32 (run 028)    @@FIG@@ @@FIG@@ @@FIG@@ @@FIG@@ @@FIG@@ @@FIG@@
+=============================== ======= ======= ======= ======= ======= =======
+
+The estimate gave each 64-bit macro the allowance of a tile's two 32-bit
+macros and the gated macros' own power, on release 3.1's grid without the
+denser straps over the tiles of the ram32 build. Its worst VSS point is at
+tile 6's macro. A chip grid sized for release 3.2's 82.4 mA with 1.20% of
+VSS drop to spare would drop about 1.20 x 117.9 / 82.4 = 1.72% at the ram32
+build's current, more than twice the 0.84% that the estimate leaves. The
+same bump array and grid therefore do not serve both builds as they stand.
+
 5 Resets and registers
 ======================
 
@@ -391,7 +436,9 @@ In release 3.2 the tile clear's request register, a spare flop, stands at
 position 557 of chain 2, between ``drain_request_q`` and ``pause_q``
 (section 8.6). Chain 2 then has 773 flops, so its ``scan_out`` is inverted
 against the bit shifted in, and the layout's chain file of the fixed
-layout lists it. The other chains are unchanged.
+layout lists it. The other chains are unchanged. In release 4.0 the
+request register is an ordinary flop of the sources and is stitched by
+placement like any other.
 
 6.2 Scan enable
 ---------------
@@ -470,12 +517,13 @@ The views carry the limits below.
 8 Spare cells and metal-only fixes
 ==================================
 
-The layout holds 64 groups of 17 spare cells, so that a later functional
-fix can be made in the metal and via layers alone, with every cell, fill
-cell and placement of the base layers unchanged. The spares are 1,088 cells
-and 152.1 um2, 0.58% of the core. They drive nothing and draw leakage
-alone. The starting utilization counts them and is 53.3% against the limit
-of 54.0% (52.7% at the floorplan, before they are made).
+The layout holds 64 groups of 17 spare cells (78 in the ram32 build of
+release 4.0, section 16), so that a later functional fix can be made in the
+metal and via layers alone, with every cell, fill cell and placement of the
+base layers unchanged. The spares are 1,088 cells and 152.1 um2, 0.58% of
+the core. They drive nothing and draw leakage alone. The starting
+utilization counts them and is 53.3% against the limit of 54.0% (52.7% at
+the floorplan, before they are made).
 
 8.1 Group
 ---------
@@ -521,10 +569,13 @@ tree builder stops at a dont_touch register. Every spare is fixed.
 The groups are shared out over eleven regions by area, less the fences and
 macros inside each region. Each fence holds at least four groups and each
 tile channel at least one, and the groups left over go to the largest
-remainders. The regions are the three fences, the four tile channels
-(numbered from west to east, the north row first) and four parts of the
-open core: west of the state file over the core's whole height, north and
-south of it up to the tiles, and east of the lanes between the tile rows.
+remainders. From release 4.0 a region whose share by area falls below its
+floor takes the floor, and the other regions share the rest by area. No
+floor binds in the ram64 build, so the shares in the table below stand. The
+regions are the three fences, the four tile channels (numbered from west to
+east, the north row first) and four parts of the open core: west of the
+state file over the core's whole height, north and south of it up to the
+tiles, and east of the lanes between the tile rows.
 
 Inside a region the groups stand in lines across or along it, whichever
 gives the smaller windows, and every window of a region has the same
@@ -696,7 +747,8 @@ fixed wires and dont_touch nets alike, and an incremental route removes
 every wire of a changed net before it routes the net again, so the changed
 nets' old segments on M4 to M7 would move or vanish. A fix is therefore
 routed as below, which is how the tile clear of release 3.2 was made
-(``make clear``, ``eco/clear.mk``).
+(``make clear`` with ``eco/clear.mk``, the stage scripts
+``eco/clear_*.tcl`` and ``eco/clear_def.py`` of commit 319524d).
 
 1. The spares are connected by query in a session on the final database.
    Each used input leaves its tie net, and each existing load that moves to
@@ -732,7 +784,8 @@ the die and core. ``layers`` lists the layers that must stay unchanged,
 every layer from V3 up, so that the fix changes at most five masks (M1, V1,
 M2, V2 and M3). The sign-off command compares each layer listed and
 requires it unchanged. The fix's goals hold the added, removed, moved and
-resized cells at 0. This is ``signoff/frg_slice_clear.toml``.
+resized cells at 0. This is ``signoff/frg_slice_clear.toml`` of commit
+319524d.
 
 ::
 
@@ -769,6 +822,14 @@ spare must drive a long wire under these limits needs about twice the
 60 ps that section 8.3 gives. The path through it keeps 430.4 ps of slack.
 Of the 1,088 spares, 1,082 are left: 11 in ``spare_west_15``, 17 in each of
 the other 63 groups, and every region keeps all its groups.
+
+Release 4.0 has the CLEAR function in the sources of both builds, with no
+patch, and its request register is an ordinary flop beside
+``drain_request_q``, so no spare of release 4.0 is used. Release 3.2's fix
+stage (``eco/clear_*.tcl``, ``eco/clear.mk`` and ``eco/clear_def.py``) and
+its configuration ``signoff/frg_slice_clear.toml`` are no longer in the
+sources. They are in release 3.2's commit 319524d, from which release 3.2
+is rebuilt.
 
 9 Known limitations
 ===================
@@ -851,7 +912,8 @@ baseline.
 ---------------------------------
 
 The sign-off command ran on the fixed layout with the fix's configuration,
-``signoff/frg_slice_clear.toml``, which includes the same limits and bumps,
+``signoff/frg_slice_clear.toml`` of commit 319524d, which includes the same
+limits and bumps,
 takes the patched copy's design and bench, and adds the [frozen] table of
 section 8.5 and the goals that hold the cells at 0. It passed 29 checks in
 run 024. ``frozen`` passed 17 of 17 items: the cells, fill and places, the
@@ -889,8 +951,8 @@ NAND2x2 across 103.6 um of M2 and M3, which costs 119.4 ps, about twice the
 60 ps reserve of section 8.3; it keeps 430.4 ps of slack only because that
 path had 490.2 ps. And the router's first branch to ``clearing_q``'s
 inverted net ended on a pin that it found walled in by other wiring and
-shorted a neighbour; the stage now takes a list of such pins and taps the
-next nearest (run 024's record, trial 024a).
+shorted a neighbour; the stage of commit 319524d takes a list of such pins
+and taps the next nearest (run 024's record, trial 024a).
 
 10 Changes from release 1.0
 ===========================
@@ -1193,3 +1255,107 @@ The worst setup and hold are the sign-off command's in both releases. The worst 
 ``scan_in[2]`` to its first flop, moved by 0.2 ps, and the logic power by
 0.002 mW. The fix's own paths keep 222.5 ps or more of setup slack at SS
 and 21.7 ps or more of hold at FF (section 8.6).
+
+16 The ram32 build
+==================
+
+16.1 Macros and layout
+----------------------
+
+The ram32 build of release 4.0 holds each tile in two of the kit's
+``fakeram7_256x32`` in place of one ``fakeram_256x64``. The macro is
+8.36 x 42.0 um, with 75 signal pins on M4 at its west edge and its supply
+stripes on M4, and its Liberty is typical only, with the timing and the
+energy per clock edge of the 64-bit macro. A tile's two macros stand behind
+the same wrapper module, one holding the I half of each word and the other
+the Q half, and they are clocked only in the cycles of an access, through a
+clock gate on the chip enable (specification, section 17.2). Each tile's I
+macro stands west of a 9 um logic channel of the tile's own and its Q macro
+east of it. A row is then 102.88 um wide, as in the ram64 build, so the
+regions and fences west of the tiles are those of the ram64 build
+(specification, section 17.3).
+
+16.2 What differs for a chip
+----------------------------
+
+Both builds fit the same slice plan and spine, and a chip carries one of
+them. The items that a chip team sees are listed below for each build.
+
+=========================== ===================================== =====================================
+Item                        ram64 build                           ram32 build
+=========================== ===================================== =====================================
+Cell, die, pins, LEF        as section 1                          the same, with an identical LEF
+Function, registers, rate   release 3.2's, L = 2                  the same
+Clock entry, port budgets   as sections 2 and 3                   the same
+Tile macros                 8 ``fakeram_256x64``                  16 ``fakeram7_256x32``
+SRAM clock pins             8, a buffer each on the tile's        16, a buffer each behind the tile's
+                            gated clock                           SRAM clock gate (an ``ICGx4``)
+Spare groups                64, 1,088 cells, regions              78, 1,326 cells, regions
+                            ``channel0`` to ``channel3``          ``channel0`` to ``channel7``
+Grid over the tiles         the core grid                         M5, M6 and M7 straps twice as dense,
+                                                                  M8, M9 and the bump straps unchanged
+Supply current and drop     section 4.3                           section 4.3, about 43% more current
+                                                                  by the estimate
+Sign-off configuration      ``signoff/frg_slice.toml``            ``signoff/frg_slice_ram32.toml``
+Views                       ``build/views``                       ``build/ram32/views``
+=========================== ===================================== =====================================
+
+16.3 Views and supply
+---------------------
+
+``make views MEMORY=ram32`` writes the files of section 7.1, with the same
+names, into ``build/ram32/views``, and ``make lef-same MEMORY=ram32`` holds
+its LEF to release 2.2's. The GDS holds the sixteen SRAMs as empty cells,
+since the kit has no layout for ``fakeram7_256x32`` either. As section 7.2
+states for the ram64 build, every figure that rests on the SRAM's
+typical-only Liberty is an estimate. The netlist, SPEF, Liberty, SDC,
+state-file report, spare list and chain file belong to the build's own
+layout, so a chip takes every view from the build that it carries.
+
+The ram32 build took about 118 mA per rail at the workload in its estimate,
+against 82.4 mA, because the tile rows carry sixteen allowances of 2.5 mW
+and the macros' own power rises from 19.1 to about 24 mW. A chip that
+carries it sizes its bumps and grid from that build's row of section 4.3,
+not from the ram64 build's.
+
+17 Changes from release 3.2
+===========================
+
+Release 4.0 (run 028) has release 3.2's function in its sources and is
+synthesized and laid out again from them in two builds. The function,
+register map, rate, die, pins, pin order, clock entry, port budgets and
+limits are those of release 3.2, and both builds' LEF abstracts are byte
+for byte release 2.2's (``make lef-same``). The changes that a chip team
+sees are listed below, for release 3.2 at run 024 and for release 4.0.
+Each build's supply current and drop are in section 4.3.
+
+=========================== ===================================== =====================================
+Item                        Release 3.2                           Release 4.0
+=========================== ===================================== =====================================
+Builds                      one, eight ``fakeram_256x64``         ram64 as before, and ram32 with
+                                                                  sixteen ``fakeram7_256x32``
+                                                                  (section 16)
+CLEAR                       a metal-only fix with six spares on   in the sources of both builds, no
+                            release 3.1's layout                  patch
+Request register            ``spare_west_15_flop0``, position     an ordinary flop beside
+                            557 of chain 2                        ``drain_request_q``, stitched by
+                                                                  placement
+Spares in use               6 of 1,088                            none, in both builds
+Layout                      release 3.1's, with the fix           both builds laid out again
+Tile clock branch           word gates on the tile gate, with or  every load of the tile gate but the
+                            without a buffer between, as the      macros behind a ``BUFx12f`` of its
+                            tree builder chose                    own
+Spare shares by region      floors raised after the share by      a region below its floor takes it,
+                            area                                  the rest shared by area; the same
+                                                                  shares in the ram64 build
+Grid check                  macros legal and supplies connected   also at least two M5 straps of each
+                                                                  net across every macro
+Views                       ``build/views``                       ``build/views`` and
+                                                                  ``build/ram32/views``
+Fix stage                   in the sources (``eco/``,             in commit 319524d alone
+                            ``signoff/frg_slice_clear.toml``)     (section 8.6)
+=========================== ===================================== =====================================
+
+Release 3.2's chain file, spare list with its ``fix`` column and figures
+of sections 8.6 and 9.4 describe the fixed layout of release 3.1 and do not
+apply to release 4.0.

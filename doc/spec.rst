@@ -16,7 +16,8 @@ visibility into eight facet frames and adds it into the nearest cell of each
 facet's 16 x 16 subgrid tile. The tiles are read out on a second 128-bit
 AXI4-Stream. The slice is hardened flat in ASAP7 at 1.0 GHz at the slow
 corner (SS, 0.63 V, 100 C), as one level of about 50,000 placed cells and
-eight 256 x 64 SRAM macros. The imager carries 16 identical slices.
+eight 256 x 64 SRAM macros, or sixteen 256 x 32 macros in the ram32 build
+(section 17). The imager carries 16 identical slices.
 
 The lane count ``LANES`` (L) sets size and rate. Every visibility is gridded
 into all eight facets, so the slice takes one visibility every 8/L cycles.
@@ -27,6 +28,18 @@ Release 2.2 adds the facet enable register ENABLE (section 9.5), with which
 software leaves facets out of the gridding. It is release 2.1's routed
 layout changed by a functional ECO, so its pins, outline and rate are those
 of release 2.1. Release 2.1 does not have the register.
+
+Release 3.2 adds CLEAR, bit 2 of the control register (section 9.6), with
+which software zeroes every tile without a reset or a drain. It is release
+3.1's routed layout changed in the metal and via layers alone, with its spare
+cells, so its cells, pins, outline and rate are those of release 3.1.
+Release 3.1 ignores the bit.
+
+Release 4.0 has CLEAR in its sources and is laid out again from them in two
+builds. The ram64 build holds one ``fakeram_256x64`` a tile, as every
+earlier release did. The ram32 build holds two ``fakeram7_256x32`` a tile
+for a chip that takes only 32-bit macros. Both have the pins, outline,
+register map and rate of release 3.2 (section 17).
 
 The port and register view, fully enough to verify from, is in the
 Moonsnail-FRG interface specification. This document gives the function, the
@@ -52,7 +65,8 @@ Unit                Function
                     crossing
 ``frg_facet_table`` serving side of the crossing, control and facet registers,
                     facet enable, counters
-``frg_sram_256x64`` wrapper of ``fakeram_256x64``
+``frg_sram_256x64`` wrapper of ``fakeram_256x64``, or of two
+                    ``fakeram7_256x32`` in the ram32 build
 ``frg_clock_gate``  wrapper of the kit's integrated clock gate
 ``frg_sync``        two-flop synchronizer
 =================== ============================================================
@@ -490,8 +504,10 @@ starts it again, which costs one cycle.
 8 Tiles, drain and clear
 ========================
 
-Each tile is one ``fakeram_256x64`` behind ``frg_sram_256x64``. Tile f holds
-facet f. The macro's chip enable is held off while ``scan_en`` is high.
+Each tile is one ``fakeram_256x64`` behind ``frg_sram_256x64``, or two
+``fakeram7_256x32`` behind the same module in the ram32 build
+(section 17.2). Tile f holds facet f. The macro's chip enable is held off
+while ``scan_en`` is high.
 
 The drain reads two tiles a beat and writes zero into each word in the cycle
 after its read. It alternates between two tile pairs, so each macro sees a
@@ -503,7 +519,8 @@ tile's read register and a four-entry output buffer, so a stalled
 After ``rst_n`` the control unit writes zero into every word of every tile
 in 256 cycles, because the SRAM has no reset. The clear counts as busy, the
 visibility input is not ready during it, and a drain request waits for it to
-end.
+end. Software can run the same clear while the slice is paused and idle by
+writing CTRL.CLEAR (section 9.6).
 
 The clear and every drain act on all eight tiles whatever ENABLE holds, and
 a drain always sends 1,024 beats. A disabled tile that holds data from before
@@ -553,7 +570,7 @@ slice is idle. A drain alone never permits them.
 ---------
 
 A drain request waits for the end of the open baseline, for the lanes and
-tiles to empty and for the clear to end. The control unit then lowers
+tiles to empty and for a clear to end. The control unit then lowers
 ``s_axis_vis_tready``, starts the drain, and raises it again when the last
 beat has been accepted. No baseline starts while a drain is pending. A
 request made while a drain is pending or running has no effect.
@@ -577,6 +594,51 @@ in sections 4 and 6, so the rate does not change.
 ENABLE changes only under the write rule of section 9.3. Every baseline is
 therefore gridded with the value in force when it started in the lanes, and
 no update in flight sees a change.
+
+9.6 Clear on request
+--------------------
+
+A CTRL write with CLEAR set starts the clear of section 8. Let T be the
+``clk`` cycle in which ``frg_facet_table`` serves the write. The request is
+taken only if the pause is in effect and the slice is idle in cycle T,
+which is the write rule of section 9.3. Otherwise the bit is dropped without
+an error, and the PAUSE and DRAIN fields of the write act as usual. The
+cycles of a clear that is taken are given below.
+
+================ ============================================================
+Cycle            Event
+================ ============================================================
+T                the write is served, PAUSE and DRAIN are written
+T + 1            the request register beside the drain request register is 1
+T + 2 + k        the clear writes zero into word k of every tile (k = 0 to
+                 255), with BUSY 1 and IDLE 0
+T + 3 to T + 258 ``s_axis_vis_tready`` is low
+T + 258          the clear has ended, BUSY falls unless a drain is pending
+================ ============================================================
+
+The control unit sets its clear flag (``clearing_q``) from the request in
+the flag's next state alone. The clear address (``clear_addr_q``) wraps to 0
+at the end of every clear and counts under the same condition as the flag,
+reset or a clear in progress, so that condition must not include the
+request. With the request in it the address would reach 1 by T + 2, and word
+0 of every tile would keep its old value.
+
+The visibility input's ready comes from a flop, so it follows the clear one
+cycle late, as it follows a drain, and a beat taken at T + 2 waits in the
+FIFO. The clear flag blocks the start of a baseline as a pending drain does.
+No baseline starts even where the same write cleared PAUSE, because the
+pause is still seen in T + 1. No other access is served before T + 2, since
+the crossing's handshake must complete first. A drain requested by the same
+write is pending from T + 2 and waits for the clear to end, so it sends
+1,024 beats of zero words.
+
+The clear writes only the tiles. The facet table, the step ratio, ENABLE,
+the counters and the baseline count keep their values, and the pause bit
+holds the value written. An ``rst_n`` during the clear drops the request and
+starts the clear after reset from word 0. A ``presetn`` during the CTRL write
+follows section 10.3: the ``clk`` side serves the whole held write or none of
+it, so the clear, the pause and the drain take effect together or not at
+all.
 
 10 Clocks, resets and crossings
 ===============================
@@ -610,7 +672,8 @@ Every flip-flop has a synchronous reset or none, because no ASAP7 scan flop
 has an asynchronous reset. ``rst_n`` reaches the ``clk`` domain through
 ``frg_sync`` and ``presetn`` reaches the ``pclk`` domain the same way. Each
 clock gate is forced on while its domain's synchronized reset is asserted,
-so every gated flop sees the reset.
+so every gated flop sees the reset. The SRAM gate of the ram32 build is
+the one exception (section 17.2).
 
 The effect of each reset alone is given below.
 
@@ -696,6 +759,8 @@ Unit                Gated groups
                     and result
 ``frg_drain``       each output queue slot
 ``frg_facet_table`` each table word, the ratio and ENABLE
+``frg_sram_256x64`` in the ram32 build, the tile's two macros, never forced on
+                    (section 17.2)
 =================== ==========================================================
 
 A tile word's gate is enabled in the cycle before the edge that loads it, by
@@ -778,16 +843,19 @@ with a bounding box under 15% of the core.
 12.2 Spare groups
 -----------------
 
-The placement holds 64 groups of 17 spare LVT cells (``SPARE_GROUPS``), so
-that a later fix can be made in the metal and via layers alone. The cells
-of a group abut in two rows, every input is on the group's own TIELO and
-every output is open. The integration notes, section 8, list the cells and
-the recipe for a fix. The groups are shared out over the regions by area,
-less the fences and macros inside each region, with at least four in each
-fence (``SPARE_FENCE_MINIMUM``) and one in each tile channel
-(``SPARE_CHANNEL_MINIMUM``), and the rest go to the largest remainders. The
-open core counts as four regions, west of the state file, north and south
-of it up to the tiles, and east of the lanes between the tile rows.
+The placement holds 64 groups of 17 spare LVT cells (``SPARE_GROUPS``), 78
+in the ram32 build (section 17.6), so that a later fix can be made in the
+metal and via layers alone. The cells of a group abut in two rows, every
+input is on the group's own TIELO and every output is open. The integration
+notes, section 8, list the cells and the recipe for a fix. The groups are
+shared out over the regions by area, less the fences and macros inside each
+region, with at least four in each fence (``SPARE_FENCE_MINIMUM``) and one
+in each tile channel (``SPARE_CHANNEL_MINIMUM``). A region whose share by
+area falls below its floor takes the floor, and the other regions share the
+rest by area. The shares are rounded down and the groups left over go to the
+largest remainders. No floor binds in the ram64 build. The open core counts
+as four regions, west of the state file, north and south of it up to the
+tiles, and east of the lanes between the tile rows.
 
 A region's groups stand in lines across or along it, whichever gives the
 smaller windows, and lines with more windows are made deeper, so that every
@@ -815,7 +883,9 @@ it, and its place and orientation are recorded there for the spare report.
 A spare is named ``spare_<region>_<group>_<role>`` and its group's tie net
 ``spare_<region>_<group>_low``, with the regions ``west``, ``north``,
 ``south``, ``east``, ``state``, ``lane0``, ``lane1`` and ``channel0`` to
-``channel3`` and the groups numbered from 0 in each region.
+``channel3`` (``channel7`` in the ram32 build), the channels numbered from
+west to east with the north row first, and the groups numbered from 0 in
+each region.
 
 13 Power
 ========
@@ -824,6 +894,10 @@ Rails are M1 and M2 followpins. The grid has vertical M5 straps, which also
 cross the macros' M4 supply stripes, horizontal M6 straps, vertical M7
 straps and a top mesh of horizontal M8 and vertical M9 straps. The M7 straps
 join the lower grid to the top mesh. Signals are routed on M1 to M7 only.
+The core grid's straps of each net have a pitch of 5.4 um on M5 and M6 and
+10.8 um on M7, and the M8 and M9 straps are 1.7 um wide at 5.4 um a pair.
+In the ram32 build the M5 to M7 straps over the tiles are twice as dense
+(section 17.4).
 
 The slice is fed from the chip's bump array. VDD and VSS bumps each lie on a
 50 um grid, offset by 25 um from each other, and each bump is a 16 um pad
@@ -861,21 +935,28 @@ flop, and the tile outputs come straight from flops.
 
 The clock tree runs a trunk from the southwest pin to the core's centre and
 a balanced tree from there, with each SRAM clock pin on its tile's gated
-clock above the word gates. The input FIFO's entry gates take the clock one
-tree level above the leaf that the tree builder gives them, so that the
-entries capture the visibility ports earlier, and no hold delay stands on a
-port's net ahead of its input buffer, where every path from the port would
-pass it. The tree stage repairs hold with a 9 ps margin, the 6 ps that the
-routed stage keeps for a chip that times the slice flat and 3 ps for the
-change from placement wires to routed wires at FF (1% of the ends under
-30 ps, measured on release 2.1's layout), and pads only the ends under that
-margin. The global route repairs nothing, and the routed stage recovers
-power on paths with more than 60 ps of setup slack before its last hold
-repair. That margin is the delay of a spare gate
+clock above the word gates. Every load of a tile's gate but the SRAM clock
+buffers, and the SRAM gates of the ram32 build, stands behind a
+``BUFx12f`` of its own (``CLOCK_TILE_BUFFER``), so that the macros stay one
+buffer ahead of the registers that drive their inputs. Before this buffer
+was added, the tree builder put a buffer there in some runs and not in
+others, and a tree with the word gates straight on the tile gate about
+doubled the hold buffers on the SRAM inputs, to 633 in the ram64 build and
+1,123 in the ram32 build. The input FIFO's
+entry gates take the clock one tree level above the leaf that the tree
+builder gives them, so that the entries capture the visibility ports
+earlier, and no hold delay stands on a port's net ahead of its input buffer,
+where every path from the port would pass it. The tree stage repairs hold
+with a 9 ps margin, the 6 ps that the routed stage keeps for a chip that
+times the slice flat and 3 ps for the change from placement wires to routed
+wires at FF (1% of the ends under 30 ps, measured on release 2.1's layout),
+and pads only the ends under that margin. The global route repairs nothing,
+and the routed stage recovers power on paths with more than 60 ps of setup
+slack before its last hold repair. That margin is the delay of a spare gate
 put in series from a group 20 um away (integration notes, section 8.3), and
-the ends under it are first repaired to 65 ps.
-Insertion delay at every sink must stay within 350 ps and skew within 80 ps.
-SLVT is limited to 35% of cells, and LVT is the default.
+the ends under it are first repaired to 65 ps. Insertion delay at every sink
+must stay within 350 ps and skew within 80 ps. SLVT is limited to 35% of
+cells, and LVT is the default.
 
 15 Memories
 ===========
@@ -885,6 +966,12 @@ signal pins on M4 at the west edge. Its Liberty is typical only (218 ps clock
 to output, 50 ps setup and hold), so it is timed with a 10% derate, and every
 figure that rests on it is an estimate. The testbench uses a model of the
 project's own with plain writes.
+
+The ram32 build uses the kit's ``fakeram7_256x32``, 8.36 x 42.0 um, with its
+75 signal pins on M4 at the west edge and its supply stripes on M4. Its
+Liberty is typical only like the other's, with the same timing and the same
+energy per clock edge, and its testbench model
+(``tb/fakeram7_256x32.sv``) is also the project's own.
 
 16 Size
 =======
@@ -902,7 +989,9 @@ changed by the functional ECO of section 1. Release 3.0 is the function of
 release 2.2 in a new synthesis and layout, with the tile words on gates of
 their own and the clock, scan and repair changes of sections 11 and 14, for
 less power in the same place on the chip. Release 3.1 is release 3.0 laid
-out again with the spare groups of section 12.2.
+out again with the spare groups of section 12.2. Release 4.0 is release
+3.2's function synthesized and laid out again from the sources, in the
+ram64 and ram32 builds of section 17.
 
 16.1 Area of the two-lane grade
 -------------------------------
@@ -1010,3 +1099,195 @@ re-seed strobe, which only L = 4 separates from the even one, are built only
 at that lane count. Together with the removal of register bits that nothing
 read, this took 1,388 cells from the synthesized netlist as synthesis counts
 them (50,351 at run 006 to 48,963 at run 007), 720 of them in the tiles.
+
+17 The ram32 build
+==================
+
+17.1 Builds
+-----------
+
+Release 4.0 is built in two ways from one source tree. The ram64 build holds
+one ``fakeram_256x64`` a tile, and the ram32 build two ``fakeram7_256x32`` a
+tile, for a chip that takes only 32-bit macros. The make variable ``MEMORY``
+selects the build (``make MEMORY=ram32 ...``), and ram64 is the default.
+Both builds are the level ``frg_slice``, with the same cell name, function,
+register map, rate, die, pins, pin order, clock entry and port budgets, so
+that the chip's slice plan and spine serve either. Their LEF abstracts are
+identical. A chip carries one build or the other, and the ram32 build draws
+more supply current (section 17.4).
+
+The items that differ between the builds are listed below.
+
+====================== ============================== ================================
+Item                   ram64                          ram32
+====================== ============================== ================================
+Tile macros            8 ``fakeram_256x64``           16 ``fakeram7_256x32``
+Wrapper file           ``rtl/frg_sram_256x64.sv``     ``rtl/ram32/frg_sram_256x64.sv``
+Design description     ``design.json``                ``design_ram32.json``
+Sign-off configuration ``signoff/frg_slice.toml``     ``signoff/frg_slice_ram32.toml``
+Build folder           ``build/``                     ``build/ram32/``
+Tile channel           18 um, two tiles               9 um, one tile
+Tile strap density     1                              2
+Spare groups           64                             78
+====================== ============================== ================================
+
+``design_ram32.json`` is generated from ``design.json`` by
+``scripts/design_ram32.py`` (``make design-ram32``) and differs from it in
+the wrapper's file and the macro's name alone. ``flow/memory.mk`` selects the
+design description, the build folder and the sign-off configuration. A flow
+setting that differs between the builds takes its value from a setting
+named for the build, ``NAME_ram64`` or ``NAME_ram32`` in
+``flow/config.mk``. The ram32 build's limits are the ram64 build's, with
+the SRAM allowance of 2.5 mW named for ``fakeram7_256x32``, so the
+allowance is counted sixteen times.
+
+17.2 Memory wrapper
+-------------------
+
+The ram32 wrapper keeps the module name ``frg_sram_256x64`` and its ports.
+``u_macro_i`` takes word bits 31:0 (the I accumulator) and ``u_macro_q``
+bits 63:32 (Q). The two macros share the address, the write enable and the
+chip enable, which is ``ce & ~scan_en`` as in the ram64 build. The tile, its
+read register, the accumulate and the forwarding are unchanged.
+
+The macro's Liberty charges its energy on every clock edge, enabled or not,
+and at L = 2 a tile's macros are accessed in two cycles of four. Both
+macros are therefore clocked through an ``frg_clock_gate``
+(``u_clock_gate``) whose enable is the chip enable and whose test enable is
+``scan_en``. The macro has no reset, so this gate is never forced on. The
+clear after ``rst_n`` writes through the chip enable, which opens the gate
+in each of its cycles. The gate's enable path from the tile's access terms
+is timed like the chip enable itself.
+
+17.3 Floorplan
+--------------
+
+The I and Q halves of a tile share only the address and control, since
+their accumulate paths are separate. Each tile's I macro therefore stands
+west of a logic channel of the tile's own, flipped (MY) so that its pins
+face east, and its Q macro east of the channel, unflipped (R0) with its
+pins facing west. The tile's I logic is placed beside the I macro and its Q
+logic beside the Q macro. Neighbouring tiles stand back to back across
+their macros' pinless edges. The tiles keep their rows and order, the row's
+east macro is flush with the core's east edge, and the rows are flush with
+the north and south edges.
+
+With a channel of w = 9 um (``TILE_CHANNEL_WIDTH``), a tile is 2 x 8.36 + 9
+= 25.72 um wide and a row 4 x 25.72 = 102.88 um, exactly the ram64 build's
+2 x (2 x 16.72 + 18) um. The west band, the state-file fence and the lane
+fences are therefore those of the ram64 build. The sixteen macros cover
+5,617.9 um2, as the eight do. Each macro's 1 um row halo holds no rows, so a
+channel has 7 um of rows for one tile's logic, where an 18 um channel has
+16 um for two tiles. A channel edge faces 75 macro pins against 139, so the
+pins per um of channel rise only from 7.7 to 8.3.
+
+The channel width was set from the global route's usage over the eight
+channels (``make channel-congestion``), after the grid of section 17.4 was
+fixed, since its straps take channel tracks. The usage at the two widths
+tried is given below in percent of each layer's tracks.
+
+====== ===== ===== ===== ===== ===== ===== ========
+Width  M2    M3    M4    M5    M6    M7    Overflow
+====== ===== ===== ===== ===== ===== ===== ========
+9 um   57.1  51.5  46.7  54.6  60.7  61.1  none
+10 um  55.7  51.1  46.7  55.4  60.7  61.8  none
+====== ===== ===== ===== ===== ===== ===== ========
+
+A 10 um channel frees only 1.4 points on M2 and makes each row 4 um wider,
+which would move the west band and the fences, so the channel is 9 um.
+
+17.4 Power grid and drop
+------------------------
+
+The drop follows the current near its worst point, and the tile rows carry
+the macros' own power and their allowances. In the ram32 build the sixteen
+allowances give 40 mW against 20 mW. The macros' own power would be about
+36.6 mW with every macro clocked each cycle, and is about 24 mW behind the
+wrapper's gate, against 19.1 mW for the eight 64-bit macros of release 3.1.
+The workload then takes about 83 mW, or 118 mA per rail at 0.7 V, against
+57.7 mW and 82.4 mA.
+
+Before any layout the drop was estimated with the sign-off command's drop
+check on release 3.1's routed database, in a scratch configuration
+(``runs/estimates/ram32_drop.toml``). Each 64-bit macro stood for a tile's
+two 32-bit macros with an allowance of 5.6 mW, two allowances of 2.5 mW and
+0.6 mW more, which brings the eight macros' own 19.1 mW to the gated
+estimate of 24 mW. The estimate is compared below with release 3.1's
+sign-off.
+
+=================== ==================== =========================
+Figure              Release 3.1          ram32 estimate on
+                                         release 3.1's layout
+=================== ==================== =========================
+Workload power      57.7 mW              82.5 mW
+Current per rail    82.4 mA              117.9 mA
+VDD drop            1.71%                1.85%
+VSS drop            1.80%                2.16%, at tile 6's macro
+=================== ==================== =========================
+
+The estimate kept both rails under 3% on release 3.1's grid. The grid over
+the tiles is still strengthened, because an 8.36 um macro under M5 straps
+at 5.4 um can be crossed by a single strap of a net. The M8 mesh is full and
+the M9 straps are the LEF's supply pins, so the change is made on M5 to M7
+(``TILE_GRID_DENSITY`` = 2, 1 in the ram64 build). Over the tiles' span,
+from the west edge of the tile columns to the core's east edge, added M5
+straps stand between the core grid's, so each net's pitch falls from 5.4 to
+2.7 um there, and added M7 straps take it from 10.8 to 5.4 um. The M6
+straps are doubled over the height of each tile row, across the core's
+width. M8, M9 and the bump straps are unchanged, so the LEF abstract is
+still release 2.2's (``make lef-same``).
+
+At a pitch of 2.7 um every macro is crossed by at least three M5 straps of
+each net. The floorplan's grid check fails any macro that is crossed by
+fewer than two, and a floorplan of the ram32 build at density 1 failed it
+with 16 faults, macros crossed by one strap. The static drop must stay at
+most 3% per rail, and the integration notes, section 4.3, give each build's
+current per rail, its drop and the share of the 3% left to the chip.
+
+17.5 Clocking
+-------------
+
+The macro clock pins are taken off the clock net before the tree is built,
+as in the ram64 build, and each gets a ``BUFx12f`` of its own beside it
+afterwards. The tree builder leaves each wrapper gate as a leaf of its
+tile's gated branch. The gate is then moved to the top of that branch, the
+net that the tile gate drives, sized to ``ICGx4`` (``CLOCK_SRAM_GATE``) and
+placed between its two macros' clock pins, and the branch's buffers left
+without a load are removed. Each macro clock pin loads about 25 fF, and an
+``ICGx4`` that drove both pins directly took 44 ps at FF, so each pin keeps
+its buffer.
+
+A macro of the ram32 build is thus clocked one gate later than one of the
+ram64 build, and the buffer of section 14 still keeps it one buffer ahead
+of the registers that drive its inputs. The 16 SRAM clock pins are sinks
+under the same limits of 350 ps insertion delay and 80 ps skew. The SRAMs'
+50 ps hold binds at every corner, and the address, chip enable and write
+enable of a tile now reach two macros. The hold buffers must stay at most
+1,000 in all, which the 1,123 SRAM hold buffers of a tree without the
+buffer of section 14 would exceed.
+
+17.6 Spares
+-----------
+
+The ram32 build has 78 groups (``SPARE_GROUPS``), with at least two in each
+of its eight channels (``SPARE_CHANNEL_MINIMUM``). A 9 x 42 um channel's
+share by area is below two groups, and one group at its centre leaves the
+cells at the macros' clock and enable pins about 20.6 um away, beyond the
+20 um bound, while the groups of the neighbouring channels are two macros
+away. The channels therefore take their floor, sixteen groups in all, and
+the other 62 are shared by area over the fences and the open core. The
+build has 14 groups more than the ram64 build, so that the windows of the
+open regions stay near the ram64 build's, at most about 19 x 23 um. The
+groups are 1,326 cells and 185.3 um2.
+In a trial layout of the build the largest distance from a cell to its
+nearest group was 14.7 um.
+
+17.7 Sign-off and views
+-----------------------
+
+The ram32 build is signed off with its own configuration against every
+target of the ram64 build: setup and hold in both modes at SS and FF,
+insertion delay, skew, SLVT, drop, the state file's region and port report,
+logic power at most 19.0 mW, hold buffers, starting utilization, rate, die
+area, spare distance and the LEF. Its views, the same files as the ram64
+build's, are written into ``build/ram32/views``.

@@ -62,6 +62,14 @@ $(GRT_DB): $(FLOW_WORK)/grt.sha256
 	$(ORFS) do-5_1_grt
 	@grep -h "^Global route:" $(FLOW_WORK)/logs/asap7/frg_slice/base/5_1_grt.log
 
+# Usage over the tile channels, by layer, from the global route
+.PHONY: channel-congestion
+channel-congestion: $(GRT_DB)
+	@rm -f $(REPORTS)/channel_congestion.rpt
+	CONGESTION_DB=$(GRT_DB) CONGESTION_REPORT=$(REPORTS)/channel_congestion.rpt \
+	  $(call layout_session,$(PROJECT_ROOT)/flow/channel_congestion.tcl,$(REPORTS)/channel_congestion.log)
+	@cat $(REPORTS)/channel_congestion.rpt
+
 # ----------------------------------------------------------------------------
 # Detailed route, antenna repair and fill cells
 # ----------------------------------------------------------------------------

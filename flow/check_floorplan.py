@@ -32,7 +32,6 @@ SPARE_CELLS = {"flop0": "SDFHx1", "flop1": "SDFHx1", "gate": "ICGx1", "tielo": "
                "aoi22": "AOI22x1", "oai22": "OAI22x1", "xor2": "XOR2x1"}
 SPARE_FLAVOUR = "_ASAP7_75t_L"
 SPARE_FENCES = ["state", "lane0", "lane1"]
-SPARE_CHANNELS = [f"channel{index}" for index in range(4)]
 SPARE_OPEN = ["west", "north", "south", "east"]
 
 
@@ -43,9 +42,18 @@ def read_settings(path):
     settings = {}
     with open(path) as config:
         for line in config:
-            match = re.match(r"\s*(?:export\s+)?([A-Z_0-9]+)\s*[:?]?=\s*(.*?)\s*$", line)
+            match = re.match(r"\s*(?:export\s+)?([A-Za-z_0-9]+)\s*[:?]?=\s*(.*?)\s*$", line)
             if match:
                 settings[match.group(1)] = match.group(2)
+
+    # A setting of the build's own, such as $(TILE_CHANNEL_WIDTH_$(MEMORY)),
+    # is resolved for the build that the environment names.
+    settings["MEMORY"] = os.environ.get("MEMORY", "ram64")
+    reference = re.compile(r"\$\(([A-Za-z_0-9]+)\)")
+    for name, value in settings.items():
+        for _ in range(4):
+            value = reference.sub(lambda match: settings.get(match.group(1), match.group(0)), value)
+        settings[name] = value
     return settings
 
 
@@ -226,42 +234,56 @@ def check_outline(report, layout, sizes, settings, core):
 
 
 def check_macros(report, layout, sizes, settings, core):
-    macros = {name: component for name, component in layout["components"].items()
-              if component[0].startswith("fakeram")}
+    """Tile macros by build: mirrored pairs of tiles, or each tile's I and Q macros facing a channel of its own."""
+    split = settings["MEMORY"] == "ram32"
     tiles = {}
-    for name, component in macros.items():
-        match = re.match(r"g_tile\[(\d+)\]", name)
-        if match:
-            tiles[int(match.group(1))] = (name, component)
-    if sorted(tiles) != list(range(8)):
-        report.result("macros", False, f"tiles {sorted(tiles)} placed, not 0 to 7")
+    for name, component in layout["components"].items():
+        match = re.match(r"g_tile\[(\d+)\].*u_macro(?:_([iq]))?$", name)
+        if match and component[0].startswith("fakeram"):
+            tiles[int(match.group(1)), match.group(2) or ""] = (name, component)
+    halves = ["i", "q"] if split else [""]
+    wanted_keys = [(tile, half) for tile in range(8) for half in halves]
+    if sorted(tiles) != wanted_keys:
+        report.result("macros", False, f"{len(tiles)} tile macros placed, not {len(wanted_keys)} "
+                                       f"({'I and Q of ' if split else ''}tiles 0 to 7)")
         return
 
     faults = []
     boxes = {}
-    for tile, (name, component) in tiles.items():
+    for (tile, half), (name, component) in tiles.items():
         master, location = component
+        label = f"tile {tile}{' ' + half.upper() if half else ''}"
         if not location or location[3] not in ("FIXED", "COVER"):
-            faults.append(f"tile {tile} is not fixed")
+            faults.append(f"{label} is not fixed")
             continue
-        orientation = location[2]
-        wanted = "N" if tile % 2 else "FN"
-        if orientation != wanted:
-            faults.append(f"tile {tile} is {orientation}, not {wanted}")
-        boxes[tile] = box_of(component, sizes)
-    if len(boxes) == 8:
-        for tile, box in boxes.items():
+        # The macro west of its channel is flipped so that its pins face east.
+        east = half == "q" if split else tile % 2 == 1
+        wanted = "N" if east else "FN"
+        if location[2] != wanted:
+            faults.append(f"{label} is {location[2]}, not {wanted}")
+        boxes[tile, half] = box_of(component, sizes)
+    if len(boxes) == len(wanted_keys):
+        for (tile, half), box in boxes.items():
+            label = f"tile {tile}{' ' + half.upper() if half else ''}"
             north = tile < 4
             if north and abs(box[3] - core[3]) > 0.001 or not north and abs(box[1] - core[1]) > 0.001:
-                faults.append(f"tile {tile} is not flush with the {'north' if north else 'south'} edge")
-            if tile % 4 == 3 and abs(box[2] - core[2]) > 0.001:
-                faults.append(f"tile {tile} is not flush with the east edge")
-            if tile % 2 == 0:
-                channel = boxes[tile + 1][0] - box[2]
-                if channel <= 0:
+                faults.append(f"{label} is not flush with the {'north' if north else 'south'} edge")
+            if tile % 4 == 3 and half in ("", "q") and abs(box[2] - core[2]) > 0.001:
+                faults.append(f"{label} is not flush with the east edge")
+        if split:
+            for tile in range(8):
+                if boxes[tile, "q"][0] - boxes[tile, "i"][2] <= 0:
+                    faults.append(f"tile {tile} has no channel between its I and Q macros")
+                if tile % 4 < 3 and abs(boxes[tile + 1, "i"][0] - boxes[tile, "q"][2]) > 0.001:
+                    faults.append(f"tiles {tile} and {tile + 1} do not stand back to back")
+        else:
+            for tile in range(0, 8, 2):
+                if boxes[tile + 1, ""][0] - boxes[tile, ""][2] <= 0:
                     faults.append(f"tiles {tile} and {tile + 1} share no channel")
+    layout_words = ("each tile's I and Q macros facing a channel of its own, tiles back to back" if split else
+                    "two rows of mirrored pairs")
     report.result("macro placement", not faults,
-                  "; ".join(faults) or "two rows of mirrored pairs, flush with the edges, pins to the channels")
+                  "; ".join(faults) or f"{layout_words}, flush with the edges, pins to the channels")
 
     halo_x = float(settings["MACRO_ROWS_HALO_X"])
     halo_y = float(settings["MACRO_ROWS_HALO_Y"])
@@ -271,7 +293,7 @@ def check_macros(report, layout, sizes, settings, core):
             if (x < box[2] + halo_x - 0.001 and box[0] - halo_x + 0.001 < x + count * step
                     and y < box[3] + halo_y - 0.001 and box[1] - halo_y + 0.001 < y + layout["row_height"]):
                 crossing += 1
-    report.result("macro keep-outs", crossing == 0 and len(boxes) == 8,
+    report.result("macro keep-outs", crossing == 0 and len(boxes) == len(wanted_keys),
                   f"{crossing} rows within {halo_x} x {halo_y} um of a macro")
 
 
@@ -509,14 +531,15 @@ def check_spares(report, layout, settings):
     planned = int(settings.get("SPARE_GROUPS", 0))
     if len(groups) != planned:
         faults.append(f"{len(groups)} of {planned} groups placed")
+    channels = [f"channel{index}" for index in range(int(settings["SPARE_CHANNELS"]))]
     if planned:
         for names, floor, kind in ((SPARE_FENCES, int(settings["SPARE_FENCE_MINIMUM"]), "fence"),
-                                   (SPARE_CHANNELS, int(settings["SPARE_CHANNEL_MINIMUM"]), "channel")):
+                                   (channels, int(settings["SPARE_CHANNEL_MINIMUM"]), "channel")):
             for region in names:
                 if regions[region] < floor:
                     faults.append(f"the {region} {kind} holds {regions[region]} of at least {floor} groups")
 
-    order = SPARE_OPEN + SPARE_FENCES + SPARE_CHANNELS
+    order = SPARE_OPEN + SPARE_FENCES + channels
     order += sorted(set(regions) - set(order))
     counts = "by region " + ", ".join(f"{region} {regions[region]}" for region in order)
     if len(faults) > 6:

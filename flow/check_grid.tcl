@@ -54,9 +54,35 @@ foreach net {VDD VSS} {
   }
 }
 
+# Every macro's M4 supply stripes are crossed by at least two M5 straps of
+# each net, whose vias the macro grid adds.
+set fewest {}
+foreach inst $macros {
+  set box [$inst getBBox]
+  foreach net {VDD VSS} {
+    set places {}
+    foreach swire [[$block findNet $net] getSWires] {
+      foreach wire [$swire getWires] {
+        if {[$wire isVia] || [[$wire getTechLayer] getName] ne "M5"} continue
+        if {[$wire xMin] >= [$box xMin] && [$wire xMax] <= [$box xMax] &&
+            [$wire yMin] < [$box yMax] && [$wire yMax] > [$box yMin]} {
+          dict set places [$wire xMin] 1
+        }
+      }
+    }
+    set straps [dict size $places]
+    if {$straps < 2} {
+      lappend faults "[$inst getName] is crossed by $straps M5 straps of $net"
+    }
+    if {$fewest eq "" || $straps < $fewest} {
+      set fewest $straps
+    }
+  }
+}
+
 if {[llength $faults]} {
   error "check_grid: [llength $faults] faults: [join [lrange $faults 0 19] {; }]"
 }
-puts "Grid check: [llength $macros] macros legal, VDD and VSS connected"
+puts "Grid check: [llength $macros] macros legal, VDD and VSS connected, at least $fewest M5 straps of each net across every macro"
 
 write_def $::env(RESULTS_DIR)/2_floorplan.def

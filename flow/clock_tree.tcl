@@ -8,21 +8,36 @@ set block [ord::get_db_block]
 # ----------------------------------------------------------------------------
 # SRAM clock pins on the tile's gated clock
 # ----------------------------------------------------------------------------
-# Each SRAM clock pin gets a buffer of its own beside it, driven by the tile's
-# gated clock above the word gates. The macro reads and writes in different
-# cycles, so it must not sit below any one word's gate, and the word gate
-# and its leaf put the registers that drive the macro's data inputs one gate
-# later than the macro.
+# Each SRAM clock pin of the ram64 build gets a buffer of its own beside it,
+# driven by the tile's gated clock above the word gates. The macro reads and
+# writes in different cycles, so it must not sit below any one word's gate,
+# and the word gate and its leaf put the registers that drive the macro's
+# data inputs one gate later than the macro.
 set db     [ord::get_db]
 set master [$db findMaster $::env(CLOCK_SRAM_BUFFER)]
 set index  0
+# A gate's output that only the macros loaded is a wrapper gate's
+set wrapper_nets {}
+foreach entry $::sram_clock_pins {
+  set parent [$block findNet [lindex $entry 1]]
+  set driver [$parent getFirstOutput]
+  if {$driver ne "NULL" && [string match ICG* [[[$driver getInst] getMaster] getName]] &&
+      [$parent getITermCount] == 1} {
+    lappend wrapper_nets [$parent getName]
+  }
+}
+
+set wrapper_gates [dict create]
 foreach entry $::sram_clock_pins {
   lassign $entry iterm net_name
+  set parent [$block findNet $net_name]
+  if {$net_name in $wrapper_nets} {
+    dict lappend wrapper_gates [[$parent getFirstOutput] getInst] $iterm
+  }
+
   set pin_box [$iterm getBBox]
   set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
   set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
-  set parent [$block findNet $net_name]
-
   set buffer [odb::dbInst_create $block $master "clock_sram_buffer_$index"]
   set net [odb::dbNet_create $block "clock_sram_$index"]
   $net setSigType CLOCK
@@ -37,6 +52,62 @@ foreach entry $::sram_clock_pins {
   incr index
 }
 
+# A wrapper gate that clocks a tile's two macros is a leaf of the tile's
+# gated branch, some buffers below the tile gate. It is moved to the top of
+# that branch, the net that the tile gate drives, so that the macros stand
+# one gate later in the tree than a single macro does. Each macro clock pin
+# loads about 25 fF, so each keeps its own buffer. Buffers of the branch
+# left without a load are removed.
+proc remove_unloaded {net} {
+  while {[$net getITermCount] == 1} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} return
+    set inst [$driver getInst]
+    set upper [[$inst findITerm A] getNet]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    set net $upper
+  }
+}
+
+set gate_master [$db findMaster $::env(CLOCK_SRAM_GATE)]
+dict for {gate pins} $wrapper_gates {
+  set clock_pin [$gate findITerm CLK]
+  set leaf [$clock_pin getNet]
+  set top $leaf
+  set levels 0
+  while {1} {
+    set driver [$top getFirstOutput]
+    if {$driver eq "NULL"} break
+    set inst [$driver getInst]
+    if {![string match BUF* [[$inst getMaster] getName]] || [$inst isDoNotTouch]} break
+    set top [[$inst findITerm A] getNet]
+    incr levels
+  }
+  $clock_pin disconnect
+  $clock_pin connect $top
+  remove_unloaded $leaf
+  $gate swapMaster $gate_master
+
+  # The placer put the gate among the tile's registers on its clock, so it
+  # moves to the middle of its macros' clock pins, across the channel, and
+  # the legalization after repair finds it a site there.
+  set sum_x 0
+  set sum_y 0
+  foreach pin $pins {
+    set box [$pin getBBox]
+    incr sum_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    incr sum_y [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  set x [expr {$sum_x / [llength $pins] - [$gate_master getWidth] / 2}]
+  set y [expr {$sum_y / [llength $pins] - [$gate_master getHeight] / 2}]
+  $gate setLocation $x $y
+  puts [format "Clock tree: %s up %d levels to %s, sized to %s, at (%.1f %.1f) between %d macro clock buffers" \
+    [$gate getName] $levels [$top getName] [$gate_master getName] \
+    [expr {double($x) / [$block getDbUnitsPerMicron]}] [expr {double($y) / [$block getDbUnitsPerMicron]}] \
+    [llength $pins]]
+}
+
 # ----------------------------------------------------------------------------
 # Input FIFO gates one level up
 # ----------------------------------------------------------------------------
@@ -44,9 +115,14 @@ foreach entry $::sram_clock_pins {
 # hold against the ports' early arrival needs delay on every bit. Their gates
 # take the clock one tree level higher, unless that level is the trunk, so
 # that the entries capture earlier.
-set raised 0
+set entry_gates {}
 foreach gate [$block getInsts] {
-  if {![string match {u_vis_in.g_entry*u_gate.u_icg} [string map {\\ {}} [$gate getName]]]} continue
+  if {[string match {u_vis_in.g_entry*u_gate.u_icg} [string map {\\ {}} [$gate getName]]]} {
+    lappend entry_gates $gate
+  }
+}
+set raised 0
+foreach gate $entry_gates {
   set gate_clock [$gate findITerm CLK]
   set leaf [$gate_clock getNet]
   set driver [$leaf getFirstOutput]
@@ -87,6 +163,127 @@ global_connect
 set ::clock_tree_built 1
 source $::env(PROJECT_ROOT)/flow/flow.sdc
 set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
+# Macro clock offset by tile
+# ----------------------------------------------------------------------------
+# The macros' 50 ps hold binds at both corners, so each tile's macros are
+# clocked ahead of the registers that drive their inputs, which sit under
+# the word gates. Where the tree puts the word gates and their leaves
+# varies from tile to tile and run to run, so the offset, the earliest late
+# arrival of those registers less the macro's, is measured here at FF for
+# each tile. A tile under CLOCK_SRAM_OFFSET_MIN puts every other load of its
+# gate behind a buffer of its own, which takes its registers one buffer
+# later, about 13 ps at FF (CLOCK_TILE_BUFFER_PS), and halves its macros'
+# hold buffers, or behind two where one would not reach the minimum. A tile
+# over CLOCK_SRAM_OFFSET_MAX puts its macros' clock behind such a buffer,
+# since an early macro widens the skew.
+proc late_arrival {pin scene} {
+  with_output_to_variable text {report_arrival -scene $scene -digits 3 $pin}
+  set head "(clk ^) r "
+  set at [string first $head $text]
+  if {$at < 0} {
+    return ""
+  }
+  if {[scan [string range $text [expr {$at + [string length $head]}] end] %f:%f early late] != 2} {
+    return ""
+  }
+  return $late
+}
+
+proc macro_offset {macro} {
+  set own [late_arrival [get_pins [$macro getName]/clk] fast]
+  set earliest inf
+  foreach input [get_pins -of_objects [get_cells [$macro getName]] -filter "direction == input"] {
+    if {[get_property $input is_clock]} continue
+    foreach start [get_fanin -to $input -startpoints_only -flat] {
+      if {[get_property $start is_port]} continue
+      set cell [get_cells -of_objects $start]
+      set inst [[ord::get_db_block] findInst [get_full_name $cell]]
+      if {$inst eq "NULL" || ![[$inst getMaster] isSequential]} continue
+      foreach clock_pin [get_pins -of_objects $cell -filter "is_clock == 1 && direction == input"] {
+        set arrival [late_arrival $clock_pin fast]
+        if {$arrival ne ""} {
+          set earliest [expr {min($earliest, $arrival)}]
+        }
+      }
+    }
+  }
+  if {$own eq "" || $earliest == inf} {
+    error "clock_tree: no clock offset for [$macro getName]"
+  }
+  return [expr {$earliest - $own}]
+}
+
+# Moves the loads behind a new buffer on the net that they share
+proc buffer_loads {net loads name} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $::env(CLOCK_TILE_BUFFER)]
+  set buffer [odb::dbInst_create $block $master $name]
+  set output [odb::dbNet_create $block ${name}_net]
+  $output setSigType CLOCK
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $output
+  foreach iterm $loads {
+    set load [$iterm getInst]
+    set kept [$load isDoNotTouch]
+    $load setDoNotTouch 0
+    $iterm disconnect
+    $iterm connect $output
+    $load setDoNotTouch $kept
+  }
+  lassign [[[$net getFirstOutput] getInst] getLocation] x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  $buffer setDoNotTouch 1
+}
+
+set macros_by_tile [dict create]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] && [regexp {g_tile\\?\[(\d+)\\?\]} [$inst getName] -> tile]} {
+    dict lappend macros_by_tile $tile $inst
+  }
+}
+set later_registers 0
+set later_macros 0
+foreach gate [$block getInsts] {
+  if {![regexp {^g_tile\[(\d+)\]\.u_tile\.u_clock_gate\.u_icg$} [string map {\\ {}} [$gate getName]] -> tile]} continue
+  set output [[$gate findITerm GCLK] getNet]
+  set macro_loads {}
+  set other_loads {}
+  foreach iterm [$output getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set load [$iterm getInst]
+    if {[string match {clock_sram_buffer_*} [$load getName]] ||
+        [string match {*u_sram.u_clock_gate.u_icg} [string map {\\ {}} [$load getName]]]} {
+      lappend macro_loads $iterm
+    } else {
+      lappend other_loads $iterm
+    }
+  }
+  set offset inf
+  foreach macro [dict get $macros_by_tile $tile] {
+    set offset [expr {min($offset, [macro_offset $macro])}]
+  }
+  set action "left as it is"
+  if {$offset < $::env(CLOCK_SRAM_OFFSET_MIN) && [llength $other_loads]} {
+    set levels [expr {$offset < $::env(CLOCK_SRAM_OFFSET_MIN) - $::env(CLOCK_TILE_BUFFER_PS) ? 2 : 1}]
+    set net $output
+    for {set level 0} {$level < $levels} {incr level} {
+      buffer_loads $net $other_loads clock_tile_buffer_${tile}_$level
+      set net [[lindex $other_loads 0] getNet]
+    }
+    set action "registers $levels buffers later"
+    incr later_registers
+  } elseif {$offset > $::env(CLOCK_SRAM_OFFSET_MAX) && [llength $macro_loads]} {
+    buffer_loads $output $macro_loads clock_sram_delay_$tile
+    set action "macros one buffer later"
+    incr later_macros
+  }
+  puts [format "Clock tree: tile %d macro offset %.1f ps at FF, %s" $tile $offset $action]
+}
+puts "Clock tree: $later_registers tiles with their registers and $later_macros with their macros later"
 estimate_parasitics -placement
 
 # ----------------------------------------------------------------------------

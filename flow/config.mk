@@ -18,8 +18,16 @@ export SDC_FILE            = $(FLOW_DIR)/flow.sdc
 # LVT is the default flavour and SLVT a choice for late paths.
 export ASAP7_USE_VT        = LVT SLVT
 
-export ADDITIONAL_LEFS     = $(PLATFORM_DIR)/lef/fakeram_256x64.lef
-export ADDITIONAL_LIBS     = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
+# The tile macro follows the build (flow/memory.mk): fakeram_256x64 in the
+# ram64 build, fakeram7_256x32 in the ram32 build. A setting that differs
+# between the builds takes its value from NAME_ram64 or NAME_ram32.
+export MEMORY             ?= ram64
+export SRAM_MACRO          = $(SRAM_MACRO_$(MEMORY))
+SRAM_MACRO_ram64           = fakeram_256x64
+SRAM_MACRO_ram32           = fakeram7_256x32
+
+export ADDITIONAL_LEFS     = $(PLATFORM_DIR)/lef/$(SRAM_MACRO).lef
+export ADDITIONAL_LIBS     = $(PLATFORM_DIR)/lib/NLDM/$(SRAM_MACRO).lib
 
 # The SRAM has a typical view only, which both corners read.
 export CORNERS             = slow fast
@@ -39,8 +47,11 @@ export CORE_AREA               = 2.16 2.16 200.61 133.92
 export CORE_TARGET_UTILIZATION = 54
 export CORE_TARGET_ASPECT      = 1.5
 
-# Logic channel shared by the two tiles of a mirrored pair
-export TILE_CHANNEL_WIDTH      = 18
+# Logic channel between the macros that face it: a mirrored pair's two
+# tiles in the ram64 build, one tile's I and Q macros in the ram32 build
+export TILE_CHANNEL_WIDTH      = $(TILE_CHANNEL_WIDTH_$(MEMORY))
+TILE_CHANNEL_WIDTH_ram64       = 18
+TILE_CHANNEL_WIDTH_ram32       = 9
 
 # State-file fence, sized from the unit's synthesized area, east of a west
 # band for the input and geometry units of this share of the core's width
@@ -65,6 +76,11 @@ export REMOVE_ABC_BUFFERS      = 1
 export POST_FLOORPLAN_TCL      = $(FLOW_DIR)/floorplan.tcl
 export POST_MACRO_PLACE_TCL    = $(FLOW_DIR)/scan_swap.tcl
 export PDN_TCL                 = $(FLOW_DIR)/pdn.tcl
+
+# Strap density of M5, M6 and M7 over the tile rows, against the core grid
+export TILE_GRID_DENSITY       = $(TILE_GRID_DENSITY_$(MEMORY))
+TILE_GRID_DENSITY_ram64        = 1
+TILE_GRID_DENSITY_ram32        = 2
 export POST_PDN_TCL            = $(FLOW_DIR)/check_grid.tcl
 
 # ----------------------------------------------------------------------------
@@ -80,10 +96,19 @@ export POST_DETAIL_PLACE_TCL         = $(FLOW_DIR)/spare_places.tcl
 # Spare groups for metal-only fixes, shared out by region area with a floor
 # in each fence and tile channel. A group keeps this far (um) from a signal
 # pin, so that the port registers stay beside their pins, and from the
-# trunk's buffers.
-export SPARE_GROUPS            = 64
+# trunk's buffers. The ram32 build's eight channels hold two groups each,
+# above their share by area, so it has more groups, which keep the open
+# regions' windows near those of the ram64 build.
+export SPARE_GROUPS            = $(SPARE_GROUPS_$(MEMORY))
+SPARE_GROUPS_ram64             = 64
+SPARE_GROUPS_ram32             = 78
 export SPARE_FENCE_MINIMUM     = 4
-export SPARE_CHANNEL_MINIMUM   = 1
+export SPARE_CHANNELS          = $(SPARE_CHANNELS_$(MEMORY))
+export SPARE_CHANNEL_MINIMUM   = $(SPARE_CHANNEL_MINIMUM_$(MEMORY))
+SPARE_CHANNELS_ram64           = 4
+SPARE_CHANNELS_ram32           = 8
+SPARE_CHANNEL_MINIMUM_ram64    = 1
+SPARE_CHANNEL_MINIMUM_ram32    = 2
 export SPARE_PIN_KEEPOUT       = 6
 export SPARE_TRUNK_KEEPOUT     = 3
 
@@ -100,8 +125,18 @@ export CLOCK_TRUNK_BUFFER      = BUFx16f_ASAP7_75t_L
 export CLOCK_TRUNK_SPACING     = 90
 export CLOCK_TREE_BUFFERS      = BUFx4f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
 
-# Each SRAM clock pin has a buffer of its own on the tile's gated clock.
+# Each SRAM clock pin has a buffer of its own on the tile's gated clock, in
+# the ram32 build behind the wrapper's gate, which is sized to this cell.
 export CLOCK_SRAM_BUFFER       = BUFx12f_ASAP7_75t_L
+export CLOCK_SRAM_GATE         = ICGx4_ASAP7_75t_L
+
+# Window of the macros' clock offset (ps at FF, placement parasitics) ahead
+# of the registers that drive them. A tile outside it puts its registers or
+# its macros behind a buffer of this cell.
+export CLOCK_SRAM_OFFSET_MIN   = 3
+export CLOCK_SRAM_OFFSET_MAX   = 15
+export CLOCK_TILE_BUFFER       = BUFx12f_ASAP7_75t_L
+export CLOCK_TILE_BUFFER_PS    = 13
 
 # The builder's own skew bound (ps) leaves room under the limit for the
 # routed wires and the SRAM leaves.

@@ -17,34 +17,51 @@ set core_uy [expr {double([$core yMax]) / $dbu}]
 # Tile macros
 # ----------------------------------------------------------------------------
 # Tiles 0 to 3 form the north row and tiles 4 to 7 the south row, each
-# flush with its core edge. A row is two mirrored pairs, the
-# drain's tile pairs (0 1, 2 3, 4 5, 6 7), with the east pair flush with the
-# east edge. The west macro of a pair is flipped (MY) so that its pins face
-# east, and both macros of a pair face the logic channel between them.
-set tiles {}
+# flush with its core edge, with the row's east macro flush with the east
+# edge. A macro west of its channel is flipped (MY) so that its pins face
+# east, and one east of it is unflipped with its pins facing west.
+#
+# With one macro a tile, a row is two mirrored pairs, the drain's tile pairs
+# (0 1, 2 3, 4 5, 6 7), and a pair's tiles share the channel between them.
+# With two macros a tile, the I macro stands west and the Q macro east of a
+# channel of the tile's own, and neighbouring tiles stand back to back
+# across their macros' pinless edges.
+set macros [dict create]
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock] && [regexp {g_tile\\?\[(\d+)\\?\]} [$inst getName] -> tile]} {
-    dict set tiles $tile $inst
+  if {[[$inst getMaster] isBlock] &&
+      [regexp {g_tile\\?\[(\d+)\\?\].*u_macro(_[iq])?$} [$inst getName] -> tile half]} {
+    dict set macros $tile[string map {_ ""} $half] $inst
   }
 }
-if {[dict size $tiles] != 8} {
-  error "floorplan: found [dict size $tiles] tile macros, not 8"
+set split [dict exists $macros 0i]
+set expected [expr {$split ? 16 : 8}]
+if {[dict size $macros] != $expected} {
+  error "floorplan: found [dict size $macros] tile macros, not $expected"
 }
 
-set macro_master [[dict get $tiles 0] getMaster]
+set macro_master [[dict get $macros [lindex [dict keys $macros] 0]] getMaster]
 set macro_width  [expr {double([$macro_master getWidth]) / $dbu}]
 set macro_height [expr {double([$macro_master getHeight]) / $dbu}]
 set channel      $::env(TILE_CHANNEL_WIDTH)
-set pair_width   [expr {2 * $macro_width + $channel}]
 set halo_x       $::env(MACRO_ROWS_HALO_X)
 set halo_y       $::env(MACRO_ROWS_HALO_Y)
 
-dict for {tile inst} $tiles {
-  set row  [expr {$tile / 4}]
-  set pair [expr {($tile % 4) / 2}]
-  set east [expr {$tile % 2}]
+# Width of the unit that repeats along a row, and the units in a row
+set unit_width [expr {2 * $macro_width + $channel}]
+set units      [expr {$split ? 4 : 2}]
 
-  set x [expr {$core_ux - (2 - $pair) * $pair_width + ($east ? $macro_width + $channel : 0)}]
+dict for {key inst} $macros {
+  regexp {^(\d+)([iq]?)$} $key -> tile half
+  set row [expr {$tile / 4}]
+  if {$split} {
+    set unit [expr {$tile % 4}]
+    set east [expr {$half eq "q"}]
+  } else {
+    set unit [expr {($tile % 4) / 2}]
+    set east [expr {$tile % 2}]
+  }
+
+  set x [expr {$core_ux - ($units - $unit) * $unit_width + ($east ? $macro_width + $channel : 0)}]
   set y [expr {$row == 0 ? $core_uy - $macro_height : $core_ly}]
   set orientation [expr {$east ? "R0" : "MY"}]
 
@@ -53,8 +70,10 @@ dict for {tile inst} $tiles {
     [expr {round($halo_x * $dbu)}] [expr {round($halo_y * $dbu)}] \
     [expr {round($halo_x * $dbu)}] [expr {round($halo_y * $dbu)}]
 }
+puts [format "Tile macros: %d of %s, channels %.2f um wide, rows %.2f um wide" \
+  [dict size $macros] [$macro_master getName] $channel [expr {$units * $unit_width}]]
 
-set tiles_lx [expr {$core_ux - 2 * $pair_width}]
+set tiles_lx [expr {$core_ux - $units * $unit_width}]
 set south_uy [expr {$core_ly + $macro_height}]
 set north_ly [expr {$core_uy - $macro_height}]
 

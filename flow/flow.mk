@@ -4,6 +4,9 @@
 # ============================================================================
 
 PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+ifndef SRAM_MACRO
+include $(PROJECT_ROOT)/flow/memory.mk
+endif
 ifndef LAYOUT_TOOL
 include $(PROJECT_ROOT)/tools/tools.mk
 endif
@@ -12,12 +15,11 @@ FLOW_HOME  ?= /opt/orfs/flow
 NUM_CORES  ?= $(or $(THREADS),4)
 PYTHON     ?= python3
 
-# The RTL files are those of the design description, in its order.
+# The RTL files are those of the build's design description, in its order.
 ifndef RTL_FILES
 RTL_FILES  := $(addprefix $(PROJECT_ROOT)/,$(shell $(PYTHON) -c \
-  'import json; print(" ".join(json.load(open("$(PROJECT_ROOT)/design.json"))["files"]))'))
+  'import json; print(" ".join(json.load(open("$(PROJECT_ROOT)/$(DESIGN_JSON)"))["files"]))'))
 endif
-BUILD_DIR  ?= $(PROJECT_ROOT)/build
 SYNTH_DIR   = $(BUILD_DIR)/synth
 FLOW_WORK   = $(BUILD_DIR)/flow
 RESULTS     = $(FLOW_WORK)/results/asap7/frg_slice/base
@@ -37,7 +39,7 @@ FLAVOURS := $(shell sed -n 's/^export ASAP7_USE_VT *= *//p' $(PROJECT_ROOT)/flow
 FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* SDFL* ICGx*DC_*
 
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-  DESIGN_CONFIG=$(PROJECT_ROOT)/flow/config.mk WORK_HOME=$(FLOW_WORK) \
+  DESIGN_CONFIG=$(PROJECT_ROOT)/flow/config.mk WORK_HOME=$(FLOW_WORK) MEMORY=$(MEMORY) \
   FLOW_HOME=$(FLOW_HOME) NUM_CORES=$(NUM_CORES) $(LAYOUT_FLOW_ARGS) \
   DONT_USE_CELLS='$(FLOW_DONT_USE)'
 
@@ -72,10 +74,10 @@ PLACE_INPUTS = $(FLOW_WORK)/floorplan.sha256 $(PROJECT_ROOT)/flow/scan_stitch.tc
 stamps-force:
 
 $(SYNTH_DIR)/inputs.sha256: stamps-force
-	$(call stamp,$@,$(SYNTH_INPUTS),$(TOOL_VERSIONS) $(FLAVOURS))
+	$(call stamp,$@,$(SYNTH_INPUTS),$(TOOL_VERSIONS) $(FLAVOURS) $(SRAM_MACRO))
 
 $(FLOW_WORK)/floorplan.sha256: $(SYNTH_NETLIST) stamps-force
-	$(call stamp,$@,$(FLOORPLAN_INPUTS),$(TOOL_VERSIONS) $(FLOW_DONT_USE) $(NUM_CORES))
+	$(call stamp,$@,$(FLOORPLAN_INPUTS),$(TOOL_VERSIONS) $(FLOW_DONT_USE) $(NUM_CORES) $(MEMORY))
 
 $(FLOW_WORK)/place.sha256: $(FLOORPLAN_DB) stamps-force
 	$(call stamp,$@,$(PLACE_INPUTS),)
@@ -88,7 +90,7 @@ synth: $(SYNTH_NETLIST)
 $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha256
 	$(if $(RTL_FILES),,$(error no RTL files in $(PROJECT_ROOT)/rtl))
 	@mkdir -p $(SYNTH_DIR)/reports
-	$(call synthesize,$@.new,$(SYNTH_DIR)/reports,$(RTL_FILES),$(PROJECT_ROOT)/constraints/func.sdc,$(NUM_CORES),$(FLAVOURS))
+	$(call synthesize,$@.new,$(SYNTH_DIR)/reports,$(RTL_FILES),$(PROJECT_ROOT)/constraints/func.sdc,$(NUM_CORES),$(FLAVOURS),$(SRAM_MACRO))
 	@mv $@.new $@
 	@grep -h "Chip area\|cells$$" $(SYNTH_DIR)/reports/cells.txt | tail -2
 

@@ -145,22 +145,53 @@ dict for {name box} $regions {
   set total_area [expr {$total_area + $area}]
 }
 
+# A region whose share falls below its floor takes the floor, and the
+# other regions share the rest of the groups by area.
+set floors [dict create]
+dict for {name area} $areas {
+  if {[dict exists $fences $name]} {
+    dict set floors $name $::env(SPARE_FENCE_MINIMUM)
+  } elseif {[string match channel* $name]} {
+    dict set floors $name $::env(SPARE_CHANNEL_MINIMUM)
+  } else {
+    dict set floors $name 0
+  }
+}
+set pinned [dict create]
+while {1} {
+  set free_groups $total_groups
+  set free_area 0.0
+  dict for {name area} $areas {
+    if {[dict exists $pinned $name]} {
+      set free_groups [expr {$free_groups - [dict get $pinned $name]}]
+    } else {
+      set free_area [expr {$free_area + $area}]
+    }
+  }
+  set changed 0
+  dict for {name area} $areas {
+    if {[dict exists $pinned $name]} continue
+    if {$free_groups * $area / $free_area < [dict get $floors $name]} {
+      dict set pinned $name [dict get $floors $name]
+      set changed 1
+    }
+  }
+  if {!$changed} break
+}
+
 set counts [dict create]
 set remainders {}
 set placed 0
 dict for {name area} $areas {
-  set share [expr {$total_groups * $area / $total_area}]
-  if {[dict exists $fences $name]} {
-    set floor $::env(SPARE_FENCE_MINIMUM)
-  } elseif {[string match channel* $name]} {
-    set floor $::env(SPARE_CHANNEL_MINIMUM)
+  if {[dict exists $pinned $name]} {
+    set share [dict get $pinned $name]
   } else {
-    set floor 0
+    set share [expr {$free_groups * $area / $free_area}]
   }
-  set count [expr {max($floor, int($share))}]
+  set count [expr {int($share)}]
   dict set counts $name $count
   incr placed $count
-  lappend remainders [list $name [expr {$share - int($share)}]]
+  lappend remainders [list $name [expr {$share - $count}]]
 }
 foreach item [lsort -real -decreasing -index 1 $remainders] {
   if {$placed >= $total_groups} break

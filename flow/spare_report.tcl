@@ -54,8 +54,13 @@ proc setting {name} {
   set file [open [file join $::script_dir config.mk]]
   set text [read $file]
   close $file
-  if {![regexp -line "^export\\s+$name\\s*=\\s*(\\S+)" $text -> value]} {
+  if {![regexp -line "^(?:export\\s+)?$name\\s*\\??=\\s*(\\S+)" $text -> value]} {
     error "spare_report: no $name in the environment or the flow's settings"
+  }
+
+  # A setting of the build's own names the build's value
+  while {[regexp {\$\(([A-Za-z_0-9]+)\)} $value whole inner]} {
+    set value [string map [list $whole [setting $inner]] $value]
   }
   return $value
 }

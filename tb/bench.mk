@@ -5,9 +5,17 @@
 
 include tools/bench_sim.mk
 
-BENCH_BUILD  := $(BUILD)/bench
-BENCH_RTL    := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-BENCH_MODELS := tb/fakeram_256x64.sv tb/cells/ICGx1_ASAP7_75t_L.sv
+# The ram32 build takes DESIGN_JSON=design_ram32.json. Each design file
+# builds in a folder of its own, since the two wrappers share a module name
+# and a switch would not be seen as a change by make.
+DESIGN_JSON  ?= design.json
+design_list   = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["$(1)"]))')
+
+BENCH_BUILD  := $(BUILD)/bench$(subst design,,$(basename $(notdir $(DESIGN_JSON))))
+BENCH_RTL    := $(call design_list,files)
+MACRO_MODELS ?= $(foreach macro,$(call design_list,macros),tb/$(macro).sv)
+BENCH_MODELS := $(MACRO_MODELS) tb/cells/ICGx1_ASAP7_75t_L.sv
+SRAM_WRAPPER := $(filter %/frg_sram_256x64.sv,$(BENCH_RTL))
 BENCH_FILES  := tb/frg_slice_tb.sv $(BENCH_MODELS) $(BENCH_RTL)
 BENCH_CASES  := $(wildcard tests/cases/*.hex)
 UNIT_FILES   := tests/unit/frg_core_tb.sv $(BENCH_MODELS) $(BENCH_RTL)
@@ -22,11 +30,12 @@ ENABLE_LANES ?= $(UNIT_LANES)
 GEOMETRY_FILES := tests/unit/frg_geometry_tb.sv $(BENCH_MODELS) $(BENCH_RTL)
 GEOMETRY_MODEL := $(BENCH_BUILD)/geometry_model/frg_model.o
 PAUSE_FILES    := tests/unit/frg_pause_tb.sv $(BENCH_MODELS) $(BENCH_RTL)
-SRAM_FILES     := tests/unit/frg_sram_scan_tb.sv tb/fakeram_256x64.sv rtl/frg_sram_256x64.sv
+SRAM_FILES     := tests/unit/frg_sram_scan_tb.sv $(BENCH_MODELS) rtl/frg_clock_gate.sv $(SRAM_WRAPPER)
 
 VERILATE := verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j $(THREADS) --build-jobs $(THREADS)
 
-.PHONY: bench bench-four-state unit unit-core unit-tile unit-geometry unit-pause unit-enable unit-survivors unit-sram xcheck
+.PHONY: bench bench-four-state unit unit-core unit-tile unit-geometry unit-pause unit-enable unit-survivors unit-sram \
+  unit-sram32 unit-sram32-bad design-ram32 design-ram32-check design-ram32-check-bad xcheck
 
 # ----------------------------------------------------------------------------
 # Top-level testbench
@@ -58,7 +67,7 @@ $(BENCH_BUILD)/unit_L%/Vfrg_core_tb: $(UNIT_FILES)
 	$(VERILATE) --top-module frg_core_tb -GLANES=$* --Mdir $(@D) $(UNIT_FILES) > $(@D).log 2>&1 \
 	  || { tail -n 20 $(@D).log; exit 1; }
 
-unit: unit-core unit-tile unit-geometry unit-pause unit-enable unit-survivors unit-sram
+unit: unit-core unit-tile unit-geometry unit-pause unit-enable unit-survivors unit-sram unit-sram32
 
 unit-core: $(foreach lanes,$(UNIT_LANES),$(BENCH_BUILD)/unit_L$(lanes)/Vfrg_core_tb)
 	@failed=0; \
@@ -75,7 +84,7 @@ unit-core: $(foreach lanes,$(UNIT_LANES),$(BENCH_BUILD)/unit_L$(lanes)/Vfrg_core
 # ----------------------------------------------------------------------------
 # Unit test of one tile and its word gates, one build per lane count
 # ----------------------------------------------------------------------------
-TILE_RTL   := rtl/frg_clock_gate.sv rtl/frg_sram_256x64.sv rtl/frg_tile.sv
+TILE_RTL   := rtl/frg_clock_gate.sv $(SRAM_WRAPPER) rtl/frg_tile.sv
 TILE_FILES := tests/unit/frg_tile_tb.sv $(BENCH_MODELS) $(TILE_RTL)
 
 $(BENCH_BUILD)/tile_L%/Vfrg_tile_tb: $(TILE_FILES)
@@ -195,3 +204,72 @@ unit-sram: $(BENCH_BUILD)/sram/Vfrg_sram_scan_tb
 	@$< > $(BENCH_BUILD)/sram_run.log 2>&1 || true
 	@grep -E "^UNIT" $(BENCH_BUILD)/sram_run.log
 	@! grep -q "UNIT FAIL" $(BENCH_BUILD)/sram_run.log && grep -q "^UNIT PASS" $(BENCH_BUILD)/sram_run.log
+
+# ----------------------------------------------------------------------------
+# Two-macro SRAM wrapper of the ram32 build
+# ----------------------------------------------------------------------------
+SRAM32_MODELS  := tb/fakeram7_256x32.sv tb/cells/ICGx1_ASAP7_75t_L.sv
+SRAM32_FILES   := tests/unit/frg_sram32_tb.sv $(SRAM32_MODELS) rtl/frg_clock_gate.sv rtl/ram32/frg_sram_256x64.sv
+SRAM32_BAD_DIR := $(BENCH_BUILD)/sram32_bad
+
+$(BENCH_BUILD)/sram32/Vfrg_sram32_tb: $(SRAM32_FILES)
+	mkdir -p $(@D)
+	$(VERILATE) --top-module frg_sram32_tb --Mdir $(@D) $(SRAM32_FILES) > $(@D).log 2>&1 \
+	  || { tail -n 20 $(@D).log; exit 1; }
+
+unit-sram32: $(BENCH_BUILD)/sram32/Vfrg_sram32_tb
+	@$< > $(BENCH_BUILD)/sram32_run.log 2>&1 || true
+	@grep -E "^UNIT" $(BENCH_BUILD)/sram32_run.log
+	@! grep -q "UNIT FAIL" $(BENCH_BUILD)/sram32_run.log && grep -q "^UNIT PASS" $(BENCH_BUILD)/sram32_run.log
+
+# $(call sram32_fault,name,edit,pattern) runs the test on a copy of the
+# wrapper changed by the sed edit, and passes only when the test fails and
+# prints the pattern.
+define sram32_fault
+	@mkdir -p $(SRAM32_BAD_DIR)/$(1)
+	@sed -e '$(2)' rtl/ram32/frg_sram_256x64.sv > $(SRAM32_BAD_DIR)/$(1)/frg_sram_256x64.sv
+	@! cmp -s rtl/ram32/frg_sram_256x64.sv $(SRAM32_BAD_DIR)/$(1)/frg_sram_256x64.sv \
+	  || { echo "$(1): the edit changed nothing"; exit 1; }
+	@$(VERILATE) --top-module frg_sram32_tb --Mdir $(SRAM32_BAD_DIR)/$(1)/verilator tests/unit/frg_sram32_tb.sv \
+	  $(SRAM32_MODELS) rtl/frg_clock_gate.sv $(SRAM32_BAD_DIR)/$(1)/frg_sram_256x64.sv \
+	  > $(SRAM32_BAD_DIR)/$(1)/build.log 2>&1 || { tail -n 20 $(SRAM32_BAD_DIR)/$(1)/build.log; exit 1; }
+	@$(SRAM32_BAD_DIR)/$(1)/verilator/Vfrg_sram32_tb > $(SRAM32_BAD_DIR)/$(1)/run.log 2>&1 || true
+	@grep -m 4 -E "^UNIT" $(SRAM32_BAD_DIR)/$(1)/run.log | sed 's/^/    /'
+	@if grep -q "^UNIT PASS" $(SRAM32_BAD_DIR)/$(1)/run.log; then echo "$(1): the test passed"; exit 1; fi
+	@grep -q "^UNIT FAIL .*$(3)" $(SRAM32_BAD_DIR)/$(1)/run.log \
+	  || { echo "$(1): the test failed for another reason"; exit 1; }
+	@echo "$(1): rejected, as it must be"
+endef
+
+# Crossed read halves, a gate open in every functional cycle, a gate closed
+# in shift, and a chip enable that ignores shift
+unit-sram32-bad:
+	$(call sram32_fault,sram32-halves,s/rdata\[31:0\]/READ_LOW/; s/rdata\[63:32\]/rdata[31:0]/; s/READ_LOW/rdata[63:32]/,reads)
+	$(call sram32_fault,sram32-gate,s/\.enable *(chip_enable)/.enable      (~scan_en)/,macro edges)
+	$(call sram32_fault,sram32-shift-gate,s/\.test_enable *(scan_en)/.test_enable (ce)/,macro edges)
+	$(call sram32_fault,sram32-scan,s/ce & ~scan_en;/ce;/,macro enables)
+
+# ----------------------------------------------------------------------------
+# Design file of the ram32 build
+# ----------------------------------------------------------------------------
+# design_ram32.json is design.json with the other wrapper and macro, made by
+# scripts/design_ram32.py, so a change to design.json must be carried over.
+design-ram32:
+	python3 scripts/design_ram32.py --design design.json --out design_ram32.json
+
+design-ram32-check:
+	python3 scripts/design_ram32.py --design design.json --check design_ram32.json
+
+# A design file whose bench runs differ from those of design_ram32.json
+DESIGN_RAM32_BAD := $(BUILD)/design_ram32_bad
+
+design-ram32-check-bad:
+	@mkdir -p $(DESIGN_RAM32_BAD)
+	@sed 's/"+test=workload"/"+test=workload +seed=3"/' design.json > $(DESIGN_RAM32_BAD)/design.json
+	@! cmp -s design.json $(DESIGN_RAM32_BAD)/design.json || { echo "design-ram32-check-bad: the edit changed nothing"; exit 1; }
+	@if python3 scripts/design_ram32.py --design $(DESIGN_RAM32_BAD)/design.json --check design_ram32.json \
+	  > $(DESIGN_RAM32_BAD)/check.txt 2>&1; then cat $(DESIGN_RAM32_BAD)/check.txt; \
+	  echo "design-ram32-check-bad: the check passed"; exit 1; fi
+	@cat $(DESIGN_RAM32_BAD)/check.txt
+	@grep -q "is stale" $(DESIGN_RAM32_BAD)/check.txt || { echo "design-ram32-check-bad: the check failed for another reason"; exit 1; }
+	@echo "design-ram32-check-bad: rejected, as it must be"

@@ -10,11 +10,13 @@ logs=$1
 shift
 mkdir -p "$logs"
 
-# Plusargs and the first clock's period are taken as sign-off takes them
-period=$(python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
-runs=$(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))')
+# Plusargs and the first clock's period are taken as sign-off takes them,
+# from the build's design description
+design=${DESIGN_JSON:-design.json}
+period=$(python3 -c "import json; print(json.load(open('$design'))['clocks'][0]['period_ns'])")
+runs=$(python3 -c "import json; print('\\n'.join(json.load(open('$design'))['bench']['plusargs']))")
 if [ -z "$runs" ]; then
-    echo "no bench runs in design.json"
+    echo "no bench runs in $design"
     exit 1
 fi
 
