@@ -21,7 +21,7 @@ FAULTY_NETLIST     = $(EQ_INPUTS)/frg_slice_faulty.v
 EQ_LIB_DIR   = $(FLOW_HOME)/platforms/asap7/lib/NLDM
 EQ_LIBERTY   = $(realpath $(foreach flavour,$(FLAVOURS),$(foreach group,SEQ INVBUF SIMPLE AO OA, \
   $(wildcard $(EQ_LIB_DIR)/asap7sc7p5t_$(group)_$(flavour)_SS_nldm_*.lib*))) \
-  $(EQ_LIB_DIR)/fakeram_256x64.lib)
+  $(EQ_LIB_DIR)/$(SRAM_MACRO).lib)
 
 EQ_EMPTY        :=
 EQ_SPACE        := $(EQ_EMPTY) $(EQ_EMPTY)
@@ -55,7 +55,7 @@ define write_reference
 	  | sed 's/^/reference finding: /' || true
 endef
 
-$(REFERENCE): $(RTL_FILES) $(PROJECT_ROOT)/design.json
+$(REFERENCE): $(RTL_FILES) $(PROJECT_ROOT)/$(DESIGN_JSON)
 	$(call write_reference,$@,$(RTL_FILES),$(EQ_DIR))
 
 # ----------------------------------------------------------------------------
@@ -122,3 +122,47 @@ equivalence-bad: $(FAULTY_NETLIST) $(REFERENCE)
 	@grep -q "^      spare_state_0_flop0: 0 RTL bits, 1 flops" $(EQ_DIR)/clocked_spare.txt \
 	  || { echo "equivalence-bad: the register map failed for another reason"; exit 1; }
 	@echo "equivalence-bad: the netlist with a spare flop on clk failed the register map, as it must"
+
+# ----------------------------------------------------------------------------
+# Final netlist of the layout
+# ----------------------------------------------------------------------------
+# The netlist of the ECO stage's database, with its clock tree, repair and
+# hold buffers and the chains stitched again, is proven equal to the RTL
+# the same way, and its flops pass the register map.
+FINAL_EQ_DB        = $(ECO_RESULTS)/6_final.odb
+FINAL_NETLIST      = $(EQ_INPUTS)/frg_slice_final.v
+FINAL_SCAN_NETLIST = $(EQ_INPUTS)/frg_slice_final_scan.v
+FINAL_FAULTY       = $(EQ_INPUTS)/frg_slice_final_faulty.v
+
+.PHONY: equivalence-final equivalence-final-bad
+
+$(FINAL_SCAN_NETLIST) $(FINAL_NETLIST) &: $(FINAL_EQ_DB) $(PROJECT_ROOT)/flow/placed_netlist.tcl
+	@mkdir -p $(EQ_INPUTS)
+	PLACED_DB=$(FINAL_EQ_DB) PLACED_NETLIST=$(FINAL_SCAN_NETLIST).new SCAN_FREE_NETLIST=$(FINAL_NETLIST).new \
+	  $(call layout_session,$(PROJECT_ROOT)/flow/placed_netlist.tcl,$(EQ_DIR)/final_netlist.log)
+	@mv $(FINAL_SCAN_NETLIST).new $(FINAL_SCAN_NETLIST)
+	@mv $(FINAL_NETLIST).new $(FINAL_NETLIST)
+
+$(FINAL_FAULTY): $(FINAL_NETLIST) $(PROJECT_ROOT)/tests/cases/gate_swap.py
+	$(PYTHON) $(PROJECT_ROOT)/tests/cases/gate_swap.py $< $@
+
+equivalence-final: $(FINAL_NETLIST) $(REFERENCE)
+	$(call equivalence,final,$(notdir $(FINAL_NETLIST)))
+	@status=$$(cat $(EQ_DIR)/final.status); \
+	if [ "$$status" != 0 ]; then \
+	  echo "equivalence-final: the final netlist is not proven equal to the RTL (exit $$status)"; \
+	  grep -h 'diagnosis:\|Found difference' $(EQ_DIR)/final.out | head -12 || true; \
+	  exit 1; \
+	fi
+	$(PYTHON) $(PROJECT_ROOT)/tools/register_map.py --reference $(REFERENCE) --netlist $(FINAL_NETLIST)
+
+# A gate swapped in a copy of the final netlist must be found different.
+equivalence-final-bad: $(FINAL_FAULTY) $(REFERENCE)
+	$(call equivalence,final_faulty,$(notdir $(FINAL_FAULTY)))
+	@status=$$(cat $(EQ_DIR)/final_faulty.status); \
+	if [ "$$status" != 1 ]; then \
+	  echo "equivalence-final-bad: the faulty netlist ended with exit $$status, where 1 was expected"; \
+	  exit 1; \
+	fi; \
+	grep -h 'Found difference for' $(EQ_DIR)/final_faulty.out | sed 's/.*Found/Found/' | head -1 || true; \
+	echo "equivalence-final-bad: the faulty final netlist was found different, as it must be"

@@ -21,7 +21,7 @@ foreach flavour $::env(ASAP7_USE_VT) {
     read_liberty [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${flavour}_SS_nldm_*.lib*]
   }
 }
-read_liberty $platform/lib/NLDM/fakeram_256x64.lib
+read_liberty $platform/lib/NLDM/$::env(SRAM_MACRO).lib
 
 # Plain DFFHQN flops only, since each is swapped for its SDFH scan twin
 # after the floorplan and DFFHQx4 has none.

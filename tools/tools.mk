@@ -13,10 +13,10 @@ TOOL_VERSIONS   := $(shell gatesyn --version; laypnr --version)
 # ----------------------------------------------------------------------------
 # Synthesis
 # ----------------------------------------------------------------------------
-# $(call synthesize,netlist,report folder,RTL files,SDC,threads,flavours)
+# $(call synthesize,netlist,report folder,RTL files,SDC,threads,flavours,tile macro)
 # The stages of synthesis go to stages/ beside the netlist, written anew.
 synthesize = rm -rf $(dir $(1))stages && \
-  PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 ASAP7_USE_VT="$(6)" \
+  PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 ASAP7_USE_VT="$(6)" SRAM_MACRO=$(7) \
   SYNTH_NETLIST=$(1) SYNTH_REPORTS=$(2) RTL_FILES="$(3)" SYNTH_SDC=$(4) NUM_CORES=$(5) \
   SYNTH_STAGES=$(dir $(1))stages \
   $(SYNTHESIS_TOOL) $(PROJECT_ROOT)/tools/synth.tcl > $(2)/synth.log 2>&1 \
