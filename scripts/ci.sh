@@ -1,59 +1,80 @@
 #!/usr/bin/env bash
 # ============================================================================
 # ci.sh
-# Continuous-integration steps of the slice
+# Continuous-integration steps of both builds
 # ============================================================================
 set -u
 cd "$(dirname "$0")/.."
 
-# CI runs alone on the machine at a stop, so its builds take 8 of the 15
-# cores; the layout's stamps include the count, as in make signoff
-threads=${THREADS:-8}
-passed=0
-failed=0
-failures=()
+# CI runs alone on the machine at a stop. Its steps run in five lanes side
+# by side, whose thread counts add up to the machine's 15 cores. The build
+# folder is CI's own, so its layout stamps need not match make signoff's.
+logs=build/ci
+results=$logs/results.txt
+mkdir -p "$logs"
+rm -f "$results"
+start_all=$SECONDS
 
+# step NAME COMMAND... runs one step, logs it and notes the result
 step() {
     local name=$1
     shift
-    local log=build/ci/$name.log
+    local log=$logs/$name.log
     local start=$SECONDS
-    echo "=== $name: $*"
     if "$@" >"$log" 2>&1; then
-        passed=$((passed + 1))
+        echo "PASS $name $((SECONDS - start))" >>"$results"
         echo "--- $name passed ($((SECONDS - start)) s)"
     else
-        failed=$((failed + 1))
-        failures+=("$name")
+        echo "FAIL $name $((SECONDS - start))" >>"$results"
         echo "--- $name FAILED ($((SECONDS - start)) s), last lines of $log:"
         tail -25 "$log"
     fi
-    grep -E '^(PASS|FAIL|ERROR|OPEN|SIGNOFF) ' "$log" || true
+    grep -E '^(PASS|FAIL|ERROR|OPEN|SIGNOFF) ' "$log" | sed "s/^/    $name: /" || true
 }
 
-mkdir -p build/ci
+# ----------------------------------------------------------------------------
+# Lanes
+# ----------------------------------------------------------------------------
+# Sources, the ram32 design file and the unit tests at L = 2
+sources() {
+    step model          make model-test
+    step cases          make cases-check
+    step design-ram32   make design-ram32-check
+    step unit           make -j 3 unit UNIT_LANES=2 ENABLE_LANES=2 THREADS=1
+}
 
-# Sources alone
-step model      make model-test
-step cases      make cases-check
-step unit       make unit THREADS="$threads" ENABLE_LANES=2
-step signoff    signoff run signoff/frg_slice.toml --only lock,design,bench,mutants,coverage -j "$threads"
+# Sign-off functions of the shared RTL on the ram64 build, and the checks
+# of the ram32 build's own design description
+functions() {
+    step signoff        signoff run signoff/frg_slice.toml --only lock,design,bench,mutants,coverage -j 4 \
+                          --out build/ci/signoff-ram64
+    step signoff-ram32  signoff run signoff/frg_slice_ram32.toml --only lock,design,bench -j 2 \
+                          --out build/ci/signoff-ram32
+}
 
-# Tile clear fix: the patched copy's unit tests and the sign-off functions
-# of its own configuration
-step clear-source make clear-source THREADS="$threads"
-step clear-unit   make clear-unit THREADS="$threads"
-step clear-signoff signoff run signoff/frg_slice_clear.toml --only lock,design,bench,mutants,coverage -j "$threads"
+# Flow through global placement of one build, with its checks
+flow() {
+    local memory=$1
+    step "place-$memory"       make place MEMORY="$memory" THREADS=3
+    step "floorplan-$memory"   make check-floorplan MEMORY="$memory"
+    step "equivalence-$memory" make equivalence MEMORY="$memory" THREADS=2
+    step "early-$memory"       make early MEMORY="$memory" THREADS=2
+}
 
-# Flow through global placement
-step place      make place THREADS="$threads"
-step floorplan  make check-floorplan
-step lef-bad    make check-lef-bad
-step equivalence make equivalence THREADS="$threads"
-step early      make early THREADS="$threads"
+sources &
+functions &
+flow ram64 &
+flow ram32 &
+step lef-bad make check-lef-bad &
+wait
 
+# ----------------------------------------------------------------------------
+# Result
+# ----------------------------------------------------------------------------
+passed=$(grep -c '^PASS' "$results")
+failed=$(grep -c '^FAIL' "$results")
 if ((failed > 0)); then
-    echo "failed steps: ${failures[*]}"
+    echo "failed steps: $(grep '^FAIL' "$results" | cut -d' ' -f2 | paste -sd' ')"
 fi
-echo "$passed passed, $failed failed"
+echo "$passed passed, $failed failed in $((SECONDS - start_all)) s"
 ((failed == 0))

@@ -1,112 +1,139 @@
 #!/usr/bin/env bash
 # ============================================================================
 # signoff.sh
-# Whole sign-off: every stage to GDS, the command and own scripts
+# Whole sign-off of both builds: layouts, the command and own scripts
 # ============================================================================
 set -u
 cd "$(dirname "$0")/.."
 
-# Every make call gets the same thread count, since the stages' stamps
-# include it and another count would lay the slice out again.
+# Every make call that touches a layout gets the same thread count, since
+# the stages' stamps include it and another count would lay the slice out
+# again. The sign-off command runs one configuration at a time in one lane,
+# and the own scripts and tests run beside it in another.
 threads=${THREADS:-8}
-passed=0
-failed=0
-failures=()
+test_threads=${TEST_THREADS:-6}
+logs=build/signoff-steps
+results=$logs/results.txt
+mkdir -p "$logs"
+rm -f "$results"
+start_all=$SECONDS
 
+# step NAME COMMAND... runs one step, logs it and notes the result
 step() {
     local name=$1
     shift
-    local log=build/signoff-steps/$name.log
+    local log=$logs/$name.log
     local start=$SECONDS
     echo "=== $name: $*"
     if "$@" >"$log" 2>&1; then
-        passed=$((passed + 1))
+        echo "PASS $name $((SECONDS - start))" >>"$results"
         echo "--- $name passed ($((SECONDS - start)) s)"
     else
-        failed=$((failed + 1))
-        failures+=("$name")
+        echo "FAIL $name $((SECONDS - start))" >>"$results"
         echo "--- $name FAILED ($((SECONDS - start)) s), last lines of $log:"
         tail -25 "$log"
     fi
 }
 
-mkdir -p build/signoff-steps
+# The build's folder, sign-off configuration and output folders
+build_dir()   { if [ "$1" = ram32 ]; then echo build/ram32; else echo build; fi; }
+config_of()   { if [ "$1" = ram32 ]; then echo signoff/frg_slice_ram32.toml; else echo signoff/frg_slice.toml; fi; }
+name_of()     { basename "$(config_of "$1")" .toml; }
 
-# Layout, ECO and views
-step layout     make eco THREADS="$threads"
-step views      make views THREADS="$threads" RUN="${RUN:-unrecorded}"
-step bumps      bash -c "python3 flow/bump_sources.py --def build/flow/eco/frg_slice.def --out build/signoff-steps/bumps.toml \
-                         && cmp build/signoff-steps/bumps.toml signoff/bumps.toml"
+# ----------------------------------------------------------------------------
+# Layout and views of one build
+# ----------------------------------------------------------------------------
+layout() {
+    local memory=$1
+    local dir
+    dir=$(build_dir "$memory")
+    step "layout-$memory" make eco MEMORY="$memory" THREADS="$threads"
+    step "views-$memory"  make views MEMORY="$memory" THREADS="$threads" RUN="${RUN:-unrecorded}"
+    step "bumps-$memory"  bash -c "python3 flow/bump_sources.py --def $dir/flow/eco/frg_slice.def \
+                                     --out $logs/bumps-$memory.toml && cmp $logs/bumps-$memory.toml signoff/bumps.toml"
+}
 
-# Sign-off command
+# ----------------------------------------------------------------------------
+# Sign-off command on one build, both workloads
+# ----------------------------------------------------------------------------
 # SIGNOFF_ARGS passes more options, such as --record after a change that
 # moves the recorded figures.
-step command    signoff run signoff/frg_slice.toml -j "$threads" ${SIGNOFF_ARGS:-}
-tail -n 60 build/signoff-steps/command.log
+command() {
+    local memory=$1
+    local config name
+    config=$(config_of "$memory")
+    name=$(name_of "$memory")
+    # shellcheck disable=SC2086
+    step "command-$memory" signoff run "$config" -j "$threads" ${SIGNOFF_ARGS:-}
+    tail -n 60 "$logs/command-$memory.log"
+    step "power-$memory" python3 flow/power_by_part.py --instances "build/signoff/$name/power/instances.tsv"
+    step "half-$memory" signoff run "$config" -D workload=workload_half --only bench,power,ir -j "$threads" \
+                          --out "build/signoff-half-$memory"
+    tail -n 12 "$logs/half-$memory.log"
+    step "half-power-$memory" python3 flow/power_by_part.py --instances "build/signoff-half-$memory/power/instances.tsv"
+}
 
-# Own scripts
-step clocks     make clock-check THREADS="$threads"
-step ports      make state-file-report THREADS="$threads"
-step scan       make scan-flush CHECK_STAGE=eco THREADS="$threads"
-step slvt       make slvt-share CHECK_STAGE=eco THREADS="$threads"
-step outline    make area-outline CHECK_STAGE=eco THREADS="$threads"
-step floorplan  make check-floorplan THREADS="$threads"
-step chains     make check-chains THREADS="$threads"
-step lef        make check-lef THREADS="$threads"
-step lef-same   make lef-same THREADS="$threads"
-step views-check make views-check THREADS="$threads"
-step hold       make hold-report THREADS="$threads"
-step repair     make repair-report THREADS="$threads"
-step spares     make spare-report THREADS="$threads"
-step spares-bad make spare-report-bad THREADS="$threads"
-step power      python3 flow/power_by_part.py --instances build/signoff/frg_slice/power/instances.tsv
-step units      make unit-cells THREADS="$threads"
-step xcheck     make xcheck THREADS="$threads"
+# ----------------------------------------------------------------------------
+# Own scripts on one build's final layout
+# ----------------------------------------------------------------------------
+own_checks() {
+    local memory=$1
+    local make_build=(make MEMORY="$memory" THREADS="$threads")
+    step "clocks-$memory"     "${make_build[@]}" clock-check
+    step "ports-$memory"      "${make_build[@]}" state-file-report
+    step "scan-$memory"       "${make_build[@]}" scan-flush CHECK_STAGE=eco
+    step "slvt-$memory"       "${make_build[@]}" slvt-share CHECK_STAGE=eco
+    step "outline-$memory"    "${make_build[@]}" area-outline CHECK_STAGE=eco
+    step "floorplan-$memory"  "${make_build[@]}" check-floorplan
+    step "chains-$memory"     "${make_build[@]}" check-chains
+    step "lef-$memory"        "${make_build[@]}" check-lef
+    step "lef-same-$memory"   "${make_build[@]}" lef-same
+    step "views-check-$memory" "${make_build[@]}" views-check
+    step "hold-$memory"       "${make_build[@]}" hold-report
+    step "repair-$memory"     "${make_build[@]}" repair-report
+    step "spares-$memory"     "${make_build[@]}" spare-report
+    step "spares-bad-$memory" "${make_build[@]}" spare-report-bad
+    step "units-$memory"      "${make_build[@]}" unit-cells
+    step "equivalence-$memory"     "${make_build[@]}" equivalence-final
+    step "equivalence-bad-$memory" "${make_build[@]}" equivalence-final-bad
+}
 
-# Power with facets 4 to 7 disabled, and the facet enable logic's mutants
-step half        signoff run signoff/frg_slice.toml -D workload=workload_half --only bench,power,ir -j "$threads" \
-                   --out build/signoff-half
-tail -n 12 build/signoff-steps/half.log
-step half-power python3 flow/power_by_part.py --instances build/signoff-half/power/instances.tsv
-step unit-lanes        make unit-enable unit-survivors THREADS="$threads"
-step enable-mutants     make enable-mutants THREADS="$threads"
-step enable-mutants-bad make enable-mutants-bad THREADS="$threads"
+# ----------------------------------------------------------------------------
+# Tests of the shared sources
+# ----------------------------------------------------------------------------
+# The unit tests at every lane count, the ram32 wrapper's own test and
+# design file, the four-state run, and the hand mutants of the facet enable
+# and the tile clear, each with its bad case
+source_tests() {
+    step unit              make -j 3 unit THREADS=2
+    step unit-sram32-bad   make unit-sram32-bad THREADS="$test_threads"
+    step design-ram32      make design-ram32-check
+    step design-ram32-bad  make design-ram32-check-bad
+    step xcheck            make xcheck THREADS="$test_threads"
+    step xcheck-ram32      make xcheck MEMORY=ram32 THREADS="$test_threads"
+    step enable-mutants     make enable-mutants THREADS="$test_threads"
+    step enable-mutants-bad make enable-mutants-bad THREADS="$test_threads"
+    step clear-mutants      make clear-mutants THREADS="$test_threads"
+    step clear-mutants-bad  make clear-mutants-bad THREADS="$test_threads"
+}
 
-# Tile clear fix in the metal layers of release 3.1's layout (release 3.2),
-# its own sign-off configuration, and the own checks on the fixed layout
-step clear-source   make clear-source THREADS="$threads"
-step clear-synth    make clear-synth THREADS="$threads"
-step clear          make clear THREADS="$threads"
-step clear-views    make clear-views THREADS="$threads" RUN="${RUN:-unrecorded}"
-step clear-command  signoff run signoff/frg_slice_clear.toml -j "$threads" ${SIGNOFF_ARGS:-}
-tail -n 60 build/signoff-steps/clear-command.log
-step clear-clocks   make clear-clock-check THREADS="$threads"
-step clear-ports    make clear-state-file-report THREADS="$threads"
-step clear-scan     make clear-scan-flush THREADS="$threads"
-step clear-scan-bad make clear-scan-flush-bad THREADS="$threads"
-step clear-chains   make clear-check-chains THREADS="$threads"
-step clear-chains-bad make clear-check-chains-bad THREADS="$threads"
-step clear-slvt     make clear-slvt-share THREADS="$threads"
-step clear-outline  make clear-area-outline THREADS="$threads"
-step clear-lef-same make clear-lef-same THREADS="$threads"
-step clear-views-check make clear-views-check THREADS="$threads"
-step clear-hold     make clear-hold-report THREADS="$threads"
-step clear-spares   make clear-spare-report THREADS="$threads"
-step clear-spares-bad make clear-spare-report-bad THREADS="$threads"
-step clear-equivalence make clear-equivalence THREADS="$threads"
-step clear-equivalence-bad make clear-equivalence-bad THREADS="$threads"
-step clear-power    python3 flow/power_by_part.py --instances build/signoff/frg_slice_clear-workload/power/instances.tsv
-step clear-half     signoff run signoff/frg_slice_clear.toml -D workload=workload_half --only bench,power,ir -j "$threads" \
-                      --out build/signoff-clear-half
-tail -n 12 build/signoff-steps/clear-half.log
-step clear-half-power python3 flow/power_by_part.py --instances build/signoff-clear-half/power/instances.tsv
-step clear-test     make clear-test THREADS="$threads"
-step clear-xcheck   make clear-xcheck THREADS="$threads"
-step clear-mutants  make clear-mutants THREADS="$threads"
-step clear-mutants-bad make clear-mutants-bad THREADS="$threads"
+# Both layouts side by side, then the command on each in turn beside the own
+# scripts and tests
+layout ram64 &
+layout ram32 &
+wait
 
+{ command ram64; command ram32; } &
+{ own_checks ram64; own_checks ram32; source_tests; } &
+wait
+
+# ----------------------------------------------------------------------------
+# Result
+# ----------------------------------------------------------------------------
+passed=$(grep -c '^PASS' "$results")
+failed=$(grep -c '^FAIL' "$results")
 if ((failed > 0)); then
-    echo "failed steps: ${failures[*]}"
+    echo "failed steps: $(grep '^FAIL' "$results" | cut -d' ' -f2 | paste -sd' ')"
 fi
-echo "$passed passed, $failed failed"
+echo "$passed passed, $failed failed in $((SECONDS - start_all)) s"
 ((failed == 0))
