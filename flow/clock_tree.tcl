@@ -274,11 +274,11 @@ foreach gate [$block getInsts] {
       buffer_loads $net $other_loads clock_tile_buffer_${tile}_$level
       set net [[lindex $other_loads 0] getNet]
     }
-    set action "registers $levels buffers later"
+    set action "registers later by $levels [expr {$levels > 1 ? "buffers" : "buffer"}]"
     incr later_registers
   } elseif {$offset > $::env(CLOCK_SRAM_OFFSET_MAX) && [llength $macro_loads]} {
     buffer_loads $output $macro_loads clock_sram_delay_$tile
-    set action "macros one buffer later"
+    set action "macros later by 1 buffer"
     incr later_macros
   }
   puts [format "Clock tree: tile %d macro offset %.1f ps at FF, %s" $tile $offset $action]
