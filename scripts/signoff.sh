@@ -58,7 +58,7 @@ layout() {
 # ----------------------------------------------------------------------------
 # SIGNOFF_ARGS passes more options, such as --record after a change that
 # moves the recorded figures.
-command() {
+signoff_command() {
     local memory=$1
     local config name
     config=$(config_of "$memory")
@@ -123,7 +123,7 @@ layout ram64 &
 layout ram32 &
 wait
 
-{ command ram64; command ram32; } &
+{ signoff_command ram64; signoff_command ram32; } &
 { own_checks ram64; own_checks ram32; source_tests; } &
 wait
 
