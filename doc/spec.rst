@@ -935,14 +935,18 @@ flop, and the tile outputs come straight from flops.
 
 The clock tree runs a trunk from the southwest pin to the core's centre and
 a balanced tree from there, with each SRAM clock pin on its tile's gated
-clock above the word gates. Every load of a tile's gate but the SRAM clock
-buffers, and the SRAM gates of the ram32 build, stands behind a
-``BUFx12f`` of its own (``CLOCK_TILE_BUFFER``), so that the macros stay one
-buffer ahead of the registers that drive their inputs. Before this buffer
-was added, the tree builder put a buffer there in some runs and not in
-others, and a tree with the word gates straight on the tile gate about
-doubled the hold buffers on the SRAM inputs, to 633 in the ram64 build and
-1,123 in the ram32 build. The input FIFO's
+clock above the word gates. The macros are clocked ahead of the registers
+that drive their inputs, which sit under the word gates, by an offset of 3
+to 15 ps at FF. Where the tree builder puts the word gates varies from tile
+to tile and run to run, so the tree stage measures each tile's offset on
+placement parasitics. A tile under the window puts every other load of its
+gate behind a ``BUFx12f`` (``CLOCK_TILE_BUFFER``), about 13 ps later at FF,
+or behind two where one would not reach 3 ps, and a tile over it puts its
+macros' clock behind one. A tree with the word gates straight on the tile
+gate and no such buffer about doubled the hold buffers on the SRAM inputs,
+to 633 in the ram64 build and 1,123 in the ram32 build, and a buffer in
+every tile of the ram64 build widened the skew to 83.6 ps, since two of its
+tiles already had their macros 16 to 24 ps ahead. The input FIFO's
 entry gates take the clock one tree level above the leaf that the tree
 builder gives them, so that the entries capture the visibility ports
 earlier, and no hold delay stands on a port's net ahead of its input buffer,
@@ -1258,13 +1262,15 @@ without a load are removed. Each macro clock pin loads about 25 fF, and an
 its buffer.
 
 A macro of the ram32 build is thus clocked one gate later than one of the
-ram64 build, and the buffer of section 14 still keeps it one buffer ahead
-of the registers that drive its inputs. The 16 SRAM clock pins are sinks
-under the same limits of 350 ps insertion delay and 80 ps skew. The SRAMs'
-50 ps hold binds at every corner, and the address, chip enable and write
-enable of a tile now reach two macros. The hold buffers must stay at most
-1,000 in all, which the 1,123 SRAM hold buffers of a tree without the
-buffer of section 14 would exceed.
+ram64 build, and every tile of the build falls under the offset window of
+section 14, so each puts its registers one buffer later, and a tile more
+than 13 ps under it two. The 16 SRAM clock pins are sinks under the same
+limits of 350 ps insertion delay and 80 ps skew. The SRAMs' 50 ps hold
+binds at every corner, and the address, chip enable and write enable of a
+tile now reach two macros, where a hold buffer ahead of the split serves
+both. The hold buffers must stay at most 1,000 in all, which the 1,123 SRAM
+hold buffers of a tree without the later registers exceed, and a single
+buffer in every tile left 1,004 (run 027).
 
 17.6 Spares
 -----------

@@ -255,6 +255,7 @@ proc shift_source {inst} {
 }
 
 set counts {}
+set shared_stems 0
 set mixed 0
 set from_ports 0
 set units {}
@@ -284,6 +285,22 @@ foreach inst $holds {
     set ends [find_timing_paths -through [get_pins [$inst getName]/A] -path_delay min -group_path_count 1]
     if {[llength $ends] && [string first / [get_full_name [get_property [lindex $ends 0] startpoint]]] < 0} {
       incr from_ports
+    }
+  }
+
+  # An SRAM input buffer ahead of both macros of a tile stands on the
+  # shared stem, before the split.
+  if {$class eq "sram"} {
+    set reached {}
+    foreach end [get_fanout -from [get_pins [$inst getName]/Y] -endpoints_only -flat] {
+      set cell [get_cells -of_objects $end]
+      set end_inst [$block findInst [get_full_name $cell]]
+      if {$end_inst ne "NULL" && [[$end_inst getMaster] isBlock]} {
+        dict set reached [$end_inst getName] 1
+      }
+    }
+    if {[dict size $reached] > 1} {
+      incr shared_stems
     }
   }
 
@@ -353,6 +370,7 @@ puts $report [format "%-12s %8d %8d %8d %8d" "Total" {*}[lmap stage $stages {cou
 puts $report ""
 puts $report "Functional buffers on hold paths from input ports: $from_ports"
 puts $report "Buffers that reach sinks of more than one class: $mixed, counted in the first of them above"
+puts $report "SRAM input buffers ahead of more than one macro, on a stem before its split: $shared_stems"
 puts $report ""
 
 puts $report [format "%-22s %6s %6s %8s %10s %6s   %s" "Unit" "SRAM" "Scan" "Crossing" "Functional" "Total" "Region (um)"]
