@@ -7,8 +7,10 @@ set -u
 cd "$(dirname "$0")/.."
 
 # CI runs alone on the machine at a stop. Its steps run in five lanes side
-# by side, whose thread counts add up to the machine's 15 cores. The build
-# folder is CI's own, so its layout stamps need not match make signoff's.
+# by side, whose thread counts add up to the machine's 15 cores: 8 for the
+# unit tests, whose C++ builds take most of CI's time, 3 for the sign-off
+# functions and 2 for each build's flow. The build folder is CI's own, so
+# its layout stamps need not match make signoff's.
 logs=build/ci
 results=$logs/results.txt
 mkdir -p "$logs"
@@ -40,13 +42,13 @@ sources() {
     step model          make model-test
     step cases          make cases-check
     step design-ram32   make design-ram32-check
-    step unit           make -j 3 unit UNIT_LANES=2 ENABLE_LANES=2 THREADS=1
+    step unit           make -j 2 unit UNIT_LANES=2 ENABLE_LANES=2 THREADS=4
 }
 
 # Sign-off functions of the shared RTL on the ram64 build, and the checks
 # of the ram32 build's own design description
 functions() {
-    step signoff        signoff run signoff/frg_slice.toml --only lock,design,bench,mutants,coverage -j 4 \
+    step signoff        signoff run signoff/frg_slice.toml --only lock,design,bench,mutants,coverage -j 3 \
                           --out build/ci/signoff-ram64
     step signoff-ram32  signoff run signoff/frg_slice_ram32.toml --only lock,design,bench -j 2 \
                           --out build/ci/signoff-ram32
@@ -55,7 +57,7 @@ functions() {
 # Flow through global placement of one build, with its checks
 flow() {
     local memory=$1
-    step "place-$memory"       make place MEMORY="$memory" THREADS=3
+    step "place-$memory"       make place MEMORY="$memory" THREADS=2
     step "floorplan-$memory"   make check-floorplan MEMORY="$memory"
     step "equivalence-$memory" make equivalence MEMORY="$memory" THREADS=2
     step "early-$memory"       make early MEMORY="$memory" THREADS=2
