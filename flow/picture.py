@@ -201,8 +201,12 @@ def draw_macros(canvas, layout, text_height):
     for name, master, x0, y0, x1, y1 in layout["cells"]:
         if master.startswith(MACROS):
             canvas.box(sram, x0, y0, x1, y1)
-            tile = re.search(r"g_tile\[(\d+)\]", name)
-            if tile:
+            tile = re.search(r"g_tile\[(\d+)\].*?(?:u_macro_([iq]))?$", name)
+            if tile and tile.group(2):
+                # A tile's I and Q macros are too narrow for the name across
+                text = "%s %s" % (tile.group(1), tile.group(2).upper())
+                canvas.text(label, text, (x0 + x1) / 2, (y0 + y1) / 2, 0.8 * text_height, "centre")
+            elif tile:
                 canvas.text(label, "Tile " + tile.group(1), (x0 + x1) / 2, (y0 + y1) / 2, 0.8 * text_height, "centre")
     return label
 
