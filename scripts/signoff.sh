@@ -8,10 +8,11 @@ cd "$(dirname "$0")/.."
 
 # Every make call that touches a layout gets the same thread count, since
 # the stages' stamps include it and another count would lay the slice out
-# again. The sign-off command runs one configuration at a time in one lane,
-# and the own scripts and tests run beside it in another.
+# again. The sign-off command runs one configuration at a time in one lane
+# of 8 threads; the own scripts and the second workload run beside it in a
+# second lane, and the tests of the sources in a third, of 3 and 4 threads.
 threads=${THREADS:-8}
-test_threads=${TEST_THREADS:-6}
+test_threads=${TEST_THREADS:-3}
 logs=build/signoff-steps
 results=$logs/results.txt
 mkdir -p "$logs"
@@ -54,7 +55,7 @@ layout() {
 }
 
 # ----------------------------------------------------------------------------
-# Sign-off command on one build, both workloads
+# Sign-off command on one build
 # ----------------------------------------------------------------------------
 # SIGNOFF_ARGS passes more options, such as --record after a change that
 # moves the recorded figures.
@@ -67,7 +68,15 @@ signoff_command() {
     step "command-$memory" signoff run "$config" -j "$threads" ${SIGNOFF_ARGS:-}
     tail -n 60 "$logs/command-$memory.log"
     step "power-$memory" python3 flow/power_by_part.py --instances "build/signoff/$name/power/instances.tsv"
-    step "half-$memory" signoff run "$config" -D workload=workload_half --only bench,power,ir -j "$threads" \
+}
+
+# The second workload runs only the bench, power and drop checks, so it
+# stands in the other lane.
+half_workload() {
+    local memory=$1
+    local config
+    config=$(config_of "$memory")
+    step "half-$memory" signoff run "$config" -D workload=workload_half --only bench,power,ir -j "$test_threads" \
                           --out "build/signoff-half-$memory"
     tail -n 12 "$logs/half-$memory.log"
     step "half-power-$memory" python3 flow/power_by_part.py --instances "build/signoff-half-$memory/power/instances.tsv"
@@ -105,7 +114,7 @@ own_checks() {
 # design file, the four-state run, and the hand mutants of the facet enable
 # and the tile clear, each with its bad case
 source_tests() {
-    step unit              make -j 3 unit THREADS=2
+    step unit              make -j 2 unit THREADS=2
     step unit-sram32-bad   make unit-sram32-bad THREADS="$test_threads"
     step design-ram32      make design-ram32-check
     step design-ram32-bad  make design-ram32-check-bad
@@ -117,14 +126,14 @@ source_tests() {
     step clear-mutants-bad  make clear-mutants-bad THREADS="$test_threads"
 }
 
-# Both layouts side by side, then the command on each in turn beside the own
-# scripts and tests
+# Both layouts side by side, then three lanes
 layout ram64 &
 layout ram32 &
 wait
 
 { signoff_command ram64; signoff_command ram32; } &
-{ own_checks ram64; own_checks ram32; source_tests; } &
+{ own_checks ram64; own_checks ram32; half_workload ram64; half_workload ram32; } &
+source_tests &
 wait
 
 # ----------------------------------------------------------------------------
