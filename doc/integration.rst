@@ -367,8 +367,8 @@ Build and layout                Power   Current VDD     VSS     Left    Left
 =============================== ======= ======= ======= ======= ======= =======
 Releases 3.1, 3.2 (run 022)     57.71   82.4    1.71%   1.80%   1.29%   1.20%
 ram32 estimate (run 026)        82.51   117.9   1.85%   2.16%   1.15%   0.84%
-Release 4.0, ram64 (run 028)    @@FIG@@ @@FIG@@ @@FIG@@ @@FIG@@ @@FIG@@ @@FIG@@
-Release 4.0, ram32 (run 028)    @@FIG@@ @@FIG@@ @@FIG@@ @@FIG@@ @@FIG@@ @@FIG@@
+Release 4.0, ram64 (run 028)    57.86   82.7    1.28%   1.62%   1.72%   1.38%
+Release 4.0, ram32 (run 028)    78.96   112.8   1.08%   1.39%   1.92%   1.61%
 =============================== ======= ======= ======= ======= ======= =======
 
 The estimate gave each 64-bit macro the allowance of a tile's two 32-bit
@@ -378,6 +378,13 @@ tile 6's macro. A chip grid sized for release 3.2's 82.4 mA with 1.20% of
 VSS drop to spare would drop about 1.20 x 117.9 / 82.4 = 1.72% at the ram32
 build's current, more than twice the 0.84% that the estimate leaves. The
 same bump array and grid therefore do not serve both builds as they stand.
+The signed-off layouts of run 028 give the same answer. A chip grid that
+drops 1.38% on VSS at the ram64 build's 82.7 mA drops about
+1.38 x 112.8 / 82.7 = 1.88% at the ram32 build's 112.8 mA, against the
+1.61% that the ram32 build leaves. The ram32 build's own drop is lower than
+the ram64 build's, since its denser straps over the tile rows also serve the
+lanes' clock branches at the rows' edge, where both builds' worst points
+lie, but its current is 36% higher.
 
 5 Resets and registers
 ======================

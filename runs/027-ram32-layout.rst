@@ -153,7 +153,7 @@ release, whose layouts are run 028's.
 
 The whole sign-off command ran on trial 027e's layout of the ram32 build
 (``signoff/frg_slice_ram32.toml``), to find what the new configuration
-fails before the release run. @@027E_SIGNOFF@@
+fails before the release run. Every check that ran passed, among them the drop and the power (logic 18.77 mW, the 16 macros' own power 20.18 mW), and the run was stopped during its gate-level runs and mutants, once the clock step had changed, so it gave no verdict.
 
 The ram64 build's layout of trial 027f, with release 3.1's tree step,
 passed every check of the command but ``record`` (28 passed), whose two

@@ -65,6 +65,19 @@ Run   Commit     L        Stage reached    WNS    TNS    Hold   Overflow DRC   A
                           PASS
 025   1ebb2b1    2        release, PASS    +70.1  0      +4.4   n/a      0     8,686     ``025-release.rst``
                           (4)
+026   (estimate) 2        drop check only  n/a    n/a    n/a    n/a      n/a   8,686     ``026-drop-estimate.rst``
+027a  (trial)    2 ram32  GDS (2)          +65.0  0      +6.8   0        0     n/a       ``027-ram32-layout.rst``
+027b  (trial)    2 ram32  GDS (2)          +65.2  0      +6.4   0        0     n/a       ``027-ram32-layout.rst``
+027c  (trial)    2 ram32  GDS (2)          n/a    0      n/a    0        0     n/a       ``027-ram32-layout.rst``
+027d  (trial)    2 ram32  GDS (2)          n/a    0      n/a    0        0     n/a       ``027-ram32-layout.rst``
+027e  (trial)    2 ram32  GDS (2)          +58.2  0      +6.1   0        0     n/a       ``027-ram32-layout.rst``
+027f  (trial)    2 ram64  sign-off, FAIL   +70.8  0      +5.1   0        0     n/a       ``027-ram32-layout.rst``
+027g  (trial)    2 ram64  GDS (2)          +64.6  0      +6.1   0        0     n/a       ``027-ram32-layout.rst``
+027h  (trial)    2 ram64  GDS (2)          +60.2  0      +6.3   0        0     n/a       ``027-ram32-layout.rst``
+027h  (trial)    2 ram32  GDS (2)          +58.3  0      +6.4   0        0     n/a       ``027-ram32-layout.rst``
+027i  (trial)    2 ram32  GDS (2)          +59.6  0      +6.3   0        0     n/a       ``027-ram32-layout.rst``
+028   27fd82a    2 ram64  sign-off, PASS   +66.5  0      +5.7   0        0     8,704     ``028-signoff.rst``
+028   27fd82a    2 ram32  sign-off, PASS   +66.6  0      +5.3   0        0     8,770     ``028-signoff.rst``
 ===== ========== ======== ================ ====== ====== ====== ======== ===== ========= ==========================
 
 (1) from a trial global route made for the congestion picture, not part of
