@@ -9,14 +9,19 @@
 MEMORY_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 MEMORY      ?= ram64
 
+# A design description or build folder given on the command line is kept.
+# One inherited from the environment is not, since a make that runs the
+# other build, as make signoff does, exports its own.
+keep_given = $(if $(filter command line,$(origin $(1))),$($(1)),$(2))
+
 ifeq ($(MEMORY),ram64)
 SRAM_MACRO  := fakeram_256x64
-DESIGN_JSON ?= design.json
-BUILD_DIR   ?= $(MEMORY_ROOT)/build
+DESIGN_JSON := $(call keep_given,DESIGN_JSON,design.json)
+BUILD_DIR   := $(call keep_given,BUILD_DIR,$(MEMORY_ROOT)/build)
 else ifeq ($(MEMORY),ram32)
 SRAM_MACRO  := fakeram7_256x32
-DESIGN_JSON ?= design_ram32.json
-BUILD_DIR   ?= $(MEMORY_ROOT)/build/ram32
+DESIGN_JSON := $(call keep_given,DESIGN_JSON,design_ram32.json)
+BUILD_DIR   := $(call keep_given,BUILD_DIR,$(MEMORY_ROOT)/build/ram32)
 else
 $(error MEMORY must be ram64 or ram32, not $(MEMORY))
 endif
