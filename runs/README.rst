@@ -78,6 +78,8 @@ Run   Commit     L        Stage reached    WNS    TNS    Hold   Overflow DRC   A
 027i  (trial)    2 ram32  GDS (2)          +59.6  0      +6.3   0        0     n/a       ``027-ram32-layout.rst``
 028   27fd82a    2 ram64  sign-off, PASS   +66.5  0      +5.7   0        0     8,704     ``028-signoff.rst``
 028   27fd82a    2 ram32  sign-off, PASS   +66.6  0      +5.3   0        0     8,770     ``028-signoff.rst``
+029   7848e5b    2 ram64  release, PASS    +66.5  0      +5.7   0        0     8,704     ``029-release.rst``
+029   7848e5b    2 ram32  release, PASS    +66.6  0      +5.3   0        0     8,770     ``029-release.rst``
 ===== ========== ======== ================ ====== ====== ====== ======== ===== ========= ==========================
 
 (1) from a trial global route made for the congestion picture, not part of

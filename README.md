@@ -48,7 +48,7 @@ the dark marks are the spare groups.
 
 | Release | Commit | Lanes | Rate | Record |
 |---|---|---|---|---|
-| 4.0 | see run 029 | 2 | one visibility every 4 cycles, 250 million a second | runs 026 to 029, `runs/027-ram32-layout.rst`, `runs/028-signoff.rst` |
+| 4.0 | 7848e5b | 2 | one visibility every 4 cycles, 250 million a second | runs 026 to 029, `runs/027-ram32-layout.rst`, `runs/028-signoff.rst` |
 | 3.2 | 319524d | 2 | one visibility every 4 cycles, 250 million a second | run 024 and 025, `runs/024-clear-fix.rst`, `runs/025-release.rst` |
 | 3.1 | 6509cbf | 2 | one visibility every 4 cycles, 250 million a second | runs 020 to 023, `runs/020-spare-cells.rst`, `runs/023-release.rst` |
 | 3.0 | 79ba80d | 2 | one visibility every 4 cycles, 250 million a second | runs 016 to 019, `runs/017-power-recovery.rst`, `runs/019-release.rst` |
@@ -100,8 +100,10 @@ sign-off inputs of commit 27fd82a: the whole sign-off command gave
 `SIGNOFF PASS` on `signoff/frg_slice.toml` (28 passed) and on
 `signoff/frg_slice_ram32.toml` (28 passed), with the rate, die
 area and logic power goals passing, and every own script passed on both
-final layouts (`runs/028-signoff.rst`). Release 4.0's own `make signoff` from a clean clone, with the release bars,
-is run 029; its record follows the release commit. The SRAM macros have typical-only
+final layouts (`runs/028-signoff.rst`). Release 4.0 is commit 7848e5b, whose own `make signoff` from a clean clone,
+with the release bars, is run 029 (`runs/029-release.rst`): all 58 steps passed in 85.5 minutes,
+both configurations gave `SIGNOFF PASS` with the release bars and nothing
+open, and both layouts were byte for byte run 028's.CI, run alone on a fresh clone, passed its 15 steps in 25.4 minutes. The SRAM macros have typical-only
 Liberty views, so every figure that rests on them (SRAM path slack, power,
 IR drop) is an estimate.
 
@@ -166,6 +168,10 @@ integrator needs in `doc/integration.rst`. Open and known weak points:
   registers and gives no answer, where on the ram64 build it finds the
   difference. The bad case therefore accepts "not proven" on the ram32
   build, and shows no counterexample there.
+- CI takes 25.4 minutes alone on the machine (run 029), against the aim of
+  20: its other lanes end within about 10 minutes, but the unit tests at
+  L = 2 take 25, most of it in the C++ builds of the three top-level unit
+  tests, which each compile the whole design.
 - The integration notes give each build's current and drop (section 4.3);
   their other figures (clock latency, chains, views, spare slack) are still
   release 3.1's and were not measured again on release 4.0's layouts.
