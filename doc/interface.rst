@@ -91,14 +91,15 @@ baseline holds 4 to 4,096 channels (1 to 1,024 data beats).
 
 Beats outside these rules are accepted and discarded, as listed below.
 
-============================================= ==============================================
+============================================= ==============================================================
 Case                                          Outcome
-============================================= ==============================================
+============================================= ==============================================================
 data beats after reset, before any header     discarded
 data beats after ``tlast``, before a header   discarded
-data beats after the 1,024th of a baseline    discarded until ``tlast`` or the next header
+data beats after the 1,024th of a baseline    discarded until ``tlast`` or the next header; the baseline
+                                              has ended in the lanes at channel 4,095
 a header directly after a header              the first baseline is empty and grids nothing
-============================================= ==============================================
+============================================= ==============================================================
 
 3.3 Readiness and rate
 ----------------------

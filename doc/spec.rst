@@ -424,14 +424,19 @@ L     Slot (cycles)        First set budget     Later set budget
 ===== ==================== ==================== ====================
 1     8                    102                  102
 2     4                    82                   82
-4     2                    about 48             about 48
+4     2                    47                   47
 ===== ==================== ==================== ====================
 
-At L = 4 the folded unit of section 7.3 misses the first-set budget by 16
-cycles, so each back-to-back 32-channel baseline there loses about 16 of its
-64 cycles. The workload run then measures 2.47 cycles a visibility against
-the 2 that the limit of 8 cycles and lanes allows. L = 4 therefore remains correct but is not a grade
-that can be released with this geometry unit. L = 1 and L = 2 hold full rate.
+At L = 4 the last write of a set falls at I + 15 (section 6.2), so the
+buffer is free from I + 16 and the next set's select is due at I + 63. The
+first set of section 7.3 takes 64 cycles and misses its budget by 17, and
+since slots are 2 cycles long, the next channel 0 is issued at I + 82. A
+back-to-back 32-channel baseline therefore takes 82 cycles in place of 64,
+18 more, or 2.56 cycles a visibility. The workload run, with baselines of
+mixed length, measures 2.47 cycles a visibility against the 2 that the
+limit of 8 cycles and lanes allows. L = 4 therefore remains correct but is
+not a grade that can be released with this geometry unit. L = 1 and L = 2
+hold full rate.
 
 7.3 Folded datapath
 -------------------
@@ -546,8 +551,8 @@ open closes it and opens the next. Data beats after the 1,024th of a baseline
 are discarded until the baseline closes.
 
 A baseline has started in the lanes once its channel 0 is issued. It has
-ended once its last channel is issued, or once the next header reaches the
-control unit.
+ended once its last channel is issued (channel 4,095 where 1,024 data beats
+arrive without ``tlast``), or once the next header reaches the control unit.
 
 9.2 Pause
 ---------

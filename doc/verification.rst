@@ -122,7 +122,7 @@ L      First set        Later set        Budget   Result
 ====== ================ ================ ======== ==================
 1      64 cycles        42 cycles        102      pass
 2      64 cycles        42 cycles        82       pass
-4      64 cycles        42 cycles        48       16 cycles short,
+4      64 cycles        42 cycles        47       17 cycles short,
                                                   printed, not failed
 ====== ================ ================ ======== ==================
 
@@ -204,8 +204,8 @@ The points below are not covered by the top-level testbench.
   reached with CORDIC phasors; the model's self-test covers them.
 - Throughput is measured at the built L = 2 (4.0 cycles a visibility). The
   same testbench built at L = 1 and L = 4 outside the sign-off measured 8.0
-  and 2.47, since at L = 4 each 32-channel baseline loses about 16 cycles to
-  the geometry unit's first-set latency.
+  and 2.47, since at L = 4 each back-to-back 32-channel baseline takes 82
+  cycles in place of 64, for the geometry unit's first-set latency.
 - The model treats the slice as possibly busy after any beat that arrives
   during a pause, until the next STATUS poll, and so predicts an error for a
   table write that the slice accepts (interface, concurrent requests). The

@@ -11,7 +11,7 @@ module frg_geometry_tb #(
 
     localparam int FACETS       = 8;
     localparam int PORT_WRITES  = (LANES == 4) ? 16 : 8;
-    localparam int BUDGET       = (LANES == 1) ? 102 : (LANES == 2) ? 82 : 48;
+    localparam int BUDGET       = (LANES == 1) ? 102 : (LANES == 2) ? 82 : 47;
     localparam int MARGIN       = 5;
     localparam bit BUDGET_BINDS = LANES < 4;
     localparam int REFRESH_HOLD = 3;

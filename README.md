@@ -189,8 +189,9 @@ integrator needs in `doc/integration.rst`. Open and known weak points:
   from the functional ones by under 2 ps; counted from the Liberty view's
   early latency, the visibility and scan inputs' hold reads short at FF
   (`doc/integration.rst` section 2.3); the geometry unit stays far above
-  the requirement's estimate of 5,000 cells; and L = 4 loses about 16
-  cycles at every 32-channel baseline (2.47 cycles a visibility).
+  the requirement's estimate of 5,000 cells; and L = 4 loses 18 cycles at
+  every back-to-back 32-channel baseline (2.47 cycles a visibility on the
+  workload).
 
 ## Hand-off views
 
