@@ -22,9 +22,9 @@ UNIT_FILES   := tests/unit/frg_core_tb.sv $(BENCH_MODELS) $(BENCH_RTL)
 UNIT_LANES   := 1 2 4
 UNIT_SEEDS   := 1 2
 
-# The top-level unit tests of the facet enable and the mutant survivors take
-# a build of the whole slice for each lane count, so CI runs them at L = 2
-# alone and the whole sign-off at every lane count.
+# The top-level unit tests of the facet enable, the mutant survivors and the
+# handshakes in reset take a build of the whole slice for each lane count, so
+# CI runs them at L = 2 alone and the whole sign-off at every lane count.
 ENABLE_LANES ?= $(UNIT_LANES)
 
 GEOMETRY_FILES := tests/unit/frg_geometry_tb.sv $(BENCH_MODELS) $(BENCH_RTL)
@@ -35,7 +35,8 @@ SRAM_FILES     := tests/unit/frg_sram_scan_tb.sv $(BENCH_MODELS) rtl/frg_clock_g
 VERILATE := verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j $(THREADS) --build-jobs $(THREADS)
 
 .PHONY: bench bench-four-state unit unit-core unit-tile unit-geometry unit-pause unit-enable unit-survivors unit-sram \
-  unit-sram32 unit-sram32-bad design-ram32 design-ram32-check design-ram32-check-bad xcheck
+  unit-sram32 unit-sram32-bad unit-reset-ports unit-reset-ports-bad design-ram32 design-ram32-check \
+  design-ram32-check-bad xcheck
 
 # ----------------------------------------------------------------------------
 # Top-level testbench
@@ -67,7 +68,7 @@ $(BENCH_BUILD)/unit_L%/Vfrg_core_tb: $(UNIT_FILES)
 	$(VERILATE) --top-module frg_core_tb -GLANES=$* --Mdir $(@D) $(UNIT_FILES) > $(@D).log 2>&1 \
 	  || { tail -n 20 $(@D).log; exit 1; }
 
-unit: unit-core unit-tile unit-geometry unit-pause unit-enable unit-survivors unit-sram unit-sram32
+unit: unit-core unit-tile unit-geometry unit-pause unit-enable unit-survivors unit-reset-ports unit-sram unit-sram32
 
 unit-core: $(foreach lanes,$(UNIT_LANES),$(BENCH_BUILD)/unit_L$(lanes)/Vfrg_core_tb)
 	@failed=0; \
@@ -191,6 +192,57 @@ unit-survivors: $(foreach lanes,$(ENABLE_LANES),$(BENCH_BUILD)/survivors_L$(lane
 	  done; \
 	done; \
 	exit $$failed
+
+# ----------------------------------------------------------------------------
+# Port handshakes while a reset is asserted, at the top level
+# ----------------------------------------------------------------------------
+RESET_PORTS_FILES := tests/unit/frg_reset_ports_tb.sv $(BENCH_MODELS) $(BENCH_RTL)
+
+$(BENCH_BUILD)/reset_ports_L%/Vfrg_reset_ports_tb: $(RESET_PORTS_FILES)
+	mkdir -p $(@D)
+	$(VERILATE) --top-module frg_reset_ports_tb -GLANES=$* --Mdir $(@D) $(RESET_PORTS_FILES) > $(@D).log 2>&1 \
+	  || { tail -n 20 $(@D).log; exit 1; }
+
+unit-reset-ports: $(foreach lanes,$(ENABLE_LANES),$(BENCH_BUILD)/reset_ports_L$(lanes)/Vfrg_reset_ports_tb)
+	@failed=0; \
+	for lanes in $(ENABLE_LANES); do \
+	  for seed in $(UNIT_SEEDS); do \
+	    log=$(BENCH_BUILD)/reset_ports_L$$lanes.seed$$seed.log; \
+	    $(BENCH_BUILD)/reset_ports_L$$lanes/Vfrg_reset_ports_tb +seed=$$seed > $$log 2>&1 || true; \
+	    grep -v '^- ' $$log | grep -E "^(UNIT|case |L=)"; \
+	    if grep -q "UNIT FAIL" $$log || ! grep -q "^UNIT PASS" $$log; then failed=1; fi; \
+	  done; \
+	done; \
+	exit $$failed
+
+# The same test at L = 2 on a copy of the top whose three handshakes are
+# connected straight to their units, which must fail in all three cases
+RESET_PORTS_BAD_DIR  := $(BENCH_BUILD)/reset_ports_bad
+RESET_PORTS_BAD_EDIT := s/vis_tready & rst_n;/vis_tready;/; s/tile_tvalid & rst_n;/tile_tvalid;/; \
+  s/apb_ready & presetn;/apb_ready;/
+RESET_PORTS_BAD_RTL  := $(patsubst rtl/frg_slice.sv,$(RESET_PORTS_BAD_DIR)/frg_slice.sv,$(BENCH_RTL))
+
+unit-reset-ports-bad:
+	@mkdir -p $(RESET_PORTS_BAD_DIR)
+	@test "$(RESET_PORTS_BAD_RTL)" != "$(BENCH_RTL)" \
+	  || { echo "unit-reset-ports-bad: rtl/frg_slice.sv is not in the design's files"; exit 1; }
+	@sed -e '$(RESET_PORTS_BAD_EDIT)' rtl/frg_slice.sv > $(RESET_PORTS_BAD_DIR)/frg_slice.sv
+	@! cmp -s rtl/frg_slice.sv $(RESET_PORTS_BAD_DIR)/frg_slice.sv \
+	  || { echo "unit-reset-ports-bad: the edit changed nothing"; exit 1; }
+	@! grep -qE '(vis_tready|tile_tvalid) & rst_n;|apb_ready & presetn;' $(RESET_PORTS_BAD_DIR)/frg_slice.sv \
+	  || { echo "unit-reset-ports-bad: a handshake is still gated"; exit 1; }
+	@$(VERILATE) --top-module frg_reset_ports_tb -GLANES=2 --Mdir $(RESET_PORTS_BAD_DIR)/verilator \
+	  tests/unit/frg_reset_ports_tb.sv $(BENCH_MODELS) $(RESET_PORTS_BAD_RTL) \
+	  > $(RESET_PORTS_BAD_DIR)/build.log 2>&1 || { tail -n 20 $(RESET_PORTS_BAD_DIR)/build.log; exit 1; }
+	@$(RESET_PORTS_BAD_DIR)/verilator/Vfrg_reset_ports_tb +seed=1 > $(RESET_PORTS_BAD_DIR)/run.log 2>&1 || true
+	@grep -E "^(UNIT FAIL L=|case )" $(RESET_PORTS_BAD_DIR)/run.log | sed 's/^/    /'
+	@if grep -q "^UNIT PASS" $(RESET_PORTS_BAD_DIR)/run.log; then echo "unit-reset-ports-bad: the test passed"; exit 1; fi
+	@for message in "vis_reset: s_axis_vis_tready high" "drain_reset: m_axis_tile_tvalid high" \
+	  "apb_reset: apb_pready high"; do \
+	  grep -q "^UNIT FAIL case $$message" $(RESET_PORTS_BAD_DIR)/run.log \
+	    || { echo "unit-reset-ports-bad: no failure \"$$message\""; exit 1; }; \
+	done
+	@echo "unit-reset-ports-bad: rejected, as it must be"
 
 # ----------------------------------------------------------------------------
 # SRAM wrapper during scan shift
