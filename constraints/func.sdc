@@ -121,6 +121,18 @@ set_max_delay 10000 -ignore_clock_latency -from [get_ports presetn] -to [get_cel
 # No hold check on the presetn synchronizer, whose second stage covers release.
 set_false_path -hold -from [get_ports presetn] -to [get_cells u_apb.u_preset_sync.stage1_q*]
 
+# rst_n and presetn also gate the stream handshakes and apb_pready at the
+# ports, so that these fall with the reset. One period of the port's clock,
+# its output delay included, bounds the gate and its wires as it bounds a
+# register's output.
+set reset_handshakes [get_ports {s_axis_vis_tready m_axis_tile_tvalid}]
+set_max_delay 1000 -ignore_clock_latency -from [get_ports rst_n] -to $reset_handshakes
+set_max_delay 10000 -ignore_clock_latency -from [get_ports presetn] -to [get_ports apb_pready]
+# No hold check on the gates, since each handshake's own register is held low
+# by the synchronized reset when the port is released.
+set_false_path -hold -from [get_ports rst_n] -to $reset_handshakes
+set_false_path -hold -from [get_ports presetn] -to [get_ports apb_pready]
+
 # ----------------------------------------------------------------------------
 # clk and pclk: register crossing
 # ----------------------------------------------------------------------------

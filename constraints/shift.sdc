@@ -91,6 +91,15 @@ set_max_delay 10000 -ignore_clock_latency -from [get_ports presetn] -to $presetn
 # No hold check on the presetn synchronizer, whose second stage covers release.
 set_false_path -hold -from [get_ports presetn] -to $presetn_sync
 
+# rst_n and presetn also gate the stream handshakes and apb_pready at the
+# ports. One shift period, the output delay included, bounds the gates.
+set reset_handshakes [get_ports {s_axis_vis_tready m_axis_tile_tvalid}]
+set_max_delay 10000 -ignore_clock_latency -from [get_ports rst_n] -to $reset_handshakes
+set_max_delay 10000 -ignore_clock_latency -from [get_ports presetn] -to [get_ports apb_pready]
+# No hold check on the gates, since the handshakes carry nothing in shift.
+set_false_path -hold -from [get_ports rst_n] -to $reset_handshakes
+set_false_path -hold -from [get_ports presetn] -to [get_ports apb_pready]
+
 # ----------------------------------------------------------------------------
 # clk and pclk: register crossing
 # ----------------------------------------------------------------------------

@@ -250,12 +250,17 @@ share that shift gives them, because the chains hang off the port
 registers' scan inputs. The other budgets are locked sign-off limits.
 
 ``rst_n`` and ``presetn`` are asynchronous and have no budget. The
-constraints bound only their wires inside the slice to the first stage of
-each synchronizer, with no hold check, at 1,000 ps for ``rst_n`` into
-``clk`` (10,000 ps in shift) and 10,000 ps for ``rst_n`` into the ``pclk``
-side and for ``presetn``. ``scan_en`` is held at 0 in func and at 1 in shift
-by case analysis, so no path from it is timed in either mode, and the chip
-must time its changes itself.
+constraints bound their wires inside the slice to the first stage of each
+synchronizer, with no hold check, at 1,000 ps for ``rst_n`` into ``clk``
+(10,000 ps in shift) and 10,000 ps for ``rst_n`` into the ``pclk`` side and
+for ``presetn``. They also bound the gates at the ports (section 5), from
+``rst_n`` to ``s_axis_vis_tready`` and ``m_axis_tile_tvalid`` and from
+``presetn`` to ``apb_pready``, at one period of the port's clock with the
+port's output delay included, as a register's output is bounded: 600 ps,
+500 ps and 5,500 ps after a reset that reaches its pin at the mean clock
+arrival in func, and 5,500 ps in shift, with no hold check. ``scan_en`` is
+held at 0 in func and at 1 in shift by case analysis, so no path from it is
+timed in either mode, and the chip must time its changes itself.
 
 Every budget was signed off with each input, ``clk`` and ``pclk`` included,
 driven by ``BUFx2_ASAP7_75t_L`` and each output loaded with 4 fF (10 fF on
@@ -393,7 +398,11 @@ Both resets are asserted asynchronously at their ports and synchronized
 inside the slice, and each must be held for at least 40 ns. The
 specification, section 10.2, gives the effect of each reset alone and
 derives that length from both clocks' synchronizers, the clock gate's latch
-cycle and the crossing's handshake.
+cycle and the crossing's handshake. ``s_axis_vis_tready`` and
+``m_axis_tile_tvalid`` fall with ``rst_n``, and ``apb_pready`` with
+``presetn``, through a gate at the port, so an upstream keeps the beat that
+it offers during the reset, and an APB access held across ``presetn`` is
+never completed while it is asserted.
 
 After ``rst_n`` the slice clears its tiles for 256 ``clk`` cycles, with
 ``s_axis_vis_tready`` low, before it accepts a visibility. An APB access

@@ -680,6 +680,11 @@ clock gate is forced on while its domain's synchronized reset is asserted,
 so every gated flop sees the reset. The SRAM gate of the ram32 build is
 the one exception (section 17.2).
 
+A synchronized reset is asserted two edges after its port and takes effect
+at the third, so the handshakes are gated at the ports as well. ``s_axis_vis_tready`` and
+``m_axis_tile_tvalid`` fall with ``rst_n``, and ``apb_pready`` with
+``presetn``, so no transfer is taken at any edge while the reset is asserted.
+
 The effect of each reset alone is given below.
 
 =========== ================================================================

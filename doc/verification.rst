@@ -82,7 +82,7 @@ the first starts after both resets at their minimum length, as the first
 does after power-up, and each can also be run alone. The run takes about
 290,000 cycles, of which the saturation case takes 200,000.
 
-``make unit`` runs four unit tests, which are not sign-off benches. The
+``make unit`` runs the unit tests below, which are not sign-off benches. The
 core test (``tests/unit/frg_core_tb.sv``, ``make unit-core``) drives the
 control unit, state file, lanes and the eight tiles at L = 1, 2 and 4 with
 stand-ins for the input and geometry units. It holds every re-seed write to
@@ -145,6 +145,19 @@ unchanged, and then requires a functional write after the shift to land.
 It failed on a copy of the wrapper whose chip enable stays on while
 ``scan_en`` is high (all six words overwritten). The top-level testbench
 holds ``scan_en`` low throughout and cannot catch that mutant.
+
+The reset test (``tests/unit/frg_reset_ports_tb.sv``,
+``make unit-reset-ports``) runs the whole slice at L = 1, 2 and 4 with an
+upstream, a downstream and an APB master that are never reset. ``rst_n``
+falls between two edges 16 times while a beat is offered and the FIFO has
+room, and 12 times in a drain with ``m_axis_tile_tready`` high, and
+``presetn`` falls in 64 reads of RATIO that the master holds across it, each
+reset at its 40 ns minimum. The test counts transfers and ``apb_pready``
+edges while the reset is asserted and requires none, and requires the beat
+that was offered when ``rst_n`` fell to be the first one taken after the
+clear. On the RTL before the handshakes were gated at the ports it counted
+44, 36 and 32 of them at L = 2 (seed 1), and ``make unit-reset-ports-bad``
+shows the same on a copy of the top without the gates.
 
 3 Coverage and mutants
 ======================
@@ -211,6 +224,13 @@ The points below are not covered by the top-level testbench.
   table write that the slice accepts (interface, concurrent requests). The
   pause test therefore polls the model again after each such beat.
 - The coordinate wrap at 4,096 cells is reached by one baseline only.
+- The reset test lets ``rst_n`` fall only while the pause is set and the
+  FIFO has room, never with the FIFO full, in a clear or with the lanes
+  busy, and its drains run with ``m_axis_tile_tready`` high throughout. It
+  holds reads alone across ``presetn``, never writes, and never asserts both
+  resets together. The slave serves a read that the master still holds when
+  ``presetn`` ends, which the test accepts. It runs in the two-state
+  simulator only.
 - In ``edges`` tile 4 drops every channel and tiles 5 to 7 saturate I and
   Q in the same update, so the Q flags of tiles 5 and 7 and the I flags of
   tiles 4 and 6 saturate alone only in the survivor unit test.

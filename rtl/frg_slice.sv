@@ -54,6 +54,9 @@ module frg_slice #(
     // Interconnect
     // ------------------------------------------------------------------------
     logic         accept;
+    logic         vis_tready;
+    logic         tile_tvalid;
+    logic         apb_ready;
 
     logic         scan_valid;
     logic         scan_header;
@@ -168,7 +171,7 @@ module frg_slice #(
         .s_axis_vis_tuser  (s_axis_vis_tuser),
         .s_axis_vis_tlast  (s_axis_vis_tlast),
         .s_axis_vis_tvalid (s_axis_vis_tvalid),
-        .s_axis_vis_tready (s_axis_vis_tready),
+        .s_axis_vis_tready (vis_tready),
         .scan_valid        (scan_valid),
         .scan_header       (scan_header),
         .scan_data         (scan_data),
@@ -395,7 +398,7 @@ module frg_slice #(
         .tile_data          (tile_data),
         .m_axis_tile_tdata  (m_axis_tile_tdata),
         .m_axis_tile_tlast  (m_axis_tile_tlast),
-        .m_axis_tile_tvalid (m_axis_tile_tvalid),
+        .m_axis_tile_tvalid (tile_tvalid),
         .m_axis_tile_tready (m_axis_tile_tready)
     );
 
@@ -412,7 +415,7 @@ module frg_slice #(
         .apb_paddr   (apb_paddr),
         .apb_pwdata  (apb_pwdata),
         .apb_prdata  (apb_prdata),
-        .apb_pready  (apb_pready),
+        .apb_pready  (apb_ready),
         .apb_pslverr (apb_pslverr),
         .req         (req),
         .req_addr    (req_addr),
@@ -452,6 +455,15 @@ module frg_slice #(
         .drop_facet    (drop_facet),
         .sat_event     (sat_event)
     );
+
+    // ------------------------------------------------------------------------
+    // Handshakes in reset
+    // ------------------------------------------------------------------------
+    // The synchronized resets reach the units two edges after their ports, so
+    // the handshakes are gated with the ports to fall at once.
+    assign s_axis_vis_tready  = vis_tready & rst_n;
+    assign m_axis_tile_tvalid = tile_tvalid & rst_n;
+    assign apb_pready         = apb_ready & presetn;
 
     // ------------------------------------------------------------------------
     // Scan
