@@ -12,6 +12,7 @@ FINAL_FILES = $(FINAL_DIR)/frg_slice.def $(FINAL_DIR)/frg_slice.gds $(FINAL_DIR)
 ECO_RESULTS = $(FLOW_WORK)/results/asap7/frg_slice/eco
 ECO_REPORTS = $(FLOW_WORK)/reports/asap7/frg_slice/eco
 ECO_DIR     = $(FLOW_WORK)/eco
+ECO_FILES   = $(ECO_DIR)/frg_slice.def $(ECO_DIR)/frg_slice.gds $(ECO_DIR)/frg_slice.v
 
 # A session of the layout tool with the flow's variables, libraries and
 # corners: $(call flow_session,script,log name,extra variables)
@@ -92,32 +93,16 @@ $(FINAL_FILES) &: $(FLOW_WORK)/final.sha256
 	cp $(RESULTS)/6_final.v   $(FINAL_DIR)/frg_slice.v
 
 # ----------------------------------------------------------------------------
-# Clock insertion delay and skew at every sink, SS and FF
-# ----------------------------------------------------------------------------
-clock-check: $(FINAL_FILES)
-	$(call flow_session,clock_check.tcl,clock_check,CLOCK_CHECK_REPORT=$(REPORTS)/clock_check.rpt)
-	@cat $(REPORTS)/clock_check.rpt
-
-# The check must fail, and on the limits, when they are tighter than the
-# tree meets.
-clock-check-tight: $(FINAL_FILES)
-	@rm -f $(REPORTS)/clock_check_tight.rpt
-	@if $(call flow_session,clock_check.tcl,clock_check_tight,CLOCK_CHECK_REPORT=$(REPORTS)/clock_check_tight.rpt \
-	  CLOCK_INSERTION_LIMIT=150 CLOCK_SKEW_LIMIT=10) > /dev/null; then \
-	  echo "clock-check-tight: the tree passed limits of 150 ps and 10 ps"; exit 1; fi
-	@cat $(REPORTS)/clock_check_tight.rpt
-	@grep -q " FAIL$$" $(REPORTS)/clock_check_tight.rpt || { echo "clock-check-tight: the check failed for another reason"; exit 1; }
-	@echo "clock-check-tight: the tree was rejected at limits of 150 ps and 10 ps, as it must be"
-
-# ----------------------------------------------------------------------------
 # ECO on the routed database
 # ----------------------------------------------------------------------------
 # The ECO writes its database as the fill stage of a variant of its own, and
-# the flow's final report and GDS stream run on that variant.
+# the flow's final report and GDS stream run on that variant. Its constraints
+# are kept under the final stage's name too, for the checks that load it.
 eco: $(FINAL_FILES)
 	@mkdir -p $(ECO_RESULTS) $(ECO_REPORTS) $(ECO_DIR)
 	$(call flow_session,eco.tcl,eco,ECO_RESULTS=$(ECO_RESULTS) ECO_REPORTS=$(ECO_REPORTS))
 	$(ORFS) FLOW_VARIANT=eco do-6_report do-gds
+	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
 	cp $(ECO_RESULTS)/6_final.def $(ECO_DIR)/frg_slice.def
 	cp $(ECO_RESULTS)/6_final.gds $(ECO_DIR)/frg_slice.gds
 	cp $(ECO_RESULTS)/6_final.v   $(ECO_DIR)/frg_slice.v
@@ -125,11 +110,31 @@ eco: $(FINAL_FILES)
 	@grep -q "^Result: pass" $(ECO_REPORTS)/eco.rpt
 
 # ----------------------------------------------------------------------------
+# Clock insertion delay and skew at every sink, SS and FF
+# ----------------------------------------------------------------------------
+# The checks read the ECO stage's database and parasitics, which are handed
+# off.
+clock-check: $(ECO_FILES)
+	$(call flow_session,clock_check.tcl,clock_check,FLOW_VARIANT=eco CLOCK_CHECK_REPORT=$(ECO_REPORTS)/clock_check.rpt)
+	@cat $(ECO_REPORTS)/clock_check.rpt
+
+# The check must fail, and on the limits, when they are tighter than the
+# tree meets.
+clock-check-tight: $(ECO_FILES)
+	@rm -f $(ECO_REPORTS)/clock_check_tight.rpt
+	@if $(call flow_session,clock_check.tcl,clock_check_tight,FLOW_VARIANT=eco \
+	  CLOCK_CHECK_REPORT=$(ECO_REPORTS)/clock_check_tight.rpt CLOCK_INSERTION_LIMIT=150 CLOCK_SKEW_LIMIT=10) > /dev/null; then \
+	  echo "clock-check-tight: the tree passed limits of 150 ps and 10 ps"; exit 1; fi
+	@cat $(ECO_REPORTS)/clock_check_tight.rpt
+	@grep -q " FAIL$$" $(ECO_REPORTS)/clock_check_tight.rpt || { echo "clock-check-tight: the check failed for another reason"; exit 1; }
+	@echo "clock-check-tight: the tree was rejected at limits of 150 ps and 10 ps, as it must be"
+
+# ----------------------------------------------------------------------------
 # State-file port slack at SS and FF
 # ----------------------------------------------------------------------------
-state-file-report: $(FINAL_FILES)
-	$(call flow_session,state_file_ports.tcl,state_file_ports,STATE_FILE_REPORT=$(REPORTS)/state_file_ports.rpt)
-	@cat $(REPORTS)/state_file_ports.rpt
+state-file-report: $(ECO_FILES)
+	$(call flow_session,state_file_ports.tcl,state_file_ports,FLOW_VARIANT=eco STATE_FILE_REPORT=$(ECO_REPORTS)/state_file_ports.rpt)
+	@cat $(ECO_REPORTS)/state_file_ports.rpt
 
 # ----------------------------------------------------------------------------
 # Hold buffers of the ECO stage by class, unit and stage

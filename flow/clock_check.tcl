@@ -255,7 +255,8 @@ foreach pin $used_sinks {
 # Report
 # ----------------------------------------------------------------------------
 set report [open $::env(CLOCK_CHECK_REPORT) w]
-puts $report [format "Clock insertion delay and skew, %s, limits %s ps and %s ps" $stage $insertion_limit $skew_limit]
+puts $report [format "Clock insertion delay and skew, %s/%s, limits %s ps and %s ps" \
+  [file tail $::env(RESULTS_DIR)] $stage $insertion_limit $skew_limit]
 puts $report ""
 puts $report "Sinks: [llength $sinks] register clock pins and [llength $macro_pins] SRAM clock pins, $spare_note"
 puts $report ""

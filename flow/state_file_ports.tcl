@@ -180,7 +180,8 @@ foreach port $ports {
 # Report
 # ----------------------------------------------------------------------------
 set report [open $::env(STATE_FILE_REPORT) w]
-puts $report "State-file port slack in ps, functional mode, extracted parasitics, $lane_count lane(s)"
+puts $report "State-file port slack in ps, functional mode, extracted parasitics of\
+  [file tail $::env(RESULTS_DIR)]/6_final, $lane_count lane(s)"
 puts $report ""
 puts $report $heading
 puts $report [join $rows \n]

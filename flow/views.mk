@@ -7,7 +7,6 @@ VIEWS_DIR    = $(BUILD_DIR)/views
 VIEWS_WORK   = $(FLOW_WORK)/views_work
 VIEWS_VARIANT ?= eco
 ECO_LOGS     = $(FLOW_WORK)/logs/asap7/frg_slice/$(VIEWS_VARIANT)
-ECO_FILES    = $(ECO_DIR)/frg_slice.def $(ECO_DIR)/frg_slice.gds $(ECO_DIR)/frg_slice.v
 VIEW_CORNERS = slow fast
 VIEW_MODES   = func shift
 
