@@ -208,6 +208,23 @@ foreach group $port_groups {
   lappend rows [list $group $count $worst $slack]
 }
 
+# Paths from input pins to outputs, each judged by its delay from pin to pin
+set view_through  [read_through_figures $figures_file]
+set block_through [read_through_figures $::env(VIEWS_BLOCK_PORTS)]
+set through_rows {}
+foreach key [lsort -unique [concat [dict keys $view_through] [dict keys $block_through]]] {
+  if {![dict exists $view_through $key] || ![dict exists $block_through $key]} {
+    set side [expr {[dict exists $view_through $key] ? "view" : "block"}]
+    lappend missing "path [join $key { to }] is timed in the $side alone"
+    continue
+  }
+  set difference [expr {[dict get $view_through $key] - [dict get $block_through $key]}]
+  lappend through_rows [list {*}$key [dict get $block_through $key] [dict get $view_through $key] $difference]
+  if {abs($difference) > $tolerance} {
+    incr beyond
+  }
+}
+
 # ----------------------------------------------------------------------------
 # Report
 # ----------------------------------------------------------------------------
@@ -236,7 +253,8 @@ puts $out [format "Pins: %d in the netlist, %d in the LEF, %d faults between the
   [llength $netlist_pins] [llength $lef_pins] [llength $pin_faults]]
 puts $out ""
 puts $out "Differences in ps, view against block, positive where the view is the more pessimistic."
-puts $out "Inputs give setup and hold times, outputs the latest and earliest clock-to-output times."
+puts $out "Inputs give setup and hold times, outputs the latest and earliest clock-to-output times of the"
+puts $out "paths that start inside the slice."
 puts $out [format "Tolerance %.1f ps at every port figure. The view's lumped input loads move the long" $tolerance]
 puts $out "scan inputs by up to about 5 ps, where a wrong corner or a lost derate moves figures 20 ps or more."
 puts $out "Worst slack of each group under the sign-off budgets, block/view: the block's counts from its"
@@ -263,6 +281,15 @@ foreach row $rows {
       puts $out [format "  %-14s %-9s %+7.1f  %s" $group [dict get $labels $kind] $value $port]
     }
   }
+}
+puts $out ""
+puts $out "Paths from input pins to outputs, latest delay from pin to pin in ps"
+foreach row $through_rows {
+  lassign $row from to block_value view_value difference
+  puts $out [format "  %-10s %-20s block %8.1f  view %8.1f  %+7.1f" $from $to $block_value $view_value $difference]
+}
+if {![llength $through_rows]} {
+  puts $out "  none"
 }
 puts $out ""
 puts $out "Clock latency in ps that the view states (early, late) and the block's mean arrival at its registers"
