@@ -53,6 +53,7 @@ if {[llength $chains] != $::env(SCAN_CHAINS)} {
 set clock_flops {}
 set starts {}
 set ends {}
+set port_drivers {}
 foreach chain $chains {
   lassign $chain index port order
   if {$port ne "clk"} continue
@@ -65,6 +66,8 @@ foreach chain $chains {
   if {$driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
     set end [[$driver getInst] findITerm A]
     set net [$end getNet]
+  } elseif {$driver ne "NULL"} {
+    dict set port_drivers $index [[$driver getInst] getLocation]
   }
 
   # The placement's repair may reach the port through buffers or inverters
@@ -196,6 +199,12 @@ while {[dict size $branches]} {
 # ----------------------------------------------------------------------------
 # A buffer or inverter that the placement's repair put on an old link, and
 # that drives nothing once the link is gone, goes with its net.
+# Where the placement's repair drove a scan port through inverters in place of
+# its buffer, those inverters go with the old link, so the port gets a buffer
+# of its own again, at the place of the cell that drove it.
+set port_buffer_master BUFx3_ASAP7_75t_L
+set port_buffers 0
+
 set count [llength $starts]
 set total [llength $walk]
 set links 0
@@ -230,6 +239,16 @@ for {set chain 0} {$chain < $count} {incr chain} {
   }
   set end [lindex $ends $chain]
   $end disconnect
+  if {[dict exists $port_drivers $chain]} {
+    lassign [dict get $port_drivers $chain] x y
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $port_buffer_master] scan_out_buffer_$chain]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $net
+    set net [odb::dbNet_create $block scan_out_net_$chain]
+    [$buffer findITerm Y] connect $net
+    incr port_buffers
+  }
   $end connect $net
   lappend new_chains [list $chain clk $order]
 }
@@ -272,4 +291,4 @@ foreach chain $new_chains {
 close $file
 
 puts "Scan: chains on clk stitched again over $leaves leaves, $crossings branch changes along the walk,\
-  $links links between leaves, $removed unloaded buffers removed"
+  $links links between leaves, $removed unloaded buffers removed, $port_buffers scan port buffers restored"
