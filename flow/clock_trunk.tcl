@@ -102,3 +102,6 @@ foreach name $trunk_nets {
 # against the free ones within the skew bound.
 set ::env(CTS_ARGS) [list -buf_list $::env(CLOCK_TREE_BUFFERS) -no_inverters \
   -max_skew $::env(CLOCK_TREE_MAX_SKEW) -sink_clustering_enable -balance_levels]
+if {$::env(CLOCK_TREE_MAX_SLEW) ne ""} {
+  set ::env(CTS_ARGS) [concat $::env(CTS_ARGS) -max_slew $::env(CLOCK_TREE_MAX_SLEW)]
+}

@@ -132,8 +132,12 @@ export CLOCK_SRAM_GATE         = ICGx4_ASAP7_75t_L
 
 # Window of the macros' clock offset (ps at FF, placement parasitics) ahead
 # of the registers that drive them. A tile outside it puts its registers or
-# its macros behind a buffer of this cell.
-export CLOCK_SRAM_OFFSET_MIN   = 3
+# its macros behind a buffer of this cell. The ram32 build's tree aims at a
+# softer leaf slew (below), with which tiles left at 3 to 9 ps took about
+# 125 SRAM hold buffers each, so its registers move below 10 ps.
+export CLOCK_SRAM_OFFSET_MIN   = $(CLOCK_SRAM_OFFSET_MIN_$(MEMORY))
+CLOCK_SRAM_OFFSET_MIN_ram64    = 3
+CLOCK_SRAM_OFFSET_MIN_ram32    = 10
 export CLOCK_SRAM_OFFSET_MAX   = 15
 export CLOCK_TILE_BUFFER       = BUFx12f_ASAP7_75t_L
 export CLOCK_TILE_BUFFER_PS    = 13
@@ -141,6 +145,15 @@ export CLOCK_TILE_BUFFER_PS    = 13
 # The builder's own skew bound (ps) leaves room under the limit for the
 # routed wires and the SRAM leaves.
 export CLOCK_TREE_MAX_SKEW     = 50
+
+# Slew (ps) that the tree's leaves aim at on the register clock pins, where a
+# build sets one. Left empty, the builder aims at about 33 ps at SS from the
+# libraries, against the limit of 60 ps at TT. At that aim the ram32 build's
+# tree came out a level deeper than the ram64 build's, with larger cells, and
+# its logic power over 19.0 mW. At 40 ps it is shallower and lighter.
+export CLOCK_TREE_MAX_SLEW     = $(CLOCK_TREE_MAX_SLEW_$(MEMORY))
+CLOCK_TREE_MAX_SLEW_ram64      =
+CLOCK_TREE_MAX_SLEW_ram32      = 40
 
 # Timing is repaired in the post-tree hook, once the port budgets have been
 # set again from the built tree. The setup margin (ps) covers the step from
