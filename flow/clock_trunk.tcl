@@ -99,9 +99,7 @@ foreach name $trunk_nets {
 # ----------------------------------------------------------------------------
 # The tree is built from the trunk's tap, which the builder takes as the
 # clock's root since the trunk is kept, and balances the gated branches
-# against the free ones within the skew bound.
-set ::env(CTS_ARGS) [list -buf_list $::env(CLOCK_TREE_BUFFERS) -no_inverters \
-  -max_skew $::env(CLOCK_TREE_MAX_SKEW) -sink_clustering_enable -balance_levels]
-if {$::env(CLOCK_TREE_MAX_SLEW) ne ""} {
-  set ::env(CTS_ARGS) [concat $::env(CTS_ARGS) -max_slew $::env(CLOCK_TREE_MAX_SLEW)]
-}
+# against the free ones within the skew bound. The skew bound and the leaf
+# slew aim are the layout tool's own options, added by its hook.
+set ::env(CTS_ARGS) [list -buf_list $::env(CLOCK_TREE_BUFFERS) -sink_clustering_enable -balance_levels]
+source $::env(PROJECT_ROOT)/tools/tree_options.tcl
