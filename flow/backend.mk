@@ -25,7 +25,8 @@ flow_session = $(ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/$(1) RUN_LOG_NAME_STE
 # reruns the stage that it touches and those after it.
 CTS_INPUTS   = $(FLOW_WORK)/place.sha256 $(PROJECT_ROOT)/flow/clock_trunk.tcl \
   $(PROJECT_ROOT)/flow/clock_trunk_path.tcl $(PROJECT_ROOT)/flow/spare_places.tcl \
-  $(PROJECT_ROOT)/flow/clock_tree.tcl $(PROJECT_ROOT)/flow/scan_restitch.tcl $(PROJECT_ROOT)/flow/config.mk
+  $(PROJECT_ROOT)/flow/clock_tree.tcl $(PROJECT_ROOT)/flow/scan_restitch.tcl $(PROJECT_ROOT)/flow/config.mk \
+  $(PROJECT_ROOT)/tools/tree_options.tcl
 GRT_INPUTS   = $(FLOW_WORK)/cts.sha256 $(PROJECT_ROOT)/flow/check_global_route.tcl \
   $(PROJECT_ROOT)/flow/global_route_repair.tcl
 ROUTE_INPUTS = $(FLOW_WORK)/grt.sha256 $(PROJECT_ROOT)/flow/check_route.tcl
