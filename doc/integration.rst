@@ -27,7 +27,10 @@ have the die of release 1.0, the pins, clock entry, port budgets and LEF
 abstract of releases 3.0 to 3.2, and the register map of release 3.2. The
 ram32 build draws more supply current, so a chip sizes its grid and bumps
 for the build that it carries (section 4.3). Sections 10 to 15 and 17 list
-what changed from releases 1.0, 2.0, 2.1, 2.2, 3.0, 3.1 and 3.2.
+what changed from releases 1.0, 2.0, 2.1, 2.2, 3.0, 3.1 and 3.2, and
+section 18 what changed after release 4.0: the stream handshakes and
+``apb_pready`` fall with their reset ports, and both builds are laid out
+again (run 031).
 
 The figures below come from run 022 (commit 3ba47a1), the whole sign-off
 of release 3.1's layout, except where sections 10 to 15 give those of
@@ -36,9 +39,10 @@ sign-off command gave SIGNOFF PASS with 28 checks passed, and the project's
 own checks passed on the same layout (section 9). The fix changes no cell
 and only the wiring of 18 nets; sections 8.6, 9.4 and 15 give the figures
 of the fixed layout from run 024, the whole sign-off of release 3.2, where
-they differ. Release 4.0's two builds are signed off in run 028, and section
-4.3 gives each build's supply current and drop from it. The other figures of
-sections 1 to 9 are still those of release 3.1's layout.
+they differ. Release 4.0's two builds are signed off in run 028. The
+layouts after it are signed off in run 031, and sections 2.1, 3.1, 4.3, 5
+and 18 give their figures. The other figures of sections 1 to 9 are still
+those of release 3.1's layout.
 The function is specified in the Moonsnail-FRG slice specification, and the
 ports and registers in the Moonsnail-FRG slice interface.
 
@@ -140,29 +144,37 @@ The insertion delay is the late arrival of the rising edge at a sink,
 measured from the slice's clock pin with the 5% derate. The skew is the
 spread over all sinks of the midpoint between early and late arrival
 (specification, section 10.1). The limits are 350 ps and 80 ps. The
-project's clock check measured the figures below, in ps, on the routed
-layout before the ECO stage, which changes no clock cell. ``clk`` has
-11,586 sinks (11,578 registers and the eight SRAM clock pins), and ``pclk``
-has 79 registers. The 128 spare flops, whose clock pins are tied
-(section 8.1), are no sinks.
+project's clock check measured the figures below, in ps, on the ECO stage's
+layout and parasitics, which are handed off, in run 031. ``clk`` has 11,587
+sinks in the ram64 build (11,579 registers and the eight SRAM clock pins)
+and 11,595 in the ram32 build (sixteen SRAM clock pins), and ``pclk`` has 79
+registers. The spare flops, whose clock pins are tied (section 8.1), are no
+sinks.
 
-====== ====== ======== ======= ===== ================= =====
-Clock  Corner Shortest Longest Mean  SRAM clock pins   Skew
-====== ====== ======== ======= ===== ================= =====
-clk    SS     242.7    308.3   280.5 242.7 to 269.3    60.1
-clk    FF     152.9    189.7   172.5 152.9 to 166.6    34.2
-pclk   SS     63.5     65.2    64.6                    1.6
-pclk   FF     34.3     35.7    35.1                    1.2
-====== ====== ======== ======= ===== ================= =====
+====== ====== ====== ======== ======= ===== ================= =====
+Build  Clock  Corner Shortest Longest Mean  SRAM clock pins   Skew
+====== ====== ====== ======== ======= ===== ================= =====
+ram64  clk    SS     240.2    305.6   279.7 240.2 to 257.4    58.9
+ram64  clk    FF     148.1    189.7   171.6 148.1 to 160.8    37.9
+ram64  pclk   SS     64.6     65.9    65.4                    1.1
+ram64  pclk   FF     35.5     36.8    36.3                    1.2
+ram32  clk    SS     253.9    324.3   285.4 253.9 to 265.8    65.0
+ram32  clk    FF     156.5    198.1   175.3 156.5 to 161.8    38.5
+ram32  pclk   SS     66.2     68.8    67.2                    2.5
+ram32  pclk   FF     35.3     38.1    36.5                    2.5
+====== ====== ====== ======== ======= ===== ================= =====
 
-The latest ``clk`` sink at both corners is a read register of tile 5
-(``g_tile[5].u_tile.read_q_q[7]``). The earliest are the SRAM clock pins
-and then the input FIFO's entries, whose gates take the clock a tree level
-higher, and at FF an entry (``u_vis_in.entry_data_q[447]``) has the
-earliest midpoint of all. The registers alone spread over 54.9 ps at SS and
-34.2 ps at FF. Every copy has the same tree, so the chip's tree has only to
-balance the arrival at the sixteen ``clk`` pins. The arrival at a register
-of a copy is the chip's arrival at that copy's pin plus the figures above.
+The latest ``clk`` sink of the ram64 build is a read register of tile 3
+(``g_tile[3].u_tile.read_i_q[4]``) and of the ram32 build an accumulator
+register of tile 0 (``g_tile[0].u_tile.add_q_q[15]``). The earliest are the
+SRAM clock pins and then the input FIFO's entries, whose gates take the
+clock a tree level higher. The registers alone spread over 50.5 ps at SS
+and 30.5 ps at FF in the ram64 build, and 65.0 and 38.0 ps in the ram32
+build. The ECO stage moved no clock cell, and its figures are those of the
+routed layout before it within 0.1 ps. Every copy has the same tree, so
+the chip's tree has only to balance the arrival at the sixteen ``clk``
+pins. The arrival at a register of a copy is the chip's arrival at that
+copy's pin plus the figures above.
 
 2.2 Sign-off figures
 --------------------
@@ -374,6 +386,8 @@ Releases 3.1, 3.2 (run 022)     57.71   82.4    1.71%   1.80%   1.29%   1.20%
 ram32 estimate (run 026)        82.51   117.9   1.85%   2.16%   1.15%   0.84%
 Release 4.0, ram64 (run 028)    57.86   82.7    1.28%   1.62%   1.72%   1.38%
 Release 4.0, ram32 (run 028)    78.96   112.8   1.08%   1.39%   1.92%   1.61%
+ram64 after 4.0 (run 031)       57.87   82.7    2.02%   1.86%   0.98%   1.14%
+ram32 after 4.0 (run 031)       78.91   112.7   1.00%   1.37%   2.00%   1.63%
 =============================== ======= ======= ======= ======= ======= =======
 
 The estimate gave each 64-bit macro the allowance of a tile's two 32-bit
@@ -391,6 +405,14 @@ the ram64 build's, since its denser straps over the tile rows also serve the
 lanes' clock branches at the rows' edge, where both builds' worst points
 lie, but its current is 36% higher.
 
+The ram64 layout of run 031 drops 2.02% on VDD, against 1.28% in release
+4.0 at the same current. Its worst point is a run of lane 0's clock leaf
+buffers at the east end of a row at (131.2, 91.5) um, where the row's rails
+are fed from one side, and the drop there is 2.01% at half the workload
+too. A chip that carries this layout has 0.98% of VDD drop left for its own
+grid. The ram32 layout's worst points stay at lane 1's clock branch and at
+tile 6's Q macro.
+
 5 Resets and registers
 ======================
 
@@ -407,8 +429,9 @@ never completed while it is asserted.
 After ``rst_n`` the slice clears its tiles for 256 ``clk`` cycles, with
 ``s_axis_vis_tready`` low, before it accepts a visibility. An APB access
 while the ``clk`` domain is in reset ends with ``apb_pslverr``. The
-testbench applies each reset at 40 ns, alone and together, and that run
-passed in run 022 on the RTL and on both netlists. The register map and the
+testbench applies each reset at 40 ns, alone and together, and checks the
+three handshakes at every edge of each reset. That run passed in run 031 on
+the RTL and on both netlists of both builds. The register map and the
 start-up sequence are in the interface specification, sections 5 and 6.1.
 The ID register's L field reads 2. ``CTRL.PAUSE`` resets to 1, so software
 writes the facet table and then clears it. Table writes made during a pause
@@ -1306,6 +1329,9 @@ Clock entry, port budgets   as sections 2 and 3                   the same
 Tile macros                 8 ``fakeram_256x64``                  16 ``fakeram7_256x32``
 SRAM clock pins             8, a buffer each on the tile's        16, a buffer each behind the tile's
                             gated clock                           SRAM clock gate (an ``ICGx4``)
+Clock tree (after 4.0)      the builder's own leaf slew aim, a    a leaf slew aim of 40 ps, a tile's
+                            tile's registers one buffer later     registers one buffer later below
+                            below 3 ps of macro offset            10 ps of macro offset
 Spare groups                64, 1,088 cells, regions              78, 1,326 cells, regions
                             ``channel0`` to ``channel3``          ``channel0`` to ``channel7``
 Grid over the tiles         the core grid                         M5, M6 and M7 straps twice as dense,
@@ -1375,3 +1401,37 @@ Fix stage                   in the sources (``eco/``,             in commit 3195
 Release 3.2's chain file, spare list with its ``fix`` column and figures
 of sections 8.6 and 9.4 describe the fixed layout of release 3.1 and do not
 apply to release 4.0.
+
+18 Changes after release 4.0
+============================
+
+The sources after release 4.0 gate the stream handshakes and
+``apb_pready`` with their reset ports, and both builds are synthesized and
+laid out again from them and signed off in run 031, on the layout and
+sign-off inputs of commit 2de0a13. The function in normal operation,
+register map, rate, die, pins, pin order, clock entry, port budgets and
+limits are those of release 4.0, and both LEF abstracts are still byte for
+byte release 2.2's. The changes that a chip team sees are listed below.
+
+=========================== ===================================== =====================================
+Item                        Release 4.0                           After it (run 031)
+=========================== ===================================== =====================================
+Handshakes in a reset       high at up to three edges after the   ``s_axis_vis_tready`` and
+                            reset port falls                      ``m_axis_tile_tvalid`` low with
+                                                                  ``rst_n``, ``apb_pready`` with
+                                                                  ``presetn`` (section 5)
+Paths from the reset ports  to the synchronizers alone            also to the three handshakes, bounded
+                                                                  as section 3.1 gives
+Clock and state-file        the routed layout before the ECO      the ECO stage's layout, as handed off
+figures                     stage                                 (section 2.1)
+ram32 clock tree            the builder's own leaf slew aim       a 40 ps aim, registers later below
+                                                                  10 ps of macro offset (section 16.2)
+Drop, ram64                 VDD 1.28%, VSS 1.62%                  VDD 2.02%, VSS 1.86% (section 4.3)
+Hold at FF                  +5.7 ps (ram64), +5.3 ps (ram32)      +2.9 ps (ram64), +3.7 ps (ram32)
+Setup at SS                 +66.5 ps (ram64), +66.6 ps (ram32)    +69.6 ps (ram64), +44.9 ps (ram32)
+=========================== ===================================== =====================================
+
+The ram32 layout's setup slack of +44.9 ps at SS is below the 60 ps that
+section 8.3 gives a fix made with the spares, at the worst endpoints. The
+figures of sections 8.2 to 8.5 (spare distance, fix slack, histogram) are
+still those of release 3.1's layout.

@@ -163,14 +163,14 @@ shows the same on a copy of the top without the gates.
 ======================
 
 The figures below come from the sign-off command's coverage and mutant
-checks of run 022 (release 3.1's layout), and are those of run 018
-(release 3.0) on the same RTL.
+checks of run 031, on the sources with the handshakes gated in reset. The
+draw gave the same two survivors as in runs 018 and 022.
 
 =========================== ================== ==========
 Check                       Result             Bar
 =========================== ================== ==========
-Line coverage               99.7% (647 of 649) 90%
-Branch coverage             97.4% (259 of 266) 90%
+Line coverage               99.7% (652 of 654) 90%
+Branch coverage             97.4% (262 of 269) 90%
 Mutants over all modules    28 of 30 (93.3%)   85%
 Mutants in control logic    20 of 20 (100%)    70%
 =========================== ================== ==========

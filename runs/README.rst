@@ -80,6 +80,15 @@ Run   Commit     L        Stage reached    WNS    TNS    Hold   Overflow DRC   A
 028   27fd82a    2 ram32  sign-off, PASS   +66.6  0      +5.3   0        0     8,770     ``028-signoff.rst``
 029   7848e5b    2 ram64  release, PASS    +66.5  0      +5.7   0        0     8,704     ``029-release.rst``
 029   7848e5b    2 ram32  release, PASS    +66.6  0      +5.3   0        0     8,770     ``029-release.rst``
+030   337ae1b    2 ram64  sign-off, PASS   +69.6  0      +2.9   0        0     8,743     ``030-reset-handshakes.rst``
+030   337ae1b    2 ram32  sign-off, FAIL   +54.9  0      +4.7   0        0     8,815     ``030-reset-handshakes.rst``
+030a  (trial)    2 ram32  power only (5)   n/a    n/a    n/a    n/a      n/a   n/a       ``030-reset-handshakes.rst``
+031a  (trial)    2 ram32  GDS (2)          +46.1  0      +6.4   0        0     n/a       ``030-reset-handshakes.rst``
+031b  (trial)    2 ram32  GDS (2)          +64.4  0      +6.2   0        0     n/a       ``030-reset-handshakes.rst``
+031c  (trial)    2 ram32  GDS (2)          +55.0  0      +6.1   0        0     n/a       ``030-reset-handshakes.rst``
+031d  (trial)    2 ram32  GDS (2)          +46.2  0      +6.6   0        0     n/a       ``030-reset-handshakes.rst``
+031   2de0a13    2 ram64  sign-off, PASS   +69.6  0      +2.9   0        0     8,743     ``030-reset-handshakes.rst``
+031   2de0a13    2 ram32  sign-off, PASS   +44.9  0      +3.7   0        0     8,789     ``030-reset-handshakes.rst``
 ===== ========== ======== ================ ====== ====== ====== ======== ===== ========= ==========================
 
 (1) from a trial global route made for the congestion picture, not part of
@@ -87,6 +96,8 @@ the flow through placement. (2) timing of the stage's own extraction, not
 the sign-off command's. (3) a short found by the fix stage's rule check
 over its pins; the count was not kept. (4) both configurations; one own
 step, ``clear-test``, failed on its recipe and passed on commit 319524d.
+(5) release 4.0's ram32 layout rebuilt from commit 7848e5b's sources for
+its power by part, with the bench and power checks alone.
 
 Hold is the worst over both modes at SS and FF. From run 003 on, WNS and
 hold are those of extracted parasitics, from run 004 on the sign-off
@@ -108,4 +119,7 @@ record). Trial 024a and
 run 024 are the tile clear of release 3.2, a fix in the metal layers on
 run 022's routed database: the area is that of release 3.1's cells, which
 the fix does not change, and the fix routes only its branches, so the
-global router's overflow does not apply (run 024's record).
+global router's overflow does not apply (run 024's record). Run 030's ram32
+build failed a scan port without its buffer and the logic power goal, and
+trials 031a to 031d set its clock tree from the ECO stage's own extraction
+and the power check (runs 030 and 031's record).

@@ -33,7 +33,7 @@ integration `doc/integration.rst`.
 |---|---|
 | ![Cells of the ram64 build by unit](doc/layout.png) | ![Cells of the ram32 build by unit](doc/layout_ram32.png) |
 
-The pictures show the cells of run 028's routed layouts by unit, drawn by
+The pictures show the cells of run 031's routed layouts by unit, drawn by
 `make picture` and `make picture MEMORY=ram32`: the input and geometry unit
 on the west, the fenced state file in the middle band, lane 0 and lane 1
 fenced east of it between the state file and their tile rows, the tile
@@ -95,65 +95,92 @@ as rebuilt in run 025.
 
 ## Status
 
-Release 4.0 is **signed off** on both builds in run 028, on the layout and
-sign-off inputs of commit 27fd82a: the whole sign-off command gave
+The sources after release 4.0 gate `s_axis_vis_tready` and
+`m_axis_tile_tvalid` with `rst_n` and `apb_pready` with `presetn` at the
+ports, so that no port takes a transfer while the logic behind it is in
+reset, and their clock check and state-file port report read the ECO
+stage's layout, which is handed off. Both builds were laid out again from
+them and are **signed off** in run 031, on the layout and sign-off inputs
+of commit 2de0a13: `make signoff THREADS=8 SIGNOFF_ARGS=--record` from a
+clean clone passed all 58 steps, and the whole sign-off command gave
 `SIGNOFF PASS` on `signoff/frg_slice.toml` (28 passed) and on
-`signoff/frg_slice_ram32.toml` (28 passed), with the rate, die
-area and logic power goals passing, and every own script passed on both
-final layouts (`runs/028-signoff.rst`). Release 4.0 is commit 7848e5b, whose own `make signoff` from a clean clone,
-with the release bars, is run 029 (`runs/029-release.rst`): all 58 steps passed in 85.5 minutes,
-both configurations gave `SIGNOFF PASS` with the release bars and nothing
-open, and both layouts were byte for byte run 028's.CI, run alone on a fresh clone, passed its 15 steps in 25.4 minutes. The SRAM macros have typical-only
+`signoff/frg_slice_ram32.toml` (28 passed), with the rate, die area and
+logic power goals passing (`runs/030-reset-handshakes.rst`). The ram64
+layout is byte for byte run 030's, and the ram32 layout has a softer clock
+tree than run 030's, which missed the logic power goal. The later commits
+move the tree builder's own options into `tools/` with the same values,
+and both layouts rebuilt from them are byte for byte run 031's. CI, run
+alone on a fresh clone of commit e298398, passed its 15 steps in 17.3
+minutes. This state is not a release: release 4.0 (commit 7848e5b) is the
+last, and its figures stand in `runs/028-signoff.rst`. The locked limits of a 1.25 GHz grade,
+`signoff/frg_slice_1250mhz.limits.toml`, stand in `signoff/` unused, since
+no build of that grade exists yet. The SRAM macros have typical-only
 Liberty views, so every figure that rests on them (SRAM path slack, power,
 IR drop) is an estimate.
 
 The targets of the specification are compared below with the measured
-results of both builds in run 028. Where a row gives one figure, it holds
-for both.
+results of both builds in run 031, all on the ECO stage's layout. Where a
+row gives one figure, it holds for both.
 
 | Target | Specification | ram64 build | ram32 build |
 |---|---|---|---|
-| Compute clock at SS, setup | 1.0 GHz | +66.5 ps | +66.6 ps |
-| Hold | no violation at SS and FF, both modes | +5.7 ps at FF (`s_axis_vis_tdata[24]`), +14.6 ps at SS | +5.3 ps at FF (a data input of tile 4's I macro), +20.4 ps at SS |
+| Compute clock at SS, setup | 1.0 GHz | +69.6 ps | +44.9 ps |
+| Hold | no violation at SS and FF, both modes | +2.9 ps at FF (lane 0 to tile 3's `read_q_q[0]`), +12.5 ps at SS | +3.7 ps at FF (tile 5's `result_q[42]` to its Q macro), +22.5 ps at SS |
 | APB clock | 100 MHz, asynchronous | timed, crossing bounded by max delay | the same |
 | Uncertainty | 30 ps setup, 8 ps hold | in both modes' constraints, checked | the same |
-| Modes | func, scan shift at 100 MHz | both pass; shift setup +5.11 ns | both pass; shift setup +5.08 ns |
-| Port budgets | 400 ps visibility, 500 ps tile, 4.5 ns APB | from the mean clock arrival; port registers within 25.3 ps of it | from the mean clock arrival; port registers within 25.6 ps of it |
-| Insertion delay | at most 350 ps, SRAM clock pins included | 242.1 to 309.1 ps at SS, 149.0 to 189.1 ps at FF | 264.3 to 336.1 ps at SS, 162.0 to 207.0 ps at FF |
-| Skew | at most 80 ps | 61.3 ps at SS, 36.8 ps at FF (registers alone 53.5 and 30.1 ps) | 66.9 ps at SS, 41.7 ps at FF (registers alone 65.4 and 37.3 ps) |
-| SRAM clock offset | macros ahead of their drivers (plan, about 15 ps at FF) | +0.1 to +9.3 ps at FF | -7.2 to +10.6 ps at FF |
-| SLVT share | at most 35% of cells | 8.9% of 48,817 | 9.2% of 49,604 |
-| Outline | 3:2, wider east-west, at most 54.0% at start; die at most 27,593 um2 | die 202.77 x 136.08 um (27,593 um2), core 198.45 x 131.76 um, 52.8% at the floorplan, 53.4% at the start with the spares, 54.4% placed, 55.1% routed | the same die and core, 53.0% at the floorplan, 53.7% at the start with the spares, 54.8% placed, 55.5% routed |
+| Modes | func, scan shift at 100 MHz | both pass; shift setup +5.06 ns | both pass; shift setup +5.04 ns |
+| Port budgets | 400 ps visibility, 500 ps tile, 4.5 ns APB | from the mean clock arrival; port registers within 25.6 ps of it; reset gates at the ports +157.4 ps (`s_axis_vis_tready`) and +75.8 ps (`m_axis_tile_tvalid`) inside their bounds | from the mean clock arrival; port registers within 28.0 ps of it |
+| Insertion delay | at most 350 ps, SRAM clock pins included | 240.2 to 305.6 ps at SS, 148.1 to 189.7 ps at FF | 253.9 to 324.3 ps at SS, 156.5 to 198.1 ps at FF |
+| Skew | at most 80 ps | 58.9 ps at SS, 37.9 ps at FF (registers alone 50.5 and 30.5 ps) | 65.0 ps at SS, 38.5 ps at FF (registers alone 65.0 and 38.0 ps) |
+| SRAM clock offset | macros ahead of their drivers (plan, about 15 ps at FF) | +4.1 to +12.7 ps at FF | +1.8 to +9.0 ps at FF |
+| SLVT share | at most 35% of cells | 9.9% of 48,834 | 8.3% of 49,990 |
+| Outline | 3:2, wider east-west, at most 54.0% at start; die at most 27,593 um2 | die 202.77 x 136.08 um (27,593 um2), core 198.45 x 131.76 um, 52.8% at the floorplan, 53.4% at the start with the spares, 55.3% routed | the same die and core, 53.0% at the floorplan, 53.7% at the start with the spares, 55.6% routed |
 | Pins | visibility west, tile east, APB and clocks south-west | LEF check passes; LEF byte for byte release 2.2's | the same; LEF byte for byte the ram64 build's |
 | Routing layers | signals M1 to M7, power M8 and M9 | no signal wire on M8 or M9 | the same |
-| Static IR drop | 3% per rail, 2.5 mW per SRAM | VDD 1.28%, VSS 1.62% (estimate) | VDD 1.08%, VSS 1.39% (estimate) |
-| State-file region | one region, under 15% of the core | 40.5 x 40.8 um, 6.3% | 40.5 x 40.8 um, 6.3% |
-| State-file port slack | report of all nine ports at SS and FF | worst setup +107.5 ps (SS), hold +13.9 ps (FF) | worst setup +123.9 ps (SS), hold +13.6 ps (FF) |
+| Static IR drop | 3% per rail, 2.5 mW per SRAM | VDD 2.02%, VSS 1.86% (estimate) | VDD 1.00%, VSS 1.37% (estimate) |
+| State-file region | one region, under 15% of the core | 40.5 x 40.8 um, 6.3% | 40.6 x 40.8 um, 6.3% |
+| State-file port slack | report of all nine ports at SS and FF | worst setup +120.4 ps (SS), hold +20.6 ps (FF) | worst setup +124.7 ps (SS), hold +21.6 ps (FF) |
 | Throughput | cycles x lanes per visibility at most 8; the grade at most 4.0 cycles | 4.0 cycles a visibility at L = 2, product 8.0 | the same |
-| Logic power | at most 19.0 mW at the workload (`power_mw` less `macro_power_mw`) | 18.75 mW | 18.78 mW |
-| Power at the workload | | 57.86 mW, 39.10 mW of it the SRAMs with their allowance; 48.15 mW with facets 4 to 7 disabled (logic 17.79 mW) (estimates) | 78.96 mW, 60.18 mW of it the SRAMs with their allowance (own 20.18 mW behind the wrapper gates); 69.22 mW with facets 4 to 7 disabled (logic 17.79 mW) (estimates) |
-| Current per rail | for the chip's grid and bumps | 82.7 mA | 112.8 mA |
-| Hold buffers | at most 1,000 | 726: 123 SRAM, 100 scan, 34 crossing, 469 functional (277 on input paths) | 865: 357 SRAM (1 on a stem shared by two macros), 83 scan, 27 crossing, 398 functional (292 on input paths) |
-| Spare cells | 64 groups of 17 or more, no cell more than 20 um from a group; ram32 two in each tile channel | 64 groups, 1,088 cells, 152.0 um2; largest distance 16.7 um | 78 groups, 1,326 cells, 185.0 um2, 2 in each of 8 channels; largest distance 14.7 um |
-| Size | about 50,000 placed cells | 48,817 placed with the spares | 49,604 placed with the spares |
+| Logic power | at most 19.0 mW at the workload (`power_mw` less `macro_power_mw`) | 18.77 mW | 18.74 mW |
+| Power at the workload | | 57.87 mW, 39.09 mW of it the SRAMs with their allowance; 48.14 mW with facets 4 to 7 disabled (logic 17.77 mW) (estimates) | 78.91 mW, 60.17 mW of it the SRAMs with their allowance (own 20.17 mW behind the wrapper gates); 69.14 mW with facets 4 to 7 disabled (logic 17.71 mW) (estimates) |
+| Current per rail | for the chip's grid and bumps | 82.7 mA | 112.7 mA |
+| Hold buffers | at most 1,000 | 692: 283 SRAM, 84 scan, 3 crossing, 322 functional (290 on input paths) | 912: 334 SRAM, 115 scan, 26 crossing, 437 functional (359 on input paths) |
+| Spare cells | 64 groups of 17 or more, no cell more than 20 um from a group; ram32 two in each tile channel | 64 groups, 1,088 cells, 152.0 um2; largest distance 16.8 um | 78 groups, 1,326 cells, 185.0 um2, 2 in each of 8 channels; largest distance 14.9 um |
+| Size | about 50,000 placed cells | 48,834 placed with the spares | 49,990 placed with the spares |
 
-Nothing stands in `signoff/pending`. The verification gaps that no check
-fails on are listed in `doc/verification.rst`, and the limitations that an
-integrator needs in `doc/integration.rst`. Open and known weak points:
+Nothing stands in `signoff/pending` or `tb/pending`. The verification gaps
+that no check fails on are listed in `doc/verification.rst`, and the
+limitations that an integrator needs in `doc/integration.rst`. Open and
+known weak points:
 
-- In the ram32 build the macros of tiles 2, 3 and 7 stay 3 to 7 ps behind
-  the earliest registers that drive them at FF, since those tiles' gates
-  stand one tree level deeper and their earliest drivers are the clear and
-  drain address registers outside the tile's branch; 357 of its 865 hold
-  buffers are at the SRAM inputs. The tree stage's offset window is judged
-  on placement parasitics and is not held to a figure after routing.
-- The ram32 build's skew is 66.9 ps at SS against 80 ps, since two of its
-  tiles' registers stand two buffers later (run 027).
+- Hold at FF is thin in both builds: +2.9 ps in the ram64 build (lane 0's
+  `rotated_q3_q[0]` into tile 3's `read_q_q[0]`) and +3.7 ps in the ram32
+  build (tile 5's `result_q[42]` into its Q macro), against +5.7 and +5.3
+  ps in release 4.0.
+- The ram64 layout's VDD drop rose from 1.28% to 2.02%, at a run of lane
+  0's clock leaf buffers at the east end of a row at (131.2, 91.5) um,
+  where the rails are fed from one side; a chip carrying it has 0.98% left
+  (`doc/integration.rst` section 4.3).
+- The ram32 build needs its own clock settings (a 40 ps leaf slew aim and
+  a 10 ps lower edge of the SRAM offset window), set from four trials after
+  the builder's default tree of the new placement took the logic power to
+  19.16 mW; its logic power is 18.74 mW, 0.26 mW under the limit, and its
+  setup slack +44.9 ps, under the 60 ps that a fix with the spares needs
+  at its worst endpoints. The ram64 build was not tried with them.
+- The views check takes clock-to-output times from paths that start inside
+  the slice, and judges the three paths from the reset ports apart by their
+  latest pin-to-pin delay alone, since the constraints hold no early check
+  on them.
+- The reset unit test lets `rst_n` fall only with the pause set and the
+  FIFO not full, runs its drains with `m_axis_tile_tready` high, and holds
+  reads alone across `presetn`; a read that the master still holds when
+  `presetn` ends is served after it.
 - The mutant `request_no_reset` (the clear request register without its
-  reset) is still caught only by the pause unit test. The new bench case
-  puts `rst_n` on each cycle around the request, and a trace of every port
-  in every cycle showed no difference on that mutant: with the reset, the
-  post-reset clear has set the flag that the stale request would set.
+  reset) is still caught only by the pause unit test. The bench case
+  `clear_request_reset` puts `rst_n` on each cycle around the request, and a
+  trace of every port in every cycle showed no difference on that mutant:
+  with the reset, the post-reset clear has set the flag that the stale
+  request would set.
 - The unit tests of the control unit, one tile and the pause read the
   64-bit macro's array, so they run on the ram64 wrapper alone; the ram32
   wrapper is covered by its own unit test and by the bench and gate-level
@@ -168,21 +195,15 @@ integrator needs in `doc/integration.rst`. Open and known weak points:
   registers and gives no answer, where on the ram64 build it finds the
   difference. The bad case therefore accepts "not proven" on the ram32
   build, and shows no counterexample there.
-- CI takes 25.4 minutes alone on the machine (run 029), against the aim of
-  20: its other lanes end within about 10 minutes, but the unit tests at
-  L = 2 take 25, most of it in the C++ builds of the three top-level unit
-  tests, which each compile the whole design.
-- The integration notes give each build's current and drop (section 4.3);
-  their other figures (clock latency, chains, views, spare slack) are still
-  release 3.1's and were not measured again on release 4.0's layouts.
-- The drop estimate of run 026 kept release 3.1's grid and its 64-bit
-  macros; the ram32 build's own drop is its sign-off's.
+- The integration notes give run 031's clock, reset-path and drop figures
+  (sections 2.1, 3.1, 4.3 and 18); their other figures (chains, views,
+  spare slack) are still release 3.1's.
 - Two mutants of the sign-off command's draw survive (a CORDIC sine bit
   that never reaches the kept bits, and facet 7's odd phasor written with
   a stuck lane bit that its own write-back overwrites before any read),
   each reasoned and probed to change no output at L = 2.
 - The sign-off command's register-transfer check rests on 20,000 random
-  cycles for about 215 of some 35,800 compare points in both builds.
+  cycles for about 216 of some 35,750 compare points in both builds.
 - Earlier points stay: the plan's spare window pitch of 18 um is not
   reached (the 20 um bound is); the repair buffers were traced to their
   units but none was cut at its cause; the shift-mode Liberty views differ
@@ -223,8 +244,8 @@ and comparison of the 23 bench cases, the check that `design_ram32.json` is
 what `scripts/design_ram32.py` makes of `design.json`, and the unit tests at
 L = 2 (control, state file, lanes and tiles, one tile with its word gates,
 the geometry unit against the model, a table rewrite during a pause, the
-facet enable and the mutant survivors, the ram64 wrapper during scan shift
-and the ram32 wrapper); the sign-off command's lock, design, bench,
+facet enable, the mutant survivors and the handshakes while a reset is
+asserted, the ram64 wrapper during scan shift and the ram32 wrapper); the sign-off command's lock, design, bench,
 mutant and coverage checks on the ram64 configuration and its lock, design
 and bench checks on the ram32 configuration; for each build, synthesis and
 the flow through global placement with the floorplan and scan check, the
