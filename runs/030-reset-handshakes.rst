@@ -188,7 +188,10 @@ CI ran alone on a fresh clone of commit e298398 with an empty HOME
 (``.ci/run``): 15 of 15 steps passed in 1,039 s (17.3 minutes), against
 25.4 minutes in run 029 and the aim of 20. The unit tests at L = 2, now
 with the reset test, took 1,034 s of it, and every other lane ended within
-about 8 minutes (the sign-off functions of the ram64 build 424 s).
+about 8 minutes (the sign-off functions of the ram64 build 424 s). A
+second run alone, on commit b3d99f5 with the records of this run, passed
+15 of 15 in 1,284 s (21.4 minutes), its unit tests taking 1,279 s, so the
+aim of 20 minutes is met only on some runs.
 Commit e298398 moves the tree builder's own options into the tools' hook
 with the same values, and both builds laid out again from it are byte for
 byte run 031's (section 3).
