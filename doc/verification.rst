@@ -159,6 +159,50 @@ clear. On the RTL before the handshakes were gated at the ports it counted
 44, 36 and 32 of them at L = 2 (seed 1), and ``make unit-reset-ports-bad``
 shows the same on a copy of the top without the gates.
 
+The last case of the reset test, ``drain_stall_reset``, cuts 30 drains with
+``rst_n`` while the tile stream's output buffer holds beats. Each drain is
+requested with the pause set and runs for 1 to 64 more beats once the
+request's write completes, or once until one to four beats are left. The
+cuts then take three forms in turn. A plain stall holds
+``m_axis_tile_tready`` low through the reset, which falls after the stall's
+first, second or third edge or, in two plain stalls of five, after edge 8 to
+24, well beyond the four beats that the buffer holds. The other two forms
+toggle ``tready`` at random before the cut, the second of them after a stall
+of up to eight edges. From the rise of ``rst_n`` on, ``tready`` toggles at
+random, and ``m_axis_tile_tvalid`` must be low at every ``clk`` edge until
+the next drain request. That drain must
+send exactly 1,024 zero beats with ``tlast`` on the last alone, keep
+``tvalid`` low after its last beat, and end with STATUS.PAUSED and
+STATUS.IDLE set and STATUS.BUSY clear.
+
+The figures of ``make unit-reset-ports ENABLE_LANES="1 2 4"`` for this case
+are given below. Every cut found ``tvalid`` high as ``rst_n`` fell, no edge
+outside a drain had it high, and every drain after a cut sent 1,024 beats.
+
+====== ====== ========== ================== ================ ================
+L      Seed   tvalid at  Stalled edges      Edges watched,   Drain after the
+              the cut    before the cut,    tready high and  cut, cycles from
+                         0/1/2/3/4 or more  low              the request
+====== ====== ========== ================== ================ ================
+1      1      30 of 30   7, 9, 4, 2, 8      3,882 and 3,999  1,989 to 2,290
+1      2      30 of 30   11, 4, 4, 4, 7     4,676 and 4,760  2,029 to 2,275
+2      1      30 of 30   12, 6, 5, 2, 5     4,905 and 4,880  2,015 to 2,218
+2      2      30 of 30   8, 9, 3, 4, 6      4,410 and 4,513  2,037 to 2,363
+4      1      30 of 30   13, 8, 2, 3, 4     4,540 and 4,412  2,023 to 2,271
+4      2      30 of 30   15, 5, 2, 3, 5     4,618 and 4,581  2,022 to 2,308
+====== ====== ========== ================== ================ ================
+
+The queue behind the output register cannot be seen at the ports. A build of
+the test that also read the drain's queue count found 1, 2 and 3 beats
+queued as ``rst_n`` fell in at least 6 cuts each of every run above, and
+1, 2 and 3 beats when the synchronized reset took effect in at least 4 cuts
+each. ``make unit-reset-ports-drain-bad`` builds the test at L = 2 on a copy
+of the drain whose queue count is left out of the reset, and passes only
+when the test fails in ``drain_stall_reset`` with ``tvalid`` high after
+``rst_n`` rose. With seed 1 the first cut already shows it, and the drain
+after that cut never ends. The three earlier cases pass on that copy. The
+case adds about 0.7 s to each seed's run at L = 2 (0.9 s against 0.2 s).
+
 3 Coverage and mutants
 ======================
 
@@ -226,11 +270,15 @@ The points below are not covered by the top-level testbench.
 - The coordinate wrap at 4,096 cells is reached by one baseline only.
 - The reset test lets ``rst_n`` fall only while the pause is set and the
   FIFO has room, never with the FIFO full, in a clear or with the lanes
-  busy, and its drains run with ``m_axis_tile_tready`` high throughout. It
-  holds reads alone across ``presetn``, never writes, and never asserts both
-  resets together. The slave serves a read that the master still holds when
-  ``presetn`` ends, which the test accepts. It runs in the two-state
-  simulator only.
+  busy. It holds reads alone across ``presetn``, never writes, and never
+  asserts both resets together. The slave serves a read that the master
+  still holds when ``presetn`` ends, which the test accepts. It runs in the
+  two-state simulator only.
+- Every tile is zero in the reset test's drains, so a beat left over from
+  before ``rst_n`` is caught by ``tvalid``, ``tlast`` or the beat count,
+  never by its data. How many beats the queue holds at a cut rests on the
+  stalled-edge counts and the trial build above, and the drain's bad case
+  runs at L = 2 with seed 1 only.
 - In ``edges`` tile 4 drops every channel and tiles 5 to 7 saturate I and
   Q in the same update, so the Q flags of tiles 5 and 7 and the I flags of
   tiles 4 and 6 saturate alone only in the survivor unit test.

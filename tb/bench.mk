@@ -35,8 +35,8 @@ SRAM_FILES     := tests/unit/frg_sram_scan_tb.sv $(BENCH_MODELS) rtl/frg_clock_g
 VERILATE := verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j $(THREADS) --build-jobs $(THREADS)
 
 .PHONY: bench bench-four-state unit unit-core unit-tile unit-geometry unit-pause unit-enable unit-survivors unit-sram \
-  unit-sram32 unit-sram32-bad unit-reset-ports unit-reset-ports-bad design-ram32 design-ram32-check \
-  design-ram32-check-bad xcheck
+  unit-sram32 unit-sram32-bad unit-reset-ports unit-reset-ports-bad unit-reset-ports-drain-bad design-ram32 \
+  design-ram32-check design-ram32-check-bad xcheck
 
 # ----------------------------------------------------------------------------
 # Top-level testbench
@@ -243,6 +243,32 @@ unit-reset-ports-bad:
 	    || { echo "unit-reset-ports-bad: no failure \"$$message\""; exit 1; }; \
 	done
 	@echo "unit-reset-ports-bad: rejected, as it must be"
+
+# The same test at L = 2 on a copy of the drain whose output queue count is
+# not reset. Only a cut while the queue holds beats can show it.
+RESET_PORTS_DRAIN_BAD_DIR := $(BENCH_BUILD)/reset_ports_drain_bad
+RESET_PORTS_DRAIN_BAD_RTL := $(patsubst rtl/frg_drain.sv,$(RESET_PORTS_DRAIN_BAD_DIR)/frg_drain.sv,$(BENCH_RTL))
+
+unit-reset-ports-drain-bad:
+	@mkdir -p $(RESET_PORTS_DRAIN_BAD_DIR)
+	@test "$(RESET_PORTS_DRAIN_BAD_RTL)" != "$(BENCH_RTL)" \
+	  || { echo "unit-reset-ports-drain-bad: rtl/frg_drain.sv is not in the design's files"; exit 1; }
+	@sed -e "/^ *queue_count_q <= '0;$$/d" rtl/frg_drain.sv > $(RESET_PORTS_DRAIN_BAD_DIR)/frg_drain.sv
+	@! cmp -s rtl/frg_drain.sv $(RESET_PORTS_DRAIN_BAD_DIR)/frg_drain.sv \
+	  || { echo "unit-reset-ports-drain-bad: the edit changed nothing"; exit 1; }
+	@test $$(( $$(wc -l < rtl/frg_drain.sv) - $$(wc -l < $(RESET_PORTS_DRAIN_BAD_DIR)/frg_drain.sv) )) -eq 1 \
+	  || { echo "unit-reset-ports-drain-bad: the edit did not remove exactly one line"; exit 1; }
+	@$(VERILATE) --top-module frg_reset_ports_tb -GLANES=2 --Mdir $(RESET_PORTS_DRAIN_BAD_DIR)/verilator \
+	  tests/unit/frg_reset_ports_tb.sv $(BENCH_MODELS) $(RESET_PORTS_DRAIN_BAD_RTL) \
+	  > $(RESET_PORTS_DRAIN_BAD_DIR)/build.log 2>&1 || { tail -n 20 $(RESET_PORTS_DRAIN_BAD_DIR)/build.log; exit 1; }
+	@$(RESET_PORTS_DRAIN_BAD_DIR)/verilator/Vfrg_reset_ports_tb +seed=1 > $(RESET_PORTS_DRAIN_BAD_DIR)/run.log 2>&1 || true
+	@grep -E "^(UNIT FAIL|case )" $(RESET_PORTS_DRAIN_BAD_DIR)/run.log | sed 's/^/    /'
+	@if grep -q "^UNIT PASS" $(RESET_PORTS_DRAIN_BAD_DIR)/run.log; then \
+	  echo "unit-reset-ports-drain-bad: the test passed"; exit 1; fi
+	@message="drain_stall_reset: m_axis_tile_tvalid high at a clk edge after rst_n rose"; \
+	grep -q "^UNIT FAIL case $$message" $(RESET_PORTS_DRAIN_BAD_DIR)/run.log \
+	  || { echo "unit-reset-ports-drain-bad: no failure \"$$message\""; exit 1; }
+	@echo "unit-reset-ports-drain-bad: rejected, as it must be"
 
 # ----------------------------------------------------------------------------
 # SRAM wrapper during scan shift

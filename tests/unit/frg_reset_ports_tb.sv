@@ -44,6 +44,13 @@ module frg_reset_ports_tb #(
     localparam realtime EDGE_MARGIN_NS = 0.05;
     localparam int      VIS_RESETS     = 16;
     localparam int      DRAIN_RESETS   = 12;
+    localparam int      STALL_RESETS   = 30;
+    localparam int      STALL_MIN      = 8;
+    localparam int      STALL_MAX      = 24;
+    localparam int      LEAD_MAX       = 64;
+    localparam int      TOGGLE_MAX     = 32;
+    localparam int      QUIET_EXTRA    = 300;
+    localparam int      END_WATCH      = 32;
     localparam int      APB_CUTS       = 64;
     localparam int      APB_ATTEMPTS   = 256;
     localparam int      IDLE_GAP       = 8;
@@ -290,10 +297,25 @@ module frg_reset_ports_tb #(
     // ------------------------------------------------------------------------
     // Tile stream sink
     // ------------------------------------------------------------------------
-    // tready stays high. Nothing is ever gridded, so every beat is zero.
-    logic drain_requested = 1'b0;
-    int   drain_index = 0;
-    int   tile_beats = 0;
+    // tready is high except in drain_stall_reset, which holds it low or
+    // toggles it at random. Nothing is ever gridded, so every beat is zero.
+    typedef enum {READY_HIGH, READY_RANDOM, READY_LEAD} ready_mode_t;
+
+    logic        drain_requested = 1'b0;
+    int          drain_index = 0;
+    int          tile_beats = 0;
+    ready_mode_t ready_mode = READY_HIGH;
+    int          ready_lead = 0;
+
+    // READY_LEAD lowers tready once ready_lead beats of the drain are taken
+    always @(posedge clk) begin
+        #(CLK_SKEW_NS);
+        case (ready_mode)
+            READY_HIGH:   m_axis_tile_tready = 1'b1;
+            READY_RANDOM: m_axis_tile_tready = 1'($urandom_range(0, 1));
+            default:      m_axis_tile_tready = drain_index < ready_lead;
+        endcase
+    end
 
     always @(posedge clk) begin
         if (m_axis_tile_tvalid === 1'b1 && m_axis_tile_tready === 1'b1) begin
@@ -679,6 +701,180 @@ module frg_reset_ports_tb #(
     endtask
 
     // ------------------------------------------------------------------------
+    // Case drain_stall_reset: rst_n while the output buffer holds beats
+    // ------------------------------------------------------------------------
+    // tvalid is watched at every clk edge from rst_n rising to the next drain
+    // request, and from the last beat of that drain to the end of its STATUS
+    // poll. A watch starts between edges, so that the edge of the last beat
+    // is not taken for one after it.
+    string tvalid_watch = "";
+    int    watch_high_edges = 0;
+    int    watch_low_edges = 0;
+    int    watch_valid_edges = 0;
+    int    watch_transfers = 0;
+    int    stall_run = 0;
+
+    always @(posedge clk) begin
+        if (rst_n !== 1'b1) begin
+            stall_run = 0;
+        end
+        else if (m_axis_tile_tvalid === 1'b1 && m_axis_tile_tready === 1'b0) begin
+            stall_run++;
+        end
+        else begin
+            stall_run = 0;
+        end
+
+        if (rst_n === 1'b1 && tvalid_watch != "") begin
+            if (m_axis_tile_tready === 1'b1) begin
+                watch_high_edges++;
+            end
+            else begin
+                watch_low_edges++;
+            end
+            if (m_axis_tile_tvalid !== 1'b0) begin
+                watch_valid_edges++;
+                fail($sformatf("m_axis_tile_tvalid high at a clk edge %s", tvalid_watch));
+            end
+            if (m_axis_tile_tvalid === 1'b1 && m_axis_tile_tready === 1'b1) begin
+                watch_transfers++;
+            end
+        end
+    end
+
+    // The cuts rotate over a plain stall, tready toggling at random, and a
+    // short stall followed by toggling. A plain stall is cut at its first,
+    // second or third edge or, in two of five, at edge 8 to 24, well past
+    // the four beats that the output buffer holds, and lasts through the
+    // reset.
+    task automatic case_drain_stall_reset();
+        int      failures_before;
+        int      transfers_before;
+        int      watch_high_before;
+        int      watch_low_before;
+        int      valid_cuts;
+        int      stall_cuts[5];
+        int      lead_min;
+        int      lead_max;
+        int      drain_cycles_min;
+        int      drain_cycles_max;
+        int      whole_drains;
+        case_begin("drain_stall_reset");
+        failures_before = failures;
+        transfers_before = tile_transfers;
+        watch_high_before = watch_high_edges;
+        watch_low_before = watch_low_edges;
+        valid_cuts = 0;
+        stall_cuts = '{default: 0};
+        lead_min = DRAIN_BEATS;
+        lead_max = 0;
+        drain_cycles_min = WAIT_LIMIT;
+        drain_cycles_max = 0;
+        whole_drains = 0;
+
+        for (int index = 0; index < STALL_RESETS; index++) begin
+            int     stimulus;
+            int     lead;
+            int     cut;
+            longint requested;
+            int     cycles;
+
+            // Lead beats, counted from the end of the request write, since
+            // the drain may start before the write completes
+            stimulus = index % 3;
+            ready_mode = stimulus == 1 ? READY_RANDOM : READY_HIGH;
+            request_drain();
+            lead = drain_index + $urandom_range(1, LEAD_MAX);
+            if (index == STALL_RESETS - 3) begin
+                lead = DRAIN_BEATS - $urandom_range(1, 4);
+            end
+            lead_min = lead < lead_min ? lead : lead_min;
+            lead_max = lead > lead_max ? lead : lead_max;
+
+            // Stall and cut
+            expect_within($sformatf("stall after tile beat %0d of a drain", lead - 1));
+            case (stimulus)
+                0: begin
+                    ready_lead = lead;
+                    ready_mode = READY_LEAD;
+                    cut = (index / 3) % 5 + 1;
+                    if (cut > 3) begin
+                        cut = $urandom_range(STALL_MIN, STALL_MAX);
+                    end
+                    wait (stall_run >= cut);
+                end
+                1: begin
+                    wait (drain_index >= lead);
+                    repeat ($urandom_range(1, TOGGLE_MAX)) @(posedge clk);
+                end
+                default: begin
+                    ready_lead = lead;
+                    ready_mode = READY_LEAD;
+                    cut = $urandom_range(1, STALL_MIN);
+                    wait (stall_run >= cut);
+                    ready_mode = READY_RANDOM;
+                    repeat ($urandom_range(1, STALL_MIN)) @(posedge clk);
+                end
+            endcase
+            expect_done();
+            #(clk_point());
+            if (m_axis_tile_tvalid === 1'b1) begin
+                valid_cuts++;
+            end
+            stall_cuts[stall_run < 4 ? stall_run : 4]++;
+            if (stimulus != 0) begin
+                ready_mode = READY_RANDOM;
+            end
+            rst_pulse();
+
+            // Quiet until the next request, with tready toggling
+            ready_mode = READY_RANDOM;
+            tvalid_watch = "after rst_n rose, before a drain was requested";
+            wait_apb_after_reset();
+            repeat ($urandom_range(0, QUIET_EXTRA)) @(posedge clk);
+            tvalid_watch = "";
+
+            // Whole drain
+            requested = cycle;
+            request_drain();
+            expect_within("end of the drain after a cut");
+            wait (drain_index >= DRAIN_BEATS);
+            expect_done();
+            cycles = int'(cycle - requested);
+            drain_cycles_min = cycles < drain_cycles_min ? cycles : drain_cycles_min;
+            drain_cycles_max = cycles > drain_cycles_max ? cycles : drain_cycles_max;
+            #(clk_point());
+            tvalid_watch = "after the last beat of a drain";
+            repeat (END_WATCH) @(posedge clk);
+            poll_status(STATUS_SETTLED, STATUS_BUSY | STATUS_SETTLED, "PAUSED and IDLE after a drain");
+            tvalid_watch = "";
+            if (drain_index != DRAIN_BEATS) begin
+                fail($sformatf("drain after a cut sent %0d beats", drain_index));
+            end
+            else begin
+                whole_drains++;
+            end
+        end
+        ready_mode = READY_HIGH;
+
+        if (tile_transfers != transfers_before) begin
+            fail($sformatf("%0d transfers while rst_n low", tile_transfers - transfers_before));
+        end
+        $display("case drain_stall_reset: %0d resets of %0.0f ns, %0d to %0d beats taken before the stall or toggling, %0d with tvalid high at the cut",
+                 STALL_RESETS, RST_MIN_NS, lead_min, lead_max, valid_cuts);
+        $display("case drain_stall_reset: stalled edges before the cut 0: %0d, 1: %0d, 2: %0d, 3: %0d, 4 or more: %0d",
+                 stall_cuts[0], stall_cuts[1], stall_cuts[2], stall_cuts[3], stall_cuts[4]);
+        $display("case drain_stall_reset: %0d clk edges outside a drain with tready high and %0d low, %0d with tvalid high, %0d beats taken",
+                 watch_high_edges - watch_high_before, watch_low_edges - watch_low_before, watch_valid_edges,
+                 watch_transfers);
+        $display("case drain_stall_reset: %0d drains after the cuts, each %0d to %0d cycles from the request with tready toggling",
+                 whole_drains, drain_cycles_min, drain_cycles_max);
+        case_result("drain_stall_reset", failures_before,
+                    $sformatf("%0d resets, %0d with tvalid high at the cut, %0d clk edges with tvalid high outside a drain, then %0d drains of %0d zero beats",
+                              STALL_RESETS, valid_cuts, watch_valid_edges, whole_drains, DRAIN_BEATS));
+    endtask
+
+    // ------------------------------------------------------------------------
     // Run
     // ------------------------------------------------------------------------
     initial begin
@@ -707,6 +903,7 @@ module frg_reset_ports_tb #(
         case_vis_reset();
         case_drain_reset();
         case_apb_reset();
+        case_drain_stall_reset();
 
         if (failures == 0) begin
             $display("UNIT PASS L=%0d", lanes);
