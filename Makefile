@@ -24,7 +24,7 @@ include signoff/checks/checks.mk
 # ----------------------------------------------------------------------------
 # Tests that need only the sources
 # ----------------------------------------------------------------------------
-test: model-test cases-check unit bench
+test: model-test cases-check unit bench xcheck
 
 # ----------------------------------------------------------------------------
 # Sign-off command, the parts CI runs

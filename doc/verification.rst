@@ -203,6 +203,15 @@ when the test fails in ``drain_stall_reset`` with ``tvalid`` high after
 after that cut never ends. The three earlier cases pass on that copy. The
 case adds about 0.7 s to each seed's run at L = 2 (0.9 s against 0.2 s).
 
+The four-state reset check (``make xcheck``) runs the top-level testbench's
+``xcheck`` mode in the four-state simulator, with every flop unknown at the
+start, and requires every control output to be known from the fourth edge
+of the first reset on. It runs in CI on both builds. On the same copy of
+the drain it reports ``m_axis_tile_tvalid`` unknown from 103.5 ns on, since
+the queue count then keeps its unknown start value (``make xcheck-bad``). In
+silicon that start value is random, so the fault can also send stale beats
+after power-up, where no cut during a stall is needed.
+
 3 Coverage and mutants
 ======================
 

@@ -45,13 +45,18 @@ sources() {
     step unit           make -j 2 unit UNIT_LANES=2 ENABLE_LANES=2 THREADS=4
 }
 
-# Sign-off functions of the shared RTL on the ram64 build, and the checks
-# of the ram32 build's own design description
+# Sign-off functions of the shared RTL on the ram64 build, the checks of
+# the ram32 build's own design description, and the four-state reset check
+# of both builds with the faulty copies of the drain
 functions() {
     step signoff        signoff run signoff/frg_slice.toml --only lock,design,bench,mutants,coverage -j 3 \
                           --out build/ci/signoff-ram64
     step signoff-ram32  signoff run signoff/frg_slice_ram32.toml --only lock,design,bench -j 2 \
                           --out build/ci/signoff-ram32
+    step xcheck         make xcheck THREADS=3
+    step xcheck-ram32   make xcheck MEMORY=ram32 THREADS=3
+    step xcheck-bad     make xcheck-bad THREADS=3
+    step drain-bad      make unit-reset-ports-drain-bad THREADS=3
 }
 
 # Flow through global placement of one build, with its checks

@@ -111,8 +111,9 @@ own_checks() {
 # Tests of the shared sources
 # ----------------------------------------------------------------------------
 # The unit tests at every lane count, the ram32 wrapper's own test and
-# design file, the four-state run, and the hand mutants of the facet enable
-# and the tile clear, each with its bad case
+# design file, the four-state run, the faulty copies of the top and the
+# drain, and the hand mutants of the facet enable and the tile clear, each
+# with its bad case
 source_tests() {
     step unit              make -j 2 unit THREADS=2
     step unit-sram32-bad   make unit-sram32-bad THREADS="$test_threads"
@@ -120,6 +121,9 @@ source_tests() {
     step design-ram32-bad  make design-ram32-check-bad
     step xcheck            make xcheck THREADS="$test_threads"
     step xcheck-ram32      make xcheck MEMORY=ram32 THREADS="$test_threads"
+    step xcheck-bad        make xcheck-bad THREADS="$test_threads"
+    step reset-ports-bad   make unit-reset-ports-bad THREADS="$test_threads"
+    step drain-bad         make unit-reset-ports-drain-bad THREADS="$test_threads"
     step enable-mutants     make enable-mutants THREADS="$test_threads"
     step enable-mutants-bad make enable-mutants-bad THREADS="$test_threads"
     step clear-mutants      make clear-mutants THREADS="$test_threads"

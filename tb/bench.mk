@@ -36,7 +36,7 @@ VERILATE := verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j $(THR
 
 .PHONY: bench bench-four-state unit unit-core unit-tile unit-geometry unit-pause unit-enable unit-survivors unit-sram \
   unit-sram32 unit-sram32-bad unit-reset-ports unit-reset-ports-bad unit-reset-ports-drain-bad design-ram32 \
-  design-ram32-check design-ram32-check-bad xcheck
+  design-ram32-check design-ram32-check-bad xcheck xcheck-bad
 
 # ----------------------------------------------------------------------------
 # Top-level testbench
@@ -59,6 +59,25 @@ xcheck: $(BENCH_FILES)
 	@grep -v '^- ' $(BENCH_BUILD)/xcheck.log | tail -n 3
 	@! grep -q "BENCH FAIL" $(BENCH_BUILD)/xcheck.log
 	@test "$$(grep -v '^- ' $(BENCH_BUILD)/xcheck.log | grep -v '^[[:space:]]*$$' | tail -n 1)" = "BENCH PASS"
+
+# The same run on a copy of the drain whose output queue count is not reset,
+# which must leave m_axis_tile_tvalid unknown after the first reset
+XCHECK_BAD_DIR   := $(BENCH_BUILD)/xcheck_bad
+XCHECK_BAD_FILES := $(patsubst rtl/frg_drain.sv,$(XCHECK_BAD_DIR)/frg_drain.sv,$(BENCH_FILES))
+
+xcheck-bad:
+	@mkdir -p $(XCHECK_BAD_DIR)
+	@test "$(XCHECK_BAD_FILES)" != "$(BENCH_FILES)" \
+	  || { echo "xcheck-bad: rtl/frg_drain.sv is not in the design's files"; exit 1; }
+	@sed -e "/^ *queue_count_q <= '0;$$/d" rtl/frg_drain.sv > $(XCHECK_BAD_DIR)/frg_drain.sv
+	@test $$(( $$(wc -l < rtl/frg_drain.sv) - $$(wc -l < $(XCHECK_BAD_DIR)/frg_drain.sv) )) -eq 1 \
+	  || { echo "xcheck-bad: the edit did not remove exactly one line"; exit 1; }
+	@$(SIM_FOUR_STATE) $(XCHECK_BAD_FILES) +test=xcheck +period_ns=1.0 > $(XCHECK_BAD_DIR)/xcheck.log 2>&1 || true
+	@grep -m 3 "BENCH FAIL" $(XCHECK_BAD_DIR)/xcheck.log | sed 's/^/    /' || true
+	@if grep -q "^BENCH PASS" $(XCHECK_BAD_DIR)/xcheck.log; then echo "xcheck-bad: the run passed"; exit 1; fi
+	@grep -q "^BENCH FAIL m_axis_tile_tvalid unknown" $(XCHECK_BAD_DIR)/xcheck.log \
+	  || { echo "xcheck-bad: the run failed for another reason"; exit 1; }
+	@echo "xcheck-bad: rejected, as it must be"
 
 # ----------------------------------------------------------------------------
 # Unit test of control, state file, lanes and tiles, one build per lane count

@@ -173,9 +173,10 @@ known weak points:
   latest pin-to-pin delay alone, since the constraints hold no early check
   on them.
 - The reset unit test lets `rst_n` fall only with the pause set and the
-  FIFO not full, runs its drains with `m_axis_tile_tready` high, and holds
-  reads alone across `presetn`; a read that the master still holds when
-  `presetn` ends is served after it.
+  FIFO not full, and holds reads alone across `presetn`; a read that the
+  master still holds when `presetn` ends is served after it. Its drains
+  carry zero tiles, so a beat left from before a reset is caught by
+  `tvalid`, `tlast` or the beat count and never by its data.
 - The mutant `request_no_reset` (the clear request register without its
   reset) is still caught only by the pause unit test. The bench case
   `clear_request_reset` puts `rst_n` on each cycle around the request, and a
@@ -245,15 +246,19 @@ and comparison of the 23 bench cases, the check that `design_ram32.json` is
 what `scripts/design_ram32.py` makes of `design.json`, and the unit tests at
 L = 2 (control, state file, lanes and tiles, one tile with its word gates,
 the geometry unit against the model, a table rewrite during a pause, the
-facet enable, the mutant survivors and the handshakes while a reset is
-asserted, the ram64 wrapper during scan shift and the ram32 wrapper); the sign-off command's lock, design, bench,
+facet enable, the mutant survivors, the handshakes while a reset is
+asserted and a reset in a stalled drain, the ram64 wrapper during scan
+shift and the ram32 wrapper); the sign-off command's lock, design, bench,
 mutant and coverage checks on the ram64 configuration and its lock, design
-and bench checks on the ram32 configuration; for each build, synthesis and
+and bench checks on the ram32 configuration, the four-state reset check of
+both builds, and the faulty copy of the drain (its output queue count left
+out of the reset) that this check and the reset unit test must fail; for
+each build, synthesis and
 the flow through global placement with the floorplan and scan check, the
 equivalence proof of the placed netlist against the RTL and the sign-off
 command's early check on the placed DEF; and the LEF check's faulty cases.
 `make test` runs the parts that need only the sources, with every unit test
-at L = 1, 2 and 4.
+at L = 1, 2 and 4 and the four-state reset check.
 
 `make signoff` rebuilds both builds from a clean checkout to their ECO
 stages' GDS side by side, writes their views, and runs the whole sign-off
@@ -266,7 +271,8 @@ part on both workloads, spare report with its faulty copy, unit count, and
 the equivalence proof of the final netlist with its register map and its
 bad case. It also runs the unit tests at L = 1, 2 and 4, the ram32
 wrapper's faulty copies, the design file's bad case, the four-state reset
-check of both builds, and the hand mutants of the facet enable and of the
+check of both builds, the faulty copies of the top and the drain for the
+reset checks, and the hand mutants of the facet enable and of the
 tile clear, each with its bad case. `make channel-congestion` gives a
 build's channel usage at global route, and `make area-by-kind` the area by
 unit and kind.
