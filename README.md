@@ -109,10 +109,14 @@ logic power goals passing (`runs/030-reset-handshakes.rst`). The ram64
 layout is byte for byte run 030's, and the ram32 layout has a softer clock
 tree than run 030's, which missed the logic power goal. The later commits
 move the tree builder's own options into `tools/` with the same values,
-and both layouts rebuilt from them are byte for byte run 031's. CI, run
-alone on fresh clones, passed its 15 steps in 17.3 minutes on commit
-e298398 and in 21.4 minutes on commit b3d99f5, against the aim of 20, most
-of it in the unit tests' C++ builds of the whole design. This state is not a release: release 4.0 (commit 7848e5b) is the
+and both layouts rebuilt from them are byte for byte run 031's. Commits
+7b4a552 and e05f8a0 add tests alone: a reset in a drain stalled by
+`m_axis_tile_tready`, and the four-state reset check in CI, each with a
+copy of the drain whose output queue count is left out of the reset as
+its bad case. CI, run alone on fresh clones, passed its 15 steps in 17.3
+minutes on commit e298398 and in 21.4 minutes on commit b3d99f5, and its
+19 steps in 10.9 minutes (652 s) on commit e05f8a0, against the aim of 20,
+most of it in the unit tests' C++ builds of the whole design. This state is not a release: release 4.0 (commit 7848e5b) is the
 last, and its figures stand in `runs/028-signoff.rst`. The locked limits of a 1.25 GHz grade,
 `signoff/frg_slice_1250mhz.limits.toml`, stand in `signoff/` unused, since
 no build of that grade exists yet. The SRAM macros have typical-only
